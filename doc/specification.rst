@@ -1,0 +1,438 @@
+Maitland-GPE specification
+==========================
+
+Maitland-GPE is the A-scan gate and peak engine of the flaw detector ASIC. It takes three beamformed sample
+streams, one for each focal law of a firing, and for every stream it applies time-corrected gain (TCG), forms
+the envelope with a Hilbert filter, runs one interface gate and three measure gates, and measures time of flight
+by parabolic interpolation. Envelope, TCG-scaled RF and per-sample gate flags leave for the A-scan compressor,
+together with one 64-bit record per gate and sweep. Configuration and status use an 8-bit register ring on its
+own clock.
+
+The block is hardened flat as ``maitland_gpe`` on IHP SG13G2 and is closed at 120 MHz at the slow corner
+(1.08 V, 125 C). The ports, registers, frames and records are tabulated in *Maitland-GPE interface*. This page
+gives the function, the pipeline, the clocks and resets, and the floorplan.
+
+Lanes
+-----
+
+There is one lane per focal law. ``NUM_LANES`` is 3, so the block contains three lanes, a shared result packer
+and a shared ring station. Each lane accepts one sample in every ``clk_core`` cycle, so three lanes take
+360 Msample/s.
+
+Each lane owns two SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Word address
+     - Content
+   * - TCG memory
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``{law[4:0], breakpoint[3:0]}``
+     - bits 31:16 gain (Q8.8, unsigned), bits 15:0 slope (two's complement, LSB 2^-16 per sample)
+   * - Gate memory
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``{bank, law[4:0], gate[1:0]}``
+     - gate setup word (see *Gates*)
+
+Sweeps
+------
+
+A sweep is a run of consecutive samples on one lane. It starts with a sample that has ``bf_sos`` high and
+carries its law on ``bf_law``. Every following sample of the sweep arrives in the next cycle with ``bf_valid``
+high and ``bf_sos`` low. The sweep ends at the first cycle in which one of these holds:
+
+* ``bf_valid`` is low,
+* a new sample with ``bf_sos`` high arrives (it starts the next sweep),
+* the sweep already holds 65,536 samples,
+* the lane is disabled.
+
+A sample with ``bf_valid`` high and ``bf_sos`` low that arrives outside a sweep is dropped and sets the lane's
+``ORPHAN`` status bit. The samples of a sweep are numbered from 0, and the sample index has 16 bits.
+
+A lane counts its sweeps in an 8-bit sweep count, which wraps. The count is cleared when the lane is enabled,
+and the first sweep after that has count 1. Lanes that are enabled by one write of ``LANE_ENABLE`` therefore
+give the sweeps of one firing the same count, even where their starts are a few cycles apart.
+
+After ``core_rst_n`` every lane is disabled. A disabled lane keeps ``bf_ready`` high, drops every sample and
+emits nothing. You enable the lanes between two firings with one ring write, so that all lanes start counting
+on the same cycle.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A sweep must hold at least 4 samples, because its four gate words are read in four cycles and the Hilbert
+filter separates sweeps by a 2-bit tag. Shorter sweeps still give four records each, but their gate results are
+undefined.
+
+The minimum sweep length ``M`` is 48 samples. It is the sum of the lane's work per sweep, counted in cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+   * - four gate reads for the next sweep
+     - 4
+   * - one free gate memory cycle for the ring
+     - 1
+   * - three divisions of at most 9 cycles
+     - 27
+   * - 4 x ``NUM_LANES`` record slots in the packer, for up to four lanes
+     - 16
+   * - total
+     - 48
+
+A sweep shorter than ``M`` sets the lane's ``SHORT`` status bit, its four records carry the ``SHORT`` flag, and
+its peaks are not interpolated. While every sweep has at least ``M`` samples and ``cmp_rec_ready`` is high, no
+record is ever lost.
+
+Time-corrected gain
+-------------------
+
+The gain is held in a 24-bit accumulator ``acc`` in Q8.16 format. The 16 breakpoints of the sweep's law are
+equally spaced by ``S`` samples, where ``S`` is the lane's ``TCG_SPACING`` register. Values of ``S`` below 4 act
+as 4. Breakpoint ``k`` applies from sample ``k S``. Breakpoint 15 applies to the end of the sweep.
+
+For sample ``n`` of a sweep, with ``g_k`` and ``s_k`` the gain and slope of breakpoint ``k``:
+
+* ``acc(0) = g_0 * 256``
+* ``acc(n) = g_k * 256`` where ``n = k S`` for some ``k`` from 1 to 15
+* otherwise ``acc(n) = clamp(acc(n-1) + s_j)``, where ``j = min(floor((n-1) / S), 15)`` is the segment of
+  sample ``n-1`` and the slope is sign-extended to 24 bits
+
+``clamp`` limits the sum to 0 and 2^24 - 1, so the accumulator never wraps. The gain applied to sample ``x(n)``
+is ``G(n) = acc(n)[23:8]``, an unsigned Q8.8 value. The TCG output is
+
+``y(n) = sat16(floor((x(n) G(n) + 128) / 256))``
+
+where ``sat16`` limits a value to -32,768 and +32,767. The product has 32 bits and is signed.
+
+Breakpoint 0 is read in the cycle that accepts the start-of-sweep sample, addressed from ``bf_law`` at the
+port, because the law is not known earlier. Breakpoint ``k + 1`` is read in the cycle that accepts sample
+``k S + 1``, so every segment leaves at least two cycles of the TCG memory free for the ring.
+
+Hilbert filter
+--------------
+
+Each lane filters the TCG output ``y`` with a fixed 15-tap antisymmetric FIR. The coefficients are an
+equiripple (Parks-McClellan) Hilbert design with 15 taps and a pass band from 0.06 to 0.44 of the sample rate.
+They are quantized to Q0.15 and only the odd offsets are nonzero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset ``k``
+     - ``c_k`` (integer)
+     - ``c_k`` (value)
+   * - 1
+     - 20491
+     - 0.625336
+   * - 3
+     - 5902
+     - 0.180115
+   * - 5
+     - 2590
+     - 0.079041
+   * - 7
+     - 1240
+     - 0.037842
+
+With the quantized set the magnitude response lies within 2.8% of unity from 0.06 to 0.44 of the sample rate.
+The generator in ``model/hilbert_design.py`` designs the set and measures this response.
+
+The filter treats each sweep as if it were surrounded by zeros. A tap whose sample belongs to another sweep, or
+to no sweep, counts as 0. The in-phase and quadrature parts of sample ``n`` are
+
+``I(n) = y(n)``
+
+``P(n) = sum over k in {1, 3, 5, 7} of c_k (y(n-k) - y(n+k))``
+
+``Q(n) = sat16(floor((P(n) + 16384) / 32768))``
+
+A clipped echo drives ``P`` to about twice full scale, so the saturation is required.
+
+Envelope
+--------
+
+``E(n) = floor((I(n)^2 + Q(n)^2) / 256)``
+
+The sum is a 32-bit unsigned value and the envelope keeps its upper 24 bits. The envelope of a sample outside
+every sweep is 0.
+
+Gates
+-----
+
+Every lane has four gates. Gate 0 is the interface gate, and gates 1 to 3 are measure gates. Each gate reads its
+setup word from the active bank of the gate memory at the start of every sweep, at address
+``{bank, law, gate}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``start``
+     - first sample of the window, counted from the sweep start or from the interface crossing
+   * - 31:16
+     - ``width``
+     - number of samples in the window; 0 gives an empty window
+   * - 55:32
+     - ``threshold``
+     - envelope level for a crossing, compared as ``E(n) >= threshold``
+   * - 56
+     - ``crossing``
+     - 1 reports the first crossing, 0 reports the peak; gate 0 always reports its first crossing
+   * - 57
+     - ``anchor``
+     - 1 re-anchors the window to the interface crossing; ignored for gate 0
+   * - 63:58
+     - reserved
+     - stored, and ignored by the gates
+
+Windows
+~~~~~~~
+
+A window is a half-open range of sample indices ``[first, first + width)``. For gate 0 and for every gate with
+``anchor`` at 0, ``first = start``. For a re-anchored gate, ``first = n_c + max(start, 4)``, where ``n_c`` is the
+index of the interface crossing in the same sweep. A re-anchored gate whose start is 4 or more opens on exactly
+sample ``n_c + start``. A start of 0 to 3 is raised to 4, because the gate needs four cycles to arm its window
+after the crossing, and the width is kept. If the interface gate finds no crossing, re-anchored gates never open
+in that sweep.
+
+A window is open for sample ``n`` when ``n`` lies in its range and in the sweep. Window arithmetic uses 17 bits,
+so a window can reach past sample 65,535. ``cmp_gate[g]`` is high for every sample in the open window of gate
+``g``.
+
+Results
+~~~~~~~
+
+The interface gate and every gate in crossing mode look for the first sample ``n`` in the window with
+``E(n) >= threshold``. The record then gives ``FOUND``, the amplitude ``E(n)`` and the time of flight ``64 n``.
+
+A gate in peak mode finds the largest envelope ``E(p)`` in its window, and on a tie the earliest such sample.
+``FOUND`` is set where ``E(p) >= threshold``. The amplitude is ``E(p)`` and the time of flight follows from
+parabolic interpolation.
+
+A gate whose window holds no sample of the sweep gives ``FOUND`` at 0, amplitude 0 and time of flight 0. A
+window that has not ended when the sweep ends (``first + width`` beyond the last sample) sets ``CUT``. A
+re-anchored gate without a crossing does not set ``CUT``.
+
+Time of flight
+~~~~~~~~~~~~~~
+
+A peak is interpolated from the envelope at ``p - 1``, ``p`` and ``p + 1``, with these values taken from the
+sweep whether or not they lie in the window. It is interpolated only where all of these hold:
+
+* ``p - 1`` and ``p + 1`` are samples of the sweep,
+* ``E(p) >= E(p - 1)`` and ``E(p) >= E(p + 1)``,
+* the three values are not all equal,
+* the sweep is not ``SHORT``.
+
+The denominator ``E(p-1) - 2 E(p) + E(p+1)`` is then negative, and the offset
+
+``d = (E(p-1) - E(p+1)) / (2 (E(p-1) - 2 E(p) + E(p+1)))``
+
+lies within one half sample. The time of flight is ``max(0, floor(64 (p + d)))``, with 16 integer and 6
+fraction bits, and ``INTERP`` is set. Otherwise it is ``64 p`` and ``INTERP`` is 0.
+
+For example, with ``p = 100`` and envelopes 900, 1000 and 800, ``d = -1/6`` and the time of flight is 6389
+(99 + 53/64).
+
+Each lane computes the quotient with one sequential divider. A division takes at most 9 cycles.
+
+Records
+~~~~~~~
+
+Every gate gives one record per sweep. After a sweep ends, the lane moves the four gate results into its record
+slots and sends the records to the packer in gate order, each one as soon as its division is done. The packer
+takes at most one record per cycle, in round-robin order from the lane after the one it served last, and queues
+it in a FIFO of 4 x ``NUM_LANES`` records in front of the ``cmp_rec_*`` port. Records of one lane leave in the
+order of their sweeps and gates. The order between lanes follows from the round robin and is not fixed by this
+specification.
+
+A lane holds the records of one sweep. When a sweep ends while its lane still holds records of an earlier
+sweep, the four records of the ending sweep are dropped. This sets the lane's ``LOST`` status bit and adds 4 to
+``LOST_COUNT``. A record that waits on ``cmp_rec_ready`` stays unchanged.
+
+With every sweep at least ``M`` long, no record is lost while ``cmp_rec_ready`` is low for at most ``M`` cycles
+at a time and high for at least 4 x ``NUM_LANES`` cycles between two such stalls.
+
+Bank swap
+---------
+
+The gate memory has an active and a shadow bank for every law. A ring write to the shadow bank never disturbs
+a sweep. A write of a lane mask to ``BANK_SWAP`` arms a swap for the selected lanes. When the command reaches the
+core, the block takes ``S`` as the highest sweep count that any selected lane has started, and every selected
+lane changes its active bank at the start of its sweep with count ``S + 1``. All selected lanes therefore change
+bank on the same firing, even where their starts are a few cycles apart. A second command to a lane with a swap
+pending replaces the pending target. Every record carries the bank and the sweep count of its sweep.
+
+Pipeline and latency
+--------------------
+
+The lane pipeline advances on every cycle. A cycle without an accepted sample enters the pipeline as a zero
+sample with valid low. The latency ``L`` is 16. A sample accepted at rising edge ``t`` of ``clk_core`` leaves on
+``cmp_env``, ``cmp_rf``, ``cmp_gate``, ``cmp_sos`` and ``cmp_valid`` after edge ``t + 16``, in every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Content after the edge
+   * - 0
+     - IN
+     - sample ``n``, start of sweep, law, valid and sweep tag; the TCG memory is clocked with ``{bf_law, 0}`` on a
+       start of sweep
+   * - 1
+     - ACC
+     - sample ``n`` delayed; ``acc(n)``, loaded from breakpoint 0 on a start of sweep
+   * - 2
+     - MUL
+     - partial products of ``x(n)`` with the low and high bytes of ``G(n)``
+   * - 3
+     - TCG
+     - ``y(n)``, delay-line tap 0
+   * - 10
+     - TCG
+     - ``y(n+7)`` at tap 0 and ``y(n)`` at tap 7
+   * - 11
+     - FIR1
+     - pre-subtracted pairs times coefficients
+   * - 12
+     - FIR2
+     - ``Q(n)`` and ``I(n)``
+   * - 13
+     - SQ
+     - partial squares of ``I(n)`` and ``Q(n)``
+   * - 14
+     - ENV
+     - ``E(n)``
+   * - 15
+     - CMP
+     - threshold compares, windows and gate state
+   * - 16
+     - OUT
+     - compressor port registers
+
+The four gate words of a new sweep are read in the four cycles before its first sample reaches CMP, into a
+staging set that becomes the active set when that sample arrives. The previous sweep therefore finishes with its
+own settings. An interface crossing at sample ``n_c`` is known at CMP, and sample ``n_c + 4`` reaches CMP four
+cycles later, which is why a re-anchored start below 4 is raised to 4.
+
+Memory access
+-------------
+
+Datapath reads have priority on each memory. A ring access waits for the next cycle without a datapath read. On
+the TCG memory these are the breakpoint reads, on the gate memory the four staging reads of each sweep. With
+``S >= 4`` and sweeps of at least 5 samples, a ring access waits at most 4 cycles.
+
+A ring write that meets a datapath read of the same word in one cycle is made in a later cycle, so that read
+returns the old word. A read after the cycle of the write returns the new word. A ring write to a TCG word of the
+running law takes effect for every breakpoint that is read after it. A ring write to the active bank of the gate
+memory takes effect from the next sweep whose staging reads follow it.
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain on ``ring_clk`` at 25 MHz, asynchronous to ``clk_core``. The ring station
+forwards every byte from ``ring_in`` to ``ring_out`` with a fixed latency of two ``ring_clk`` cycles and never
+holds the ring. It decodes the frames addressed to this block, and it writes read data into the fetch frames
+that the host sends for that purpose. Frames, addresses and status codes are given in *Maitland-GPE interface*.
+
+Requests cross to ``clk_core`` through a request FIFO of four entries, and read data returns through a response
+FIFO of four entries. Both have Gray-coded pointers with three-stage synchronizers. A write takes one request
+entry. A read takes one request entry and, later, one response entry, which a fetch frame returns.
+
+The request FIFO depth follows from the round trip of an entry. A request is written at the frame's end,
+reaches the core after at most 4 ``clk_core`` cycles, waits at most 4 cycles for a free memory cycle, and frees
+its entry in the ring domain 4 ``ring_clk`` cycles after that. This is at most 7 ``ring_clk`` cycles. The
+shortest frame with its idle byte takes 5 ``ring_clk`` cycles, so at most two frames are in flight, and four
+entries leave room for a response FIFO that is full. A frame that finds the request FIFO full is dropped and
+reported in the next fetch.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk_core``
+     - 120 MHz (8.333 ns)
+     - port at the middle of the north edge
+   * - ``ring_clk``
+     - 25 MHz (40 ns)
+     - port on the north edge, asynchronous to ``clk_core``
+
+Every register group sits behind a clock-gate wrapper around ``sg13g2_slgcp_1``, whose test enable is
+``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight. Configuration, gate
+state and record slots are gated by their load enables. Every path between the clocks goes through a request
+or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
+
+The memories' clock pins are balanced with the lane registers. The TCG memory ends a port path through the
+breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock arrival, and no useful
+skew is planned on any memory.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously and released through a
+two-flop synchronizer on its own clock. Each is also asserted asynchronously in the other domain's crossing
+logic and released there through a synchronizer on that domain's clock. A reset of either side therefore empties
+both crossing FIFOs on both sides at the same instant, so that a pointer cleared by the reset can never be seen
+as new data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Lanes, packer, registers and core-side crossing logic return to their reset state. Lanes are disabled,
+       ``bf_ready``, ``cmp_valid`` and ``cmp_rec_valid`` are low. Both FIFOs are emptied, and a request that the
+       core has taken but not yet executed is dropped. A read that was pending returns ``ABORTED``. The ring
+       station keeps forwarding bytes, and fetch frames report the core reset.
+   * - ``ring_rst_n``
+     - The ring station and the ring-side crossing logic return to their reset state, and ``ring_out_valid``
+       is low. Both FIFOs are emptied, and a request that the core has taken but not yet executed is dropped.
+       Lanes, registers and records are not disturbed.
+   * - both
+     - Both effects.
+
+No request is executed twice, or with values that the ring did not send. Memory contents survive both resets.
+Each reset must be held low for at least 120 ns (three ``ring_clk`` periods). ``bf_ready`` rises on the third
+``clk_core`` edge after ``core_rst_n`` is released. In ``test_mode`` the reset synchronizers are bypassed, so that
+the tester controls every reset directly.
+
+Test
+----
+
+Full scan uses mux-D flip-flops, stitched by location into eight chains of equal length (within one flip-flop)
+between ``scan_in[7:0]`` and ``scan_out[7:0]``. In shift mode both clocks run at 25 MHz and are timed as one
+synchronous pair. The ``ring_clk`` flip-flops lie at the head of chain 7, followed by a lockup latch ahead of
+its ``clk_core`` flip-flops. No chain ends on the first stage of a synchronizer. The memories are disabled while
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` 120 MHz, ``ring_clk`` 25 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz, one synchronous pair
