@@ -65,7 +65,7 @@ Minimum lengths
 
 A sweep must hold at least 4 samples, because its four gate words are read in four cycles and the Hilbert
 filter separates sweeps by a 2-bit tag. Shorter sweeps still give four records each, but their gate results are
-undefined.
+undefined, and so are the envelopes of samples within 7 samples of them.
 
 The minimum sweep length ``M`` is 48 samples. It is the sum of the lane's work per sweep, counted in cycles:
 
@@ -80,7 +80,7 @@ The minimum sweep length ``M`` is 48 samples. It is the sum of the lane's work p
      - 1
    * - three divisions of at most 9 cycles
      - 27
-   * - 4 x ``NUM_LANES`` record slots in the packer, for up to four lanes
+   * - 4 x ``NUM_LANES`` record slots in the packer, taken for four lanes
      - 16
    * - total
      - 48
@@ -204,23 +204,24 @@ sample ``n_c + start``. A start of 0 to 3 is raised to 4, because the gate needs
 after the crossing, and the width is kept. If the interface gate finds no crossing, re-anchored gates never open
 in that sweep.
 
-A window is open for sample ``n`` when ``n`` lies in its range and in the sweep. Window arithmetic uses 17 bits,
-so a window can reach past sample 65,535. ``cmp_gate[g]`` is high for every sample in the open window of gate
-``g``.
+A window is open for sample ``n`` when ``n`` lies in its range and in the sweep. Window arithmetic is exact (18
+bits), so a window can reach past sample 65,535. ``cmp_gate[g]`` is high for every sample in the open window of
+gate ``g``.
 
 Results
 ~~~~~~~
 
 The interface gate and every gate in crossing mode look for the first sample ``n`` in the window with
 ``E(n) >= threshold``. The record then gives ``FOUND``, the amplitude ``E(n)`` and the time of flight ``64 n``.
+Without such a sample, ``FOUND``, the amplitude and the time of flight are 0.
 
 A gate in peak mode finds the largest envelope ``E(p)`` in its window, and on a tie the earliest such sample.
 ``FOUND`` is set where ``E(p) >= threshold``. The amplitude is ``E(p)`` and the time of flight follows from
 parabolic interpolation.
 
-A gate whose window holds no sample of the sweep gives ``FOUND`` at 0, amplitude 0 and time of flight 0. A
-window that has not ended when the sweep ends (``first + width`` beyond the last sample) sets ``CUT``. A
-re-anchored gate without a crossing does not set ``CUT``.
+A gate whose window holds no sample of the sweep gives ``FOUND`` at 0, amplitude 0 and time of flight 0. For a
+sweep of ``N`` samples, ``CUT`` is set where ``first + width > N``, also for an empty window. A re-anchored gate
+without a crossing does not set ``CUT``.
 
 Time of flight
 ~~~~~~~~~~~~~~
@@ -269,8 +270,10 @@ The gate memory has an active and a shadow bank for every law. A ring write to t
 a sweep. A write of a lane mask to ``BANK_SWAP`` arms a swap for the selected lanes. When the command reaches the
 core, the block takes ``S`` as the highest sweep count that any selected lane has started, and every selected
 lane changes its active bank at the start of its sweep with count ``S + 1``. All selected lanes therefore change
-bank on the same firing, even where their starts are a few cycles apart. A second command to a lane with a swap
-pending replaces the pending target. Every record carries the bank and the sweep count of its sweep.
+bank on the same firing, even where their starts are a few cycles apart. Counts are compared modulo 256: ``S``
+is the count of a selected lane that no other selected lane leads by 1 to 127. A second command to a lane with a
+swap pending replaces the pending target, and enabling a lane clears its pending swap. Every record carries the
+bank and the sweep count of its sweep.
 
 Pipeline and latency
 --------------------

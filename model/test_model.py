@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import sys
+
+import gpe_model as model
+from gpe_model import GateSetup
+
+failures = []
+
+
+def check(name, got, expected):
+    if got == expected:
+        print(f"  ok    {name}")
+    else:
+        print(f"  FAIL  {name}: got {got!r}, expected {expected!r}")
+        failures.append(name)
+
+
+def flat_law(gain, slope=0):
+    return [(gain, slope)] * 16
+
+
+def line(*lanes):
+    """One stimulus cycle, idle on every lane not given."""
+    idle = (0, 0, 0, 0)
+    return tuple(lanes[i] if i < len(lanes) else idle for i in range(model.NUM_LANES))
+
+
+def unity_config(lanes=model.NUM_LANES):
+    config = model.Config(num_lanes=lanes)
+    for lane in range(lanes):
+        for law in range(32):
+            for k in range(16):
+                config.write(model.tcg_address(lane, law, k), model.tcg_word(256, 0))
+            for bank in range(2):
+                for gate in range(4):
+                    config.write(model.gate_address(lane, bank, law, gate),
+                                 GateSetup(start=0, width=8, threshold=1).encode())
+    return config
+
+
+def test_time_of_flight():
+    # Interpolate the specified example
+    env = [0] * 99 + [900, 1000, 800, 0]
+    check("p=100 with 900/1000/800 gives 6389", model.time_of_flight(env, 100, False), (6389, 1))
+
+    # Interpolate both skews
+    env = [0] * 9 + [600, 1000, 900, 0]
+    check("right skew, d=+3/10, gives 659", model.time_of_flight(env, 10, False), (659, 1))
+    env = [0] * 9 + [1000, 1000, 200, 0]
+    check("equal left neighbour, d=-1/2", model.time_of_flight(env, 10, False), (608, 1))
+
+    # Refuse the unsafe cases
+    env = [0] * 10 + [1000, 900, 800, 700]
+    check("linear fall is not interpolated", model.time_of_flight(env, 11, False), (704, 0))
+    env = [0] * 10 + [1000, 900, 790, 700]
+    check("falling edge is not interpolated", model.time_of_flight(env, 11, False), (704, 0))
+    env = [0] * 10 + [500, 500, 500, 0]
+    check("flat peak is not interpolated", model.time_of_flight(env, 11, False), (704, 0))
+    env = [900, 1000, 800]
+    check("peak at sample 0", model.time_of_flight([1000, 800, 0], 0, False), (0, 0))
+    check("peak at the last sample", model.time_of_flight(env, 2, False), (128, 0))
+    check("short sweep is not interpolated", model.time_of_flight([0, 900, 1000, 800], 2, True), (128, 0))
+
+
+def test_clipped_echo():
+    rf = [32767] * 8 + [-32768] * 8
+    quad = model.quadrature(rf)
+    check("Q saturates at the clip transition", quad[7], 32767)
+    check("Q at the sweep's last sample", quad[15], -30223)
+    check("envelope at sample 7", model.envelope(rf[7], quad[7]), 8388096)
+    check("envelope at sample 8", model.envelope(rf[8], quad[8]), 8388352)
+
+
+def test_tcg_multiply():
+    check("gain 2.0 saturates high", model.tcg_output(20000, 512 << 8), 32767)
+    check("gain 2.0 saturates low", model.tcg_output(-20000, 512 << 8), -32768)
+    check("gain 1.0 passes the sample", model.tcg_output(-1234, 256 << 8), -1234)
+    check("+1.5 rounds to 2", model.tcg_output(3, 128 << 8), 2)
+    check("-1.5 rounds to -1", model.tcg_output(-3, 128 << 8), -1)
+    check("-0.5 rounds to 0", model.tcg_output(-1, 128 << 8), 0)
+    check("accumulator bits 7:0 are dropped", model.tcg_output(256, (256 << 8) + 255), 256)
+
+
+def test_accumulator_clamp():
+    # Rise past the top in the last segment
+    law = flat_law(256)
+    law[15] = (51200, 655)
+    acc = model.tcg_accumulator(law, 4, 60 + 5700)
+    check("last segment starts at 200.0", acc[60], 13107200)
+    check("one step below the limit", acc[60 + 5603], 16777165)
+    check("clamped at the top", acc[60 + 5604], 16777215)
+    check("held at the top", acc[-1], 16777215)
+    check("gain at the top", acc[-1] >> 8, 65535)
+
+    # Fall past zero in the first segment
+    law = flat_law(256)
+    law[0] = (128, -1000)
+    acc = model.tcg_accumulator(law, 64, 70)
+    check("falling slope before zero", acc[32], 768)
+    check("clamped at zero", acc[33], 0)
+    check("held at zero", acc[63], 0)
+    check("breakpoint 1 reloads", acc[64], 65536)
+
+
+def test_breakpoint_spacing():
+    law = [((k + 1) * 256, 1) for k in range(16)]
+    acc = model.tcg_accumulator(law, 2, 70)
+    check("spacing 2 acts as 4, sample 3", acc[3], 65539)
+    check("spacing 2 acts as 4, sample 4", acc[4], 131072)
+    acc = model.tcg_accumulator(law, 5, 90)
+    check("spacing 5, breakpoint 15 at sample 75", acc[75], 16 * 65536)
+    check("index stops at 15", acc[80], 16 * 65536 + 5)
+
+
+def test_reanchor():
+    env = [0] * 50 + [600] * 20 + [0] * 130
+    setups = [GateSetup(start=10, width=90, threshold=500, crossing=1)]
+    setups += [GateSetup(start=start, width=10, threshold=0, crossing=1, anchor=1) for start in (3, 4, 5)]
+    results, flags = model.evaluate_gates(env, setups, False)
+    check("interface crossing", (results[0].found, results[0].time_of_flight), (1, 3200))
+    check("start 3 is raised to 4", results[1].time_of_flight, 64 * 54)
+    check("start 4 opens on n_c+4", results[2].time_of_flight, 64 * 54)
+    check("start 5 opens on n_c+5", results[3].time_of_flight, 64 * 55)
+    check("flags at n_c+3", flags[53], 0b0001)
+    check("flags at n_c+4", flags[54], 0b0111)
+    check("flags at n_c+5", flags[55], 0b1111)
+    check("flags after start 3 closes", flags[64], 0b1001)
+
+    # Leave anchored gates closed without a crossing
+    env = [0] * 200
+    setups[0] = GateSetup(start=300, width=10, threshold=500, crossing=1)
+    results, flags = model.evaluate_gates(env, setups, False)
+    check("interface window beyond the sweep is cut",
+          (results[0].found, results[0].cut, results[0].time_of_flight), (0, 1, 0))
+    check("anchored gates without a crossing",
+          [(r.found, r.cut, r.amplitude, r.time_of_flight) for r in results[1:]], [(0, 0, 0, 0)] * 3)
+    check("no flags without a crossing", max(flags), 0)
+
+
+def test_peak_ties():
+    env = [0, 10, 50, 50, 20, 50, 0]
+    setups = [GateSetup(width=0)] + [GateSetup(start=1, width=6, threshold=50)] * 3
+    results, _ = model.evaluate_gates(env, setups, False)
+    check("earliest of equal peaks", results[1].time_of_flight, 64 * 2 + 32)
+    check("peak equal to threshold is found", results[1].found, 1)
+
+
+def test_sweep_separation():
+    config = unity_config()
+    stimulus = [line((1, 1 if n == 0 else 0, 0, 0)) for n in range(60)]
+    stimulus += [line((1, 1 if n == 0 else 0, 1, 1000)) for n in range(60)]
+    stimulus += [line()] * 4
+    result = model.run(config, stimulus)
+    check("last sample of the zero sweep", result.outputs[59][0], (1, 0, 0, 0, 0))
+    check("first sample of the next sweep", result.outputs[60][0][:4], (1, 1, 7226, 1000))
+    check("its quadrature", model.quadrature(result.sweeps[0][1].rf)[0], -922)
+    check("idle cycle after the sweep", result.outputs[120][0], (0, 0, 0, 0, 0))
+
+
+def test_sweep_rules():
+    config = unity_config()
+    stimulus = [line((1, 0, 0, 5))]
+    stimulus += [line((1, 1 if n == 0 else 0, 0, 5)) for n in range(8)]
+    stimulus += [line((1, 1, 0, 5))] * 255 + [line()]
+    result = model.run(config, stimulus)
+    check("orphan sample is dropped", result.outputs[0][0], (0, 0, 0, 0, 0))
+    check("orphan status", result.status.orphan, 0b001)
+    counts = [sweep.count for sweep in result.sweeps[0]]
+    check("first sweep has count 1", counts[0], 1)
+    check("count wraps to 0", counts[-1], 0)
+    check("short status", result.status.short, 0b001)
+
+    stimulus = [line((1, 1 if n == 0 else 0, 0, 1)) for n in range(model.MAX_SWEEP + 1)]
+    sweeps, _, status = model.split_sweeps(config, stimulus)
+    check("sweep ends at 65536 samples", len(sweeps[0][0].samples), 65536)
+    check("next sample is an orphan", status.orphan, 0b001)
+
+
+def test_record_layout():
+    word = model.pack_record(lane=2, gate=3, bank=1, sweep=0xA5, found=1, interp=0, cut=1, short=0,
+                             crossing=1, amplitude=0x123456, time_of_flight=0x2ABCDE)
+    check("record bit layout", f"{word:016x}", "bd2d448d15aabcde")
+    check("record fields read back", model.unpack_record(word)["sweep"], 0xA5)
+
+
+def test_packer_drop():
+    config = unity_config()
+    stimulus = []
+    for sweep in range(3):
+        stimulus += [line(*[(1, 1 if n == 0 else 0, 0, 100)] * 3) for n in range(60)]
+    stimulus += [line()] * 200
+    result = model.run(config, stimulus, ready=lambda cycle: cycle > 400)
+    check("each lane keeps two sweeps", [len(records) for records in result.records], [8, 8, 8])
+    check("third sweep is lost", result.status.lost_count, 12)
+    check("lost status", result.status.lost, 0b111)
+    sweeps = [model.unpack_record(r)["sweep"] for r in result.records[1]]
+    check("lane order kept", sweeps, [1] * 4 + [2] * 4)
+
+
+def test_bank_swap():
+    config = unity_config()
+    stimulus = []
+    for sweep in range(4):
+        stimulus += [line((1, 1 if n == 0 else 0, 0, 7), (1, 1 if n == 0 else 0, 0, 7),
+                          (1, 1 if n == 0 else 0, 0, 7)) for n in range(60)]
+        if sweep == 1:
+            # Lane 1 lags by one sweep when the command arrives
+            stimulus[-60:] = [(a, (0, 0, 0, 0), b) for a, _, b in stimulus[-60:]]
+    stimulus += [line()] * 4
+    result = model.run(config, stimulus, swaps=[(100, 0b011)])
+    banks = [[sweep.bank for sweep in lane] for lane in result.sweeps]
+    check("lane 0 changes at count 3", banks[0], [0, 0, 1, 1])
+    check("lane 1 changes at count 3", banks[1], [0, 0, 1])
+    check("lane 2 keeps its bank", banks[2], [0, 0, 0, 0])
+
+
+def main():
+    tests = [test_time_of_flight, test_clipped_echo, test_tcg_multiply, test_accumulator_clamp,
+             test_breakpoint_spacing, test_reanchor, test_peak_ties, test_sweep_separation,
+             test_sweep_rules, test_record_layout, test_packer_drop, test_bank_swap]
+    for test in tests:
+        print(test.__name__)
+        test()
+    if failures:
+        print(f"FAIL: {len(failures)} checks failed")
+        return 1
+    print("PASS: all checks")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
