@@ -272,9 +272,11 @@ header.
      - the station replaces the nine data bytes with a status byte and eight bytes of read data
 
 Every frame leaves on ``ring_out`` two ``ring_clk`` cycles after it enters, byte for byte, whatever its station
-address. Only the data bytes of a fetch frame addressed to this block are replaced. A write or read frame
-addressed to this block is checked at its end. It is dropped, and reported in the next fetch, if its length is
-not ``4 + N``, if ``N`` does not match the address, or if the address is not mapped.
+address. Only the data bytes of a fetch frame addressed to this block are replaced. A frame addressed to this
+block is checked at its end. It is dropped, and reported in the next fetch (bit 6), if its operation is unknown,
+if its length is not ``4 + N``, if ``N`` does not match the operation or the address, or if the address is not
+mapped. A fetch frame takes its answer at byte 4, so a fetch frame that ends early loses that answer and is
+reported as malformed.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -310,8 +312,12 @@ read 8.
    * - 7
      - 0
 
-Each read gives exactly one fetch answer, either its data or ``ABORTED``, in the order of the reads. The sticky
-bits 3, 4 and 6 are cleared when a fetch frame reports them.
+Each read that the station accepts gives exactly one fetch answer, either its data or ``ABORTED``, in the order
+of the reads. A read frame that is dropped because the request FIFO is full gives no answer and sets bit 3. A
+read that arrives while the core is in reset answers ``ABORTED``, and a write that arrives then is dropped, which
+bits 4 and 5 report. A fetch answers code 0 while an accepted read is still on its way, so you fetch again. The
+sticky bits 3, 4 and 6 are cleared when a fetch frame reports them. Bit 4 is set once the core reset has been
+seen for two ``ring_clk`` cycles.
 
 Registers
 ---------
@@ -361,7 +367,9 @@ Registers
      - 0
      - bits 7:0 count of the last sweep that lane ``i`` started
 
-Unused register addresses read as 0 and ignore writes. Bits for lanes that do not exist read as 0.
+Unused register addresses read as 0 and ignore writes. Bits for lanes that do not exist read as 0. A status event
+in the same cycle as a write that clears its bit leaves the bit set. A write to ``LOST_COUNT`` clears it, and
+records dropped in that cycle are then counted.
 
 Where requests meet
 -------------------

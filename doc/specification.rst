@@ -355,8 +355,8 @@ entry. A read takes one request entry and, later, one response entry, which a fe
 The request FIFO depth follows from the round trip of an entry. A request is written at the frame's end,
 reaches the core after at most 4 ``clk_core`` cycles, waits at most 4 cycles for a free memory cycle, and frees
 its entry in the ring domain 4 ``ring_clk`` cycles after that. This is at most 7 ``ring_clk`` cycles. The
-shortest frame with its idle byte takes 5 ``ring_clk`` cycles, so at most two frames are in flight, and four
-entries leave room for a response FIFO that is full. A frame that finds the request FIFO full is dropped and
+shortest frame (a read, four bytes) with its idle byte takes 5 ``ring_clk`` cycles, so at most two frames are in
+flight, and four entries leave room for a response FIFO that is full. A frame that finds the request FIFO full is dropped and
 reported in the next fetch.
 
 Clocks

@@ -1,0 +1,114 @@
+Maitland-GPE design review
+==========================
+
+The plan was reviewed before design work by reading the requirements and the plan only. Each row gives a
+failing case that the review showed, its severity, the fix now in the specification, and the test or run that
+covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Rows R1 to R10 come from the first
+review of the plan, rows S1 to S5 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Breakpoint 0 of a new law was read from the IN register, so the first samples of a sweep were scaled by
+       the previous law's last gain (gain 40.0 against 1.0 saturates sample 0 = 1000).
+     - serious
+     - Breakpoint 0 is addressed from ``bf_law`` at the port in the accepting cycle, captured at edge 1, and
+       the sample waits one stage before the multiply. L = 16.
+     - ``test=review``
+   * - R2
+     - A clipped echo drives the Hilbert sum to about twice full scale and Q wrapped. A rising last slope
+       wrapped the gain accumulator.
+     - serious
+     - Q is rounded and saturated. The accumulator clamps at 0 and 2^24 - 1, and the breakpoint index stops at
+       15.
+     - ``test=review``
+   * - R3
+     - A peak on a window's first sample on a falling tail gave an offset of -10.5 samples, and a linear tail
+       divided by zero.
+     - serious
+     - Interpolation only where the peak is at least both neighbours, not all three equal, neighbours inside
+       the sweep and the sweep not short. Otherwise fraction 0 and ``INTERP`` clear. The divider asserts a
+       positive denominator.
+     - ``test=review``, divider assertion
+   * - R4
+     - Truncating the offset before adding the index gives 99 + 54/64 for p = 100 with 900, 1000, 800.
+     - minor
+     - The time of flight is ``floor(64 (p + d))`` (99 + 53/64).
+     - ``test=review``, model self-test
+   * - R5
+     - A following start of sweep within about 11 samples overwrote the staging set, and short sweeps built a
+       divider backlog.
+     - serious
+     - The gate words are read in the four cycles before the first sample reaches CMP. Minimum sweep length 48
+       is derived in the specification, shorter sweeps are flagged ``SHORT`` and skip interpolation. Three
+       lanes of 4-sample sweeps make three records a cycle against a packer that takes one, so the excess is
+       dropped and counted rather than kept.
+     - ``test=review`` (every sweep's four records delivered or counted in ``LOST_COUNT``)
+   * - R6
+     - A ring reset during a request let the core write 0 to word 0, and a core reset could be missed by the
+       ring, which then repeated the request.
+     - serious
+     - Each reset asserts the crossing logic of both domains asynchronously, empties both FIFOs and drops a
+       request not yet executed. Reads that a reset ends answer ``ABORTED`` once.
+     - ``test=resets``
+   * - R7
+     - A single-entry crossing lost the second of two back-to-back short frames.
+     - serious
+     - Request and response FIFOs of four entries, depth derived from the round trip and the shortest frame.
+       A frame that finds the FIFO full is reported.
+     - ``test=ring``
+   * - R8
+     - Per-lane swaps armed 240 ns apart split a firing between two setups.
+     - serious
+     - One command with a lane mask, applied at sweep count S + 1. Records carry bank and sweep count.
+     - ``test=ring``
+   * - R9
+     - The band under the TCG memory needs 352 um in a 350 um band and leaves no capture rows.
+     - serious
+     - The floorplan script sums each band from the LEF sizes and fails on overflow, keeps six capture rows
+       and one or two rows per slice.
+     - floorplan script, ``check-floorplan``, slice figure
+   * - R10
+     - Memory input hold is up to 1.16 ns at the tree's slew, and a useful-skew memory clock would break the
+       port-skew limit.
+     - minor
+     - No useful skew on memories, bit masks tied, capture channels keep rows for hold cells.
+     - post-route hold at both corners (not yet run)
+   * - S1
+     - A cleared write pointer could reach the core a cycle before the reset, so an old request entry was
+       executed again.
+     - serious
+     - Both resets assert the crossing logic of both domains asynchronously and at the same instant, so no
+       cleared pointer is compared with a live one. Pointers use three synchronizer stages.
+     - ``test=resets``
+   * - S2
+     - The continuous delay line mixed samples of adjacent sweeps into Q and made false echoes.
+     - serious
+     - A 2-bit sweep tag travels with each sample, and taps of another sweep count as 0.
+     - ``test=workload``, ``test=review``
+   * - S3
+     - Without a defined end of sweep, a gate of the last sweep of a scan never closed, and a valid gap put a
+       zero into the filter.
+     - serious
+     - A sweep ends at the first cycle without a sample. A sample outside a sweep is dropped and flagged
+       ``ORPHAN``.
+     - ``test=gates``
+   * - S4
+     - A core reset between lane starts left the lanes' sweep counts one apart for good.
+     - serious
+     - Lanes are disabled after a core reset and are enabled together by one ring write, which clears their
+       counts.
+     - ``test=resets``
+   * - S5
+     - A stalled record stream had no storage bound or defined outcome.
+     - serious
+     - Packer FIFO of 4 x ``NUM_LANES`` records, one sweep of records per lane, a stated longest stall, dropped
+       records counted in ``LOST_COUNT``, a waiting record held stable.
+     - ``test=stall``
