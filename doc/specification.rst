@@ -49,8 +49,8 @@ high and ``bf_sos`` low. The sweep ends at the first cycle in which one of these
 * the sweep already holds 65,536 samples,
 * the lane is disabled.
 
-A sample with ``bf_valid`` high and ``bf_sos`` low that arrives outside a sweep is dropped and sets the lane's
-``ORPHAN`` status bit. The samples of a sweep are numbered from 0, and the sample index has 16 bits.
+A sample with ``bf_valid`` high and ``bf_sos`` low that arrives outside a sweep of an enabled lane, the
+65,537th sample among them, is dropped and sets the lane's ``ORPHAN`` status bit. The samples of a sweep are numbered from 0, and the sample index has 16 bits.
 
 A lane counts its sweeps in an 8-bit sweep count, which wraps. The count is cleared when the lane is enabled,
 and the first sweep after that has count 1. Lanes that are enabled by one write of ``LANE_ENABLE`` therefore
@@ -94,7 +94,8 @@ Time-corrected gain
 
 The gain is held in a 24-bit accumulator ``acc`` in Q8.16 format. The 16 breakpoints of the sweep's law are
 equally spaced by ``S`` samples, where ``S`` is the lane's ``TCG_SPACING`` register. Values of ``S`` below 4 act
-as 4. Breakpoint ``k`` applies from sample ``k S``. Breakpoint 15 applies to the end of the sweep.
+as 4. Breakpoint ``k`` applies from sample ``k S``. Breakpoint 15 applies to the end of the sweep. You change
+``TCG_SPACING`` between sweeps, because a change during a sweep takes effect only at a later segment boundary.
 
 For sample ``n`` of a sweep, with ``g_k`` and ``s_k`` the gain and slope of breakpoint ``k``:
 
@@ -144,7 +145,7 @@ With the quantized set the magnitude response lies within 2.8% of unity from 0.0
 The generator in ``model/hilbert_design.py`` designs the set and measures this response.
 
 The filter treats each sweep as if it were surrounded by zeros. A tap whose sample belongs to another sweep, or
-to no sweep, counts as 0. The in-phase and quadrature parts of sample ``n`` are
+to no sweep, counts as 0, and so ``I`` and ``Q`` of a cycle without a sample are 0. The in-phase and quadrature parts of sample ``n`` are
 
 ``I(n) = y(n)``
 
@@ -297,7 +298,7 @@ sample with valid low. The latency ``L`` is 16. A sample accepted at rising edge
      - sample ``n`` delayed; ``acc(n)``, loaded from breakpoint 0 on a start of sweep
    * - 2
      - MUL
-     - partial products of ``x(n)`` with the low and high bytes of ``G(n)``
+     - products of ``x(n)`` with the low byte (rounded, shifted by 8) and the high byte of ``G(n)``
    * - 3
      - TCG
      - ``y(n)``, delay-line tap 0
@@ -312,7 +313,7 @@ sample with valid low. The latency ``L`` is 16. A sample accepted at rising edge
      - ``Q(n)`` and ``I(n)``
    * - 13
      - SQ
-     - partial squares of ``I(n)`` and ``Q(n)``
+     - partial squares of ``Q(n)``, with ``I(n)^2`` formed from the centre tap at edges 11 and 12
    * - 14
      - ENV
      - ``E(n)``
