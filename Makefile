@@ -1,0 +1,54 @@
+# Maitland-GPE build
+
+.DEFAULT_GOAL := test
+
+include flow/flow.mk
+-include tools/checks.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/maitland_gpe.toml
+PYTHON ?= python3
+STAMPS := build/stamps
+
+.PHONY: test model-test cases bench ci-signoff synth equivalence early signoff FORCE
+
+# Stamp the content of a stage's inputs, so that a fresh checkout with an old
+# build folder redoes only the stages whose inputs really changed
+$(STAMPS)/synthesis.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL_SOURCES) constraints/func.sdc tools/synthesis.tcl tools/tools.mk | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synthesis.sha
+	$(SYNTHESIZE)
+
+# Equivalence of the synthesized netlist with the RTL
+equivalence: $(SYNTH_NETLIST)
+	$(call EQUIVALENCE,$(SYNTH_NETLIST),build/equiv)
+
+# Reference model self-test, and the committed cases against their generator
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --directory build/cases
+	diff -r build/cases tests/cases
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Testbench on the RTL, with mutants, through the sign-off command
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+
+# Constraints and placement of the placed design, before routing
+early: $(RESULTS)/3_3_place_gp.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
+
+# Checks that run on every landing
+test: model-test ci-signoff ci-place equivalence early

@@ -1,0 +1,64 @@
+# Maitland-GPE scan shift mode
+
+# Clocks
+# The tester drives both clock ports at the shift rate and in phase, so the
+# two clocks are timed as one synchronous pair through the lockup latch.
+set shift_period 40.0
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Use the built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test controls on
+# Shift selects the scan inputs of every flip-flop, opens every clock gate and
+# hands the resets to the tester.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set ring_outside [at_mean_arrival ring_clk]
+set shift_budget [expr {0.4 * $shift_period}]
+
+# Beamformer and compressor ports
+set core_inputs [get_ports {bf_valid bf_sos bf_law bf_data cmp_rec_ready}]
+set core_outputs [get_ports {bf_ready cmp_valid cmp_sos cmp_env cmp_rf cmp_gate cmp_rec_valid cmp_rec_data}]
+set_input_delay {*}$core_outside -max $shift_budget $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max $shift_budget $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# Register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data}]
+set_input_delay {*}$ring_outside -max $shift_budget $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max $shift_budget $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# Resets and test ports
+set core_test_inputs [get_ports {core_rst_n ring_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max $shift_budget $core_test_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
+# Chain 7 starts on the ring_clk flip-flops.
+set_input_delay {*}$ring_outside -max $shift_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core_outside -max $shift_budget [get_ports scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out]
