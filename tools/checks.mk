@@ -1,0 +1,92 @@
+# Own checks that run the simulator or the router
+
+CHECKS_DIR ?= build/checks
+CHECK_SCRIPTS := signoff/checks
+
+# Kit models for simulation
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog
+MEMORY_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog
+
+# Write the argument file of a testbench on the RTL or a netlist, with the
+# functional memory models and the kit's cells as a library:
+# $(call SIMULATION_FILES,FILE,DESIGN,TESTBENCH,INCLUDE FOLDER)
+SIMULATION_FILES = mkdir -p $(dir $(1)) && printf '%s\n' +define+FUNCTIONAL $(addprefix +incdir+,$(4)) $(2) \
+	$(foreach memory,$(MEMORIES),$(MEMORY_MODELS)/$(memory).v) \
+	$(MEMORY_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	'-v $(CELL_MODELS)/sg13g2_stdcell.v' $(CELL_MODELS)/sg13g2_udp.v $(3) > $(1)
+
+# Run a testbench: $(call SIMULATE,FILE,TOP,SEED,LOG,PASS LINE)
+# Cells run without their timing. A run passes on exit status 0 and its pass line.
+SIMULATE = { $(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads 2 --seed $(3) +seed=$(3) 2>&1; \
+	echo $$? > $(4).status; } | tee $(4); test "$$(cat $(4).status)" = 0 && grep -q '^$(5)' $(4)
+
+# Run an OpenROAD script in the router: $(call ROUTER_RUN,SETTINGS,SCRIPT,LOG,PASS LINE)
+ROUTER_RUN = { env $(1) $(PLACE_ROUTE_EXE) -exit $(2) 2>&1; echo $$? > $(3).status; } | tee $(3); \
+	test "$$(cat $(3).status)" = 0 && grep -q '^$(4)' $(3)
+
+# Write a database of the flow as DEF for the checks that read one. The
+# database is no prerequisite, so that a check never starts the flow.
+$(CHECKS_DIR)/layout/%.def: FORCE
+	@mkdir -p $(@D)
+	@test -f $(RESULTS)/$*.odb || { echo "no database at $(RESULTS)/$*.odb"; exit 1; }
+	@$(call ROUTER_RUN,LAYOUT_ODB=$(RESULTS)/$*.odb LAYOUT_DEF=$@,$(CHECK_SCRIPTS)/write_layout.tcl,$(@D)/write_$*.log,wrote)
+
+.PHONY: FORCE check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-final check-scan check-clocks
+
+# Reset from an unknown state, on the RTL and on a netlist
+RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_NAME ?= synth
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/reset_x/rtl.f,$(RTL_SOURCES),tests/reset_x/reset_x_tb.sv)
+	@for seed in $(RESET_X_SEEDS); do \
+	  echo "Reset from X on the RTL, seed $$seed"; \
+	  $(call SIMULATE,$(CHECKS_DIR)/reset_x/rtl.f,reset_x_tb,$$seed,$(CHECKS_DIR)/reset_x/rtl_$$seed.log,RESET-X PASS) \
+	    || exit 1; \
+	done
+
+check-reset-x-netlist:
+	@test -f $(RESET_X_NETLIST) || { echo "RESET-X FAIL no netlist at $(RESET_X_NETLIST)"; exit 1; }
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME).f,$(RESET_X_NETLIST),tests/reset_x/reset_x_tb.sv)
+	@for seed in $(RESET_X_SEEDS); do \
+	  echo "Reset from X on $(RESET_X_NETLIST), seed $$seed"; \
+	  $(call SIMULATE,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME).f,reset_x_tb,$$seed,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME)_$$seed.log,RESET-X PASS) \
+	    || exit 1; \
+	done
+
+check-reset-x-final:
+	@$(MAKE) --no-print-directory check-reset-x-netlist RESET_X_NETLIST=$(FINAL_NETLIST) RESET_X_NAME=final
+
+# Scan shift through every chain of a stitched netlist. The netlist is
+# written from the layout database unless SCAN_NETLIST names one.
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_CHAIN_REPORT ?= $(RESULTS)/scan_chains.txt
+SCAN_NETLIST ?=
+SCAN_CHAIN_COUNT := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
+SCAN_SIMULATED = $(or $(SCAN_NETLIST),$(CHECKS_DIR)/scan/maitland_gpe.v)
+
+check-scan:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(if $(SCAN_NETLIST),true,test -f $(SCAN_ODB) || { echo "SCAN-SHIFT FAIL no database at $(SCAN_ODB)"; exit 1; })
+	@$(if $(SCAN_NETLIST),true,$(call ROUTER_RUN,LAYOUT_ODB=$(SCAN_ODB) LAYOUT_NETLIST=$(SCAN_SIMULATED),$(CHECK_SCRIPTS)/write_layout.tcl,$(CHECKS_DIR)/scan/write_netlist.log,wrote))
+	@tclsh $(CHECK_SCRIPTS)/scan_chains.tcl $(SCAN_CHAIN_REPORT) $(SCAN_CHAIN_COUNT) $(CHECKS_DIR)/scan/scan_chains.svh
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/scan/scan.f,$(SCAN_SIMULATED),tests/scan_shift/scan_shift_tb.sv,$(CHECKS_DIR)/scan)
+	@$(call SIMULATE,$(CHECKS_DIR)/scan/scan.f,scan_shift_tb,1,$(CHECKS_DIR)/scan/scan_shift.log,SCAN-SHIFT PASS)
+
+# Clock tree report at the slow and the fast corner, each in a session of its own
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+FAST_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
+CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@$(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_CORNER=slow CLOCK_LIBERTY="$(SLOW_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_SLOW),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/slow.log,CLOCK-REPORT PASS)
+	@$(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_CORNER=fast CLOCK_LIBERTY="$(FAST_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_FAST),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/fast.log,CLOCK-REPORT PASS)
