@@ -3,7 +3,8 @@
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
--include tools/checks.mk
+include tools/checks.mk
+include signoff/checks/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml

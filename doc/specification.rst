@@ -440,3 +440,80 @@ its ``clk_core`` flip-flops. No chain ends on the first stage of a synchronizer.
      - 1
      - 1
      - both 25 MHz, one synchronous pair
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as it is tall. Its area follows from the synthesized netlist: the standard
+cells, with every flip-flop counted at the area of its scan twin, and the six SRAMs fill 54% of the core. The
+floorplan script computes this from the netlist and the LEF sizes, so the outline was fixed at the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells with scan flip-flops (9,357 flip-flops)
+     - 862,849 um2
+   * - six SRAMs
+     - 518,701 um2
+   * - die
+     - 2,298.24 x 1,149.12 um
+   * - core offsets (left, bottom, right, top)
+     - 10.08, 11.34, 10.08, 11.34 um
+   * - rows
+     - 298 rows of 3.78 um
+   * - starting utilization
+     - 53.84%
+
+The three lanes are horizontal bands, lane 0 to the south. Each band holds, from south to north, the 16 bit
+slices of the TCG, Hilbert and envelope registers, a capture channel, and the lane's two SRAMs in R0 with their
+pins facing south. The TCG memory sits at the west end above the TCG stage, the gate memory at the east end above
+the gate unit. The floorplan script sums every band from the LEF sizes and stops on an overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band item
+     - Rows
+     - Height (um)
+   * - 16 slices of 2 rows
+     - 32
+     - 120.96
+   * - capture channel under the TCG memory
+     - 13
+     - 49.14
+   * - TCG memory, lifted 1 um off its row
+     -
+     - 192.34
+   * - halo above the memory, at least
+     -
+     - 10.00
+   * - band (lanes 0 and 1; lane 2 has one row more)
+     - 99
+     - 374.22
+
+Under the gate memory the channel is 32 rows deep, because the gate memory is 72.56 um lower. The capture
+registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too. Bit
+``b`` of a ``W``-bit pipeline register is placed in slice ``floor(16 b / W)``, LSB to the south, with the stages
+running west to east.
+
+Pins follow the data flow. The beamformer pins of each lane are on the west edge within its band, and its
+compressor pins on the east edge, with the data bits beside their slices, LSB to the south. The record stream
+leaves beside lane 1, where the packer sits. ``clk_core`` enters at the middle of the north edge, with the ring
+pins, ``ring_clk`` and the resets beside it. The test pins are on the south edge, each chain's pair in its own
+eighth of the width.
+
+Power
+-----
+
+Metal1 rails follow the rows. TopMetal1 straps, 6 um wide at a pitch of 37.8 um, run north to south over the
+whole core and are the block's supply pins. Over every SRAM, Metal5 straps 4 um wide at a pitch of 40 um cross
+the memory's Metal4 supply pins and join TopMetal1. No TopMetal2 is drawn, because that layer belongs to the chip.
+
+Almost all of the static drop lies along the Metal1 rails between two straps, and it grows with the square of
+the strap pitch. At an estimated 124 mW (slow corner, input activity 0.2, clock tree not included) a pitch of
+75.6 um gave 2.16% on VDD, too close to the 3% limit, and 37.8 um gives 0.70% on VDD and 0.91% on VSS. These
+figures are estimates from the placed design with the flow's Metal1 resistance, which is about ten times the
+LEF's, and the sign-off drop on the routed design replaces them.

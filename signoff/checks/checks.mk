@@ -1,0 +1,36 @@
+# Own checks on the layout
+
+CHECKS_DIR ?= build/checks
+CHECK_SCRIPTS := signoff/checks
+PYTHON_EXE ?= python3
+
+# Run a command with its output in a log: $(call LOGGED,COMMAND,LOG)
+LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
+
+.PHONY: own-checks check-topmetal2 check-utilization
+
+own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-topmetal2 check-utilization
+
+# No TopMetal2 in the GDS, and TM2.bR wherever it appears
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+LAYER_TABLE ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+check-topmetal2:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call LOGGED,$(PYTHON_EXE) $(CHECK_SCRIPTS)/topmetal2.py --layers $(LAYER_TABLE) $(FINAL_GDS),$(CHECKS_DIR)/topmetal2.log)
+
+# Starting utilization after the floorplan, against the target, and final
+# utilization after routing
+FLOORPLAN_DEF ?= $(CHECKS_DIR)/layout/2_floorplan.def
+FINAL_DEF ?= $(RESULTS)/6_final.def
+UTILIZATION_TARGET := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET *= *//p' flow/config.mk)
+UTILIZATION_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
+UTILIZATION_LEF_OPTIONS := $(addprefix -lef ,$(UTILIZATION_LEFS))
+
+check-utilization: $(FLOORPLAN_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call LOGGED,tclsh $(CHECK_SCRIPTS)/utilization.tcl -name start -def $(FLOORPLAN_DEF) \
+	  -target $(UTILIZATION_TARGET) $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_start.log)
+	@$(call LOGGED,tclsh $(CHECK_SCRIPTS)/utilization.tcl -name final -def $(FINAL_DEF) \
+	  $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_final.log)

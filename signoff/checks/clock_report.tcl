@@ -1,0 +1,112 @@
+# Clock tree report at one corner
+
+proc fail {message} {
+  puts "CLOCK-REPORT FAIL $message"
+  exit 1
+}
+
+foreach name {CLOCK_ODB CLOCK_SDC CLOCK_CORNER CLOCK_LIBERTY CLOCK_RC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+foreach path [concat $::env(CLOCK_ODB) $::env(CLOCK_SDC) $::env(CLOCK_LIBERTY) $::env(CLOCK_RC)] {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+}
+
+# Load the design with this corner's views alone
+puts "Loading $::env(CLOCK_ODB) at the $corner corner"
+foreach path $::env(CLOCK_LIBERTY) {
+  read_liberty $path
+}
+read_db $::env(CLOCK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(CLOCK_RC)
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Read the late arrival of the rising edge at a clock pin
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Skew and insertion delay over the flops of each clock
+set lane_arrivals {}
+set clocked {}
+foreach clock {clk_core ring_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    fail "the constraints define no clock $clock"
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set instance [get_property $pin instance]
+    if {[string match RM_* [get_property $instance ref_name]]} {
+      continue
+    }
+    set value [arrival $pin]
+    dict set clocked [get_full_name $pin] $clock
+    lappend arrivals $value
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]} [get_full_name $instance] -> lane] && $clock eq "clk_core"} {
+      dict lappend lane_arrivals $lane $value
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    fail "clock $clock reaches no flop"
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "%s at %s: %d flops, arrivals %.3f to %.3f ns" $clock $corner [llength $arrivals] $earliest $latest]
+  puts [format "FIGURE %s_%s_skew_ns %.3f" $clock $corner [expr {$latest - $earliest}]]
+  puts [format "FIGURE %s_%s_insertion_mean_ns %.3f" $clock $corner [mean $arrivals]]
+  puts [format "FIGURE %s_%s_insertion_max_ns %.3f" $clock $corner $latest]
+}
+
+# Every flop must be on one of the two clocks
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match RM_* [get_property [get_property $pin instance] ref_name]]
+      && ![dict exists $clocked [get_full_name $pin]]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+}
+
+# Each memory's clock against the mean of its lane's flops
+set memories [get_cells -quiet -filter "ref_name =~ RM_*"]
+if {[llength $memories] == 0} {
+  fail "the design holds no memory"
+}
+set largest 0.0
+foreach memory [lsort [lmap cell $memories {get_full_name $cell}]] {
+  if {![regexp {^g_lane\\?\[(\d+)\\?\].*u_(\w+)_memory} $memory -> lane role]} {
+    fail "memory $memory belongs to no lane"
+  }
+  if {![dict exists $lane_arrivals $lane]} {
+    fail "lane $lane has no clk_core flops"
+  }
+  set pin [get_pins -quiet "$memory/A_CLK"]
+  if {[llength $pin] != 1} {
+    fail "memory $memory has no A_CLK pin"
+  }
+  set lane_mean [mean [dict get $lane_arrivals $lane]]
+  set offset [expr {[arrival $pin] - $lane_mean}]
+  set largest [expr {max($largest, abs($offset))}]
+  puts [format "  %s: arrival %.3f ns, lane %s flops %.3f ns" $memory [arrival $pin] $lane $lane_mean]
+  puts [format "FIGURE memory_offset_%s_lane%s_%s_ns %.3f" $corner $lane $role $offset]
+}
+puts [format "FIGURE memory_offset_%s_largest_ns %.3f" $corner $largest]
+puts "CLOCK-REPORT PASS"
