@@ -37,7 +37,7 @@ $(CHECKS_DIR)/layout/%.def: FORCE
 RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_NAME ?= synth
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_NETLIST ?= $(FINAL)/6_final.v
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
@@ -63,7 +63,7 @@ check-reset-x-final:
 
 # Scan shift through every chain of a stitched netlist. The netlist is
 # written from the layout database unless SCAN_NETLIST names one.
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(FINAL)/6_final.odb
 SCAN_CHAIN_REPORT ?= $(RESULTS)/scan_chains.txt
 SCAN_NETLIST ?=
 SCAN_CHAIN_COUNT := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
