@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/maitland_gpe.v"
-def = "build/flow/results/ihp-sg13g2/maitland_gpe/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/maitland_gpe/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +25,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and the lockup latch are added by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the ring_clk and clk_core parts of scan chain 7"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at once in every domain that it clears and released there through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.read_gray", "u_request_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.g_entry[*].word", "u_response_fifo.g_entry[*].word"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"

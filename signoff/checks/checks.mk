@@ -12,7 +12,7 @@ LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).st
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-topmetal2 check-utilization
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+FINAL_GDS ?= $(FINAL)/6_final.gds
 LAYER_TABLE ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 check-topmetal2:
@@ -22,7 +22,7 @@ check-topmetal2:
 # Starting utilization after the floorplan, against the target, and final
 # utilization after routing
 FLOORPLAN_DEF ?= $(CHECKS_DIR)/layout/2_floorplan.def
-FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_DEF ?= $(FINAL)/6_final.def
 UTILIZATION_TARGET := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET *= *//p' flow/config.mk)
 UTILIZATION_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)

@@ -1,0 +1,136 @@
+# Timing ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set eco_dir $::env(ECO_RESULTS)
+file mkdir $eco_dir
+
+# Extract the routed wires for the timer
+proc read_routed_parasitics {name} {
+  set spef [file join $::env(OBJECTS_DIR) $name.spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Report what is left to mend
+proc report_misses {when} {
+  puts "Timing $when"
+  foreach corner $::env(CORNERS) {
+    puts [format "  %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+
+# Note each cell's master and place, and each net's pins
+proc layout_state {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Run one round of repairs on extracted wires, route what it changed and
+# extract again. Buffers that a round adds get their wires only when it is
+# routed, so the next round finds the loads that these wires bring. Returns
+# the number of nets that the round touched.
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  report_misses "before round $round"
+  lassign [layout_state] cells_before nets_before
+
+  # Mend slew, load, setup and hold
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # Legalize the new and resized cells alone
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Free the wires of every net whose pins changed or moved
+  lassign [layout_state] cells_after nets_after
+  set touched {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added,\
+    [dict size $touched] nets to route again"
+
+  # Route the touched nets again
+  global_route -end_incremental
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc_$round.rpt] -verbose 1
+    read_routed_parasitics eco_round_$round
+  }
+  return [dict size $touched]
+}
+
+# Read the constraints against the extracted wires, then repair in rounds
+# with the fillers out of the way until one changes nothing
+remove_fillers
+read_routed_parasitics eco_start
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_round $round] == 0} {
+    break
+  }
+}
+check_antennas
+
+# Fill and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the result on the last extraction
+report_misses "after the ECO"
+
+# Write the patched layout as the fill stage of the ECO variant
+write_db [file join $eco_dir 6_1_fill.odb]
+write_sdc [file join $eco_dir 6_1_fill.sdc]

@@ -1,0 +1,95 @@
+# Lane bands and memories
+
+source [file join [file dirname [info script]] bands.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+set band_rows [expr {$rows / 3}]
+set halo [expr {round(10.0 * $dbu)}]
+set halo_rows [expr {($halo + $row_height - 1) / $row_height}]
+set capture_rows 6
+
+# Lift each memory 1 um off its row edge. The rail below then keeps the
+# 0.6 um that Metal1 needs beside the memory's wide obstruction.
+set rail_clearance [expr {round(1.0 * $dbu)}]
+set memories [lane_memories]
+
+# Sum the tallest band from the memory sizes
+set tcg_master [[dict get $memories 0 tcg] getMaster]
+set gate_master [[dict get $memories 0 gate] getMaster]
+set tcg_rows [expr {([$tcg_master getHeight] + $rail_clearance + $row_height - 1) / $row_height}]
+set gate_rows [expr {([$gate_master getHeight] + $rail_clearance + $row_height - 1) / $row_height}]
+set planned_rows 0
+foreach candidate {2 1} {
+  if {16 * $candidate + $capture_rows + $tcg_rows + $halo_rows <= $band_rows} {
+    set planned_rows $candidate
+    break
+  }
+}
+if {$planned_rows == 0} {
+  error "band overflow: $band_rows rows per band, 16 slices + $capture_rows capture rows +\
+    $tcg_rows memory rows + $halo_rows halo rows need [expr {16 + $capture_rows + $tcg_rows + $halo_rows}]"
+}
+set free_width [expr {[$core dx] - [$tcg_master getWidth] - [$gate_master getWidth] - 2 * $halo}]
+if {$free_width < 100 * $dbu} {
+  error "band overflow: [expr {$free_width / $dbu}] um left between the memories"
+}
+puts "Bands of $band_rows rows, $planned_rows rows per slice"
+
+# Place each pair R0 at the north of its band, pins facing the lane
+foreach lane {0 1 2} {
+  set bottom [expr {[$core yMin] + $lane * $band_rows * $row_height}]
+  set top [expr {$lane == 2 ? [$core yMax] : $bottom + $band_rows * $row_height}]
+  set top_rows [expr {($top - $bottom) / $row_height}]
+
+  set tcg [dict get $memories $lane tcg]
+  set tcg_y [expr {$bottom + ($top_rows - $halo_rows - $tcg_rows) * $row_height + $rail_clearance}]
+  $tcg setOrient R0
+  $tcg setLocation [$core xMin] $tcg_y
+  $tcg setPlacementStatus FIRM
+
+  set gate [dict get $memories $lane gate]
+  set gate_width [$gate_master getWidth]
+  set gate_x [expr {[$core xMin] + (([$core dx] - $gate_width) / $site_width) * $site_width}]
+  set gate_y [expr {$bottom + ($top_rows - $halo_rows - $gate_rows) * $row_height + $rail_clearance}]
+  $gate setOrient R0
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus FIRM
+
+  # Block the top halo and the inner side of each memory
+  foreach memory [list $tcg $gate] {
+    set box [$memory getBBox]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [$box yMax] \
+      [expr {min([$box xMax] + $halo, [$core xMax])}] $top
+  }
+  set box [$tcg getBBox]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]
+  set box [$gate getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]
+}
+
+# Check the bands as the later steps will read them
+set report [open $::env(FLOORPLAN_REPORT) a]
+puts $report "\nLane bands (um)"
+puts $report [format "  %-4s %9s %9s %14s %12s %14s %12s %14s" lane bottom top "rows per slice" \
+  "tcg memory" "tcg channel" "gate memory" "gate channel"]
+dict for {lane band} [lane_bands] {
+  dict with band {
+    set slice_top [expr {$bottom + 16 * $slice_pitch}]
+    set tcg_channel [expr {([lindex $tcg_box 1] - $slice_top) / $row_height}]
+    set gate_channel [expr {([lindex $gate_box 1] - $slice_top) / $row_height}]
+    if {$rows_per_slice != $planned_rows || $tcg_channel < $capture_rows} {
+      error "lane $lane band does not hold its slices and capture rows"
+    }
+    puts $report [format "  %-4d %9.2f %9.2f %14d %12.2f %9d rows %12.2f %9d rows" $lane \
+      [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] $rows_per_slice \
+      [expr {[lindex $tcg_box 1] / double($dbu)}] $tcg_channel \
+      [expr {[lindex $gate_box 1] / double($dbu)}] $gate_channel]
+  }
+}
+close $report
