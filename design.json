@@ -45,7 +45,38 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "maitland_gpe_tb",
+  "files": [
+   "tb/gpe_tb_pkg.sv",
+   "tb/maitland_gpe_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=review +seed=1",
+   "+test=gates +seed=1",
+   "+test=long_sweep +seed=1",
+   "+test=short_sweeps +seed=1",
+   "+test=ring +seed=1",
+   "+test=bank_swap +seed=1",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2",
+   "+test=stall +seed=1",
+   "+test=random +seed=3",
+   "+test=vectors"
+  ],
+  "timescale": "1ns/1ps",
+  "defines": [
+   "FUNCTIONAL"
+  ]
+ },
  "spec": "doc/specification.rst",
  "model": "model/gpe_model.py",
  "macros": [

@@ -36,7 +36,8 @@ review of the plan, rows S1 to S5 from a second one.
      - Interpolation only where the peak is at least both neighbours, not all three equal, neighbours inside
        the sweep and the sweep not short. Otherwise fraction 0 and ``INTERP`` clear. The divider asserts a
        positive denominator.
-     - ``test=review``, divider assertion
+     - ``test=gates``, ``test=long_sweep`` (peaks at samples 0 and 65535), ``test=vectors``, divider
+       assertion
    * - R4
      - Truncating the offset before adding the index gives 99 + 54/64 for p = 100 with 900, 1000, 800.
      - minor
@@ -50,7 +51,7 @@ review of the plan, rows S1 to S5 from a second one.
        is derived in the specification, shorter sweeps are flagged ``SHORT`` and skip interpolation. Three
        lanes of 4-sample sweeps make three records a cycle against a packer that takes one, so the excess is
        dropped and counted rather than kept.
-     - ``test=review`` (every sweep's four records delivered or counted in ``LOST_COUNT``)
+     - ``test=short_sweeps`` (every sweep's four records delivered or counted in ``LOST_COUNT``)
    * - R6
      - A ring reset during a request let the core write 0 to word 0, and a core reset could be missed by the
        ring, which then repeated the request.
@@ -68,7 +69,7 @@ review of the plan, rows S1 to S5 from a second one.
      - Per-lane swaps armed 240 ns apart split a firing between two setups.
      - serious
      - One command with a lane mask, applied at sweep count S + 1. Records carry bank and sweep count.
-     - ``test=ring``
+     - ``test=bank_swap``
    * - R9
      - The band under the TCG memory needs 352 um in a 350 um band and leaves no capture rows.
      - serious
@@ -92,7 +93,7 @@ review of the plan, rows S1 to S5 from a second one.
      - The continuous delay line mixed samples of adjacent sweeps into Q and made false echoes.
      - serious
      - A 2-bit sweep tag travels with each sample, and taps of another sweep count as 0.
-     - ``test=workload``, ``test=review``
+     - ``test=workload``, ``test=random``, ``test=vectors``
    * - S3
      - Without a defined end of sweep, a gate of the last sweep of a scan never closed, and a valid gap put a
        zero into the filter.

@@ -424,8 +424,14 @@ def main():
     parser.add_argument("--directory", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args()
     Path(arguments.directory).mkdir(parents=True, exist_ok=True)
-    for build in (r1_law_switch, r2_saturation, r3_r4_peaks, reanchor):
+    builds = (r1_law_switch, r2_saturation, r3_r4_peaks, reanchor)
+    for build in builds:
         build(arguments.directory)
+
+    # List the cases for the testbench, which cannot read a folder
+    index = Path(arguments.directory) / "index.txt"
+    names = [build.__name__ for build in builds]
+    index.write_text(f"{HEADER}\n" + "".join(f"{name}\n" for name in names))
     return 0
 
 
