@@ -7,30 +7,32 @@ connect, time and start it in the chip. Ports, registers and frames are listed i
 Views
 -----
 
+``make views`` builds the final layout if needed and writes every hand-off view into ``build/flow/handoff/``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
+     - File
      - Note
    * - GDS
-     - ``make gds``
-     - pins on their drawing and pin datatypes
+     - ``maitland_gpe.gds``
+     - with the SRAM layouts merged
    * - LEF abstract
-     - ``make lef``
+     - ``maitland_gpe.lef``
      - supply pins on TopMetal1
-   * - Liberty, slow and fast corner
-     - ``make liberty``
-     - each written with one corner loaded
+   * - Liberty
+     - ``maitland_gpe_slow.lib``, ``maitland_gpe_fast.lib``
+     - each written with one corner loaded, from constraints without the input driving cell
    * - netlist
-     - ``make netlist``
+     - ``maitland_gpe.v``
      - with scan chains and the clock tree
-   * - SPEF, slow and fast corner
-     - ``make spef``
-     -
+   * - DEF and SPEF
+     - ``maitland_gpe.def``, ``maitland_gpe.spef``
+     - the SPEF holds the flow's nominal extraction
    * - SDC
-     - ``make sdc``
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``maitland_gpe_func.sdc``, ``maitland_gpe_shift.sdc``
+     - written from ``constraints/func.sdc`` and ``constraints/shift.sdc``
 
 Placement in the chip
 ---------------------

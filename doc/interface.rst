@@ -232,7 +232,9 @@ Register ring
 
 Bytes move on ``ring_clk``. A frame is a run of consecutive bytes with ``ring_in_valid`` high, and frames are
 separated by at least one cycle with ``ring_in_valid`` low. After ``ring_rst_n`` the station takes the first
-valid byte that follows an idle cycle as the start of a frame. The first four bytes of every frame form its
+valid byte from the third ``ring_clk`` edge after the release on as the start of a frame, because the reset counts
+as an idle cycle. A frame that was running when the reset ended is therefore decoded from its next byte as a new
+frame and checked as usual. The first four bytes of every frame form its
 header.
 
 .. list-table:: Frame header

@@ -378,7 +378,8 @@ Clocks
 
 Every register group sits behind a clock-gate wrapper around ``sg13g2_slgcp_1``, whose test enable is
 ``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight. Configuration, gate
-state and record slots are gated by their load enables. Every path between the clocks goes through a request
+state and record slots are gated by their load enables. Every gate is also open while its group is in reset, so
+that each register sees clock edges during reset even where the reset was already low at power-up. Every path between the clocks goes through a request
 or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
 
 The memories' clock pins are balanced with the lane registers. The TCG memory ends a port path through the
@@ -413,7 +414,8 @@ as new data.
 
 No request is executed twice, or with values that the ring did not send. Memory contents survive both resets.
 Each reset must be held low for at least 120 ns (three ``ring_clk`` periods). ``bf_ready`` rises on the third
-``clk_core`` edge after ``core_rst_n`` is released. In ``test_mode`` the reset synchronizers are bypassed, so that
+``clk_core`` edge after ``core_rst_n`` is released. The ring station takes a frame whose first byte arrives on the
+third ``ring_clk`` edge after ``ring_rst_n`` rises, or later, and the reset counts as the idle cycle ahead of it. In ``test_mode`` the reset synchronizers are bypassed, so that
 the tester controls every reset directly.
 
 Test

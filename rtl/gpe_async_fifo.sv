@@ -59,6 +59,7 @@ module gpe_async_fifo #(
 
     gpe_clock_gate u_entry_gate (
       .clk       (write_clk),
+      .rst_n     (write_rst_n),
       .enable    (entry_load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)

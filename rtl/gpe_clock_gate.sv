@@ -2,14 +2,17 @@
 
 module gpe_clock_gate (
   input  logic clk,
+  input  logic rst_n,
   input  logic enable,
   input  logic scan_en,
   output logic gated_clk
 );
 
+  // Open the gate while the group is in reset. A reset that is already low at power-up gives its flops no
+  // falling edge, so only a clock edge can clear them in simulation.
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
-    .GATE (enable),
+    .GATE (enable | ~rst_n),
     .SCE  (scan_en),
     .GCLK (gated_clk)
   );

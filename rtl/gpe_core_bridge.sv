@@ -72,6 +72,7 @@ module gpe_core_bridge #(
 
   gpe_clock_gate u_exec_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (request_pop),
     .scan_en   (scan_en),
     .gated_clk (exec_clk)
@@ -186,6 +187,7 @@ module gpe_core_bridge #(
 
     gpe_clock_gate u_spacing_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (spacing_load),
       .scan_en   (scan_en),
       .gated_clk (spacing_clk)
@@ -239,6 +241,7 @@ module gpe_core_bridge #(
 
   gpe_clock_gate u_status_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_status | (|short_pulse) | (|orphan_pulse) | (|lost_pulse)),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
@@ -274,6 +277,7 @@ module gpe_core_bridge #(
 
   gpe_clock_gate u_lost_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_lost_count | (|lost_pulse)),
     .scan_en   (scan_en),
     .gated_clk (lost_clk)

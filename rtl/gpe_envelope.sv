@@ -23,6 +23,7 @@ module gpe_envelope (
 
   gpe_clock_gate u_pipeline_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pipeline_enable),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clk)

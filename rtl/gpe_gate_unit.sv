@@ -63,6 +63,7 @@ module gpe_gate_unit #(
 
   gpe_clock_gate u_read_setup_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (early_sos),
     .scan_en   (scan_en),
     .gated_clk (read_setup_clk)
@@ -123,6 +124,7 @@ module gpe_gate_unit #(
 
   gpe_clock_gate u_ring_data_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (capture_ring),
     .scan_en   (scan_en),
     .gated_clk (ring_data_clk)
@@ -180,6 +182,7 @@ module gpe_gate_unit #(
 
   gpe_clock_gate u_active_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sweep_start),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
@@ -207,6 +210,7 @@ module gpe_gate_unit #(
 
     gpe_clock_gate u_staging_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (capture_staging & (capture_gate == 2'(gi))),
       .scan_en   (scan_en),
       .gated_clk (staging_clk)
@@ -333,6 +337,7 @@ module gpe_gate_unit #(
 
     gpe_clock_gate u_peak_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (update[gi]),
       .scan_en   (scan_en),
       .gated_clk (peak_clk)
@@ -401,6 +406,7 @@ module gpe_gate_unit #(
 
       gpe_clock_gate u_after_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (after_pending[gi]),
         .scan_en   (scan_en),
         .gated_clk (after_clk)
@@ -443,6 +449,7 @@ module gpe_gate_unit #(
 
   gpe_clock_gate u_count_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (env_valid),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
@@ -554,6 +561,7 @@ module gpe_gate_unit #(
 
   gpe_clock_gate u_slot_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (slot_load),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)

@@ -103,6 +103,7 @@ module gpe_lane_input (
   // IN stage registers
   gpe_clock_gate u_pipeline_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pipeline_enable),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clk)
@@ -148,6 +149,7 @@ module gpe_lane_input (
   // Sweep state
   gpe_clock_gate u_sweep_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sweep_start | enable_rise),
     .scan_en   (scan_en),
     .gated_clk (sweep_clk)
@@ -172,6 +174,7 @@ module gpe_lane_input (
   // Pending swap
   gpe_clock_gate u_target_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (swap_arm),
     .scan_en   (scan_en),
     .gated_clk (target_clk)
@@ -217,6 +220,7 @@ module gpe_lane_input (
 
     gpe_clock_gate u_entry_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (sweep_start & (next_tag == 2'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)

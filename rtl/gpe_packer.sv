@@ -75,6 +75,7 @@ module gpe_packer #(
 
     gpe_clock_gate u_entry_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (push & (write_index == INDEX_BITS'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)

@@ -42,6 +42,7 @@ module gpe_ring_station #(
 
   gpe_clock_gate u_input_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (ring_in_valid),
     .scan_en   (scan_en),
     .gated_clk (input_data_clk)
@@ -64,7 +65,6 @@ module gpe_ring_station #(
   end
 
   // Find frame boundaries
-  logic       started;
   logic       previous_idle;
   logic       in_frame;
   logic [4:0] byte_count;
@@ -78,15 +78,13 @@ module gpe_ring_station #(
   assign frame_end = ~byte_valid & in_frame;
   assign position = frame_start ? 5'd0 : byte_count;
 
-  // The first byte after reset is never a frame start, because no idle cycle has been seen yet.
+  // Count the reset as an idle cycle, so a frame can start on the first edge after release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started <= 1'b0;
-      previous_idle <= 1'b0;
+      previous_idle <= 1'b1;
       in_frame <= 1'b0;
     end else begin
-      started <= 1'b1;
-      previous_idle <= started & ~byte_valid;
+      previous_idle <= ~byte_valid;
       in_frame <= frame_byte;
     end
   end
@@ -122,6 +120,7 @@ module gpe_ring_station #(
 
     gpe_clock_gate u_byte_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (byte_load),
       .scan_en   (scan_en),
       .gated_clk (byte_clk)
@@ -284,6 +283,7 @@ module gpe_ring_station #(
 
   gpe_clock_gate u_answer_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (fetch_start | fetch_byte),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
@@ -364,6 +364,7 @@ module gpe_ring_station #(
 
   gpe_clock_gate u_output_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (byte_valid),
     .scan_en   (scan_en),
     .gated_clk (output_data_clk)

@@ -51,6 +51,7 @@ module gpe_tcg (
 
   gpe_clock_gate u_pipeline_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pipeline_enable),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clk)
@@ -128,6 +129,7 @@ module gpe_tcg (
 
   gpe_clock_gate u_next_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (prefetch_q),
     .scan_en   (scan_en),
     .gated_clk (next_clk)
@@ -149,6 +151,7 @@ module gpe_tcg (
 
   gpe_clock_gate u_ring_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (ring_read_q),
     .scan_en   (scan_en),
     .gated_clk (ring_read_clk)
@@ -170,6 +173,7 @@ module gpe_tcg (
 
   gpe_clock_gate u_slope_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (in_sos | boundary_q),
     .scan_en   (scan_en),
     .gated_clk (slope_clk)
@@ -208,6 +212,7 @@ module gpe_tcg (
 
   gpe_clock_gate u_accumulator_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)

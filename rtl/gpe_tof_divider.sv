@@ -64,6 +64,7 @@ module gpe_tof_divider (
 
   gpe_clock_gate u_operand_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (start),
     .scan_en   (scan_en),
     .gated_clk (operand_clk)
@@ -89,6 +90,7 @@ module gpe_tof_divider (
 
   gpe_clock_gate u_step_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (step_enable),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
@@ -118,6 +120,7 @@ module gpe_tof_divider (
 
   gpe_clock_gate u_result_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (done),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
