@@ -21,19 +21,22 @@ $(STAMPS)/synthesis.sha: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-# Synthesis
-synth: $(SYNTH_NETLIST)
+# Synthesis, named by its full path as the layout flow names it
+SYNTH_TARGET := $(abspath $(SYNTH_NETLIST))
 
-$(SYNTH_NETLIST): $(STAMPS)/synthesis.sha
+synth: $(SYNTH_TARGET)
+
+$(SYNTH_TARGET): $(STAMPS)/synthesis.sha
 	$(SYNTHESIZE)
 
 # Equivalence of the synthesized netlist with the RTL
-equivalence: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_TARGET)
 	$(call EQUIVALENCE,$(SYNTH_NETLIST),build/equiv)
 
 # Reference model self-test, and the committed cases against their generator
 model-test:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/hilbert_design.py
 	$(PYTHON) model/make_cases.py --directory build/cases
 	diff -r build/cases tests/cases
 
@@ -53,3 +56,8 @@ early: $(RESULTS)/3_3_place_gp.def
 
 # Checks that run on every landing
 test: model-test ci-signoff ci-place equivalence early
+
+# Every level from a clean checkout to GDS, the sign-off command and the own checks
+signoff: $(FINAL)/6_final.gds views
+	$(MAKE) own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
