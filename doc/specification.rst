@@ -456,8 +456,8 @@ synthesis.
 
    * - Item
      - Value
-   * - standard cells with scan flip-flops (9,357 flip-flops)
-     - 862,849 um2
+   * - standard cells with scan flip-flops (9,356 flip-flops)
+     - 863,747 um2
    * - six SRAMs
      - 518,701 um2
    * - die
@@ -467,7 +467,7 @@ synthesis.
    * - rows
      - 298 rows of 3.78 um
    * - starting utilization
-     - 53.84%
+     - 53.87%
 
 The three lanes are horizontal bands, lane 0 to the south. Each band holds, from south to north, the 16 bit
 slices of the TCG, Hilbert and envelope registers, a capture channel, and the lane's two SRAMs in R0 with their
@@ -484,19 +484,21 @@ the gate unit. The floorplan script sums every band from the LEF sizes and stops
      - 32
      - 120.96
    * - capture channel under the TCG memory
-     - 13
-     - 49.14
-   * - TCG memory, lifted 1 um off its row
-     -
-     - 192.34
-   * - halo above the memory, at least
-     -
-     - 10.00
+     - 12
+     - 45.36
+   * - TCG memory, lifted 2.4 um off its row
+     - 52
+     - 196.56
+   * - halo above the memory (at least 10 um)
+     - 3
+     - 11.34
    * - band (lanes 0 and 1; lane 2 has one row more)
      - 99
      - 374.22
 
-Under the gate memory the channel is 32 rows deep, because the gate memory is 72.56 um lower. The capture
+Under the gate memory the channel is 31 rows deep, because the gate memory is 72.56 um lower. Each memory is
+lifted 2.4 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction and the
+N-well of a cell in that row stays 1.8 um from the memory's own N-well. The capture
 registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too. Bit
 ``b`` of a ``W``-bit pipeline register is placed in slice ``floor(16 b / W)``, LSB to the south, with the stages
 running west to east.
