@@ -128,16 +128,16 @@ module gpe_core_bridge #(
   assign gate_addr = exec_word[7:0];
   assign gate_wdata = exec_data;
 
-  // Read data is valid two cycles after the grant cycle
+  // Read data is valid two cycles after the grant cycle, and is registered
+  // once more before the push. The lanes' read registers lie up to 2 mm
+  // from the response FIFO, and a single cycle from them missed setup.
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       read_phase <= '0;
     end else if (granted && exec_read) begin
       read_phase <= 2'd1;
-    end else if (read_phase == 2'd1) begin
-      read_phase <= 2'd2;
-    end else if (read_phase == 2'd2) begin
-      read_phase <= 2'd0;
+    end else if (read_phase != 2'd0) begin
+      read_phase <= read_phase + 2'd1;
     end
   end
 
@@ -150,7 +150,7 @@ module gpe_core_bridge #(
   assign register_access = executing & (exec_target == TARGET_REGISTER);
   assign register_write = register_access & ~exec_read;
   assign register_read_done = register_access & exec_read & ~response_full;
-  assign memory_read_done = (read_phase == 2'd2);
+  assign memory_read_done = (read_phase == 2'd3);
   assign done = register_write | register_read_done | (granted & ~exec_read) | memory_read_done;
 
   // Decode register writes
@@ -337,12 +337,31 @@ module gpe_core_bridge #(
     end
   end
 
-  // The ring station pads the answer by its target, so the upper word can pass unmasked
+  // Hold the selected word for the push
+  // The ring station pads the answer by its target, so the upper word can pass unmasked.
+  logic        read_clk;
+  logic [63:0] read_word_q;
+
+  gpe_clock_gate u_read_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read_phase == 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word_q <= '0;
+    end else begin
+      read_word_q[63:32] <= gate_read_word[63:32];
+      read_word_q[31:0] <= (exec_target == TARGET_TCG) ? tcg_read_word : gate_read_word[31:0];
+    end
+  end
+
   assign response_push = register_read_done | memory_read_done;
   assign response_data[65:64] = exec_target;
-  assign response_data[63:32] = gate_read_word[63:32];
-  assign response_data[31:0] = (exec_target == TARGET_REGISTER) ? {16'd0, register_value} :
-                               (exec_target == TARGET_TCG) ? tcg_read_word :
-                               gate_read_word[31:0];
+  assign response_data[63:32] = read_word_q[63:32];
+  assign response_data[31:0] = (exec_target == TARGET_REGISTER) ? {16'd0, register_value} : read_word_q[31:0];
 
 endmodule
