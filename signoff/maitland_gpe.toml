@@ -47,3 +47,7 @@ reason = "Gray-coded FIFO pointers"
 scheme = "qualified"
 from = ["u_request_fifo.g_entry[*].word", "u_response_fifo.g_entry[*].word"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[retimed]]
+registers = ["u_packer.g_entry[*].word", "g_lane[*].u_lane.u_gate_unit.slot_found"]
+reason = "synthesis simplified their next state across the register boundary, which the register-by-register proof cannot follow; the equivalence checker proves the synthesized netlist equal to the RTL"

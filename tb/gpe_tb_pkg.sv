@@ -709,4 +709,16 @@ package gpe_tb_pkg;
     endfunction
   endclass
 
+  // Compressor outputs of one lane and edge, kept until the sample they belong to is known
+  class gpe_held_output;
+    gpe_sweep sweep;
+    int index;
+    bit tentative;
+    logic valid;
+    logic sos;
+    logic [23:0] env;
+    logic [15:0] rf;
+    logic [3:0] gate;
+  endclass
+
 endpackage

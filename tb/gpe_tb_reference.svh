@@ -65,6 +65,12 @@
   gpe_sweep entry_sweep [LANES][64];
   int entry_index [LANES][64];
   longint entry_stamp [LANES][64];
+  bit entry_tentative [LANES][64];
+
+  // Lanes that take samples while LANE_ENABLE clears them. Their outputs are held until the test resolves the
+  // edge at which each lane stopped, because that edge is known only from the outputs themselves.
+  bit probe_lane [LANES];
+  gpe_list #(gpe_held_output) held_outputs [LANES];
 
   gpe_sweep capture_list [$];
   gpe_list #(gpe_sweep) expected_records [LANES];
@@ -107,6 +113,8 @@
       expected_records[l] = new();
       actual_records[l] = new();
       sos_edges[l] = new();
+      held_outputs[l] = new();
+      probe_lane[l] = 1'b0;
       reg_spacing[l] = 64;
       status_short[l] = 1'b0;
       status_orphan[l] = 1'b0;
@@ -125,6 +133,7 @@
         entry_sweep[l][i] = null;
         entry_index[l][i] = 0;
         entry_stamp[l][i] = -1;
+        entry_tentative[l][i] = 1'b0;
       end
       for (int w = 0; w < 512; w++) begin
         tcg_value[l][w] = '0;
@@ -245,7 +254,7 @@
             swap_pending[l] = 1'b0;
             swap_loose[l] = 1'b0;
           end
-          if (!data[l] && reg_lane_enable[l] && lane_in_sweep[l]) begin
+          if (!data[l] && reg_lane_enable[l] && lane_in_sweep[l] && !probe_lane[l]) begin
             end_sweep(l);
           end
         end
@@ -477,7 +486,8 @@
     slot = int'(core_edge % 64);
     entry_stamp[l][slot] = core_edge;
     entry_sweep[l][slot] = null;
-    if (register_loose('h01) && accepted) begin
+    entry_tentative[l][slot] = probe_lane[l] && register_loose('h01);
+    if (register_loose('h01) && accepted && !probe_lane[l]) begin
       bench_error($sformatf("lane %0d takes a sample while LANE_ENABLE is being written", l));
     end
     if (!lane_enabled(l)) begin
@@ -522,14 +532,11 @@
     longint stamp;
     gpe_sweep s;
     int n;
-    bit out_valid;
-    bit out_sos;
+    logic out_valid;
+    logic out_sos;
     logic [23:0] out_env;
     logic [15:0] out_rf;
     logic [3:0] out_gate;
-    bit matched [2];
-    bit any;
-    string text;
     out_valid = cmp_valid[l];
     out_sos = cmp_sos[l];
     out_env = cmp_env[24*l +: 24];
@@ -548,22 +555,52 @@
     stamp = core_edge - (LATENCY + 1);
     slot = int'(stamp % 64);
     check_count++;
-    if (stamp < 0 || entry_stamp[l][slot] != stamp || entry_sweep[l][slot] == null) begin
-      if ({cmp_valid[l], cmp_sos[l], out_env, out_rf, out_gate} !== '0) begin
+    s = null;
+    n = 0;
+    if (stamp >= 0 && entry_stamp[l][slot] == stamp) begin
+      s = entry_sweep[l][slot];
+      n = entry_index[l][slot];
+    end
+    if (probe_lane[l]) begin
+      gpe_held_output held;
+      held = new();
+      held.sweep = s;
+      held.index = n;
+      held.tentative = s != null && entry_tentative[l][slot];
+      held.valid = out_valid;
+      held.sos = out_sos;
+      held.env = out_env;
+      held.rf = out_rf;
+      held.gate = out_gate;
+      held_outputs[l].push(held);
+      return;
+    end
+    judge_output(l, s, n, out_valid, out_sos, out_env, out_rf, out_gate);
+  endfunction
+
+  // Compare one edge's outputs with the sample that they carry, if any
+  function automatic void judge_output(int l, gpe_sweep s, int n, logic out_valid, logic out_sos, logic [23:0] out_env,
+                                       logic [15:0] out_rf, logic [3:0] out_gate);
+    bit matched [2];
+    bit any;
+    bit undefined;
+    string text;
+    if (s == null) begin
+      if ({out_valid, out_sos, out_env, out_rf, out_gate} !== '0) begin
         report_error($sformatf("lane %0d output without a sample: valid %b sos %b env %0d rf %0d gate %b",
-                               l, cmp_valid[l], cmp_sos[l], out_env, $signed(out_rf), out_gate));
+                               l, out_valid, out_sos, out_env, $signed(out_rf), out_gate));
       end
       return;
     end
-    s = entry_sweep[l][slot];
-    n = entry_index[l][slot];
     while (s.envelopes() <= n) begin
       s.add_envelope();
     end
+    // Envelopes and windows of a sweep cut below four samples are undefined
+    undefined = s.ended && s.length < 4;
     any = 1'b0;
     for (int h = 0; h < s.variants(); h++) begin
-      matched[h] = s.alive(h) && out_valid === 1'b1 && out_sos === (n == 0) && out_env === 24'(s.env(h, n))
-                   && out_rf === 16'(s.rf(h, n)) && out_gate === s.flags(h, n);
+      matched[h] = s.alive(h) && out_valid === 1'b1 && out_sos === (n == 0) && (undefined || out_env === 24'(s.env(h, n)))
+                   && out_rf === 16'(s.rf(h, n)) && (undefined || out_gate === s.flags(h, n));
       any |= matched[h];
     end
     if (!any) begin
@@ -585,6 +622,76 @@
       expected_records[l].push(s);
       match_records(l);
     end
+  endfunction
+
+  // End a sweep at the first sample that its lane dropped after LANE_ENABLE cleared it
+  function automatic void cut_sweep(int l, gpe_sweep s, int stop);
+    gpe_variant v;
+    if (stop == 0) begin
+      lane_count[l] = (lane_count[l] + 255) & 255;
+      foreach (capture_list[i]) begin
+        if (capture_list[i] == s) begin
+          capture_list.delete(i);
+          break;
+        end
+      end
+      if (sos_edges[l].count() > 0) begin
+        void'(sos_edges[l].items.pop_back());
+      end
+    end
+    while (s.x.size() > stop) begin
+      void'(s.x.pop_back());
+    end
+    for (int h = 0; h < s.variants(); h++) begin
+      v = s.variant[h];
+      while (v.y.size() > stop) begin
+        void'(v.y.pop_back());
+      end
+      while (v.env.size() > stop) begin
+        void'(v.env.pop_back());
+      end
+    end
+    if (lane_in_sweep[l] && lane_sweep[l] == s) begin
+      lane_in_sweep[l] = 1'b0;
+    end
+    s.ended = 1'b1;
+    s.length = stop;
+    s.end_edge = core_edge;
+    if (stop > 0 && stop < MIN_SWEEP) begin
+      status_short[l] = 1'b1;
+    end
+  endfunction
+
+  // Find where a probed lane stopped, then judge its held outputs; returns the sample index of the stop in
+  // its sweep, or -1 where the lane stopped outside a sweep
+  function automatic int probe_resolve(int l);
+    gpe_held_output held;
+    gpe_sweep stopped;
+    int stop;
+    stopped = null;
+    stop = -1;
+    for (int i = 0; i < held_outputs[l].count(); i++) begin
+      held = held_outputs[l].at(i);
+      if (held.tentative && held.valid !== 1'b1) begin
+        stopped = held.sweep;
+        stop = held.index;
+        break;
+      end
+    end
+    if (stopped != null) begin
+      cut_sweep(l, stopped, stop);
+    end else if (lane_in_sweep[l]) begin
+      end_sweep(l);
+    end
+    probe_lane[l] = 1'b0;
+    while (held_outputs[l].count() > 0) begin
+      held = held_outputs[l].pop();
+      if (held.sweep != null && held.sweep.ended && held.index >= held.sweep.length) begin
+        held.sweep = null;
+      end
+      judge_output(l, held.sweep, held.index, held.valid, held.sos, held.env, held.rf, held.gate);
+    end
+    return stop;
   endfunction
 
   // Compare delivered records with the reference, lane by lane in order

@@ -21,6 +21,11 @@
 
   ring_read_t pending_reads [$];
 
+  // Reads sent back to back without a fetch fill the response FIFO and then the request FIFO. The first eight
+  // find room, the ninth may find the core holding the fifth, and every later one must be dropped.
+  bit overflow_watch = 1'b0;
+  int overflow_reads = 0;
+
   // Ring bytes by input edge
   bit ring_history_valid [16];
   logic [7:0] ring_history_data [16];
@@ -269,6 +274,14 @@
       read.may_vanish = 1'b0;
       read.must_abort = refused;
       read.sent = $realtime;
+      if (overflow_watch) begin
+        overflow_reads++;
+        if (overflow_reads > 9) begin
+          sticky_event(3);
+          return;
+        end
+        read.may_vanish = overflow_reads == 9;
+      end
       if (target == TARGET_REGISTER) begin
         logic [15:0] mask;
         read.expected.push_back(64'(register_value(address, mask)));

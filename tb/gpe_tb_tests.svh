@@ -275,11 +275,18 @@
     words[5][1] = gpe_words::gate(50, 50, 1000, 1'b0, 1'b0);
     words[5][2] = gpe_words::gate(30, 60, 1000, 1'b0, 1'b1);
     words[5][3] = gpe_words::gate(63, 1, 1000, 1'b0, 1'b0);
-    for (int i = 0; i < 6; i++) begin
+    // empty windows at sample 0, crossing and peak modes swapped between the two laws
+    for (int g = 0; g < 4; g++) begin
+      words[6][g] = gpe_words::gate(0, 0, 100, g % 2 == 1, 1'b0);
+      words[7][g] = gpe_words::gate(0, 0, 100, g % 2 == 0, 1'b0);
+    end
+    for (int i = 0; i < 8; i++) begin
       laws[i] = 10 + i;
     end
     for (int l = 0; l < LANES; l++) begin
-      for (int i = 0; i < 6; i++) begin
+      write_flat_law(l, 16, 'h0100);
+      write_flat_law(l, 17, 'h0100);
+      for (int i = 0; i < 8; i++) begin
         write_gates(l, 0, laws[i], words[i]);
       end
     end
@@ -316,6 +323,15 @@
         end
         push_sweep(l, 12, samples);
         push_idle(l, rand_range(0, 2));
+      end
+    end
+    progress("empty windows at sample 0 on sweeps that cross at once");
+    for (int i = 0; i < 4; i++) begin
+      for (int l = 0; l < LANES; l++) begin
+        source.burst(samples, MIN_SWEEP + 4 * i, 0, 3.0, 0.25, 20000, 30);
+        samples[0] = 30000;
+        push_sweep(l, 16 + i % 2, samples);
+        push_idle(l, i);
       end
     end
     progress("re-anchored gates at start offsets 3, 4 and 5");
@@ -492,6 +508,56 @@
     bf_wait_empty();
   endtask
 
+  // Clear LANE_ENABLE while every lane has a short sweep in flight, or one lane a long sweep running
+  task automatic probe_trial(int trial);
+    int samples [$];
+    int lengths [LANES];
+    int stop;
+    longint base;
+    realtime start_time;
+    realtime aim;
+    string text;
+    bf_wait_empty();
+    repeat (LATENCY + 8) begin
+      @(posedge clk_core);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      probe_lane[l] = 1'b1;
+    end
+    @(posedge clk_core);
+    #1ns;
+    base = core_edge;
+    for (int l = 0; l < LANES; l++) begin
+      if (trial % 4 == 3 && l == (trial / 4) % LANES) begin
+        lengths[l] = 90;
+        push_idle(l, 10);
+      end else begin
+        lengths[l] = 4 + (trial + l) % 5;
+        push_idle(l, 40 + 5 * l);
+      end
+      source.echo(samples, lengths[l], 12000, 1, 200);
+      push_sweep(l, trial % 2, samples);
+    end
+    start_time = edge_time[base % 64] + period_ns;
+    aim = start_time + 40.0 * period_ns - 100.0 + real'(trial % 12) * 8.0;
+    ring_write_at(REG_LANE_ENABLE, 64'h0, aim);
+    while (reg_lane_enable != 0) begin
+      @(posedge clk_core);
+    end
+    bf_wait_empty();
+    repeat (LATENCY + 4) begin
+      @(posedge clk_core);
+    end
+    text = "";
+    for (int l = 0; l < LANES; l++) begin
+      stop = probe_resolve(l);
+      text = {text, stop < 0 ? $sformatf(", lane %0d after its %0d samples", l, lengths[l])
+                             : $sformatf(", lane %0d at sample %0d of %0d", l, stop, lengths[l])};
+    end
+    progress($sformatf("trial %0d stopped%s", trial, text));
+    enable_lanes((1 << LANES) - 1);
+  endtask
+
   // Register ring: back-to-back frames, meeting reads, malformed frames and register rules
   task automatic test_ring();
     int address;
@@ -638,7 +704,86 @@
     end
     bf_wait_empty();
     check_quiet_registers();
+
+    progress("LANE_ENABLE cleared with samples in flight");
+    for (int trial = 0; trial < 24; trial++) begin
+      probe_trial(trial);
+    end
+    settle_records();
+
+    progress("reads of unmapped addresses, which must go unanswered");
+    addresses = '{'h0020, 'h0030, 'h0FFF, 'h1200, 'h1000 + 'h400 * LANES, 'h2100, 'h2000 + 'h400 * LANES + 4, 'h3000};
+    foreach (addresses[i]) begin
+      ring_read(addresses[i]);
+      ring_fetch();
+    end
+
+    progress("14 reads back to back, which overflow the request FIFO");
+    begin
+      int gains [16];
+      int slopes [16];
+      for (int k = 0; k < 16; k++) begin
+        gains[k] = 'h5A00 + k;
+        slopes[k] = rand_range(-100, 100);
+      end
+      write_law(0, 28, gains, slopes);
+    end
+    ring_fence();
+    overflow_reads = 0;
+    overflow_watch = 1'b1;
+    for (int k = 0; k < 14; k++) begin
+      void'(ring_post(RING_READ, tcg_address(0, 28, k), '0, 1, 0.0));
+    end
+    ring_fetch();
+    overflow_watch = 1'b0;
+    ring_sync();
+    progress("core reset after the overflow, with no read waiting");
+    pulse_resets(1'b1, 1'b0, 120.0);
+    repeat (8) begin
+      @(posedge ring_clk);
+    end
+    ring_expect_quiet();
+    check_quiet_registers();
   endtask
+
+  // Firings in which the leader starts first and the other lanes 1 to 3 cycles later; returns the cycles of
+  // the first firing
+  function automatic int push_skewed_firings(int iteration, int firings);
+    int samples [$];
+    int leader;
+    int skew;
+    int first_block;
+    leader = iteration % LANES;
+    first_block = 0;
+    for (int f = 0; f < firings; f++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (l == leader) begin
+          skew = 0;
+        end else if (l == (leader + 1) % LANES) begin
+          skew = 1 + (iteration / LANES) % 3;
+        end else begin
+          skew = 3;
+        end
+        push_idle(l, skew);
+        source.echo(samples, rand_range(MIN_SWEEP, MIN_SWEEP + 4), 11000, rand_range(0, 3), rand_range(0, 300));
+        push_sweep(l, f % 2, samples);
+      end
+      align_lanes();
+      if (f == 0) begin
+        first_block = bf_pending_max();
+      end
+    end
+    return first_block;
+  endfunction
+
+  // Forget the banks of counts that the lanes will reach again only after wrapping
+  function automatic void forget_far_counts();
+    for (int d = 32; d < 224; d++) begin
+      if (bank_of_count.exists((lane_count[0] + d) & 255)) begin
+        bank_of_count.delete((lane_count[0] + d) & 255);
+      end
+    end
+  endfunction
 
   // R8: a bank swap written at every ring cycle across a firing
   task automatic test_bank_swap();
@@ -699,6 +844,44 @@
       push_firing(laws, 56, 70, 3, 2, 11000);
     end
     bf_wait_empty();
+    check_quiet_registers();
+
+    progress("swaps while the sweep counts pass 127, 128, 255 and 0");
+    enable_lanes(0);
+    enable_lanes((1 << LANES) - 1);
+    block = 0;
+    for (int l = 1; l < LANES; l++) begin
+      if (lane_bank[l] != lane_bank[0]) begin
+        block |= 1 << l;
+      end
+    end
+    if (block != 0) begin
+      progress($sformatf("swapping lane mask %03b to put every lane on one bank", block));
+      ring_write(REG_BANK_SWAP, 64'(block));
+      ring_fence();
+      void'(push_skewed_firings(0, 2));
+      bf_wait_empty();
+    end
+    bank_agreement = 1'b1;
+    bank_of_count.delete();
+    iterations = 90;
+    for (int it = 0; it < iterations; it++) begin
+      bf_wait_empty();
+      forget_far_counts();
+      @(posedge clk_core);
+      #1ns;
+      base = core_edge;
+      block = push_skewed_firings(it, 3);
+      firing_time = edge_time[base % 64] + real'(1 + block) * period_ns;
+      aim = firing_time - 160.0 + real'(it % 25) * 6.0;
+      ring_write_at(REG_BANK_SWAP, 64'((1 << LANES) - 1), aim);
+      bf_wait_empty();
+      if (it % 15 == 14) begin
+        progress($sformatf("%0d of %0d swaps, lane 0 at sweep count %0d", it + 1, iterations, lane_count[0]));
+      end
+    end
+    settle_records();
+    bank_agreement = 1'b0;
     check_quiet_registers();
   endtask
 

@@ -55,18 +55,18 @@
   endfunction
 
   task automatic enable_lanes(int mask);
-    ring_write(REG_LANE_ENABLE, 64'(mask));
+    void'(ring_post(RING_WRITE, REG_LANE_ENABLE, 64'(mask), 1, 0.0));
     ring_fence();
   endtask
 
-  task automatic push_echo_sweep(int l, int law, int length, int amplitude);
+  function automatic void push_echo_sweep(int l, int law, int length, int amplitude);
     int samples [$];
     source.echo(samples, length, amplitude, rand_range(0, 3), rand_range(0, 300));
     push_sweep(l, law, samples);
-  endtask
+  endfunction
 
   // One firing: every lane starts a sweep, a few cycles apart
-  task automatic push_firing(int laws [LANES], int length_low, int length_high, int skew_max, int gap, int amplitude);
+  function automatic void push_firing(int laws [LANES], int length_low, int length_high, int skew_max, int gap, int amplitude);
     int skew [LANES];
     for (int l = 0; l < LANES; l++) begin
       skew[l] = rand_range(0, skew_max);
@@ -77,7 +77,7 @@
     for (int l = 0; l < LANES; l++) begin
       push_idle(l, gap);
     end
-  endtask
+  endfunction
 
   // Run until the lanes have drained, reporting progress
   task automatic drain_with_progress(string what);
@@ -96,24 +96,32 @@
   endtask
 
   // Register checks against the reference at a quiet moment
+  // Queue a read of one register and the fetches that answer it
+  function automatic int post_register_check(int address);
+    void'(ring_post(RING_READ, address, '0, 1, 0.0));
+    return ring_post(RING_SYNC, 0, '0, 1, 0.0);
+  endfunction
+
   task automatic check_quiet_registers();
+    int last;
     settle_records();
-    ring_check_register(REG_STATUS);
-    ring_check_register(REG_LOST_COUNT);
-    ring_check_register(REG_LANE_ENABLE);
-    ring_check_register(REG_BANK_SWAP);
+    void'(post_register_check(REG_STATUS));
+    void'(post_register_check(REG_LOST_COUNT));
+    void'(post_register_check(REG_LANE_ENABLE));
+    last = post_register_check(REG_BANK_SWAP);
     for (int l = 0; l < LANES; l++) begin
-      ring_check_register(REG_SWEEP_COUNT + l);
-      ring_check_register(REG_SPACING + l);
+      void'(post_register_check(REG_SWEEP_COUNT + l));
+      last = post_register_check(REG_SPACING + l);
     end
+    ring_wait_done(last);
   endtask
 
   task automatic clear_status();
-    ring_write(REG_STATUS, 64'h0FFF);
-    ring_write(REG_LOST_COUNT, 64'h0);
+    void'(ring_post(RING_WRITE, REG_STATUS, 64'h0FFF, 1, 0.0));
+    void'(ring_post(RING_WRITE, REG_LOST_COUNT, 64'h0, 1, 0.0));
     ring_fence();
-    ring_check_register(REG_STATUS);
-    ring_check_register(REG_LOST_COUNT);
+    void'(post_register_check(REG_STATUS));
+    ring_wait_done(post_register_check(REG_LOST_COUNT));
   endtask
 
   task automatic settle_all();
