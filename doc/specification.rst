@@ -486,7 +486,7 @@ the gate unit. The floorplan script sums every band from the LEF sizes and stops
    * - capture channel under the TCG memory
      - 12
      - 45.36
-   * - TCG memory, lifted 2.4 um off its row
+   * - TCG memory, lifted 2.5 um off its row
      - 52
      - 196.56
    * - halo above the memory (at least 10 um)
@@ -497,7 +497,7 @@ the gate unit. The floorplan script sums every band from the LEF sizes and stops
      - 374.22
 
 Under the gate memory the channel is 31 rows deep, because the gate memory is 72.56 um lower. Each memory is
-lifted 2.4 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction and the
+lifted 2.5 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction and the
 N-well of a cell in that row stays 1.8 um from the memory's own N-well. The capture
 registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too. Bit
 ``b`` of a ``W``-bit pipeline register is placed in slice ``floor(16 b / W)``, LSB to the south, with the stages

@@ -14,11 +14,11 @@ set halo [expr {round(10.0 * $dbu)}]
 set halo_rows [expr {($halo + $row_height - 1) / $row_height}]
 set capture_rows 6
 
-# Lift each memory 2.4 um off its row edge. The rail below then keeps the
-# 0.6 um that Metal1 needs beside the memory's wide obstruction, and the
-# N-well of a cell in that row stays 1.8 um from the memory's own N-well
-# (NW.b1), which 1 um did not give.
-set rail_clearance [expr {round(2.4 * $dbu)}]
+# Lift each memory 2.5 um off its row edge. The rail below then keeps the
+# 0.6 um that Metal1 needs beside the memory's wide obstruction. A cell's
+# N-well reaches 0.39 um above its row and the memory's N-well 0.225 um
+# below its edge, so 2.5 um leaves the 1.8 um that NW.b1 asks between them.
+set rail_clearance [expr {round(2.5 * $dbu)}]
 set memories [lane_memories]
 
 # Sum the tallest band from the memory sizes
