@@ -43,12 +43,12 @@ model-test:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# Testbench on the RTL, with mutants, through the sign-off command
+# Testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Constraints and placement of the placed design, before routing
 early: $(RESULTS)/3_3_place_gp.def
