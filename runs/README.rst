@@ -17,3 +17,57 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - DRC
      - Area (um2)
      - Record
+   * - 01
+     - synthesis
+     - -1.26 (estimate)
+     - -219 (estimate)
+     -
+     -
+     -
+     - 726,900 cells, 518,701 SRAM
+     - run-01-synthesis.rst
+   * - 02
+     - detailed placement
+     - +0.187
+     - 0
+     - not repaired
+     -
+     -
+     - 1,463,543 (57%)
+     - run-02-placement.rst
+   * - 03
+     - routed, ECO
+     - +0.633 (flow), +0.314 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 88 edges over the reserve
+     - 0
+     - 1,519,359 (59.2%)
+     - run-03-route.rst
+   * - 04
+     - sign-off without testbench groups
+     - +0.314
+     - 0
+     - +0.085
+     -
+     - 3 (NW.b1)
+     - 1,519,359 (59.2%)
+     - run-04-first-signoff.rst
+   * - between 04 and 05
+     - full sign-off, 2.4 um lift
+     - -0.227
+     - -0.819
+     - +0.004
+     -
+     - 3 (NW.b1)
+     - 1,514,126 (59.0%)
+     - run-05-signoff.rst
+   * - 05
+     - full sign-off
+     - +0.141
+     - 0
+     - +0.093
+     - 110 (108 edges) over the reserve
+     - 0
+     - 1,515,551 (59.06%)
+     - run-05-signoff.rst

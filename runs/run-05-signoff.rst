@@ -37,7 +37,7 @@ its row and the memory's N-well 0.225 um below the memory's edge. The lift is no
      - +0.093 ns
    * - NW.b1 markers
      - 3
-     - @DRC_AFTER@
+     - 0
    * - clock skew / port skew
      - 0.444 / 0.266 ns
      - 0.260 / 0.143 ns
@@ -45,4 +45,27 @@ its row and the memory's N-well 0.225 um below the memory's edge. The lift is no
      - 100.0%
      - 100.0%
 
-@RESULT@
+The final run took 48 minutes, most of it in DRC (2,871 s). Its last lines:
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    figures: bench_throughput_msps=360.01 bench_latency_cycles=16 synth_cells=37295 power_mw=21.556
+             setup_slack_ns=0.14111 hold_slack_ns=0.092816
+    SIGNOFF PASS maitland_gpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Coverage was 99.55% of lines and 98.79% of branches, mutants 28 of 30 over all modules and 18 of 20 in control
+logic, and the static drop 0.064% (0.77 mV) at 21.6 mW, with both supplies fed at their TopMetal1 pin shapes.
+The run wrote its main figures to ``runs/signoff.csv``. The project's own checks (``make own-checks``) passed on
+the same layout: reset from X with no unknown output on the RTL and both netlists, 8 chains of 1,177 to 1,178
+flip-flops shifted with no mismatch, clock skew 0.182 ns and memory clock offsets within 0.183 ns at the slow
+corner, no TopMetal2 shape, and utilization 53.81% at the start and 59.06% at the end.
+
+Left unchecked in this run: DRC density rules (not asked for a block), glitch power (activity from a run
+without cell delays), and the behaviour of the layout built by ``make signoff`` from a clean checkout.
