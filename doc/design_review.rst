@@ -81,7 +81,7 @@ review of the plan, rows S1 to S5 from a second one.
        port-skew limit.
      - minor
      - No useful skew on memories, bit masks tied, capture channels keep rows for hold cells.
-     - post-route hold at both corners (not yet run)
+     - post-route hold at both corners and port skew in sign-off (run 05: hold +0.093 ns, port skew 0.143 ns)
    * - S1
      - A cleared write pointer could reach the core a cycle before the reset, so an old request entry was
        executed again.
