@@ -71,3 +71,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,515,551 (59.06%)
      - run-05-signoff.rst
+   * - 06
+     - full sign-off from a clean checkout
+     - +0.141
+     - 0
+     - +0.093
+     - 110 (108 edges) over the reserve
+     - 0
+     - 1,515,551 (59.06%)
+     - run-06-clean-signoff.rst

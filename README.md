@@ -9,8 +9,9 @@ hardened flat as `maitland_gpe` on IHP SG13G2 at 120 MHz, with six SRAMs.
 
 ![Routed layout](doc/layout_routed.png)
 
-Run 05 of the sign-off command gave **SIGNOFF PASS** on the layout built from commit `4d54e07`, and every own check
-passed. The figures below come from that commit and the runs in `runs/`.
+The block is **signed off**: `make signoff` from a clean checkout of commit `f02ce4b` rebuilt everything to GDS,
+passed every own check and ended in SIGNOFF PASS (run 06), with the same figures as run 05. The figures below come
+from commit `4d54e07`, whose design and scripts equal those of `f02ce4b`, and from the runs in `runs/`.
 
 ## Targets
 
@@ -42,8 +43,6 @@ clock trees, routing and the ECO stage; the hand-off views; and a full sign-off 
 
 Open:
 
-- The release condition is a `make signoff` from a clean checkout that gives SIGNOFF PASS. Run 05 was built
-  stage by stage in one build folder from the committed files, so that condition is not yet shown.
 - Global routing leaves 110 tracks over the reserved capacity on 108 gcell edges, in the 10 um strips between
   the die edge and the memories. No edge is short of real tracks and detailed routing ends with no violation.
 - The SPEF among the hand-off views holds the flow's nominal extraction only. The slow and fast parasitics that
