@@ -86,3 +86,8 @@ min = 360.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: 2,298.24 x 1,149.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 2640954
