@@ -84,13 +84,18 @@ foreach inst [$block getInsts] {
   if {$band_top - [$box yMax] < $halo || ![blocked [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]} {
     fail "memory $name has no 10 um halo on its top edge"
   }
-  if {[$box xMin] == [$core xMin]} {
+  if {[string match *512x32* [[$inst getMaster] getName]]} {
     set inner [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+    set outer [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
   } else {
     set inner [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]
+    set outer [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
   }
   if {![blocked {*}$inner]} {
     fail "memory $name has no 10 um halo on its inner side"
+  }
+  if {[lindex $outer 2] - [lindex $outer 0] < 20 * $dbu || ![blocked {*}$outer]} {
+    fail "memory $name has no blocked routing channel of 20 um or more to the core's edge"
   }
 }
 if {$memories != 6} {

@@ -83,9 +83,11 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reroute.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
-# Filler cells only, since the decap cells break Metal1 spacing (M1.b)
+# Fill cells only. The decap cells go in before detailed routing, from the
+# routing hook.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Timing ECO

@@ -7,3 +7,7 @@
 foreach layer {Metal2 Metal3} {
   make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
 }
+
+# Place the decoupling capacitors before routing. Placed later as fill,
+# they broke Metal1 spacing (M1.b) beside the routed pins.
+source [file join [file dirname [info script]] decap.tcl]

@@ -111,8 +111,13 @@ proc eco_round {round} {
 }
 
 # Read the constraints against the extracted wires, then repair in rounds
-# with the fillers out of the way until one changes nothing
-remove_fillers
+# with the fill cells out of the way until one changes nothing. The decap
+# cells stay where routing found them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 read_routed_parasitics eco_start
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)

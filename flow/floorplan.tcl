@@ -14,6 +14,24 @@ set halo [expr {round(10.0 * $dbu)}]
 set halo_rows [expr {($halo + $row_height - 1) / $row_height}]
 set capture_rows 6
 
+# Leave a routing channel between each memory and the core's outer edge,
+# blocked for cells. The memories block Metal1 to Metal4, so a net between
+# the rows below a memory and the logic above it must pass round one of its
+# ends. With the memories flush with the core, only the 10 um strip outside
+# the core led past the outer ends, and global routing overflowed there.
+# About 130 nets pass the east end of the middle gate memory (mostly its
+# and lane 0's read data on their way to the bridge), so the east channel
+# is 50 um wide, about 150 tracks on Metal2 and Metal4. The west channel
+# carries about 25 nets past the TCG memories.
+set east_channel [expr {round(50.4 * $dbu)}]
+set west_channel [expr {round(20.16 * $dbu)}]
+
+# Widen the halo on the inner side of each gate memory to 50 um. The
+# capture registers' outputs leave westward under the memory and turn north
+# round that corner. With 10 um, global routing overflowed there by 2 to 4
+# tracks, with 30 um by 2 and with 50 um by 1.
+set gate_halo [expr {round(50.4 * $dbu)}]
+
 # Lift each memory 2.5 um off its row edge. The rail below then keeps the
 # 0.6 um that Metal1 needs beside the memory's wide obstruction. A cell's
 # N-well reaches 0.39 um above its row and the memory's N-well 0.225 um
@@ -37,7 +55,8 @@ if {$planned_rows == 0} {
   error "band overflow: $band_rows rows per band, 16 slices + $capture_rows capture rows +\
     $tcg_rows memory rows + $halo_rows halo rows need [expr {16 + $capture_rows + $tcg_rows + $halo_rows}]"
 }
-set free_width [expr {[$core dx] - [$tcg_master getWidth] - [$gate_master getWidth] - 2 * $halo}]
+set free_width [expr {[$core dx] - [$tcg_master getWidth] - [$gate_master getWidth] - $halo - $gate_halo \
+  - $west_channel - $east_channel}]
 if {$free_width < 100 * $dbu} {
   error "band overflow: [expr {$free_width / $dbu}] um left between the memories"
 }
@@ -52,18 +71,18 @@ foreach lane {0 1 2} {
   set tcg [dict get $memories $lane tcg]
   set tcg_y [expr {$bottom + ($top_rows - $halo_rows - $tcg_rows) * $row_height + $rail_clearance}]
   $tcg setOrient R0
-  $tcg setLocation [$core xMin] $tcg_y
+  $tcg setLocation [expr {[$core xMin] + $west_channel}] $tcg_y
   $tcg setPlacementStatus FIRM
 
   set gate [dict get $memories $lane gate]
   set gate_width [$gate_master getWidth]
-  set gate_x [expr {[$core xMin] + (([$core dx] - $gate_width) / $site_width) * $site_width}]
+  set gate_x [expr {[$core xMin] + (([$core dx] - $gate_width - $east_channel) / $site_width) * $site_width}]
   set gate_y [expr {$bottom + ($top_rows - $halo_rows - $gate_rows) * $row_height + $rail_clearance}]
   $gate setOrient R0
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus FIRM
 
-  # Block the top halo and the inner side of each memory
+  # Block the top halo, the inner side and the outer channel of each memory
   foreach memory [list $tcg $gate] {
     set box [$memory getBBox]
     odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [$box yMax] \
@@ -71,8 +90,10 @@ foreach lane {0 1 2} {
   }
   set box [$tcg getBBox]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]
+  odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] $top
   set box [$gate getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $gate_halo}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] $top
 }
 
 # Check the bands as the later steps will read them

@@ -56,10 +56,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl clock_report.tcl)
 	$(LAYOUT) do-4_1_cts do-4_cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl reroute.tcl)
 	$(LAYOUT) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/detail_route.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(addprefix $(PROJECT_DIR)/flow/,detail_route.tcl decap.tcl)
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and parasitics, then the merged GDS

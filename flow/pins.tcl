@@ -79,6 +79,11 @@ proc place_sliced {bus_list layer x band} {
   }
 }
 
+# Keep the pins 20 um below the memories. Routes round a memory's corner
+# share the strip outside the core with the pins there, and pins up to the
+# corner overflowed it in global routing.
+set memory_clearance 20.0
+
 # Beamformer pins on the west edge, compressor pins on the east edge
 dict for {lane band} $bands {
   set slice_top [expr {([dict get $band bottom] + 16 * [dict get $band slice_pitch]) / double($dbu)}]
@@ -88,7 +93,7 @@ dict for {lane band} $bands {
   foreach bus {bf_law bf_sos bf_valid bf_ready} {
     lappend west {*}[lane_bits $bus $lane]
   }
-  spread_side $west Metal3 0 $slice_top [expr {[lindex [dict get $band tcg_box] 1] / double($dbu)}]
+  spread_side $west Metal3 0 $slice_top [expr {[lindex [dict get $band tcg_box] 1] / double($dbu) - $memory_clearance}]
 
   place_sliced [list [lane_bits cmp_rf $lane] [lane_bits cmp_env $lane]] Metal3 $die_width $band
   set east {}
@@ -102,7 +107,7 @@ dict for {lane band} $bands {
       lappend east {*}[dict get $buses $bus]
     }
   }
-  spread_side $east Metal3 $die_width $slice_top [expr {[lindex [dict get $band gate_box] 1] / double($dbu)}]
+  spread_side $east Metal3 $die_width $slice_top [expr {[lindex [dict get $band gate_box] 1] / double($dbu) - $memory_clearance}]
 }
 
 # Ring, clocks and resets on the north edge, clk_core at its middle
