@@ -1,8 +1,18 @@
 # Slice figure
 
+proc fail {message} {
+  puts "SLICE-FIGURE FAIL $message"
+  exit 1
+}
+
 # Read the layout
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
+}
+foreach name {SLICE_DEF SLICE_REPORT} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    fail "cannot read $name"
+  }
 }
 read_def $::env(SLICE_DEF)
 set block [ord::get_db_block]
@@ -25,7 +35,7 @@ while {[gets $report line] >= 0} {
   lassign [regexp -all -inline {\S+} $line] kind lane name first second rows
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "register $name is not in the layout"
+    fail "register $name is not in the layout"
   }
   set box [$inst getBBox]
   if {$kind eq "slice"} {
@@ -52,7 +62,7 @@ while {[gets $report line] >= 0} {
 }
 close $report
 if {$slice_total == 0 || [dict get $capture_total tcg] == 0 || [dict get $capture_total gate] == 0} {
-  error "the slice report lists $slice_total slice registers and capture registers $capture_total"
+  fail "the slice report lists $slice_total slice registers and capture registers $capture_total"
 }
 
 foreach miss [lrange [lsort -dictionary -decreasing -index 0 $misses] 0 9] {
@@ -68,3 +78,10 @@ foreach role {tcg gate} {
   puts [format "FIGURE capture_${role}_share_pct %.1f" \
     [expr {100.0 * [dict get $capture_near $role] / [dict get $capture_total $role]}]]
 }
+
+# At least 95% of the slice registers must lie within two rows of their slice
+set slice_share [expr {100.0 * $slice_near / $slice_total}]
+if {$slice_share < 95.0} {
+  fail [format "%.1f%% of the slice registers lie within two rows, under 95%%" $slice_share]
+}
+puts [format "SLICE-FIGURE PASS %.1f%% of %d slice registers within two rows" $slice_share $slice_total]

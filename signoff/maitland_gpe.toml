@@ -51,3 +51,72 @@ reason = "FIFO words, read only after the synchronized write pointer has passed 
 [[retimed]]
 registers = ["u_packer.g_entry[*].word", "g_lane[*].u_lane.u_gate_unit.slot_found"]
 reason = "synthesis simplified their next state across the register boundary, which the register-by-register proof cannot follow; the equivalence checker proves the synthesized netlist equal to the RTL"
+
+[[fault]]
+name = "record_count_without_reset"
+patch = "tests/faults/record_count_no_reset.patch"
+command = "make check-reset-x-rtl"
+says = "RESET-X FAIL"
+
+[[fault]]
+name = "final_netlist_count_without_reset"
+build = "python3 tests/faults/unreset_flops.py build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.v u_packer.count"
+command = "make check-reset-x-final"
+says = "RESET-X FAIL"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.v"]
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/break_scan_link.py build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.v build/flow/results/ihp-sg13g2/maitland_gpe/base/scan_chains.txt"
+command = "make check-scan SCAN_NETLIST=build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.v"
+says = "SCAN-SHIFT FAIL"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.v"]
+
+[[fault]]
+name = "topmetal2_shape"
+build = "python3 tests/faults/add_topmetal2.py build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.gds"
+command = "make check-topmetal2"
+says = "TOPMETAL2 FAIL"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.gds"]
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "make -f tests/faults/faults.mk weak-clock-buffer"
+command = "make check-clocks"
+says = "CLOCK-REPORT FAIL"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/4_cts.odb"]
+
+[[fault]]
+name = "floorplan_rows_removed"
+build = "make -f tests/faults/faults.mk fewer-rows"
+command = "make check-utilization"
+says = "UTILIZATION FAIL start utilization"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"]
+
+[[fault]]
+name = "port_off_its_edge"
+build = "python3 tests/faults/move_pin.py build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def 'cmp_valid[0]'"
+command = "make check-floorplan RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base REPORTS=build/flow/reports/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"
+says = "pin cmp_valid[0] is not on the east edge"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "mirrored_memory"
+build = "make -f tests/faults/faults.mk mirrored-memory"
+command = "make check-flow RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.odb"
+says = "is MX, not R0"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "slice_registers_off_their_rows"
+build = "python3 tests/faults/move_slice_registers.py build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def build/flow/results/ihp-sg13g2/maitland_gpe/base/slices.txt"
+command = "make routed-slice-figure FINAL=build/flow/results/ihp-sg13g2/maitland_gpe/eco RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"
+says = "SLICE-FIGURE FAIL"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"]
+
+[[fault]]
+name = "flip_flop_ahead_of_its_clock_gate"
+build = "make -f tests/faults/faults.mk bypassed-clock-gate"
+command = "make check-clock-gating"
+says = "CLOCK-GATING FAIL"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.odb"]

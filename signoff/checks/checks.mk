@@ -7,9 +7,10 @@ PYTHON_EXE ?= python3
 # Run a command with its output in a log: $(call LOGGED,COMMAND,LOG)
 LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
 
-.PHONY: own-checks check-topmetal2 check-utilization
+.PHONY: own-checks check-topmetal2 check-utilization check-clock-gating
 
-own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-topmetal2 check-utilization
+own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-topmetal2 check-utilization \
+	check-clock-gating
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -34,3 +35,13 @@ check-utilization: $(FLOORPLAN_DEF)
 	  -target $(UTILIZATION_TARGET) $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_start.log)
 	@$(call LOGGED,tclsh $(CHECK_SCRIPTS)/utilization.tcl -name final -def $(FINAL_DEF) \
 	  $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_final.log)
+
+# Share of flip-flops behind a clock gate on the final layout, and every
+# ungated one in the expected list
+CLOCK_GATING_ODB ?= $(FINAL)/6_final.odb
+CLOCK_GATING_UNGATED ?= $(CHECK_SCRIPTS)/ungated.txt
+
+check-clock-gating:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call ROUTER_RUN,CLOCK_GATING_ODB=$(CLOCK_GATING_ODB) CLOCK_GATING_LIBERTY="$(SLOW_LIBERTY)" \
+	  CLOCK_GATING_UNGATED=$(CLOCK_GATING_UNGATED),$(CHECK_SCRIPTS)/clock_gating.tcl,$(CHECKS_DIR)/clock_gating.log,CLOCK-GATING PASS)

@@ -85,6 +85,31 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
+# Slew at every register and memory clock pin. Sign-off holds 150 ps at the
+# typical corner; this report holds the same bound at the slow and fast corners.
+set slew_limit 0.150
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $slew_limit} {
+    incr slow_pins
+    if {$slow_pins <= 5} {
+      puts [format "  %s: slew %.3f ns" [get_full_name $pin] $slew]
+    }
+  }
+}
+puts [format "Worst clock pin slew at %s: %.3f ns at %s" $corner $worst_slew $worst_pin]
+puts [format "FIGURE clock_pin_slew_%s_max_ns %.3f" $corner $worst_slew]
+if {$slow_pins > 0} {
+  fail [format "%d clock pins see a slew over %.3f ns at the %s corner" $slow_pins $slew_limit $corner]
+}
+
 # Each memory's clock against the mean of its lane's flops
 set memories [get_cells -quiet -filter "ref_name =~ RM_*"]
 if {[llength $memories] == 0} {

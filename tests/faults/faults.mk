@@ -1,0 +1,28 @@
+# Damaged databases for the fault entries
+# Each target rewrites a database of the copy in place, so every path is
+# relative to the project root.
+
+include tools/tools.mk
+include tools/checks.mk
+
+FAULT_LOGS := build/faults
+FAULT_BASE := build/flow/results/ihp-sg13g2/maitland_gpe/base
+FAULT_FINAL := build/flow/results/ihp-sg13g2/maitland_gpe/eco
+
+# Run a damage script on a database: $(call DAMAGE,SCRIPT,DATABASE)
+DAMAGE = mkdir -p $(FAULT_LOGS) && \
+	$(call ROUTER_RUN,FAULT_ODB=$(2),tests/faults/$(1),$(FAULT_LOGS)/$(basename $(1)).log,damaged)
+
+.PHONY: fewer-rows mirrored-memory weak-clock-buffer bypassed-clock-gate
+
+fewer-rows:
+	@$(call DAMAGE,fewer_rows.tcl,$(FAULT_BASE)/2_floorplan.odb)
+
+mirrored-memory:
+	@$(call DAMAGE,mirrored_memory.tcl,$(FAULT_BASE)/3_3_place_gp.odb)
+
+weak-clock-buffer:
+	@$(call DAMAGE,weak_clock_buffer.tcl,$(FAULT_BASE)/4_cts.odb)
+
+bypassed-clock-gate:
+	@$(call DAMAGE,bypassed_clock_gate.tcl,$(FAULT_FINAL)/6_final.odb)
