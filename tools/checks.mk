@@ -15,9 +15,9 @@ SIMULATION_FILES = mkdir -p $(dir $(1)) && printf '%s\n' +define+FUNCTIONAL $(ad
 	$(MEMORY_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	'-v $(CELL_MODELS)/sg13g2_stdcell.v' $(CELL_MODELS)/sg13g2_udp.v $(3) > $(1)
 
-# Run a testbench: $(call SIMULATE,FILE,TOP,SEED,LOG,PASS LINE)
+# Run a testbench: $(call SIMULATE,FILE,TOP,SEED,LOG,PASS LINE[,PLUSARGS])
 # Cells run without their timing. A run passes on exit status 0 and its pass line.
-SIMULATE = { $(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads 2 --seed $(3) +seed=$(3) 2>&1; \
+SIMULATE = { $(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads 2 --seed $(3) +seed=$(3) $(6) 2>&1; \
 	echo $$? > $(4).status; } | tee $(4); test "$$(cat $(4).status)" = 0 && grep -q '^$(5)' $(4)
 
 # Run an OpenROAD script in the router: $(call ROUTER_RUN,SETTINGS,SCRIPT,LOG,PASS LINE)
@@ -31,7 +31,8 @@ $(CHECKS_DIR)/layout/%.def: FORCE
 	@test -f $(RESULTS)/$*.odb || { echo "no database at $(RESULTS)/$*.odb"; exit 1; }
 	@$(call ROUTER_RUN,LAYOUT_ODB=$(RESULTS)/$*.odb LAYOUT_DEF=$@,$(CHECK_SCRIPTS)/write_layout.tcl,$(@D)/write_$*.log,wrote)
 
-.PHONY: FORCE check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-final check-scan check-clocks
+.PHONY: FORCE check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-final check-scan check-clocks \
+	check-memory-march
 
 # Reset from an unknown state, on the RTL and on a netlist
 RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -90,3 +91,9 @@ check-clocks:
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@$(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_CORNER=slow CLOCK_LIBERTY="$(SLOW_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_SLOW),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/slow.log,CLOCK-REPORT PASS)
 	@$(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_CORNER=fast CLOCK_LIBERTY="$(FAST_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_FAST),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/fast.log,CLOCK-REPORT PASS)
+
+# March C- over every word of the six memories through the register ring,
+# the testbench's memory_march run on the RTL
+check-memory-march:
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/march/rtl.f,$(RTL_SOURCES),tb/gpe_tb_pkg.sv tb/maitland_gpe_tb.sv,tb)
+	@$(call SIMULATE,$(CHECKS_DIR)/march/rtl.f,maitland_gpe_tb,1,$(CHECKS_DIR)/march/memory_march.log,BENCH PASS,+test=memory_march)
