@@ -376,15 +376,44 @@ Clocks
      - 25 MHz (40 ns)
      - port on the north edge, asynchronous to ``clk_core``
 
-Every register group sits behind a clock-gate wrapper around ``sg13g2_slgcp_1``, whose test enable is
-``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight. Configuration, gate
-state and record slots are gated by their load enables. Every gate is also open while its group is in reset, so
+Every data and configuration register group sits behind a clock-gate wrapper around ``sg13g2_slgcp_1``, whose
+test enable is ``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight.
+Configuration, gate state and record slots are gated by their load enables. Every gate is also open while its group is in reset, so
 that each register sees clock edges during reset even where the reset was already low at power-up. Every path between the clocks goes through a request
 or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
 
+On the final layout 9,176 of the 9,420 flip-flops (97.4%) are clocked through one of the 143 clock gates. The
+memories and the scan lockup latch are not counted. The flip-flops below run on the ungated clock of their
+domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops
+     - Reason
+   * - reset synchronizers of both clocks and of the crossing logic
+     - 8
+     - their outputs release the reset that holds the clock gates open, so they must see every edge
+   * - pointer synchronizers of both FIFOs, core reset synchronizer of the ring station
+     - 38
+     - a synchronizer samples its asynchronous input on every edge
+   * - binary and Gray pointers of both FIFOs
+     - 24
+     - three bits each, advanced by push or pop through their own enable
+   * - read marks of the TCG and gate memories, gate flags, sweep state, status pulses, ``bf_ready``, lane
+       enable edge, orphan pulse, ``ring_out_valid``
+     - 49
+     - loaded in every cycle
+   * - sequencers, flags and counters of the gate units, dividers, core bridge, packer and ring station, lane
+       enables, bank swap flags
+     - 125
+     - single bits and counters of up to eight bits, held by their own next-state logic
+
 The memories' clock pins are balanced with the lane registers. The TCG memory ends a port path through the
 breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock arrival, and no useful
-skew is planned on any memory.
+skew is planned on any memory. Every register and memory clock pin sees a slew of at most 150 ps at the slow
+and at the fast corner.
 
 Resets
 ------
@@ -442,6 +471,53 @@ its ``clk_core`` flip-flops. No chain ends on the first stage of a synchronizer.
      - 1
      - 1
      - both 25 MHz, one synchronous pair
+
+Memory test
+~~~~~~~~~~~
+
+The BIST ports of the six SRAMs are tied off inside their wrappers, so the memories are tested through the
+register ring. You disable every lane, so that no datapath read competes with the ring, and apply March C- to
+every word of each memory in turn (A. J. van de Goor, *Testing Semiconductor Memories: Theory and Practice*,
+1991, section on march tests):
+
+``{⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}``
+
+Here ⇑ runs from word 0 up, ⇓ from the last word down, and ⇕ either way (the testbench runs it up). Each write
+is a write frame with the whole word, the reserved gate bits included, and each read is a read frame whose word
+returns in a fetch frame. The host fetches after every four reads, because the response FIFO holds four words.
+Every word of the six memories is therefore written five times and read five times for each data background.
+
+The march is run with two data backgrounds, because the memories are word-oriented and a single background
+leaves the bits of one word in step. With the solid background a 0 is a word of all zeros and a 1 a word of all
+ones. This finds stuck-at, transition and address decoder faults, and coupling faults between cells of
+different words. With the checkerboard background a 0 is ``0x5555...`` over the word width and a 1 its
+complement, so that neighbouring bits of a word hold opposite values and change in opposite directions, which
+also exercises coupling between adjacent bits of one word. The full set of log2(W) + 1 backgrounds (6 for the
+32-bit TCG words, 7 for the 64-bit gate words) would take more than three times as long on the ring.
+
+.. list-table:: March C- over both backgrounds, run ``test=memory_march``
+   :header-rows: 1
+
+   * - Memories
+     - Words
+     - ``ring_clk`` cycles
+     - Time at 25 MHz
+   * - TCG, 3 x 512 x 32
+     - 1,536
+     - 460,800
+     - 18.43 ms
+   * - gate, 3 x 256 x 64
+     - 768
+     - 261,120
+     - 10.45 ms
+   * - all six
+     - 2,304
+     - 721,920
+     - 28.88 ms
+
+The ring sets this time. One background costs 150 ``ring_clk`` cycles per TCG word and 170 per gate word. The
+frames themselves take 140 and 160 of these (five writes of 9 or 13 cycles, five reads of 5 cycles and five
+fetches of 14 cycles, each with its idle cycle), and the rest is the host's wait for each fetch answer.
 
 Floorplan
 ---------

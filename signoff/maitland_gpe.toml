@@ -120,3 +120,17 @@ build = "make -f tests/faults/faults.mk bypassed-clock-gate"
 command = "make check-clock-gating"
 says = "CLOCK-GATING FAIL"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.odb"]
+
+[[fault]]
+name = "memory_bit_stuck_at_one"
+patch = "tests/faults/memory_stuck_at.patch"
+command = "make check-memory-march"
+says = "BENCH FAIL"
+release = true
+
+[[fault]]
+name = "memory_coupling_between_words"
+patch = "tests/faults/memory_coupling.patch"
+command = "make check-memory-march"
+says = "BENCH FAIL"
+release = true

@@ -54,6 +54,7 @@
   task automatic bench_setup();
     real value;
     int number;
+    string name;
     if ($value$plusargs("seed=%d", number)) begin
       seed = number;
     end
@@ -61,6 +62,10 @@
     feed = new(source);
     if ($value$plusargs("period_ns=%f", value)) begin
       period_ns = value;
+    end
+    // Allow for the memory march, which keeps the ring busy for about 29 ms
+    if ($value$plusargs("test=%s", name) && name == "memory_march") begin
+      watchdog_us = 60000.0;
     end
     if ($value$plusargs("watchdog_us=%f", value)) begin
       watchdog_us = value;

@@ -429,6 +429,66 @@ package gpe_tb_pkg;
     endfunction
   endclass
 
+  // March C- in van de Goor's notation: {up-down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up-down(r0)}
+  localparam int MARCH_ELEMENTS = 6;
+  localparam int MARCH_READ [MARCH_ELEMENTS] = '{-1, 0, 1, 0, 1, 0};
+  localparam int MARCH_WRITE [MARCH_ELEMENTS] = '{0, 1, 0, 1, 0, -1};
+  localparam bit MARCH_DOWN [MARCH_ELEMENTS] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+  localparam int MARCH_BACKGROUNDS = 2;
+
+  // Ring requests of a march over one memory
+  class gpe_march;
+    // Reads in flight between fetches, at most the response FIFO depth
+    localparam int READS_PER_FETCH = 4;
+
+    static function logic [63:0] mask(int width);
+      return width >= 64 ? '1 : (64'd1 << width) - 1;
+    endfunction
+
+    // Data background b as the "0" word; "1" is its complement
+    static function logic [63:0] background(int b, int width);
+      return (b == 0 ? 64'h0 : 64'h5555_5555_5555_5555) & mask(width);
+    endfunction
+
+    static function string background_name(int b);
+      return b == 0 ? "solid" : "checkerboard";
+    endfunction
+
+    static function int reads(int words);
+      int total;
+      total = 0;
+      for (int e = 0; e < MARCH_ELEMENTS; e++) begin
+        total += MARCH_READ[e] >= 0 ? words : 0;
+      end
+      return total;
+    endfunction
+
+    // Queue one element over every word from base, with fetches after every few reads
+    static function int post_element(gpe_ring_queue queue, int element, int base, int words, int width,
+                                     logic [63:0] zero);
+      logic [63:0] one;
+      int word;
+      int open;
+      one = ~zero & mask(width);
+      open = 0;
+      for (int i = 0; i < words; i++) begin
+        word = MARCH_DOWN[element] ? words - 1 - i : i;
+        if (MARCH_READ[element] >= 0) begin
+          void'(queue.post(RING_READ, base + word, '0, 1, 0.0));
+          open++;
+        end
+        if (MARCH_WRITE[element] >= 0) begin
+          void'(queue.post(RING_WRITE, base + word, MARCH_WRITE[element] == 1 ? one : zero, 1, 0.0));
+        end
+        if (open == READS_PER_FETCH || (open > 0 && i == words - 1)) begin
+          void'(queue.post(RING_SYNC, 0, '0, 1, 0.0));
+          open = 0;
+        end
+      end
+      return queue.issued;
+    endfunction
+  endclass
+
 
   // What one reading of a sweep gives: breakpoints and gate words as read, and what follows from them
   class gpe_variant;

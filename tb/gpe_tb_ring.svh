@@ -42,6 +42,8 @@
   int answers_data = 0;
   int answers_aborted = 0;
   bit ring_abort = 1'b0;
+  longint memory_reads_checked = 0;
+  int memory_mismatches = 0;
 
   // Sticky fetch status bits: oldest unreported event, latest event, and whether a reset left them open
   realtime sticky_first [8];
@@ -368,6 +370,9 @@
         check_count++;
         if (!aborted) begin
           resolve_read(read, value);
+          if (read.target != TARGET_REGISTER) begin
+            memory_reads_checked++;
+          end
         end
         return;
       end
@@ -380,6 +385,9 @@
       end else begin
         report_error($sformatf("read of %h returned %h, expected %h (mask %h)", read.address, value,
                                read.expected.size() > 0 ? read.expected[0] : 64'd0, read.mask));
+        if (read.target != TARGET_REGISTER) begin
+          memory_mismatches++;
+        end
       end
       void'(pending_reads.pop_front());
       return;

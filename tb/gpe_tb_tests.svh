@@ -1149,3 +1149,61 @@
     end
     ready_mode = READY_HIGH;
   endtask
+
+  // March C- through the ring over every word of the six memories, once for each data background
+  task automatic test_memory_march();
+    int l;
+    int kind;
+    int words;
+    int width;
+    int base;
+    int last;
+    longint start;
+    longint cycles;
+    longint kind_cycles [2];
+    longint total_cycles;
+    longint checked_before;
+    int mismatches_before;
+    string kind_name [2];
+    kind_name = '{"TCG", "gate"};
+    kind_cycles = '{0, 0};
+    progress($sformatf("March C- over %0d memories with %0d data backgrounds", 2 * LANES, MARCH_BACKGROUNDS));
+    for (int b = 0; b < MARCH_BACKGROUNDS; b++) begin
+      for (int memory = 0; memory < 2 * LANES; memory++) begin
+        l = memory / 2;
+        kind = memory % 2;
+        words = kind == 0 ? 512 : 256;
+        width = kind == 0 ? 32 : 64;
+        base = (kind == 0 ? 'h1000 : 'h2000) + 'h400 * l;
+        start = ring_edge;
+        checked_before = memory_reads_checked;
+        mismatches_before = memory_mismatches;
+        for (int e = 0; e < MARCH_ELEMENTS; e++) begin
+          last = gpe_march::post_element(ring_queue, e, base, words, width, gpe_march::background(b, width));
+          ring_issued = last;
+          ring_wait_done(last);
+        end
+        cycles = ring_edge - start;
+        kind_cycles[kind] += cycles;
+        progress($sformatf("%s background, lane %0d %s memory: %0d words, %0d reads matched, %0d mismatched, %0d ring_clk cycles",
+                           gpe_march::background_name(b), l, kind_name[kind], words,
+                           memory_reads_checked - checked_before, memory_mismatches - mismatches_before, cycles));
+        if (memory_reads_checked - checked_before + memory_mismatches - mismatches_before != gpe_march::reads(words)) begin
+          report_error($sformatf("lane %0d %s memory: %0d reads answered, the march made %0d", l, kind_name[kind],
+                                 memory_reads_checked - checked_before + memory_mismatches - mismatches_before,
+                                 gpe_march::reads(words)));
+        end
+      end
+    end
+
+    // Report tester time at the nominal ring_clk
+    total_cycles = kind_cycles[0] + kind_cycles[1];
+    for (int k = 0; k < 2; k++) begin
+      progress($sformatf("%s memories: %0d ring_clk cycles, %0.3f ms at 25 MHz", kind_name[k], kind_cycles[k],
+                         real'(kind_cycles[k]) * RING_PERIOD / 1.0e6));
+    end
+    progress($sformatf("whole march: %0d ring_clk cycles, %0.3f ms at 25 MHz", total_cycles,
+                       real'(total_cycles) * RING_PERIOD / 1.0e6));
+    progress($sformatf("March C- %s: %0d reads checked, %0d mismatched", memory_mismatches == 0 ? "passed" : "failed",
+                       memory_reads_checked + memory_mismatches, memory_mismatches));
+  endtask

@@ -91,6 +91,7 @@ module maitland_gpe_tb;
       "stall":        test_stall();
       "random":       test_random();
       "vectors":      test_vectors();
+      "memory_march": test_memory_march();
       default:        report_error($sformatf("unknown test %s", name));
     endcase
     bench_finish();
