@@ -28,7 +28,8 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN = $(LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
 .PHONY: floorplan place cts grt route ci-place picture slice-figure timing timing-cts timing-grt \
-	timing-detail-route timing-final routed-picture routed-slice-figure eco views check-floorplan check-flow
+	timing-detail-route timing-final worst-paths routed-picture routed-slice-figure eco spef views compare-views \
+	update-views pin-table check-floorplan check-flow
 
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -140,14 +141,76 @@ routed-slice-figure: $(FINAL)/6_final.def
 # Hand-off views: GDS, abstract, timing models at each corner, netlist,
 # parasitics and the constraints of each mode
 HANDOFF := $(LAYOUT_DIR)/handoff
-VIEWS = $(call FINAL_RUN,views.tcl,views_$(1)_$(2)_$(3),VIEW=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF) CORNERS=$(3))
-views: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.spef $(PROJECT_DIR)/flow/views.tcl
+COMMITTED_VIEWS := $(PROJECT_DIR)/views
+VIEW_FILES := maitland_gpe.lef maitland_gpe_slow.lib maitland_gpe_fast.lib maitland_gpe_func.sdc maitland_gpe_shift.sdc
+
+# Parasitics at the two sign-off corners, extracted as sign-off extracts them.
+# The kit's rules come from its reference extractor and describe the typical
+# process only, so the slow corner takes 12% more capacitance and the fast
+# corner 12% less.
+SPEF_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SPEF_SCALES := slow 1.12 fast 0.88
+HANDOFF_SPEF := $(HANDOFF)/maitland_gpe_slow.spef $(HANDOFF)/maitland_gpe_fast.spef
+
+$(HANDOFF_SPEF) &: $(FINAL)/6_final.gds $(PROJECT_DIR)/flow/spef.tcl
+	$(call FINAL_RUN,spef.tcl,views_spef,SPEF_DIR=$(HANDOFF) SPEF_RULES=$(SPEF_RULES) SPEF_SCALES="$(SPEF_SCALES)")
+
+spef: $(HANDOFF_SPEF)
+
+# Each timing model is written in a session of its own, with its corner's
+# parasitics. The abstract is read back into the router before it is kept.
+ABSTRACT_RAW := $(LAYOUT_DIR)/objects/ihp-sg13g2/maitland_gpe/eco/maitland_gpe_abstract.lef
+VIEWS = $(call FINAL_RUN,views.tcl,views_$(1)_$(2)_$(3),VIEW=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF) CORNERS=$(3) \
+	ABSTRACT_RAW=$(ABSTRACT_RAW))
+views: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(HANDOFF_SPEF) \
+		$(addprefix $(PROJECT_DIR)/flow/,views.tcl antenna_lef.tcl)
 	mkdir -p $(HANDOFF)
 	$(call VIEWS,liberty,func,slow)
 	$(call VIEWS,liberty,func,fast)
+	$(call VIEWS,abstract,func,slow)
+	$(call FINAL_RUN,antenna_lef.tcl,views_antenna,ABSTRACT_RAW=$(ABSTRACT_RAW) ABSTRACT_LEF=$(HANDOFF)/maitland_gpe.lef)
+	$(call VIEWS,readback,func,slow)
 	$(call VIEWS,constraints,func,slow)
 	$(call VIEWS,constraints,shift,slow)
 	cp $(FINAL)/6_final.gds $(HANDOFF)/maitland_gpe.gds
 	cp $(FINAL)/6_final.def $(HANDOFF)/maitland_gpe.def
 	cp $(FINAL)/6_final.v $(HANDOFF)/maitland_gpe.v
-	cp $(FINAL)/6_final.spef $(HANDOFF)/maitland_gpe.spef
+	rm -f $(HANDOFF)/maitland_gpe.spef
+
+# Time a few port paths on the final layout and on each corner's timing model
+# alone, and compare them. The tolerance of 10 ps is several times the model's
+# interpolation error seen on these paths (2 ps), and a third of what a
+# missing 5% derate moves the shortest of them (30 ps).
+COMPARE_DIR ?= $(PROJECT_DIR)/build/compare_views
+COMPARE_LIBERTY_DIR ?= $(HANDOFF)
+COMPARE_TOLERANCE := 0.010
+TCLSH ?= tclsh
+COMPARE = $(call FINAL_RUN,compare_views.tcl,compare_views_$(1)_$(2),COMPARE_SIDE=$(1) CORNERS=$(2) \
+	COMPARE_DIR=$(COMPARE_DIR) COMPARE_LIBERTY_DIR=$(COMPARE_LIBERTY_DIR) COMPARE_SPEF_DIR=$(HANDOFF))
+compare-views: $(FINAL)/6_final.gds $(HANDOFF_SPEF) $(PROJECT_DIR)/flow/compare_views.tcl
+	rm -rf $(COMPARE_DIR)
+	$(call COMPARE,layout,slow)
+	$(call COMPARE,model,slow)
+	$(call COMPARE,layout,fast)
+	$(call COMPARE,model,fast)
+	COMPARE_SIDE=table COMPARE_DIR=$(COMPARE_DIR) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+		$(TCLSH) $(PROJECT_DIR)/flow/compare_views.tcl
+
+# Copy the views that the repository keeps. Run it after the views have been
+# rebuilt from a changed layout, so that sign-off compares against them.
+update-views:
+	@for file in $(VIEW_FILES); do test -s $(HANDOFF)/$$file || { echo "missing $(HANDOFF)/$$file"; exit 1; }; done
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
+
+# Pin order along each edge for the integration notes
+PYTHON ?= python3
+PIN_TABLE := $(PROJECT_DIR)/doc/pin_order.rst
+pin-table: $(FINAL)/6_final.def $(PROJECT_DIR)/flow/pin_table.py
+	$(PYTHON) $(PROJECT_DIR)/flow/pin_table.py --def $(FINAL)/6_final.def --output $(PIN_TABLE)
+
+# Ten worst setup endpoints of each path group at the slow corner, on the
+# slow parasitics of the hand-off views
+worst-paths: $(HANDOFF)/maitland_gpe_slow.spef
+	$(call FINAL_RUN,worst_paths.tcl,worst_paths,WORST_SPEF=$< WORST_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		WORST_REPORT=$(FINAL)/worst_paths.txt CORNERS=slow)
