@@ -94,3 +94,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The ECO times extracted wires, so it pads hold by less than the earlier
 # stages. At the full 0.1 ns it added 1,800 hold cells in three rounds.
 export ECO_HOLD_MARGIN = 0.05
+
+# Clock pins of registers, memories and clock gates are held to 150 ps at
+# the slow corner, and the ECO buffers any above 140 ps on the extracted
+# wires
+export ECO_CLOCK_SLEW = 0.14

@@ -44,6 +44,32 @@ proc layout_state {} {
   return [list $cells $nets]
 }
 
+# Give each clock pin of a register, memory or clock gate that sees more
+# than the limit at the slow corner a buffer of its own beside it. The tree
+# builder clusters sinks on both sides of a memory, and the wire round the
+# memory slows the edge at the far sink (206 ps at one clock gate).
+proc buffer_slow_clock_sinks {limit} {
+  set count 0
+  foreach pin [get_pins -quiet {*/CLK */A_CLK}] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || ![string match clknet_* [get_full_name $net]]} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] <= $limit && [get_property $pin slew_max_fall] <= $limit} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDefUnits]
+    puts [format "Clock pin %s sees %.3f ns: buffered" [get_full_name $pin] \
+      [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+    incr count
+  }
+  puts "Buffered $count slow clock pins"
+}
+
 # Run one round of repairs on extracted wires, route what it changed and
 # extract again. Buffers that a round adds get their wires only when it is
 # routed, so the next round finds the loads that these wires bring. Returns
@@ -53,8 +79,11 @@ proc eco_round {round} {
   report_misses "before round $round"
   lassign [layout_state] cells_before nets_before
 
-  # Mend slew, load, setup and hold
+  # Mend slow clock edges, then slew, load, setup and hold
   global_route -start_incremental
+  if {$round == 1} {
+    buffer_slow_clock_sinks $::env(ECO_CLOCK_SLEW)
+  }
   repair_design_helper
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -62,6 +62,25 @@ if {$free_width < 100 * $dbu} {
 }
 puts "Bands of $band_rows rows, $planned_rows rows per slice"
 
+# Raise a memory by one row where that brings its south edge nearer to a
+# line of the global router's 7.2 um tiles and keeps its top halo. A tile
+# that the edge cuts in half keeps half its tracks for all the memory's
+# pins, and the last overflow of global routing lay in such tiles under
+# both lane 2 memories, whose band has one row more than the others.
+set route_tile [expr {round(7.2 * $dbu)}]
+proc tile_offset {y tile} {
+  set offset [expr {$y % $tile}]
+  return [expr {min($offset, $tile - $offset)}]
+}
+proc on_route_grid {y height top} {
+  upvar row_height row_height halo halo route_tile route_tile
+  set raised [expr {$y + $row_height}]
+  if {$raised + $height + $halo <= $top && [tile_offset $raised $route_tile] < [tile_offset $y $route_tile]} {
+    return $raised
+  }
+  return $y
+}
+
 # Place each pair R0 at the north of its band, pins facing the lane
 foreach lane {0 1 2} {
   set bottom [expr {[$core yMin] + $lane * $band_rows * $row_height}]
@@ -69,7 +88,8 @@ foreach lane {0 1 2} {
   set top_rows [expr {($top - $bottom) / $row_height}]
 
   set tcg [dict get $memories $lane tcg]
-  set tcg_y [expr {$bottom + ($top_rows - $halo_rows - $tcg_rows) * $row_height + $rail_clearance}]
+  set tcg_y [on_route_grid [expr {$bottom + ($top_rows - $halo_rows - $tcg_rows) * $row_height + $rail_clearance}] \
+    [$tcg_master getHeight] $top]
   $tcg setOrient R0
   $tcg setLocation [expr {[$core xMin] + $west_channel}] $tcg_y
   $tcg setPlacementStatus FIRM
@@ -77,7 +97,8 @@ foreach lane {0 1 2} {
   set gate [dict get $memories $lane gate]
   set gate_width [$gate_master getWidth]
   set gate_x [expr {[$core xMin] + (([$core dx] - $gate_width - $east_channel) / $site_width) * $site_width}]
-  set gate_y [expr {$bottom + ($top_rows - $halo_rows - $gate_rows) * $row_height + $rail_clearance}]
+  set gate_y [on_route_grid [expr {$bottom + ($top_rows - $halo_rows - $gate_rows) * $row_height + $rail_clearance}] \
+    [$gate_master getHeight] $top]
   $gate setOrient R0
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus FIRM
