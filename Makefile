@@ -58,6 +58,6 @@ early: $(RESULTS)/3_3_place_gp.def
 test: model-test ci-signoff ci-place equivalence early
 
 # Every level from a clean checkout to GDS, the sign-off command and the own checks
-signoff: $(FINAL)/6_final.gds views
+signoff: $(FINAL)/6_final.gds views $(RESULTS)/3_3_place_gp.def
 	$(MAKE) own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)

@@ -7,10 +7,10 @@ PYTHON_EXE ?= python3
 # Run a command with its output in a log: $(call LOGGED,COMMAND,LOG)
 LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
 
-.PHONY: own-checks check-topmetal2 check-utilization check-clock-gating
+.PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final
 
-own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-topmetal2 check-utilization \
-	check-clock-gating check-memory-march
+own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
+	check-utilization check-clock-gating check-memory-march
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -45,3 +45,13 @@ check-clock-gating:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call ROUTER_RUN,CLOCK_GATING_ODB=$(CLOCK_GATING_ODB) CLOCK_GATING_LIBERTY="$(SLOW_LIBERTY)" \
 	  CLOCK_GATING_UNGATED=$(CLOCK_GATING_UNGATED),$(CHECK_SCRIPTS)/clock_gating.tcl,$(CHECKS_DIR)/clock_gating.log,CLOCK-GATING PASS)
+
+# Clock tree of the final layout on the hand-off parasitics of each corner,
+# in both modes
+check-clocks-final:
+	@for mode in func shift; do \
+	  $(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(CHECKS_DIR)/final_$$mode \
+	    CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SDC=constraints/$$mode.sdc \
+	    CLOCK_SPEF_SLOW=$(HANDOFF)/maitland_gpe_slow.spef CLOCK_SPEF_FAST=$(HANDOFF)/maitland_gpe_fast.spef \
+	    || exit 1; \
+	done

@@ -85,29 +85,77 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-# Slew at every register and memory clock pin. Sign-off holds 150 ps at the
-# typical corner; this report holds the same bound at the slow and fast corners.
-set slew_limit 0.150
-set worst_slew 0.0
-set worst_pin ""
-set slow_pins 0
-foreach pin [all_registers -clock_pins] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
+# Collect every input pin on the clock tree, from each clock port through
+# buffers, inverters and clock gates to the clock pins of the registers and
+# memories
+proc clock_tree_pins {} {
+  set pins {}
+  set seen {}
+  set nets [get_nets -of_objects [get_ports {clk_core ring_clk}]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        lappend pins $pin
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(sg13g2_(s?df|dl)|RM_)} [get_property $cell ref_name]]} {
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set output_net [get_nets -quiet -of_objects $output]
+          if {[llength $output_net] > 0} {
+            lappend next $output_net
+          }
+        }
+      }
+    }
+    set nets $next
   }
-  if {$slew > $slew_limit} {
+  return $pins
+}
+
+# Slew at every pin of the clock tree. The clock pins of the registers,
+# memories and clock gates are held to 150 ps at the slow and fast corners,
+# the bound that sign-off holds at the typical corner. The inputs of the
+# tree's buffers are reported only: sign-off bounds them at the typical
+# corner, and at the slow corner the trunk from a port reads up to 180 ps.
+set slew_limit 0.150
+set worst {sink 0.0 trunk 0.0}
+set worst_pin {sink "" trunk ""}
+set slow_pins 0
+set tree_pins [clock_tree_pins]
+set register_pins [llength [all_registers -clock_pins]]
+if {[llength $tree_pins] < $register_pins} {
+  fail "the clock tree reaches [llength $tree_pins] pins, fewer than the $register_pins register clock pins"
+}
+foreach pin $tree_pins {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[regexp {^(sg13g2_(s?df|dl|s?lgcp)|RM_)} $cell] ? "sink" : "trunk"}]
+  if {$slew > [dict get $worst $kind]} {
+    dict set worst $kind $slew
+    dict set worst_pin $kind [get_full_name $pin]
+  }
+  if {$kind eq "sink" && $slew > $slew_limit} {
     incr slow_pins
     if {$slow_pins <= 5} {
       puts [format "  %s: slew %.3f ns" [get_full_name $pin] $slew]
     }
   }
 }
-puts [format "Worst clock pin slew at %s: %.3f ns at %s" $corner $worst_slew $worst_pin]
-puts [format "FIGURE clock_pin_slew_%s_max_ns %.3f" $corner $worst_slew]
+puts [format "Clock tree pins at %s: %d" $corner [llength $tree_pins]]
+foreach kind {sink trunk} {
+  puts [format "  worst %s slew %.3f ns at %s" $kind [dict get $worst $kind] [dict get $worst_pin $kind]]
+  puts [format "FIGURE clock_%s_slew_%s_max_ns %.3f" $kind $corner [dict get $worst $kind]]
+}
 if {$slow_pins > 0} {
-  fail [format "%d clock pins see a slew over %.3f ns at the %s corner" $slow_pins $slew_limit $corner]
+  fail [format "%d clock pins of registers, memories or clock gates see a slew over %.3f ns at the %s corner" \
+    $slow_pins $slew_limit $corner]
 }
 
 # Each memory's clock against the mean of its lane's flops
