@@ -4,7 +4,8 @@ Maitland-GPE design review
 The plan was reviewed before design work by reading the requirements and the plan only. Each row gives a
 failing case that the review showed, its severity, the fix now in the specification, and the test or run that
 covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Rows R1 to R10 come from the first
-review of the plan, rows S1 to S5 from a second one.
+review of the plan, rows S1 to S5 from a second one, and rows T1 to T4 from a review of the floorplan change
+that opened routing channels beside the memories and placed decap cells.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ review of the plan, rows S1 to S5 from a second one.
        port-skew limit.
      - minor
      - No useful skew on memories, bit masks tied, capture channels keep rows for hold cells.
-     - post-route hold at both corners and port skew in sign-off (run 05: hold +0.093 ns, port skew 0.143 ns)
+     - post-route hold at both corners and port skew in sign-off (run 07: hold +0.058 ns, port skew 0.312 ns)
    * - S1
      - A cleared write pointer could reach the core a cycle before the reset, so an old request entry was
        executed again.
@@ -113,3 +114,29 @@ review of the plan, rows S1 to S5 from a second one.
      - Packer FIFO of 4 x ``NUM_LANES`` records, one sweep of records per lane, a stated longest stall, dropped
        records counted in ``LOST_COUNT``, a waiting record held stable.
      - ``test=stall``
+   * - T1
+     - The 50 um channel east of each gate memory was sized at about 150 tracks without the grid. The Metal1
+       rails of its rows reach the TopMetal1 straps through via stacks with 6 um pads on Metal2 and Metal4, and
+       2 or 3 straps cross any 50 um, which leaves 93 to 114 tracks for 130 nets.
+     - moderate
+     - The rows in each memory's outer channel are removed, so the channel holds no rail and no via stack.
+     - global route of run 07
+   * - T2
+     - A decap in the middle half of a short free stretch leaves ends too narrow for a buffer or hold cell, in
+       the rows of the TCG multiply.
+     - minor
+     - None. With the decap in place the ECO added 346 cells in three rounds and met setup and hold.
+     - sign-off slack of run 07
+   * - T3
+     - The clock slew bound of 150 ps was read at register and memory clock pins only, in one mode, so a slow
+       edge at a clock gate's input could pass unseen.
+     - minor
+     - The clock report reads every input pin of the clock tree on the final layout with the extracted
+       parasitics, at both corners and in both modes.
+     - ``make check-clocks-final``
+   * - T4
+     - The floorplan table counted 9,356 flip-flops where the frozen netlist has 9,420, so its 53.87% starting
+       utilization did not hold for the netlist that is laid out (54.06%).
+     - minor
+     - The table gives the frozen netlist's figures, and the text the first synthesis that fixed the outline.
+     - floorplan report of run 07

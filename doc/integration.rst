@@ -1,112 +1,586 @@
 Maitland-GPE integration notes
 ==============================
 
-``maitland_gpe`` is delivered as a hardened flat block with six SRAMs inside. This page tells you how to place,
-connect, time and start it in the chip. Ports, registers and frames are listed in *Maitland-GPE interface*.
-
-Views
------
-
-``make views`` builds the final layout if needed and writes every hand-off view into ``build/flow/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Note
-   * - GDS
-     - ``maitland_gpe.gds``
-     - with the SRAM layouts merged
-   * - LEF abstract
-     - ``maitland_gpe.lef``
-     - supply pins on TopMetal1
-   * - Liberty
-     - ``maitland_gpe_slow.lib``, ``maitland_gpe_fast.lib``
-     - each written with one corner loaded, from constraints without the input driving cell
-   * - netlist
-     - ``maitland_gpe.v``
-     - with scan chains and the clock tree
-   * - DEF and SPEF
-     - ``maitland_gpe.def``, ``maitland_gpe.spef``
-     - the SPEF holds the flow's nominal extraction
-   * - SDC
-     - ``maitland_gpe_func.sdc``, ``maitland_gpe_shift.sdc``
-     - written from ``constraints/func.sdc`` and ``constraints/shift.sdc``
+``maitland_gpe`` is the A-scan gate and peak engine of the flaw detector ASIC, delivered as one hardened flat
+block with its six SRAMs inside. It takes three beamformed sample streams on its west edge and sends envelope,
+TCG-scaled RF, gate flags and records to the A-scan compressor on its east edge. This page tells you how to
+place, connect, time, power, start and test it in the chip. The ports, registers and frames are given in
+*Maitland-GPE interface*, and the function in *Maitland-GPE specification*. Runs are numbered as in the run
+table of the project (*Runs*).
 
 Placement in the chip
 ---------------------
 
-The block is a rectangle of 2,298.24 x 1,149.12 um. The beamformer pins are on the west edge, the compressor pins
-on the east edge, the ring, clock and reset pins on the north edge and the test pins on the south edge, all on
-Metal2 or Metal3. Each lane's pins lie in its own third of the west and east edges, lane 0 to the south, and the
-data bits run LSB to the south. The record stream leaves from the middle third of the east edge. The beamformer
-and compressor owners should place their blocks so that these orders need no crossing wires.
+The block is a rectangle of 2,298.24 x 1,149.12 um with core offsets of 10.08 um on the west and east and
+11.34 um on the south and north (run 07). Place it in R0, because every other orientation moves ports to another
+edge or reverses the lane order.
 
-Signals use Metal1 to Metal5 inside the block. TopMetal1 carries the block's supply straps and TopMetal2 is left
-free for the chip. You connect VDD and VSS from TopMetal2 to the TopMetal1 straps with a macro grid. The static
-drop inside the block stays within 3% of the supply on each rail, fed at its TopMetal1 straps, so the chip's grid
-must stay within its own share of the chip budget on top of that.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Content
+   * - west
+     - Metal3
+     - 72
+     - beamformer port
+   * - east
+     - Metal3
+     - 204
+     - compressor port and record stream
+   * - north
+     - Metal2
+     - 22
+     - register ring, both clocks and both resets
+   * - south
+     - Metal2
+     - 18
+     - scan chains, ``scan_en`` and ``test_mode``
+
+Inside the block, signals use Metal1 to Metal5 and the supply straps use TopMetal1. The abstract obstructs
+Metal1 to TopMetal1 over the whole block. TopMetal2 is left to the chip, and you may route over the block on it.
+
+Pin order
+---------
+
+The three lanes are horizontal bands, lane 0 to the south. Each lane's beamformer pins lie on the west edge
+within its band and its compressor pins on the east edge, so that the samples cross the block from west to east.
+The data bits of each lane sit beside the bit slices that carry them, LSB to the south, and the lane's control
+pins lie above its data bits. The record stream leaves from the east edge beside lane 1, where the packer sits.
+On the north edge ``clk_core`` is at the middle (x = 1,149.12 um), the ring input and ``ring_rst_n`` and
+``ring_clk`` lie to its west and ``core_rst_n`` and the ring output to its east, so the ring runs from west to
+east. On the south edge each chain's ``scan_in`` and ``scan_out`` pair lies in its own eighth of the width, chain
+0 to the west, with ``scan_en`` and ``test_mode`` at the middle.
+
+.. list-table:: Pin spans on the west and east edges, y from the south edge (run 07)
+   :header-rows: 1
+
+   * - Lane
+     - West edge (um)
+     - East edge (um)
+   * - 0
+     - 15.12 to 158.34
+     - 12.60 to 223.86
+   * - 1
+     - 389.34 to 532.56
+     - 386.82 to 514.08
+   * - record stream
+     -
+     - 515.34 to 605.64
+   * - 2
+     - 763.56 to 910.56
+     - 761.04 to 975.66
+
+If you own the beamformer or the compressor, please check that your block can face these pins in this order
+without crossing wires, and accept the pin order together with the latency given under *Latency*. The tables
+below list every pin of each edge in order, with its layer and position.
+
+.. include:: pin_order.rst
+
+Latency
+-------
+
+The latency from the beamformer port to the compressor port is fixed at 16 ``clk_core`` cycles in every lane.
+A sample accepted at rising edge ``t`` of ``clk_core``, where ``bf_valid`` and ``bf_ready`` of its lane are both
+high, appears on that lane's ``cmp_env``, ``cmp_rf`` and ``cmp_gate``, together with ``cmp_valid`` and
+``cmp_sos``, after edge ``t + 16`` (*Maitland-GPE specification*, section *Pipeline and latency*). The lane
+pipeline advances on every cycle, so the count does not depend on the data, the law, the gate setup, ring
+traffic or ``cmp_rec_ready``. The compressor aligns gate marks by this count.
+
+The testbench run ``test=workload`` streams 6,144 samples into every lane, checks every output sample against
+the reference model at this latency, and measures the latency at every start of sweep. It measured 16 cycles in
+each lane (run 07, sign-off figure ``bench_latency_cycles`` = 16).
+
+Records are not part of this latency. They leave on the ``cmp_rec_*`` stream after their sweep ends, and their
+order between lanes is not fixed.
 
 Timing at the ports
 -------------------
 
-Every budget counts from the mean clock arrival at the block's registers. The block's registers that face a
-port lie within the port-skew limit of that mean.
+Sign-off times the block with the clocks below at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C) corners, with parasitics extracted from the layout and 5% on-chip variation on cells and nets,
+early and late.
 
 .. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - 0.25 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - 40 ns, in phase with ``clk_core``
+     - 0.25 ns
+     - 0.05 ns
+
+In functional mode every path between the two clocks passes a crossing FIFO or a two-flop synchronizer and is
+bounded to one ``clk_core`` period, so you need not relate the clocks to each other in the chip. In shift mode
+the block times them as one synchronous pair, so you must drive both from one source.
+
+The budgets below are the time that the chip may use outside the block, before an input pin or after an output
+pin. Each counts from the mean clock arrival at the block's registers, not from the clock port. Hold is timed
+with zero delay outside, so any outside delay of 0 ns or more meets it.
+
+.. list-table:: Functional mode
    :header-rows: 1
 
    * - Ports
      - Clock
      - Input delay
      - Output delay
-   * - ``bf_*``
+   * - ``bf_valid``, ``bf_sos``, ``bf_law``, ``bf_data``
      - ``clk_core``
      - 3.3 ns
+     -
+   * - ``bf_ready``
+     - ``clk_core``
+     -
      - 3.3 ns
-   * - ``cmp_*``
+   * - ``cmp_rec_ready``
      - ``clk_core``
      - 3.8 ns
+     -
+   * - ``cmp_valid``, ``cmp_sos``, ``cmp_env``, ``cmp_rf``, ``cmp_gate``, ``cmp_rec_valid``, ``cmp_rec_data``
+     - ``clk_core``
+     -
      - 3.8 ns
-   * - ``ring_in_*``, ``ring_out_*``
+   * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 16 ns
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
      - 16 ns
-   * - ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - ``clk_core`` (``scan_in[7]``: ``ring_clk``)
-     - 40% of the period
-     - 40% of the period
+   * - ``core_rst_n``, ``ring_rst_n``
+     - ``clk_core``
+     - 3.333 ns (40%)
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``
+     - ``clk_core``
+     - 3.333 ns (40%)
+     -
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - 16 ns (40%)
+     -
+   * - ``scan_out[7:0]``
+     - ``clk_core``
+     -
+     - 3.333 ns (40%)
 
-Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. The two clocks are asynchronous in
-functional mode. In shift mode both run at 25 MHz and you must drive them from one source, because the block
-times them as one synchronous pair.
+Both resets take their budget from ``clk_core``, because each also clears the crossing logic on the ``clk_core``
+side. In shift mode every port has 16 ns (40% of 40 ns) each way, on ``ring_clk`` for the ring ports and
+``scan_in[7]`` and on ``clk_core`` for all others.
 
-Latency
--------
+Every port, the clock ports included, is timed with an ``sg13g2_buf_4`` driving it and a load of 20 fF. Drive
+each input with a cell at least that strong and keep each output's load within 20 fF, which leaves room for only
+a short wire. A longer wire needs a buffer near the pin.
 
-A sample accepted on ``bf_*`` at rising edge ``t`` leaves on ``cmp_env``, ``cmp_rf``, ``cmp_gate``, ``cmp_sos``
-and ``cmp_valid`` after edge ``t + 16``, in every lane. The compressor aligns gate marks by this fixed count.
-Records leave on the ``cmp_rec_*`` stream after the sweep ends, and their order between lanes is not fixed.
+The block's clock tree delays the clock from the port to the registers. The Liberty models refer every arc to
+the clock port and include this delay. If you budget by hand, reach the block's clock port earlier than your own
+registers by the mean arrival below, so that both sides see the same edge. The registers on port paths lie close
+to that mean, and the port skew is the largest distance of one of them from it.
+
+.. list-table:: Clock arrival at the block's registers, functional mode (run 07)
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, slow
+     - Mean arrival, typical
+     - Mean arrival, fast
+     - Port skew
+     - Limit
+   * - ``clk_core``
+     - 2.012 ns
+     - 1.270 ns
+     - 0.842 ns
+     - 0.159 ns
+     - 0.5 ns
+   * - ``ring_clk``
+     - 1.218 ns
+     - 0.763 ns
+     - 0.504 ns
+     - 0.034 ns
+     - 1.2 ns
+
+In shift mode the largest port skew is 0.312 ns on ``clk_core`` against a limit of 1.2 ns (run 07). The TCG
+memory ends the path from ``bf_law``, and the clock pins of all six memories lie within 0.196 ns of their lane's
+register mean at the slow corner on the final layout (run 07).
 
 Start-up
 --------
 
-1. Hold ``core_rst_n`` and ``ring_rst_n`` low for at least 120 ns with both clocks running.
-2. Release both resets. ``bf_ready`` rises on the third ``clk_core`` edge after the release of ``core_rst_n``.
+No port accepts a transfer while the logic behind it is in reset. Both resets are active low, asserted
+asynchronously and released inside the block through a two-flop synchronizer on each clock, so you can release
+them at any time.
+
+1. Hold ``core_rst_n`` and ``ring_rst_n`` low for at least 120 ns (three ``ring_clk`` periods) with both clocks
+   running. ``test_mode`` and ``scan_en`` must be low.
+2. Release both resets. ``bf_ready`` rises on the third ``clk_core`` edge after ``core_rst_n`` is released. The
+   ring station takes a frame whose first byte arrives on the third ``ring_clk`` edge after ``ring_rst_n`` is
+   released, or later.
 3. Write the TCG and gate memories and ``TCG_SPACING`` over the ring. The lanes are disabled and drop every
    sample.
-4. Between two firings, write ``LANE_ENABLE`` once with every lane's bit set. All lanes then count sweeps from
-   the same cycle, so the sweeps of one firing carry the same count.
+4. Between two firings, write ``LANE_ENABLE`` once with every lane's bit set. All lanes then count sweeps from the
+   same cycle, so the sweeps of one firing carry the same count.
 5. Load the next scan's gate setups into the shadow bank while the scan runs, and write ``BANK_SWAP`` with the
    lane mask. Every selected lane changes bank on the same firing.
 
 After a core reset alone you must repeat steps 3 and 4, except that the memories keep their contents. After a
-ring reset alone the lanes keep running, and only a pending ring request is lost.
+ring reset alone the lanes keep running, and only a pending ring request is lost. The outcome of each reset is
+given in *Maitland-GPE specification*, section *Resets*.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps that run from south to north over the whole core. The VDD and VSS
+straps alternate, with a VSS strap at each end, and your TopMetal2 grid lands on them.
+
+.. list-table:: TopMetal1 straps, x from the block's west edge (run 07)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - First centre
+     - Last centre
+     - Extent in y
+   * - VSS
+     - 61
+     - 6.0 um
+     - 37.8 um
+     - 19.53 um
+     - 2,287.53 um
+     - 10.71 to 1,138.41 um
+   * - VDD
+     - 60
+     - 6.0 um
+     - 37.8 um
+     - 38.43 um
+     - 2,268.63 um
+     - 11.12 to 1,138.00 um
+
+The grid script (``flow/pdn.tcl``) sets the width, the pitch and an offset of 9.45 um from the core's west edge
+to the centre of the first strap. Each VDD strap lies 18.9 um east of a VSS strap, which leaves 12.9 um
+between neighbouring straps. These figures were measured on the final layout of run 07. The straps follow from
+the grid script and the core outline, so a rebuild with the same script gives the same straps. Below TopMetal1, Metal1 rails follow the rows, and Metal5 straps 4 um wide at a pitch of 40 um cross
+each SRAM's supply pins.
+
+Run your TopMetal2 straps from west to east across the block, at any height within the extent of the
+straps, and join each one with TopVia2 to every TopMetal1 strap of its net. A 6 um strap
+takes three columns of TopVia2.
+
+The block draws no shape on TopMetal2 (own TopMetal2 check, run 07). Your TopMetal2 over and around the block
+must keep the kit's TM2.bR, which asks for 5 um between two TopMetal2 lines where one of them is wider than
+5 um and they run side by side for over 50 um. This holds for straps and rings too. For example, a VDD and a VSS
+strap 10 um wide that cross the block side by side run in parallel for 2,298 um, so they must lie at least 5 um
+apart.
+
+.. list-table:: Power and static drop, typical corner (1.20 V, 25 C), run 07
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - total power
+     - 22.24 mW
+   * - clock tree
+     - 5.68 mW
+   * - registers
+     - 12.17 mW
+   * - logic
+     - 3.60 mW
+   * - memories
+     - 0.79 mW
+   * - static drop on VDD
+     - 0.057% (0.68 mV)
+   * - static drop on VSS
+     - 0.053% (0.63 mV)
+
+The power is that of the workload run ``test=workload``, with every lane taking a sample in every cycle. Its
+activity comes from a simulation without cell delays, so glitch power is not included. Leakage is 0.018 mW of
+the total. The drop was computed with ideal supplies at the 60 VDD and 61 VSS straps on TopMetal1, against a limit
+of 3% for each rail. The drop of your grid down to the straps adds to the
+block's own, so the two together must fit within the chip's budget.
 
 Test
 ----
 
-``test_mode`` high bypasses the reset synchronizers, so that the tester drives both resets directly. With
-``scan_en`` high the SRAMs are disabled and the eight chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chain 7
-begins with the ``ring_clk`` flip-flops and crosses to ``clk_core`` through a lockup latch.
+The block has full scan in eight chains of mux-D flip-flops, and every clock gate is open while ``scan_en`` is
+high. ``test_mode`` high bypasses the reset synchronizers, so that the tester drives both resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk_core`` 120 MHz, ``ring_clk`` 25 MHz
+   * - shift
+     - 1
+     - 1
+     - both 25 MHz from one source, in phase
+   * - capture
+     - 1
+     - 0
+     - both from one source, in phase
+
+.. list-table:: Scan ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Function
+   * - ``scan_in``
+     - 8
+     - in
+     - chain input ``i``
+   * - ``scan_out``
+     - 8
+     - out
+     - chain output ``i``
+   * - ``scan_en``
+     - 1
+     - in
+     - shift when high
+   * - ``test_mode``
+     - 1
+     - in
+     - test mode, resets driven directly
+
+.. list-table:: Chains (run 07)
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Clock
+   * - 0 to 3
+     - 1,178 each
+     - ``clk_core``
+   * - 4 to 6
+     - 1,177 each
+     - ``clk_core``
+   * - 7
+     - 1,177
+     - 543 on ``ring_clk``, then 634 on ``clk_core``
+
+The chains hold 9,420 flip-flops. They were stitched by location after a first global placement, chain 0 at the
+west and chain 7 at the east, and no chain ends on the first stage of a synchronizer. Chain 7 starts at
+``scan_in[7]`` with every ``ring_clk`` flip-flop of the block. A lockup latch (``scan_lockup``, an
+``sg13g2_dllrq_1`` placed beside the last of them) follows and is transparent while ``ring_clk`` is low, so the
+bit reaches the first ``clk_core`` flip-flop half a cycle late, which keeps hold between the two clock trees. The
+chain then ends on 634 ``clk_core`` flip-flops at ``scan_out[7]``. A full load takes 1,178 shift cycles (47.1 us
+at 25 MHz).
+
+Shift mode is timed with ``constraints/shift.sdc`` at 25 MHz, with ``scan_en`` and ``test_mode`` held high. It
+has a setup slack of +17.5 ns at the slow corner and a hold slack of +0.058 ns at the fast corner (run 07). The
+scan shift simulation of the routed netlist passed a 0011 pattern, a walking one and a walking zero through all
+eight chains with no mismatch (run 07).
+
+A capture pulse runs the functional paths at the shift rate. Within each clock they are covered by the
+functional mode, whose setup is timed at 120 MHz and whose hold does not depend on the rate. Between the two
+clocks the functional mode has no hold check, so in a capture pulse those paths rely on the hold repair of the
+layout flow, which timed both clocks as one synchronous pair. Sign-off does not time a capture mode.
+
+The memories have no bypass. Each wrapper holds ``A_MEN`` low while ``scan_en`` is high, and the memory's read
+data (``A_DOUT``) goes straight to its capture registers. In a capture pulse ``A_DOUT`` still holds the last word
+that the memory read, which the patterns do not set, so treat every ``A_DOUT`` bit as unknown. The capture
+registers then load unknown values, and the logic between ``A_DOUT`` and them is covered by the memory test
+below instead. In a capture pulse the memory follows its enable and write inputs, which the shifted state sets,
+so a capture can write a memory. Load the memories again over the ring after a scan test.
+
+The six SRAMs are tested through the register ring, because their BIST pins are tied off inside the wrappers
+(``A_BIST_EN`` low, bit masks all set), and no memory pin reaches a port. Hold the lanes disabled, so that no
+datapath read competes with the ring, and apply March C- to every word of each memory in turn, at the addresses
+in *Maitland-GPE interface*, section *Register ring*. Each write is one write frame with the whole word (4 bytes
+for a TCG word, 8 for a gate word, the reserved gate bits included). Each read is a read frame whose data returns
+in a later fetch frame, and a fetch follows every four reads, because the response FIFO holds four words. Run the
+march twice, once on a solid background (the 0 word all zeros) and once on a checkerboard (the 0 word
+``0x5555...``), with the 1 word the complement of the 0 word. The ring read path runs from ``A_DOUT`` through the
+capture registers and the response FIFO, so the test covers that logic too. The testbench's ``memory_march`` test
+applies this sequence to all six memories and checks every read, and ``make check-memory-march`` runs it on the
+RTL as one of the project's own checks. A bit of one memory held at 1, or a coupling between two words, makes
+it fail.
+
+The whole march takes 721,920 ``ring_clk`` cycles, 28.9 ms at 25 MHz (18.4 ms for the three TCG memories and
+10.4 ms for the three gate memories), as measured in that run. The ring's frames set this time.
+
+Views
+-----
+
+``make views`` builds the final layout if needed and writes every hand-off view into ``build/flow/handoff/``.
+Copies of the LEF, Liberty and SDC views are committed in ``views/``. GDS, netlist, DEF and SPEF are only built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+     - Extraction
+     - Content
+   * - GDS
+     - ``maitland_gpe.gds``
+     -
+     -
+     - layout with the SRAM layouts merged
+   * - LEF abstract
+     - ``maitland_gpe.lef``
+     -
+     -
+     - supply pins on TopMetal1, obstructions on Metal1 to TopMetal1, antenna gate area of every input and
+       diffusion area of every output
+   * - Liberty
+     - ``maitland_gpe_slow.lib``
+     - slow (1.08 V, 125 C)
+     - typical rules, capacitance times 1.12
+     - timing model written from the slow SPEF with that corner alone loaded
+   * - Liberty
+     - ``maitland_gpe_fast.lib``
+     - fast (1.32 V, -40 C)
+     - typical rules, capacitance times 0.88
+     - timing model written from the fast SPEF with that corner alone loaded
+   * - SPEF
+     - ``maitland_gpe_slow.spef``
+     - slow
+     - typical rules, capacitance times 1.12
+     - parasitics of the final layout
+   * - SPEF
+     - ``maitland_gpe_fast.spef``
+     - fast
+     - typical rules, capacitance times 0.88
+     - parasitics of the final layout
+   * - netlist
+     - ``maitland_gpe.v``
+     -
+     -
+     - with scan chains and the clock tree
+   * - DEF
+     - ``maitland_gpe.def``
+     -
+     -
+     - final layout
+   * - SDC
+     - ``maitland_gpe_func.sdc``, ``maitland_gpe_shift.sdc``
+     -
+     -
+     - written from ``constraints/func.sdc`` and ``constraints/shift.sdc``
+
+The parasitics are extracted with the kit's rules from its reference extractor (``IHP_rcx_patterns.rules``) and
+the cut resistances of the technology LEF. The rules describe the typical process, so the slow corner takes 12%
+more capacitance and the fast corner 12% less, as sign-off does. The kit's minimum and maximum rule files give
+2.6 and 3.2 times the typical capacitance on this layout and are not used.
+
+The Liberty models are written from the constraints without the input driving cell, because the model would
+otherwise count that cell into every arc of the block.
+
+``make compare-views`` checks the Liberty models against the block's own timing. At each corner it times the
+port paths below twice, once on the final layout with that corner's SPEF and the 5% derate of sign-off, and once
+on the corner's Liberty model alone in a wrapper, with the same derate. Every port delay is zero at the clock
+port, so each figure is an arc of the model, the setup or hold time of an input or the clock-to-output delay of
+an output. The target writes both figures and their difference into ``build/compare_views/compare_views.rst``,
+and it fails where a figure differs by more than 10 ps, where a path is missing or where a figure can't be read.
+On the final layout of run 07 the model and the layout agreed within 2.4 ps on every one of the 48 figures.
+
+.. list-table:: Port paths, layout against model, in ns (final layout of run 07)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Slow, layout
+     - Slow, model
+     - Fast, layout
+     - Fast, model
+   * - ``bf_data[0]``
+     - setup at slow, hold at fast
+     - -0.963
+     - -0.963
+     - 0.589
+     - 0.589
+   * - ``bf_data[47]``
+     - setup at slow, hold at fast
+     - -0.874
+     - -0.874
+     - 0.548
+     - 0.548
+   * - ``bf_valid[1]``
+     - setup at slow, hold at fast
+     - 1.941
+     - 1.941
+     - 0.545
+     - 0.545
+   * - ``cmp_rec_ready``
+     - setup at slow, hold at fast
+     - 0.090
+     - 0.090
+     - 0.466
+     - 0.466
+   * - ``ring_in_data[0]``
+     - setup at slow, hold at fast
+     - -0.396
+     - -0.396
+     - 0.279
+     - 0.279
+   * - ``ring_in_valid``
+     - setup at slow, hold at fast
+     - -0.154
+     - -0.154
+     - 0.268
+     - 0.268
+   * - ``cmp_env[0]``
+     - clock to output, latest at slow, earliest at fast
+     - 2.769
+     - 2.769
+     - 1.017
+     - 1.017
+   * - ``cmp_env[71]``
+     - clock to output, latest at slow, earliest at fast
+     - 2.846
+     - 2.846
+     - 1.034
+     - 1.034
+   * - ``cmp_rec_data[0]``
+     - clock to output, latest at slow, earliest at fast
+     - 4.804
+     - 4.806
+     - 1.160
+     - 1.159
+   * - ``cmp_rec_data[63]``
+     - clock to output, latest at slow, earliest at fast
+     - 4.932
+     - 4.930
+     - 1.220
+     - 1.220
+   * - ``bf_ready[0]``
+     - clock to output, latest at slow, earliest at fast
+     - 3.045
+     - 3.045
+     - 1.086
+     - 1.086
+   * - ``ring_out_data[0]``
+     - clock to output, latest at slow, earliest at fast
+     - 1.645
+     - 1.647
+     - 0.623
+     - 0.623
+
+The setup and hold times of the model's inputs already contain the block's 5% derate, but its clock-to-output
+arcs do not. You must apply the block's 5% derate to those arcs in the chip (``set_timing_derate -cell_delay``
+with 0.95 early and 1.05 late, as on any other cell), which leaves the setup and hold times unchanged. Without
+it, the model's latest ``cmp_rec_data[0]`` at the slow corner is 4.577 ns instead of 4.806 ns, and its earliest
+``ring_out_data[0]`` at the fast corner is 0.656 ns instead of 0.623 ns, while the input figures do not change.

@@ -525,15 +525,16 @@ Floorplan
 The die is a rectangle twice as wide as it is tall. Its area follows from the synthesized netlist: the standard
 cells, with every flip-flop counted at the area of its scan twin, and the six SRAMs fill 54% of the core. The
 floorplan script computes this from the netlist and the LEF sizes, so the outline was fixed at the first
-synthesis.
+synthesis, whose 9,356 flip-flops gave 53.87%. The frozen RTL registers the bridge's read word once more (64
+flip-flops), which the table includes.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells with scan flip-flops (9,356 flip-flops)
-     - 863,747 um2
+   * - standard cells with scan flip-flops (9,420 flip-flops)
+     - 868,550 um2
    * - six SRAMs
      - 518,701 um2
    * - die
@@ -543,7 +544,7 @@ synthesis.
    * - rows
      - 298 rows of 3.78 um
    * - starting utilization
-     - 53.87%
+     - 54.06%
 
 The three lanes are horizontal bands, lane 0 to the south. Each band holds, from south to north, the 16 bit
 slices of the TCG, Hilbert and envelope registers, a capture channel, and the lane's two SRAMs in R0 with their
@@ -575,7 +576,18 @@ the gate unit. The floorplan script sums every band from the LEF sizes and stops
 Under the gate memory the channel is 31 rows deep, because the gate memory is 72.56 um lower. Each memory is
 lifted 2.5 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction and the
 N-well of a cell in that row stays 1.8 um from the memory's own N-well. The capture
-registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too. Bit
+registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too.
+
+The memories block Metal1 to Metal4, so a net between the channel under a memory and the logic above it must
+pass round one of the memory's ends. Each memory therefore keeps a channel free of cells between its outer end and
+the core's edge, 50 um wide east of the gate memories and 20 um west of the TCG memories, and each gate memory has
+a 50 um halo on its inner side, where the capture registers' outputs turn north. About 130 nets pass the east end
+of the lane 1 gate memory, most of them the read data of the lane 0 and lane 1 gate memories on their way to the
+bridge, and 50 um carries about 150 tracks on Metal2 and Metal4. The rows in the outer channels are removed, so
+that no rail or via stack of the grid takes tracks there. The edge pins stay 20 um below the memories. The lane 2
+band has one row more than the others, and both of its memories sit one row higher than the band table gives,
+so that the south edge of every memory lies on a line of the 7.2 um tiles of global routing. A tile that a
+memory's edge cuts in half keeps half of its tracks for all of the memory's pins. Bit
 ``b`` of a ``W``-bit pipeline register is placed in slice ``floor(16 b / W)``, LSB to the south, with the stages
 running west to east.
 
@@ -597,3 +609,13 @@ the strap pitch. At an estimated 124 mW (slow corner, input activity 0.2, clock 
 75.6 um gave 2.16% on VDD, too close to the 3% limit, and 37.8 um gives 0.70% on VDD and 0.91% on VSS. These
 figures are estimates from the placed design with the flow's Metal1 resistance, which is about ten times the
 LEF's, and the sign-off drop on the routed design replaces them.
+
+Decap cells are placed where the switching current is drawn: within 10 um of every clock buffer and clock gate
+(on its row and the rows next to it) and within 5 um of the TCG and Hilbert cells along their rows. They fill the
+middle half of each free stretch there, so that the ends next to the logic stay free for the repair buffers of
+the ECO. The layout holds 6,151 decap cells (2,624 ``sg13g2_decap_8`` and 3,527 ``sg13g2_decap_4``), 58,925 um2
+and 156 pF at the typical corner, from the cells' small-signal capacitance of 35.5 and 17.9 fF in the kit's
+transistor models at 1.2 V. This is 1.2 times the capacitance that the workload switches in each cycle (22.2 mW
+at 1.2 V and 120 MHz, about 129 pF), on top of the capacitance of the cells that do not switch. They are placed
+before detailed routing, because placed as fill after routing they broke Metal1 spacing (M1.b) beside the
+routed pins.

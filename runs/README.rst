@@ -80,3 +80,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,515,551 (59.06%)
      - run-06-clean-signoff.rst
+   * - 07
+     - full sign-off of the rebuilt layout: routing channels, decap
+     - +0.051
+     - 0
+     - +0.058
+     - 1 (1 edge) over the reserve
+     - 0
+     - 1,520,929 (59.27%)
+     - run-07-channels-decap.rst

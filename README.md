@@ -9,9 +9,9 @@ hardened flat as `maitland_gpe` on IHP SG13G2 at 120 MHz, with six SRAMs.
 
 ![Routed layout](doc/layout_routed.png)
 
-The block is **signed off**: `make signoff` from a clean checkout of commit `f02ce4b` rebuilt everything to GDS,
-passed every own check and ended in SIGNOFF PASS (run 06), with the same figures as run 05. The figures below come
-from commit `4d54e07`, whose design and scripts equal those of `f02ce4b`, and from the runs in `runs/`.
+The block passes sign-off: `signoff run` on the layout rebuilt with routing channels beside the memories and
+decap cells ended in SIGNOFF PASS with the locked limits beside the checkout, and every own check passed (run 07).
+The figures below come from that run, on the scripts of this commit.
 
 ## Targets
 
@@ -20,42 +20,52 @@ uncertainty; power and drop are at its typical corner.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Throughput | 360 Msample/s | 360.01 Msample/s | testbench `test=workload`, run 05 | met |
-| Latency, envelope and flags | at most 18 cycles, equal in all lanes | 16 cycles in every lane | testbench `test=workload`, run 05 | met |
-| Setup at 120 MHz, slow corner (1.08 V, 125 C), 250 ps | slack >= 0 | +0.141 ns | run 05 | met |
-| Hold, slow and fast corner, 50 ps | slack >= 0 | +0.093 ns (fast) | run 05 | met |
-| Scan shift at 25 MHz | slack >= 0 | setup +17.8 ns, hold +0.093 ns | run 05 | met |
-| Port budgets and port skew | beamformer 3.3 ns, compressor 3.8 ns, ring 16 ns; skew within 500 ps | met in both modes, port skew 0.143 ns | run 05 | met |
-| Outline | twice as wide as tall, 54% starting utilization | 2,298.24 x 1,149.12 um, 53.87% | run 05 | met |
-| Bit slices within two rows | at least 95% after detailed placement and after routing | 100.0% and 100.0% | run 05 | met |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5, no TopMetal2 shape | run 05 | met |
-| Static IR drop | within 3% per rail | 0.064% (0.77 mV) at 21.6 mW, fed at the TopMetal1 straps | run 05 | met |
-| DRC, LVS, antennas | none | no DRC marker (main and extra rules), LVS clean, no antenna violation | run 05 | met |
-| Scan | 8 chains, clock gating throughout | 8 chains of 1,177 to 1,178 flip-flops (9,420 in all), flushed by the shift simulation | own check, run 05 | met |
-| Cells | about 31,000 planned, ceiling 62,000 | 37,295 after synthesis | run 05 | within the ceiling, 20% over the plan |
+| Throughput | 360 Msample/s | 360.01 Msample/s | testbench `test=workload`, run 07 | met |
+| Latency, envelope and flags | at most 18 cycles, equal in all lanes | 16 cycles in every lane | testbench `test=workload`, run 07 | met |
+| Setup at 120 MHz, slow corner (1.08 V, 125 C), 250 ps | slack >= 0 | +0.051 ns | run 07 | met |
+| Hold, slow and fast corner, 50 ps | slack >= 0 | +0.058 ns (fast) | run 07 | met |
+| Scan shift at 25 MHz | slack >= 0 | setup +17.5 ns, hold +0.058 ns | run 07 | met |
+| Port budgets and port skew | beamformer 3.3 ns, compressor 3.8 ns, ring 16 ns | met in both modes, port skew 0.159 (functional), 0.312 (shift) ns | run 07 | met |
+| Outline | twice as wide as tall, 54% starting utilization, frozen at RTL freeze | 2,298.24 x 1,149.12 um (2,640,954 um2, the locked goal), 54.06% | run 07 | met |
+| Bit slices within two rows | at least 95% after detailed placement and after routing | 100.0% and 100.0% | run 07 | met |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | signals on Metal2 to Metal5, no TopMetal2 shape | run 07 | met |
+| Static IR drop | within 3% per rail | 0.057% (0.68 mV) at 22.2 mW, fed at the TopMetal1 straps | run 07 | met |
+| DRC, LVS, antennas | none | no DRC marker (main and extra rules), LVS clean, no antenna violation | run 07 | met |
+| Scan | 8 chains | 8 chains of 1,177 to 1,178 flip-flops (9,420 in all), flushed by the shift simulation | own check, run 07 | met |
+| Clock gating | throughout | 97.4% of the flip-flops behind one of 143 clock gates; the rest listed in the specification | own check, run 07 | met |
+| Memory test | the BIST pins are tied off, so through the ring | March C- over every word of the six memories, two backgrounds, 28.9 ms at 25 MHz | own check `make check-memory-march`, run 07 | met |
+| Cells | about 31,000 planned, ceiling 62,000 | 37,295 after synthesis | run 07 | within the ceiling, 20% over the plan |
+
 
 ## Status
 
-Closed: the specification, interface, integration notes and design review; the reference model; the full RTL
-with three lanes; the testbench (twelve runs, 99.6% of lines and 98.8% of branches, 28 of 30 and 18 of 20
-mutants caught); constraints for both modes; synthesis, equivalence, floorplan, grid, scan, bit-slice placement,
-clock trees, routing and the ECO stage; the hand-off views; and a full sign-off run with no failing check.
+Closed: the specification, interface, integration notes and design review (with a review of the floorplan
+change); the reference model; the full RTL with three lanes; the testbench (twelve runs in the sign-off, 99.6% of lines and 98.8% of branches,
+28 of 30 and 18 of 20 mutants caught); the memory march through the ring; constraints for both modes; synthesis, equivalence, floorplan with
+routing channels beside the memories, grid, scan, bit-slice placement, clock trees, decap, routing and the ECO
+stage; the hand-off views with SPEF and Liberty per corner and an abstract with antenna areas; and a planted
+fault that each own check catches.
 
 Open:
 
-- Global routing leaves 110 tracks over the reserved capacity on 108 gcell edges, in the 10 um strips between
-  the die edge and the memories. No edge is short of real tracks and detailed routing ends with no violation.
-- The SPEF among the hand-off views holds the flow's nominal extraction only. The slow and fast parasitics that
-  sign-off extracts are in `build/signoff/maitland_gpe/parasitics/`.
-- 79% of the gate memories' capture registers lie within 30 um of `A_DOUT`, because each read bit feeds five of
-  them. That read path has about 2.6 ns of slack.
+- Global routing ends 1 track over the reserved capacity on 1 gcell edge, on Metal3 at the south-west corner of
+  the lane 1 gate memory, where the capture registers' outputs turn north. The edge has free tracks under the
+  reserve, and detailed routing ends with no violation. Run 05 had 110 tracks over on 108 edges (run 07).
+- The sign-off command's equivalence check notes that 577 of 29,672 compare points rest on 20,000 random cycles
+  rather than a proof (envelope registers and squares, run 07). The project's own equivalence check of the synthesized netlist
+  proves it equal to the RTL.
+- 84% of the gate memories' capture registers lie within 30 um of `A_DOUT`, because each read bit feeds five of
+  them. Their read paths are not among the ten worst memory reads, which come from the TCG memories with 0.64 ns
+  of slack or more.
 - Two mutants survive, a missing reset on a pointer synchronizer and on a filter flag, because the clock that runs
   through every reset flushes both. No input that the specification allows shows them.
 - The design has 20% more cells than the plan's 31,000, mostly in the gate units and the record FIFO (run 01).
+- Inputs of the clock tree's buffers see up to 243 ps at the slow corner on the final layout; sign-off bounds them
+  at 150 ps at its typical corner, and the own clock report holds only the clock pins of registers, memories and
+  clock gates to 150 ps at the slow and fast corners.
 
-The RTL is frozen at commit `0ee78cd`. The outline that 54% starting utilization produced is a die of 2,298.24 x
-1,149.12 um (2,640,954 um2) with core offsets of 10.08 um left and right and 11.34 um at the bottom and top.
-After the freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `0ee78cd`. After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Building and testing
 
@@ -63,12 +73,14 @@ The test command that CI runs is
 
     make test
 
-It runs the reference model's self-test, the testbench with mutants through the sign-off command
-(`signoff run signoff/maitland_gpe.toml --only lock,design,bench,mutants`), synthesis and the layout flow through
-global placement with the flow's own checks, the equivalence check of the synthesized netlist, and the early
-sign-off of the placed design. `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off
-views, runs the project's own checks (`make own-checks`) and then the full `signoff run`. `make views` writes
-GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC into `build/flow/handoff/`.
+It runs the reference model's self-test, the testbench with coverage and mutants through the sign-off command
+(`signoff run signoff/maitland_gpe.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout
+flow through global placement with the flow's own checks, the equivalence check of the synthesized netlist, and
+the early sign-off of the placed design. `make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views, runs the project's own checks (`make own-checks`) and then the full `signoff run`. The `lock`
+check is judged only where the sign-off command finds the locked limits beside the checkout. `make views` writes
+GDS, LEF, Liberty and SPEF for the slow and fast corners, netlist and SDC into `build/flow/handoff/`, and
+`make update-views` copies the committed ones into `views/`.
 
 You need the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts with OpenROAD and KLayout, Verilator,
 Python 3 with NumPy (and SciPy for the coefficient design in `model/hilbert_design.py`), and the IHP SG13G2 PDK in
@@ -79,13 +91,14 @@ lists, with every tool-specific command in `tools/`.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes with the pin order, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model, Hilbert coefficient design, case generator |
-| `tests/cases/` | model-generated vectors; `tests/reset_x/`, `tests/scan_shift/` own simulations |
+| `tests/cases/` | model-generated vectors; `tests/reset_x/`, `tests/scan_shift/` own simulations; `tests/faults/` planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's constraints |
-| `flow/` | floorplan, grid, scan, bit-slice placement, clock tree, routing and ECO scripts |
-| `signoff/` | sign-off configuration, locked limits, pending items, own checks |
+| `flow/` | floorplan, grid, scan, bit-slice placement, clock tree, decap, routing, ECO and view scripts |
+| `views/` | hand-off LEF, Liberty for both corners and SDC for both modes, as `make views` writes them |
+| `signoff/` | sign-off configuration, locked limits, own checks |
 | `tools/` | tool-specific scripts and make include |
 | `runs/` | run table and records |
