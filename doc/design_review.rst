@@ -132,7 +132,9 @@ that opened routing channels beside the memories and placed decap cells.
        edge at a clock gate's input could pass unseen.
      - minor
      - The clock report reads every input pin of the clock tree on the final layout with the extracted
-       parasitics, at both corners and in both modes.
+       parasitics, at both corners and in both modes, and holds the clock pins of registers, memories and clock
+       gates to 150 ps. The buffer inputs of the tree (up to 243 ps at the slow corner) are reported, and
+       sign-off's electrical check holds them to the cells' limits.
      - ``make check-clocks-final``
    * - T4
      - The floorplan table counted 9,356 flip-flops where the frozen netlist has 9,420, so its 53.87% starting

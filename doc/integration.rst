@@ -417,7 +417,7 @@ applies this sequence to all six memories and checks every read, and ``make chec
 RTL as one of the project's own checks. A bit of one memory held at 1, or a coupling between two words, makes
 it fail.
 
-The whole march takes 721,920 ``ring_clk`` cycles, 28.9 ms at 25 MHz (18.4 ms for the three TCG memories and
+The whole march takes 721,921 ``ring_clk`` cycles, 28.9 ms at 25 MHz (18.4 ms for the three TCG memories and
 10.4 ms for the three gate memories), as measured in that run. The ring's frames set this time.
 
 Views

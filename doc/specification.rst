@@ -412,8 +412,9 @@ domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 
 The memories' clock pins are balanced with the lane registers. The TCG memory ends a port path through the
 breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock arrival, and no useful
-skew is planned on any memory. Every register and memory clock pin sees a slew of at most 150 ps at the slow
-and at the fast corner.
+skew is planned on any memory. Every clock pin of a register, memory or clock gate sees a slew of at most 150 ps
+at the slow and at the fast corner. The ECO gives a clock pin above 140 ps on its extracted wires a buffer of its
+own beside it.
 
 Resets
 ------
@@ -504,7 +505,7 @@ also exercises coupling between adjacent bits of one word. The full set of log2(
      - Time at 25 MHz
    * - TCG, 3 x 512 x 32
      - 1,536
-     - 460,800
+     - 460,801
      - 18.43 ms
    * - gate, 3 x 256 x 64
      - 768
@@ -512,12 +513,13 @@ also exercises coupling between adjacent bits of one word. The full set of log2(
      - 10.45 ms
    * - all six
      - 2,304
-     - 721,920
+     - 721,921
      - 28.88 ms
 
-The ring sets this time. One background costs 150 ``ring_clk`` cycles per TCG word and 170 per gate word. The
-frames themselves take 140 and 160 of these (five writes of 9 or 13 cycles, five reads of 5 cycles and five
-fetches of 14 cycles, each with its idle cycle), and the rest is the host's wait for each fetch answer.
+The ring sets this time. One background costs 150 ``ring_clk`` cycles per TCG word and 170 per gate word, and the
+march takes one cycle more to start. The frames themselves take 140 and 160 of these (five writes of 9 or 13
+cycles, five reads of 5 cycles and five fetches of 14 cycles, each with its idle cycle), and the rest is the
+host's wait for each fetch answer.
 
 Floorplan
 ---------

@@ -89,3 +89,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,520,929 (59.27%)
      - run-07-channels-decap.rst
+   * - 08
+     - full sign-off and release run from a clean checkout of ``781e6f7``
+     - +0.051
+     - 0
+     - +0.058
+     - 1 (1 edge) over the reserve
+     - 0
+     - 1,520,929 (59.27%)
+     - run-08-closure-release.rst

@@ -122,8 +122,9 @@ proc clock_tree_pins {} {
 # Slew at every pin of the clock tree. The clock pins of the registers,
 # memories and clock gates are held to 150 ps at the slow and fast corners,
 # the bound that sign-off holds at the typical corner. The inputs of the
-# tree's buffers are reported only: sign-off bounds them at the typical
-# corner, and at the slow corner the trunk from a port reads up to 180 ps.
+# tree's buffers are only reported, since their slew sets no register's
+# timing; they read up to 250 ps at the slow corner, within the cells'
+# limits.
 set slew_limit 0.150
 set worst {sink 0.0 trunk 0.0}
 set worst_pin {sink "" trunk ""}
