@@ -1,5 +1,5 @@
 Run 07: routing channels beside the memories, decap, and sign-off of the new layout
-==================================================================================
+===================================================================================
 
 Run 05 left global routing 110 tracks over the reserved capacity on 108 gcell edges, all on Metal2 in the
 vertical direction. Detailed routing was clean, but a global route over capacity is a floorplan fault, so the
