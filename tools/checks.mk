@@ -32,7 +32,7 @@ $(CHECKS_DIR)/layout/%.def: FORCE
 	@$(call ROUTER_RUN,LAYOUT_ODB=$(RESULTS)/$*.odb LAYOUT_DEF=$@,$(CHECK_SCRIPTS)/write_layout.tcl,$(@D)/write_$*.log,wrote)
 
 .PHONY: FORCE check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-final check-scan check-clocks \
-	check-memory-march
+	check-memory-march check-global-route
 
 # Reset from an unknown state, on the RTL and on a netlist
 RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -97,3 +97,11 @@ check-clocks:
 check-memory-march:
 	@$(call SIMULATION_FILES,$(CHECKS_DIR)/march/rtl.f,$(RTL_SOURCES),tb/gpe_tb_pkg.sv tb/maitland_gpe_tb.sv,tb)
 	@$(call SIMULATE,$(CHECKS_DIR)/march/rtl.f,maitland_gpe_tb,1,$(CHECKS_DIR)/march/memory_march.log,BENCH PASS,+test=memory_march)
+
+# No gcell edge over the adjusted capacity after the last global route, read
+# from the table at the end of the global route step's log
+GLOBAL_ROUTE_LOG ?= $(LOGS)/5_1_grt.log
+
+check-global-route:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call LOGGED,$(PYTHON_EXE) tools/global_route_check.py $(GLOBAL_ROUTE_LOG),$(CHECKS_DIR)/global_route.log)
