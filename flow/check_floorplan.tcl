@@ -97,6 +97,12 @@ foreach inst [$block getInsts] {
   if {[lindex $outer 2] - [lindex $outer 0] < 20 * $dbu || ![blocked {*}$outer]} {
     fail "memory $name has no blocked routing channel of 20 um or more to the core's edge"
   }
+  # The south edge lies one Metal3 track (0.42 um) above a line of the
+  # global router's 7.2 um tiles
+  set offset [expr {([$box yMin] - [$die yMin]) % round(7.2 * $dbu)}]
+  if {$offset != round(0.42 * $dbu)} {
+    fail "memory $name lies off its global routing tile line: its south edge is [microns $offset] um above a line, not 0.42"
+  }
 }
 if {$memories != 6} {
   fail "the layout holds $memories memories, not 6"

@@ -62,23 +62,24 @@ if {$free_width < 100 * $dbu} {
 }
 puts "Bands of $band_rows rows, $planned_rows rows per slice"
 
-# Raise a memory by one row where that brings its south edge nearer to a
-# line of the global router's 7.2 um tiles and keeps its top halo. A tile
-# that the edge cuts in half keeps half its tracks for all the memory's
-# pins, and the last overflow of global routing lay in such tiles under
-# both lane 2 memories, whose band has one row more than the others.
+# Put each memory's south edge one Metal3 track above a line of the global
+# router's 7.2 um tiles. On a line or just below one, the memory's
+# obstruction takes the top tracks of the whole row of tiles under it. The
+# tiles under the lane 1 gate memory then had 25 tracks across on Metal3
+# and Metal5, against 27 further down, and the last edge over capacity lay
+# at its south-west corner.
 set route_tile [expr {round(7.2 * $dbu)}]
-proc tile_offset {y tile} {
-  set offset [expr {$y % $tile}]
-  return [expr {min($offset, $tile - $offset)}]
-}
+# Metal3 track pitch, as flow/tracks.tcl makes the tracks
+set track_pitch [expr {round(0.42 * $dbu)}]
 proc on_route_grid {y height top} {
-  upvar row_height row_height halo halo route_tile route_tile
-  set raised [expr {$y + $row_height}]
-  if {$raised + $height + $halo <= $top && [tile_offset $raised $route_tile] < [tile_offset $y $route_tile]} {
-    return $raised
+  upvar halo halo route_tile route_tile track_pitch track_pitch dbu dbu
+  set line [expr {(($y - $track_pitch + $route_tile - 1) / $route_tile) * $route_tile}]
+  set raised [expr {$line + $track_pitch}]
+  if {$raised + $height + $halo > $top} {
+    error "a memory at y [expr {$y / double($dbu)}] um can't reach a track above a tile line of global\
+      routing below its top halo"
   }
-  return $y
+  return $raised
 }
 
 # Place each pair R0 at the north of its band, pins facing the lane
