@@ -96,6 +96,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ECO_HOLD_MARGIN = 0.05
 
 # Clock pins of registers, memories and clock gates are held to 150 ps at
-# the slow corner, and the ECO buffers any above 140 ps on the extracted
-# wires
-export ECO_CLOCK_SLEW = 0.14
+# the slow corner on the hand-off parasitics, which carry 12% more
+# capacitance than the ECO's extraction, so the ECO buffers any above 130 ps
+export ECO_CLOCK_SLEW = 0.13

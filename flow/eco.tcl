@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set eco_dir $::env(ECO_RESULTS)
 file mkdir $eco_dir
 
