@@ -128,6 +128,26 @@ says = "is MX, not R0"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.odb"]
 
 [[fault]]
+name = "memory_off_its_route_tile_line"
+build = "python3 tests/faults/move_memory.py build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def 'g_lane[1].u_lane.u_gate_unit.u_gate_memory.u_macro' --dy-um -0.2"
+command = "make check-floorplan RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base REPORTS=build/flow/reports/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"
+says = "lies off its global routing tile line"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "global_route_over_capacity"
+build = "cp tools/excerpts/global_route_run07.log build/flow/logs/ihp-sg13g2/maitland_gpe/base/5_1_grt.log"
+command = "make check-global-route"
+says = "GLOBAL-ROUTE FAIL 1 gcell edges over capacity"
+
+[[fault]]
+name = "fast_model_with_slow_delays"
+build = "cp build/flow/handoff/maitland_gpe_slow.lib build/flow/handoff/maitland_gpe_fast.lib"
+command = "make compare-views -o $PWD/build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.gds -o $PWD/build/flow/handoff/maitland_gpe_slow.spef -o $PWD/build/flow/handoff/maitland_gpe_fast.spef"
+says = "of the figures differ, are missing or can't be read"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.odb", "build/flow/handoff/maitland_gpe_slow.spef", "build/flow/handoff/maitland_gpe_fast.spef"]
+
+[[fault]]
 name = "slice_registers_off_their_rows"
 build = "python3 tests/faults/move_slice_registers.py build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def build/flow/results/ihp-sg13g2/maitland_gpe/base/slices.txt"
 command = "make routed-slice-figure FINAL=build/flow/results/ihp-sg13g2/maitland_gpe/eco RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"
