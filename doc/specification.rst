@@ -413,8 +413,9 @@ domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 The memories' clock pins are balanced with the lane registers. The TCG memory ends a port path through the
 breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock arrival, and no useful
 skew is planned on any memory. Every clock pin of a register, memory or clock gate sees a slew of at most 150 ps
-at the slow and at the fast corner. The ECO gives a clock pin above 140 ps on its extracted wires a buffer of its
-own beside it.
+at the slow and at the fast corner. The ECO extracts the wires with the kit's cut resistances, as the hand-off
+views do, and gives a clock pin above 130 ps a buffer of its own beside it. The hand-off parasitics of the slow
+corner carry 12% more capacitance than that extraction.
 
 Resets
 ------
@@ -576,8 +577,8 @@ the gate unit. The floorplan script sums every band from the LEF sizes and stops
      - 374.22
 
 Under the gate memory the channel is 31 rows deep, because the gate memory is 72.56 um lower. Each memory is
-lifted 2.5 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction and the
-N-well of a cell in that row stays 1.8 um from the memory's own N-well. The capture
+lifted at least 2.5 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction
+and the N-well of a cell in that row stays 1.8 um from the memory's own N-well. The capture
 registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too.
 
 The memories block Metal1 to Metal4, so a net between the channel under a memory and the logic above it must
@@ -586,10 +587,10 @@ the core's edge, 50 um wide east of the gate memories and 20 um west of the TCG 
 a 50 um halo on its inner side, where the capture registers' outputs turn north. About 130 nets pass the east end
 of the lane 1 gate memory, most of them the read data of the lane 0 and lane 1 gate memories on their way to the
 bridge, and 50 um carries about 150 tracks on Metal2 and Metal4. The rows in the outer channels are removed, so
-that no rail or via stack of the grid takes tracks there. The edge pins stay 20 um below the memories. The lane 2
-band has one row more than the others, and both of its memories sit one row higher than the band table gives,
-so that the south edge of every memory lies on a line of the 7.2 um tiles of global routing. A tile that a
-memory's edge cuts in half keeps half of its tracks for all of the memory's pins. Bit
+that no rail or via stack of the grid takes tracks there. The edge pins stay 20 um below the memories. Each memory
+is raised by another 0.3 to 4.3 um, so that its south edge lies one Metal3 track (0.42 um) above a line of the
+7.2 um tiles of global routing. On a line or just below one, the memory's obstruction takes the top tracks from
+the whole row of tiles under it, where the capture registers' outputs run west. Bit
 ``b`` of a ``W``-bit pipeline register is placed in slice ``floor(16 b / W)``, LSB to the south, with the stages
 running west to east.
 
