@@ -4,8 +4,9 @@ Maitland-GPE design review
 The plan was reviewed before design work by reading the requirements and the plan only. Each row gives a
 failing case that the review showed, its severity, the fix now in the specification, and the test or run that
 covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Rows R1 to R10 come from the first
-review of the plan, rows S1 to S5 from a second one, and rows T1 to T4 from a review of the floorplan change
-that opened routing channels beside the memories and placed decap cells.
+review of the plan, rows S1 to S5 from a second one, rows T1 to T4 from a review of the floorplan change
+that opened routing channels beside the memories and placed decap cells, and rows T5 and T6 from the run that
+put the memories above the routing tile lines.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,7 @@ that opened routing channels beside the memories and placed decap cells.
        port-skew limit.
      - minor
      - No useful skew on memories, bit masks tied, capture channels keep rows for hold cells.
-     - post-route hold at both corners and port skew in sign-off (run 07: hold +0.058 ns, port skew 0.312 ns)
+     - post-route hold at both corners and port skew in sign-off (run 09: hold +0.101 ns, port skew 0.163 ns)
    * - S1
      - A cleared write pointer could reach the core a cycle before the reset, so an old request entry was
        executed again.
@@ -133,7 +134,7 @@ that opened routing channels beside the memories and placed decap cells.
      - minor
      - The clock report reads every input pin of the clock tree on the final layout with the extracted
        parasitics, at both corners and in both modes, and holds the clock pins of registers, memories and clock
-       gates to 150 ps. The buffer inputs of the tree (up to 243 ps at the slow corner) are reported, and
+       gates to 150 ps. The buffer inputs of the tree (up to 268 ps at the slow corner, run 09) are reported, and
        sign-off's electrical check holds them to the cells' limits.
      - ``make check-clocks-final``
    * - T4
@@ -142,3 +143,18 @@ that opened routing channels beside the memories and placed decap cells.
      - minor
      - The table gives the frozen netlist's figures, and the text the first synthesis that fixed the outline.
      - floorplan report of run 07
+   * - T5
+     - The ECO extracted with the platform's via resistance, a tenth of the kit's, so it read 112 ps at a
+       clock gate's clock pin where the hand-off SPEF read 159 ps, over the 150 ps bound.
+     - moderate
+     - The ECO restores the kit's cut resistances before it extracts, as the SPEF script does, and buffers clock
+       pins above 130 ps, which leaves room for the 12% of capacitance that the slow hand-off parasitics add.
+     - ``make check-clocks-final``, run 09 (at most 127 ps)
+   * - T6
+     - The tile rows under each gate memory's west end carry 25 to 29 routes across on Metal3 and Metal5, at
+       their capacity, so whether global routing ends with an edge over the reserve depends on the placement
+       draw. Of five draws of the released floorplan, two end 1 track over there.
+     - moderate
+     - None beyond the memories one track above a tile line, which gave the best count of the variants
+       tried. The residue is listed as open.
+     - ``make check-global-route``, run 09 record

@@ -12,7 +12,7 @@ Placement in the chip
 ---------------------
 
 The block is a rectangle of 2,298.24 x 1,149.12 um with core offsets of 10.08 um on the west and east and
-11.34 um on the south and north (run 07). Place it in R0, because every other orientation moves ports to another
+11.34 um on the south and north (run 09). Place it in R0, because every other orientation moves ports to another
 edge or reverses the lane order.
 
 .. list-table::
@@ -54,24 +54,24 @@ On the north edge ``clk_core`` is at the middle (x = 1,149.12 um), the ring inpu
 east. On the south edge each chain's ``scan_in`` and ``scan_out`` pair lies in its own eighth of the width, chain
 0 to the west, with ``scan_en`` and ``test_mode`` at the middle.
 
-.. list-table:: Pin spans on the west and east edges, y from the south edge (run 07)
+.. list-table:: Pin spans on the west and east edges, y from the south edge (run 09)
    :header-rows: 1
 
    * - Lane
      - West edge (um)
      - East edge (um)
    * - 0
-     - 15.12 to 158.34
-     - 12.60 to 223.86
+     - 15.12 to 158.76
+     - 12.60 to 224.28
    * - 1
-     - 389.34 to 532.56
+     - 389.34 to 532.98
      - 386.82 to 514.08
    * - record stream
      -
-     - 515.34 to 605.64
+     - 515.76 to 606.06
    * - 2
-     - 763.56 to 910.56
-     - 761.04 to 975.66
+     - 763.56 to 914.34
+     - 761.04 to 979.44
 
 If you own the beamformer or the compressor, please check that your block can face these pins in this order
 without crossing wires, and accept the pin order together with the latency given under *Latency*. The tables
@@ -91,7 +91,7 @@ traffic or ``cmp_rec_ready``. The compressor aligns gate marks by this count.
 
 The testbench run ``test=workload`` streams 6,144 samples into every lane, checks every output sample against
 the reference model at this latency, and measures the latency at every start of sweep. It measured 16 cycles in
-each lane (run 07, sign-off figure ``bench_latency_cycles`` = 16).
+each lane (run 09, sign-off figure ``bench_latency_cycles`` = 16).
 
 Records are not part of this latency. They leave on the ``cmp_rec_*`` stream after their sweep ends, and their
 order between lanes is not fixed.
@@ -191,7 +191,7 @@ the clock port and include this delay. If you budget by hand, reach the block's 
 registers by the mean arrival below, so that both sides see the same edge. The registers on port paths lie close
 to that mean, and the port skew is the largest distance of one of them from it.
 
-.. list-table:: Clock arrival at the block's registers, functional mode (run 07)
+.. list-table:: Clock arrival at the block's registers, functional mode (run 09)
    :header-rows: 1
 
    * - Clock
@@ -201,21 +201,21 @@ to that mean, and the port skew is the largest distance of one of them from it.
      - Port skew
      - Limit
    * - ``clk_core``
-     - 2.012 ns
-     - 1.270 ns
-     - 0.842 ns
-     - 0.159 ns
+     - 1.918 ns
+     - 1.230 ns
+     - 0.837 ns
+     - 0.149 ns
      - 0.5 ns
    * - ``ring_clk``
-     - 1.218 ns
-     - 0.763 ns
-     - 0.504 ns
-     - 0.034 ns
+     - 1.037 ns
+     - 0.653 ns
+     - 0.433 ns
+     - 0.048 ns
      - 1.2 ns
 
-In shift mode the largest port skew is 0.312 ns on ``clk_core`` against a limit of 1.2 ns (run 07). The TCG
-memory ends the path from ``bf_law``, and the clock pins of all six memories lie within 0.196 ns of their lane's
-register mean at the slow corner on the final layout (run 07).
+In shift mode the largest port skew is 0.163 ns on ``clk_core`` against a limit of 1.2 ns (run 09). The TCG
+memory ends the path from ``bf_law``, and the clock pins of all six memories lie within 0.207 ns of their lane's
+register mean at the slow corner on the final layout (run 09).
 
 Start-up
 --------
@@ -246,7 +246,7 @@ Power
 The block's supply pins are TopMetal1 straps that run from south to north over the whole core. The VDD and VSS
 straps alternate, with a VSS strap at each end, and your TopMetal2 grid lands on them.
 
-.. list-table:: TopMetal1 straps, x from the block's west edge (run 07)
+.. list-table:: TopMetal1 straps, x from the block's west edge (run 09)
    :header-rows: 1
 
    * - Net
@@ -273,7 +273,7 @@ straps alternate, with a VSS strap at each end, and your TopMetal2 grid lands on
 
 The grid script (``flow/pdn.tcl``) sets the width, the pitch and an offset of 9.45 um from the core's west edge
 to the centre of the first strap. Each VDD strap lies 18.9 um east of a VSS strap, which leaves 12.9 um
-between neighbouring straps. These figures were measured on the final layout of run 07. The straps follow from
+between neighbouring straps. These figures were measured on the final layout of run 09. The straps follow from
 the grid script and the core outline, so a rebuild with the same script gives the same straps. Below TopMetal1, Metal1 rails follow the rows, and Metal5 straps 4 um wide at a pitch of 40 um cross
 each SRAM's supply pins.
 
@@ -281,34 +281,34 @@ Run your TopMetal2 straps from west to east across the block, at any height with
 straps, and join each one with TopVia2 to every TopMetal1 strap of its net. A 6 um strap
 takes three columns of TopVia2.
 
-The block draws no shape on TopMetal2 (own TopMetal2 check, run 07). Your TopMetal2 over and around the block
+The block draws no shape on TopMetal2 (own TopMetal2 check, run 09). Your TopMetal2 over and around the block
 must keep the kit's TM2.bR, which asks for 5 um between two TopMetal2 lines where one of them is wider than
 5 um and they run side by side for over 50 um. This holds for straps and rings too. For example, a VDD and a VSS
 strap 10 um wide that cross the block side by side run in parallel for 2,298 um, so they must lie at least 5 um
 apart.
 
-.. list-table:: Power and static drop, typical corner (1.20 V, 25 C), run 07
+.. list-table:: Power and static drop, typical corner (1.20 V, 25 C), run 09
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power
-     - 22.24 mW
+     - 22.25 mW
    * - clock tree
-     - 5.68 mW
+     - 5.62 mW
    * - registers
-     - 12.17 mW
+     - 12.22 mW
    * - logic
-     - 3.60 mW
+     - 3.63 mW
    * - memories
      - 0.79 mW
    * - static drop on VDD
-     - 0.057% (0.68 mV)
+     - 0.071% (0.85 mV)
    * - static drop on VSS
-     - 0.053% (0.63 mV)
+     - 0.088% (1.05 mV)
 
 The power is that of the workload run ``test=workload``, with every lane taking a sample in every cycle. Its
-activity comes from a simulation without cell delays, so glitch power is not included. Leakage is 0.018 mW of
+activity comes from a simulation without cell delays, so glitch power is not included. Leakage is 0.017 mW of
 the total. The drop was computed with ideal supplies at the 60 VDD and 61 VSS straps on TopMetal1, against a limit
 of 3% for each rail. The drop of your grid down to the straps adds to the
 block's own, so the two together must fit within the chip's budget.
@@ -363,7 +363,7 @@ high. ``test_mode`` high bypasses the reset synchronizers, so that the tester dr
      - in
      - test mode, resets driven directly
 
-.. list-table:: Chains (run 07)
+.. list-table:: Chains (run 09)
    :header-rows: 1
 
    * - Chain
@@ -388,9 +388,9 @@ chain then ends on 634 ``clk_core`` flip-flops at ``scan_out[7]``. A full load t
 at 25 MHz).
 
 Shift mode is timed with ``constraints/shift.sdc`` at 25 MHz, with ``scan_en`` and ``test_mode`` held high. It
-has a setup slack of +17.5 ns at the slow corner and a hold slack of +0.058 ns at the fast corner (run 07). The
+has a setup slack of +17.7 ns at the slow corner and a hold slack of +0.101 ns at the fast corner (run 09). The
 scan shift simulation of the routed netlist passed a 0011 pattern, a walking one and a walking zero through all
-eight chains with no mismatch (run 07).
+eight chains with no mismatch (run 09).
 
 A capture pulse runs the functional paths at the shift rate. Within each clock they are covered by the
 functional mode, whose setup is timed at 120 MHz and whose hold does not depend on the rate. Between the two
@@ -495,9 +495,9 @@ on the corner's Liberty model alone in a wrapper, with the same derate. Every po
 port, so each figure is an arc of the model, the setup or hold time of an input or the clock-to-output delay of
 an output. The target writes both figures and their difference into ``build/compare_views/compare_views.rst``,
 and it fails where a figure differs by more than 10 ps, where a path is missing or where a figure can't be read.
-On the final layout of run 07 the model and the layout agreed within 2.4 ps on every one of the 48 figures.
+On the final layout of run 09 the model and the layout agreed within 5.5 ps on every one of the 48 figures.
 
-.. list-table:: Port paths, layout against model, in ns (final layout of run 07)
+.. list-table:: Port paths, layout against model, in ns (final layout of run 09)
    :header-rows: 1
 
    * - Port
@@ -508,79 +508,79 @@ On the final layout of run 07 the model and the layout agreed within 2.4 ps on e
      - Fast, model
    * - ``bf_data[0]``
      - setup at slow, hold at fast
-     - -0.963
-     - -0.963
-     - 0.589
-     - 0.589
+     - -0.898
+     - -0.898
+     - 0.601
+     - 0.601
    * - ``bf_data[47]``
      - setup at slow, hold at fast
-     - -0.874
-     - -0.874
-     - 0.548
-     - 0.548
+     - -0.834
+     - -0.834
+     - 0.590
+     - 0.590
    * - ``bf_valid[1]``
      - setup at slow, hold at fast
-     - 1.941
-     - 1.941
-     - 0.545
-     - 0.545
+     - 1.792
+     - 1.793
+     - 0.546
+     - 0.546
    * - ``cmp_rec_ready``
      - setup at slow, hold at fast
-     - 0.090
-     - 0.090
-     - 0.466
-     - 0.466
+     - 0.290
+     - 0.290
+     - 0.476
+     - 0.476
    * - ``ring_in_data[0]``
      - setup at slow, hold at fast
-     - -0.396
-     - -0.396
-     - 0.279
-     - 0.279
+     - -0.289
+     - -0.289
+     - 0.222
+     - 0.222
    * - ``ring_in_valid``
      - setup at slow, hold at fast
-     - -0.154
-     - -0.154
-     - 0.268
-     - 0.268
+     - -0.024
+     - -0.024
+     - 0.187
+     - 0.187
    * - ``cmp_env[0]``
      - clock to output, latest at slow, earliest at fast
-     - 2.769
-     - 2.769
-     - 1.017
-     - 1.017
+     - 2.540
+     - 2.541
+     - 0.990
+     - 0.989
    * - ``cmp_env[71]``
      - clock to output, latest at slow, earliest at fast
-     - 2.846
-     - 2.846
-     - 1.034
-     - 1.034
+     - 2.716
+     - 2.716
+     - 1.033
+     - 1.033
    * - ``cmp_rec_data[0]``
      - clock to output, latest at slow, earliest at fast
-     - 4.804
-     - 4.806
-     - 1.160
-     - 1.159
+     - 4.960
+     - 4.966
+     - 1.196
+     - 1.195
    * - ``cmp_rec_data[63]``
      - clock to output, latest at slow, earliest at fast
-     - 4.932
-     - 4.930
-     - 1.220
-     - 1.220
+     - 5.130
+     - 5.134
+     - 1.261
+     - 1.261
    * - ``bf_ready[0]``
      - clock to output, latest at slow, earliest at fast
-     - 3.045
-     - 3.045
-     - 1.086
-     - 1.086
+     - 2.896
+     - 2.896
+     - 1.071
+     - 1.071
    * - ``ring_out_data[0]``
      - clock to output, latest at slow, earliest at fast
-     - 1.645
-     - 1.647
-     - 0.623
-     - 0.623
+     - 1.527
+     - 1.529
+     - 0.571
+     - 0.571
 
 The setup and hold times of the model's inputs already contain the block's 5% derate, but its clock-to-output
 arcs do not. You must apply the block's 5% derate to those arcs in the chip (``set_timing_derate -cell_delay``
 with 0.95 early and 1.05 late, as on any other cell), which leaves the setup and hold times unchanged. Without
-it, the model's latest ``cmp_rec_data[0]`` at the slow corner is 4.577 ns instead of 4.806 ns, and its earliest
-``ring_out_data[0]`` at the fast corner is 0.656 ns instead of 0.623 ns, while the input figures do not change.
+it, the model's latest ``cmp_rec_data[0]`` at the slow corner is 4.729 ns instead of 4.966 ns, and its earliest
+``ring_out_data[0]`` at the fast corner is 0.601 ns instead of 0.571 ns, while the input figures do not change.

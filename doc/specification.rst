@@ -616,9 +616,9 @@ LEF's, and the sign-off drop on the routed design replaces them.
 Decap cells are placed where the switching current is drawn: within 10 um of every clock buffer and clock gate
 (on its row and the rows next to it) and within 5 um of the TCG and Hilbert cells along their rows. They fill the
 middle half of each free stretch there, so that the ends next to the logic stay free for the repair buffers of
-the ECO. The layout holds 6,151 decap cells (2,624 ``sg13g2_decap_8`` and 3,527 ``sg13g2_decap_4``), 58,925 um2
-and 156 pF at the typical corner, from the cells' small-signal capacitance of 35.5 and 17.9 fF in the kit's
-transistor models at 1.2 V. This is 1.2 times the capacitance that the workload switches in each cycle (22.2 mW
-at 1.2 V and 120 MHz, about 129 pF), on top of the capacitance of the cells that do not switch. They are placed
+the ECO. The layout holds 5,702 decap cells (2,287 ``sg13g2_decap_8`` and 3,415 ``sg13g2_decap_4``), 53,831 um2
+and 142 pF at the typical corner, from the cells' small-signal capacitance of 35.5 and 17.9 fF in the kit's
+transistor models at 1.2 V (run 09). This is 1.1 times the capacitance that the workload switches in each cycle
+(22.25 mW at 1.2 V and 120 MHz, about 129 pF), on top of the capacitance of the cells that do not switch. They are placed
 before detailed routing, because placed as fill after routing they broke Metal1 spacing (M1.b) beside the
 routed pins.

@@ -98,3 +98,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,520,929 (59.27%)
      - run-08-closure-release.rst
+   * - 09
+     - full sign-off: memories above the routing tile lines, ECO on the kit's via resistance
+     - +0.169
+     - 0
+     - +0.101
+     - none over the reserve
+     - 0
+     - 1,530,020 (59.62%)
+     - run-09-route-tiles.rst
