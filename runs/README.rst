@@ -107,3 +107,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,530,020 (59.62%)
      - run-09-route-tiles.rst
+   * - 10
+     - full sign-off and release run from a clean checkout of ``e9ae2d6``
+     - +0.169
+     - 0
+     - +0.101
+     - none over the reserve
+     - 0
+     - 1,530,020 (59.62%)
+     - run-10-release.rst

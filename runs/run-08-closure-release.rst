@@ -135,4 +135,5 @@ words in the memory models, which the memory march must find. It ended in SIGNOF
 
 The release run left the kit's extra DRC rules out by its own rule for blocks of this size; the ``make signoff``
 run above ran them on the same GDS with no marker. Density rules were checked in neither run. Commit ``781e6f7``
-is release 1.0.
+was the first candidate for release 1.0. Its global route ended 1 track over the reserve, and run 10 replaced
+it.
