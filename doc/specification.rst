@@ -191,7 +191,14 @@ setup word from the active bank of the gate memory at the start of every sweep, 
    * - 57
      - ``anchor``
      - 1 re-anchors the window to the interface crossing; ignored for gate 0
-   * - 63:58
+   * - 58
+     - ``first_peak``
+     - 1 reports the peak of the first run above the threshold (release 1.1); ignored for gate 0 and in crossing
+       mode
+   * - 60:59
+     - ``gap``
+     - low samples that end a run in first-peak mode: 1, 16, 32 or 64 for ``gap`` 0 to 3 (release 1.1)
+   * - 63:61
      - reserved
      - stored, and ignored by the gates
 
@@ -219,6 +226,85 @@ Without such a sample, ``FOUND``, the amplitude and the time of flight are 0.
 A gate in peak mode finds the largest envelope ``E(p)`` in its window, and on a tie the earliest such sample.
 ``FOUND`` is set where ``E(p) >= threshold``. The amplitude is ``E(p)`` and the time of flight follows from
 parabolic interpolation.
+
+First-peak mode
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds first-peak mode. Release 1.0 stores bits 63:58 of a gate word and ignores them, so it reports
+the peak of the whole window whatever ``first_peak`` and ``gap`` hold.
+
+A measure gate with ``crossing`` at 0 and ``first_peak`` at 1 reports the peak of the first run of window samples
+at or above the threshold. The run begins at the first window sample ``n`` with ``E(n) >= threshold``, which is
+the window's first sample if the envelope is already high there. It ends after ``G`` consecutive window samples
+with ``E(n) < threshold``, where ``G`` is 1, 16, 32 or 64 for ``gap`` 0, 1, 2 or 3, or else at the end of the
+window. Samples below the threshold inside a shorter gap belong to the run, but they can never hold its peak,
+because the sample that started the run is larger. The gate reports the largest ``E(p)`` of the run, and on a
+tie the earliest such sample. ``FOUND`` is set where a run exists, and the time of flight follows from ``p`` by
+parabolic interpolation exactly as for a peak, with the neighbours taken from the sweep. ``CROSSING`` is 0.
+Without a run, ``FOUND``, the amplitude and the time of flight are 0, as in crossing mode. ``CUT`` and the other
+record fields are set as for any other gate.
+
+Gate 0 and gates in crossing mode ignore ``first_peak`` and ``gap``. The mode changes the records only: the
+latency, the gate flags, the record format and the ring map are the same as in release 1.0.
+
+For example, take a window ``[200, 400)``, a threshold of 1,000 and ``gap`` 1 (``G`` = 16). The envelope is below
+1,000 up to sample 229, reaches 1,400 at 230, 2,600 at 232 and 1,100 at 234, dips below 1,000 from 235 to 239,
+stays at or above 1,000 from 240 to 245 with 2,200 at 241, and then stays below 1,000 from 246 to 300. A second
+echo peaks at 5,000 at 320. The run begins at 230. The dip from 235 to 239 holds 5 low samples, fewer than 16, so
+the run goes on. The 16th low sample after 245 is 261, which ends the run. The record gives ``FOUND``, amplitude
+2,600 and a time of flight interpolated from ``E(231)``, ``E(232)`` and ``E(233)``, and the echo at 320 is not
+reported. In peak mode the same gate would report 5,000 at 320. With ``gap`` 0 the run is 230 to 234, ended by
+sample 235, and the result is the same, because the first lobe holds the larger sample.
+
+Choosing the gap
+^^^^^^^^^^^^^^^^
+
+Below the filter's pass band the quadrature part is smaller than the in-phase part. For a carrier at frequency
+``f`` the filter's gain is ``g(f) = 2 sum over k of c_k sin(2 pi k f / f_s)``, with ``f_s`` the sample rate of
+120 MHz. An echo of amplitude ``A`` then has the envelope ``A^2 (cos^2 phi + g^2 sin^2 phi)``, which ripples at
+twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f)`` samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - ``g``
+     - Envelope minimum of the crest
+     - Ripple period (samples)
+     - Smallest ``gap`` that bridges it
+   * - 7.2 MHz and above
+     - 0.97 to 1.03
+     - 95% or more
+     - 8.3 or fewer
+     - 0 (1 sample), while the threshold lies below 95% of the crest
+   * - 5 MHz
+     - 0.80
+     - 65%
+     - 12
+     - 1 (16 samples)
+   * - 3.75 MHz
+     - 0.65
+     - 42%
+     - 16
+     - 2 (32 samples)
+   * - 2.25 MHz
+     - 0.41
+     - 17%
+     - 26.7
+     - 2 (32 samples)
+   * - 1 MHz
+     - 0.19
+     - 4%
+     - 60
+     - 3 (64 samples)
+
+Within one echo no stretch of low samples lasts a whole ripple period, so a gap longer than the period keeps an
+echo in one run. ``G`` must therefore exceed ``f_s / (2 f)``: 16 serves carriers above 3.75 MHz, 32 above
+1.875 MHz and 64 above 0.94 MHz. A longer gap also joins a second echo that follows within ``G`` samples of the
+first one's last high sample. To separate two echoes, choose the smallest gap that bridges the ripple.
+
+Empty and cut windows
+~~~~~~~~~~~~~~~~~~~~~
 
 A gate whose window holds no sample of the sweep gives ``FOUND`` at 0, amplitude 0 and time of flight 0. For a
 sweep of ``N`` samples, ``CUT`` is set where ``first + width > N``, also for an empty window. A re-anchored gate
