@@ -6,6 +6,7 @@ include flow/flow.mk
 include tools/checks.mk
 include signoff/checks/checks.mk
 include eco/first_peak/first_peak.mk
+include eco/first_peak/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml
@@ -56,7 +57,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early
+test: model-test ci-signoff ci-place equivalence early first-peak-model-test first-peak-bench
 
 # Every level from a clean checkout to GDS, the sign-off command and the own checks
 signoff: $(FINAL)/6_final.gds views $(RESULTS)/3_3_place_gp.def

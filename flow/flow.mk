@@ -103,12 +103,17 @@ $(eval $(call STAGE_TIMING,detail-route,5_route))
 
 # Timing ECO on the routed layout. The script writes the fill stage of the
 # ECO variant, from which the stock steps make the final database and GDS.
-FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/eco
-FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=eco $(3))
+# The views and checks of a later ECO run on its variant, named by
+# FINAL_VARIANT, whose own rules build its final files.
+FINAL_VARIANT ?= eco
+FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)
+FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=$(FINAL_VARIANT) $(3))
+ifeq ($(FINAL_VARIANT),eco)
 $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/cut_resistance.tcl
 	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL))
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
+endif
 
 $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef: $(FINAL)/6_final.gds
 	@test -f $@
@@ -159,7 +164,7 @@ spef: $(HANDOFF_SPEF)
 
 # Each timing model is written in a session of its own, with its corner's
 # parasitics. The abstract is read back into the router before it is kept.
-ABSTRACT_RAW := $(LAYOUT_DIR)/objects/ihp-sg13g2/maitland_gpe/eco/maitland_gpe_abstract.lef
+ABSTRACT_RAW := $(LAYOUT_DIR)/objects/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)/maitland_gpe_abstract.lef
 VIEWS = $(call FINAL_RUN,views.tcl,views_$(1)_$(2)_$(3),VIEW=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF) CORNERS=$(3) \
 	ABSTRACT_RAW=$(ABSTRACT_RAW))
 views: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(HANDOFF_SPEF) \

@@ -10,7 +10,7 @@ LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).st
 .PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
-	check-utilization check-clock-gating check-memory-march check-global-route
+	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
