@@ -39,9 +39,10 @@ Only the gate unit changes, and only its measure gates (gates 1 to 3 of each lan
 The run-started flag is the existing ``hit`` register, which is set on the first window sample at or above the
 threshold. With ``run_ended_before = run_ended & ~env_sos`` the three changed terms are:
 
-* the peak update, which is the clock gate enable of the peak registers: ``update = search & ~run_ended_before``,
-  where ``search`` is release 1.0's update, its first-sample term ``~seen_before`` included;
-* the mark that captures the later neighbour: a search step after the run's end clears it rather than setting it;
+* the peak-mode term of the update, which is the clock gate enable of the peak registers:
+  ``(~seen_before | larger) & ~run_ended_before``, release 1.0's term with its first-sample part included and
+  ANDed with the flag only. The crossing-mode term needs no such AND, because the flag is never set in crossing
+  mode. The mark that captures the later neighbour follows the update as in release 1.0.
 * the result's valid bit: ``hit`` in first-peak mode, as in crossing mode, so that a window without a run gives
   ``FOUND``, amplitude and time of flight of 0.
 
@@ -61,32 +62,49 @@ query and stops where the database differs from what it expects:
 * The term ``window_open & reached`` is the input of the ``hit`` register's next-state cell that is formed from
   the window-open term. The run logic takes ``~reached`` inside the window from it, so no new threshold compare
   is built.
-* The peak clock gate's enable ends in a NAND of the inverted update and the reset. That cell is replaced by an
-  OR-AND-invert cell that also takes ``run_ended_before``, so the enable path keeps its depth.
-* The later-neighbour mark and the result's valid bit each get one cell in front of their D input.
+* The peak-mode term, update and not crossing mode, is the D input of the later-neighbour mark
+  ``after_pending``, and it also feeds the peak clock gate's enable. ``run_ended_before`` is ANDed into the input
+  of that term's cell with the most slack, so the enable's late path through the window compare gains no cell and
+  no load. A replacement of the enable's last NAND by an OR-AND-invert cell was rejected, because the kit's only
+  such cell is about 0.25 ns slower there and the worst enable would miss setup by about 0.3 ns.
+* The result's valid bit gets one multiplexer in front of its D input.
 * The counter, the gap compare and the run-ended flag are new cells.
 
 New cells have fixed names that begin with ``eco_``, and new registers keep the RTL's register names on their
-outputs. Each new register is a scan flip-flop, stitched into the nearest chain so that the eight chains stay
-within one flip-flop of each other. The patch adds 117 flip-flops and about 35 gates per measure gate.
+outputs. The patch adds 117 flip-flops and about 35 gates per measure gate.
+
+Each new register is a scan flip-flop. The gate units lie in chains 4 to 6, so the new registers join those chains
+by location, and as many existing flip-flops at the chains' ends pass to the neighbouring chains, so that the
+eight chains stay within one flip-flop of each other (seven of 1,192 and one of 1,193) and every scan link stays
+short. The ``ring_clk`` part and the lockup latch stay at the head of chain 7.
+
+The new registers sit behind existing clock gates: the staging copies behind their gate's staging clock gate, the
+active copies behind the active-set gate, and the counter and flag behind the sample counters' gate. The leaf nets
+of those trees hold up to eight sinks, the Liberty fanout limit, and most are full, so the patch adds a leaf
+buffer with a fixed name wherever a new register finds no free place on a nearby leaf. Each such buffer hangs from
+the net that drives its sibling leaves.
 
 Layout stage
 ------------
 
 The stage (``eco/first_peak/eco.tcl``) starts from release 1.0's final database. It removes the fill cells,
 applies the netlist patch, places the new cells beside their pins with every unchanged cell locked, repairs slew,
-load, setup and hold, routes the changed nets incrementally, fills and connects the supplies. Global routing must
-end with no edge over the reserve, because the new cells and the three new read-data connections per gate memory
-lie beside its west end, where the routing tiles are full in release 1.0. The own global route check reads the
-stage's log.
+load, setup and hold, routes the changed nets incrementally, fills and connects the supplies.
+
+Bits 58 to 60 of the gate memory's read data leave at its east end, about 50 um from the memory's east edge, and
+the logic that they feed sits beside ``hit``, 300 to 750 um further west. The staging and active copies are
+placed beside the run logic, so each lane gains three long read-data nets rather than nine staging outputs. These
+nets run under the memory, where the tile rows at its west end are full in release 1.0, so global routing must end
+with no edge over the reserve. The own global route check reads the stage's log.
 
 Hazards
 -------
 
 The peak clock gate enables are release 1.0's worst setup group (+0.083 ns on the hand-off parasitics, lane 1
-gate 1, from the sample counter through the window compare). ``run_ended_before`` comes from two flip-flops
-through one cell and joins the enable at its last cell, which keeps the depth of the path. The worst paths of this
-group are read after the ECO.
+gate 1, from ``active_anchor`` through the window compare). ``run_ended_before`` comes from two flip-flops through
+one cell and joins the peak-mode term at an input with over 1 ns of slack. The run logic adds one input pin to
+the late window-open net of each gate, about 0.03 ns on that path by the Liberty tables, and its driver may be
+sized up where that binds. The worst paths of this group are read after the ECO.
 
 Sign-off
 --------

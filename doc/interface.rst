@@ -295,7 +295,7 @@ reported as malformed.
 A gate memory word holds one gate's setup, laid out as *Maitland-GPE specification*, section Gates, gives it.
 Release 1.1 reads bit 58 as ``first_peak`` and bits 60:59 as ``gap``, which release 1.0 stores and ignores. Records
 keep their format in both releases. In first-peak mode a record has ``CROSSING`` at 0, and ``FOUND``, amplitude and
-time of flight describe the peak of the first run above the threshold, or are all 0 without a run.
+time of flight describe the peak of the first run at or above the threshold, or are all 0 without a run.
 
 The replaced bytes of a fetch frame are the status byte followed by the read data of the oldest waiting read,
 least significant byte first, padded with zeros. A register read gives 2 bytes of data, a TCG read 4 and a gate

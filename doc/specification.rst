@@ -193,8 +193,8 @@ setup word from the active bank of the gate memory at the start of every sweep, 
      - 1 re-anchors the window to the interface crossing; ignored for gate 0
    * - 58
      - ``first_peak``
-     - 1 reports the peak of the first run above the threshold (release 1.1); ignored for gate 0 and in crossing
-       mode
+     - 1 reports the peak of the first run at or above the threshold (release 1.1); ignored for gate 0 and in
+       crossing mode
    * - 60:59
      - ``gap``
      - low samples that end a run in first-peak mode: 1, 16, 32 or 64 for ``gap`` 0 to 3 (release 1.1)
@@ -274,9 +274,9 @@ twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f
      - Smallest ``gap`` that bridges it
    * - 7.2 MHz and above
      - 0.97 to 1.03
-     - 95% or more
+     - 94.5% or more
      - 8.3 or fewer
-     - 0 (1 sample), while the threshold lies below 95% of the crest
+     - 0 (1 sample), while the threshold lies below 94.5% of the crest
    * - 5 MHz
      - 0.80
      - 65%
@@ -286,7 +286,7 @@ twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f
      - 0.65
      - 42%
      - 16
-     - 2 (32 samples)
+     - 1 (16 samples)
    * - 2.25 MHz
      - 0.41
      - 17%
@@ -298,9 +298,10 @@ twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f
      - 60
      - 3 (64 samples)
 
-Within one echo no stretch of low samples lasts a whole ripple period, so a gap longer than the period keeps an
-echo in one run. ``G`` must therefore exceed ``f_s / (2 f)``: 16 serves carriers above 3.75 MHz, 32 above
-1.875 MHz and 64 above 0.94 MHz. A longer gap also joins a second echo that follows within ``G`` samples of the
+Within one echo the envelope reaches its crest once in every ripple period, so no stretch of low samples is as
+long as the period, and a gap of at least the period keeps an echo in one run. ``G`` must therefore be at least
+``f_s / (2 f)``: 16 serves carriers of 3.75 MHz and above, 32 of 1.875 MHz and above and 64 of 0.94 MHz and
+above. A longer gap also joins a second echo that follows within ``G`` samples of the
 first one's last high sample. To separate two echoes, choose the smallest gap that bridges the ripple.
 
 Empty and cut windows
