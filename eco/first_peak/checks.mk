@@ -3,12 +3,12 @@
 FIRST_PEAK_FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/first_peak
 FIRST_PEAK_HANDOFF := $(LAYOUT_DIR)/handoff_first_peak
 FIRST_PEAK_CHECKS := build/checks_first_peak
-FIRST_PEAK_RTL = $(patsubst rtl/%,$(FIRST_PEAK_COPY)/rtl/%,$(RTL_SOURCES))
+FIRST_PEAK_RTL := $(patsubst rtl/%,$(FIRST_PEAK_COPY)/rtl/%,$(RTL_SOURCES))
 FIRST_PEAK_CONFIG := signoff/maitland_gpe_first_peak.toml
 FIRST_PEAK_FINAL_FILES := $(addprefix $(FIRST_PEAK_FINAL)/6_final.,gds def v odb spef)
 
-.PHONY: first-peak-views first-peak-compare-views own-checks-first-peak first-peak-bench first-peak-model-test \
-	first-peak-memory-march first-peak-signoff
+.PHONY: first-peak-views first-peak-update-views first-peak-compare-views own-checks-first-peak first-peak-bench \
+	first-peak-model-test first-peak-memory-march first-peak-slice-figure first-peak-signoff first-peak-equivalence
 
 # Run a target of the release 1.0 rules on the ECO's layout. Its final files
 # are marked old, so that those rules never remake them.
@@ -17,12 +17,29 @@ FIRST_PEAK_ON_LAYOUT = $(MAKE) --no-print-directory FINAL_VARIANT=first_peak HAN
 	RTL_SOURCES="$(FIRST_PEAK_RTL)" SCAN_CHAIN_REPORT=$(FIRST_PEAK_FINAL)/scan_chains.txt \
 	GLOBAL_ROUTE_LOG=$(FIRST_PEAK_GLOBAL_ROUTE_LOG) $(addprefix -o ,$(FIRST_PEAK_FINAL_FILES))
 
+# One own check of release 1.0 on the ECO's layout, as first-peak-CHECK
+FIRST_PEAK_CHECK_TARGETS := check-reset-x-rtl check-reset-x-final check-scan check-clocks check-clocks-final \
+	check-topmetal2 check-utilization check-clock-gating routed-slice-figure
+
+.PHONY: $(addprefix first-peak-,$(FIRST_PEAK_CHECK_TARGETS))
+
+$(addprefix first-peak-,$(FIRST_PEAK_CHECK_TARGETS)): first-peak-%:
+	$(FIRST_PEAK_ON_LAYOUT) $*
+
 # Hand-off views of release 1.1
 first-peak-views: $(FIRST_PEAK_FINAL)/6_final.gds
 	$(FIRST_PEAK_ON_LAYOUT) views
 
+first-peak-update-views:
+	$(FIRST_PEAK_ON_LAYOUT) update-views COMMITTED_VIEWS=$(PROJECT_DIR)/views/first_peak
+
 first-peak-compare-views: $(FIRST_PEAK_FINAL)/6_final.gds
 	$(FIRST_PEAK_ON_LAYOUT) compare-views
+
+# Slice registers at the ECO's placement, before it routes
+first-peak-slice-figure: $(FIRST_PEAK_PLACED_DEF)
+	$(call FIRST_PEAK_RUN,$(PROJECT_DIR)/flow/slice_figure.tcl,slice_figure_placed,SLICE_DEF=$< \
+		SLICE_REPORT=$(RESULTS)/slices.txt)
 
 # Reference model of the patched copy, and its cases against their generator
 first-peak-model-test: $(FIRST_PEAK_COPY)/patched
@@ -41,13 +58,18 @@ first-peak-memory-march: $(FIRST_PEAK_COPY)/patched
 	@$(call SIMULATE,$(FIRST_PEAK_CHECKS)/march/rtl.f,maitland_gpe_tb,1,$(FIRST_PEAK_CHECKS)/march/memory_march.log,BENCH PASS,+test=memory_march)
 
 # Every own check of release 1.0 on the ECO's layout and the patched RTL. The
-# clock report of the tree stage is left out, because the ECO starts after it;
-# the final layout's clock report covers the ECO's clock pins.
+# tree stage's clock report reads release 1.0's database, which the ECO
+# starts from.
 own-checks-first-peak: $(FIRST_PEAK_COPY)/patched $(FIRST_PEAK_FINAL)/6_final.gds
-	$(FIRST_PEAK_ON_LAYOUT) check-reset-x-rtl check-reset-x-final check-scan check-clocks-final \
-	  check-topmetal2 check-utilization check-clock-gating check-global-route first-peak-slice-figure \
-	  routed-slice-figure
-	$(MAKE) --no-print-directory first-peak-memory-march
+	$(FIRST_PEAK_ON_LAYOUT) check-reset-x-rtl check-reset-x-final check-scan check-clocks check-clocks-final \
+	  check-topmetal2 check-utilization check-clock-gating check-global-route routed-slice-figure
+	$(MAKE) --no-print-directory first-peak-slice-figure first-peak-memory-march
 
 first-peak-signoff: $(FIRST_PEAK_FINAL)/6_final.gds first-peak-views own-checks-first-peak
 	$(SIGNOFF) run $(FIRST_PEAK_CONFIG)
+
+# Equivalence of the patched copy's synthesized netlist with its RTL
+first-peak-equivalence: RTL_SOURCES = $(FIRST_PEAK_RTL)
+first-peak-equivalence: SYNTH_DIR = $(FIRST_PEAK_COPY)/synth
+first-peak-equivalence: $(FIRST_PEAK_COPY)/synth/maitland_gpe.v
+	$(call EQUIVALENCE,$(FIRST_PEAK_COPY)/synth/maitland_gpe.v,build/equiv_first_peak)
