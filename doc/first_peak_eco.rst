@@ -65,7 +65,9 @@ query and stops where the database differs from what it expects:
 * The peak-mode term, update and not crossing mode, is the D input of the later-neighbour mark
   ``after_pending``, and it also feeds the peak clock gate's enable. ``run_ended_before`` is ANDed into the input
   of that term's cell with the most slack, so the enable's late path through the window compare gains no cell and
-  no load. A replacement of the enable's last NAND by an OR-AND-invert cell was rejected, because the kit's only
+  no load. In lane 0 gate 3 and lane 1 gate 3 the term comes from an a21oi whose input net the clock gate
+  wrapper reuses in a branch of its own, so that branch is gated too, by ``run_ended_before`` and not crossing
+  mode. A gate on the term alone left 128 registers of those two gates unequal to the RTL. A replacement of the enable's last NAND by an OR-AND-invert cell was rejected, because the kit's only
   such cell is about 0.25 ns slower there and the worst enable would miss setup by about 0.3 ns.
 * The result's valid bit gets one multiplexer in front of its D input.
 * The counter, the gap compare and the run-ended flag are new cells.
@@ -73,10 +75,10 @@ query and stops where the database differs from what it expects:
 New cells have fixed names that begin with ``eco_``, and new registers keep the RTL's register names on their
 outputs. The patch adds 117 flip-flops and about 35 gates per measure gate.
 
-Each new register is a scan flip-flop. The gate units lie in chains 4 to 6, so the new registers join those chains
-by location, and as many existing flip-flops at the chains' ends pass to the neighbouring chains, so that the
-eight chains stay within one flip-flop of each other (seven of 1,192 and one of 1,193) and every scan link stays
-short. The ``ring_clk`` part and the lockup latch stay at the head of chain 7.
+Each new register is a scan flip-flop. The new registers join the chains that pass nearest to them, and 37
+existing flip-flops at the chains' ends pass to a neighbouring chain, so that the eight chains stay within one
+flip-flop of each other (seven of 1,192 and one of 1,193) and every new scan link is shorter than 120 um. The
+``ring_clk`` part and the lockup latch stay at the head of chain 7.
 
 The new registers sit behind existing clock gates: the staging copies behind their gate's staging clock gate, the
 active copies behind the active-set gate, and the counter and flag behind the sample counters' gate. The leaf nets
@@ -95,7 +97,13 @@ Bits 58 to 60 of the gate memory's read data leave at its east end, about 50 um 
 the logic that they feed sits beside ``hit``, 300 to 750 um further west. The staging and active copies are
 placed beside the run logic, so each lane gains three long read-data nets rather than nine staging outputs. These
 nets run under the memory, where the tile rows at its west end are full in release 1.0, so global routing must end
-with no edge over the reserve. The own global route check reads the stage's log.
+with no edge over the reserve. Where an edge stays over after the incremental route, the stage routes again, and
+from the eleventh pass on it moves the new cells within 20 um of that edge to free rows nearby. The stage stops
+with an error if an edge is still over, and the own global route check reads the last table of its log.
+
+The stage writes the placed layout before its first global route as ``5_eco_place.def``, for the slice figure at
+placement. Drivers of the window nets that the run logic taps are sized up in place where their slack falls below
+0.15 ns, and the tapped nets are held out of repair, which would buffer them.
 
 Hazards
 -------

@@ -6,6 +6,7 @@ FIRST_PEAK_CHECKS := build/checks_first_peak
 FIRST_PEAK_RTL := $(patsubst rtl/%,$(FIRST_PEAK_COPY)/rtl/%,$(RTL_SOURCES))
 FIRST_PEAK_CONFIG := signoff/maitland_gpe_first_peak.toml
 FIRST_PEAK_FINAL_FILES := $(addprefix $(FIRST_PEAK_FINAL)/6_final.,gds def v odb spef)
+FIRST_PEAK_PLACED_DEF := $(FIRST_PEAK_FINAL)/5_eco_place.def
 
 .PHONY: first-peak-views first-peak-update-views first-peak-compare-views own-checks-first-peak first-peak-bench \
 	first-peak-model-test first-peak-memory-march first-peak-slice-figure first-peak-signoff first-peak-equivalence
@@ -37,8 +38,8 @@ first-peak-compare-views: $(FIRST_PEAK_FINAL)/6_final.gds
 	$(FIRST_PEAK_ON_LAYOUT) compare-views
 
 # Slice registers at the ECO's placement, before it routes
-first-peak-slice-figure: $(FIRST_PEAK_PLACED_DEF)
-	$(call FIRST_PEAK_RUN,$(PROJECT_DIR)/flow/slice_figure.tcl,slice_figure_placed,SLICE_DEF=$< \
+first-peak-slice-figure: $(FIRST_PEAK_FINAL)/6_final.gds
+	$(call FIRST_PEAK_RUN,$(PROJECT_DIR)/flow/slice_figure.tcl,slice_figure_placed,SLICE_DEF=$(FIRST_PEAK_PLACED_DEF) \
 		SLICE_REPORT=$(RESULTS)/slices.txt)
 
 # Reference model of the patched copy, and its cases against their generator

@@ -144,20 +144,74 @@ proc edges_over {} {
   return [$category getMarkerCount]
 }
 
+# Read the edges over the reserve from the congestion report
+proc edge_boxes {congestion} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set boxes {}
+  set channel [open $congestion]
+  foreach {all x_min y_min x_max y_max} [regexp -all -inline \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $channel]] {
+    lappend boxes [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+  }
+  close $channel
+  return $boxes
+}
+
+# Move new cells away from the edges over the reserve
+# New cells within 20 um of such an edge go to the nearest place with room
+# for six flip-flops, and their nets lose any wires.
+proc spread_from_edges {boxes} {
+  set block [ord::get_db_block]
+  set reach [expr {20 * [$block getDefUnits]}]
+  set moved {}
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    foreach inst [$block getInsts] {
+      if {[dict exists $::start_cells [$inst getName]] || [dict exists $moved $inst]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] < $x_min - $reach || [$cell xMin] > $x_max + $reach
+          || [$cell yMax] < $y_min - $reach || [$cell yMin] > $y_max + $reach} {
+        continue
+      }
+      put_cell $inst [roomy_point [cell_point $inst] 6]
+      dict set moved $inst 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          dict set ::rerouted [$net getName] 1
+        }
+      }
+    }
+  }
+  puts "Moved [dict size $moved] new cells away from [llength $boxes] edges over the reserve"
+  return [dict size $moved]
+}
+
 # Route the touched nets
 # The channels beside the gate memories are full in the released layout. The
-# global route gets up to five more passes while an edge is over the
-# reserve, and the ECO stops on any edge still over it. The global route is
+# global route gets up to ten more passes while an edge is over the
+# reserve, and new cells beside an edge that stays over are moved, twice at
+# most. The ECO stops on any edge still over the reserve. The global route is
 # written as the variant's own, and violations left by the detailed route
 # are counted.
 proc route_edits {round} {
   set congestion [file join $::env(REPORTS_DIR) eco_congestion_$round.rpt]
   clear_route_markers
   global_route -end_incremental -verbose -congestion_iterations 100 -congestion_report_file $congestion
-  for {set pass 1} {$pass <= 5 && [edges_over] > 0} {incr pass} {
+  for {set pass 1} {$pass <= 12 && [edges_over] > 0} {incr pass} {
     puts "Global route of round $round: [edges_over] gcell edges over the reserve, another pass"
-    clear_route_markers
+    set boxes [edge_boxes $congestion]
     global_route -start_incremental
+    if {$pass > 10} {
+      spread_from_edges $boxes
+      place_new_cells
+    }
+    clear_route_markers
     global_route -end_incremental -verbose -congestion_iterations 100 -congestion_report_file $congestion
   }
   if {[edges_over] > 0} {
@@ -176,12 +230,18 @@ proc route_edits {round} {
 
 # Repair slew, load, setup and hold
 # The cells of the released layout and the nets that the patch left alone
-# are held, so that the repair mends the new nets only.
+# are held, so that the repair mends the new nets only. The window and
+# window-and-reached nets that the run logic taps are held as well. They
+# lie on the peak clock gate enables, and a buffer there costs more than
+# the added pin.
 proc repair_edits {} {
   set block [ord::get_db_block]
   set held {}
   foreach name $::locked {
     lappend held [$block findInst $name]
+  }
+  foreach name [lsort -unique $::held_nets] {
+    lappend held [$block findNet $name]
   }
   foreach net [$block getNets] {
     set name [$net getName]
@@ -219,7 +279,10 @@ foreach inst [$block getInsts] {
 puts "Removed $fill_count fill cells"
 
 # Time the released layout
+# The slow corner takes the release's hand-off parasitics, on which the
+# patch chooses the input where the block term joins each peak-mode term.
 read_routed_parasitics eco_start
+read_spef -corner slow $::env(ECO_START_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 report_misses "of release 1.0"
@@ -282,6 +345,7 @@ for {set round 1} {$round <= 3} {incr round} {
   place_new_cells
   global_connect
   if {$round == 1} {
+    write_def [file join $::env(RESULTS_DIR) 5_eco_place.def]
     set touched [free_touched_nets $start_cells $start_nets]
   } else {
     set touched [free_touched_nets $cells_before $nets_before]

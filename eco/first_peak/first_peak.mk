@@ -26,6 +26,7 @@ include tools/eco.mk
 
 FIRST_PEAK_NETLIST := $(FIRST_PEAK_COPY)/synth/maitland_gpe.v
 RELEASE_FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/eco
+RELEASE_SLOW_SPEF := $(LAYOUT_DIR)/handoff/maitland_gpe_slow.spef
 FIRST_PEAK_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/first_peak
 FIRST_PEAK_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/maitland_gpe/first_peak
 FIRST_PEAK_GLOBAL_ROUTE_LOG := $(FIRST_PEAK_LOGS)/eco.log
@@ -49,14 +50,16 @@ $(FIRST_PEAK_NETLIST): $(FIRST_PEAK_COPY)/patched tools/synthesis.tcl tools/eco.
 $(RESULTS)/scan_chains.txt: $(RESULTS)/3_3_place_gp.odb
 	@test -f $@
 
-# Patch the final layout of release 1.0. The stage writes the fill stage and
-# the scan chain list of the first-peak variant, from which the stock steps
-# make the final database, DEF, netlist, parasitics and GDS. Release 1.0 is
-# named by its own variant, since FINAL may name this one.
+# Patch the final layout of release 1.0. The stage writes the fill stage, the
+# placed layout before routing (5_eco_place.def) and the scan chain list of
+# the first-peak variant, from which the stock steps make the final database,
+# DEF, netlist, parasitics and GDS. Release 1.0 is named by its own variant,
+# since FINAL may name this one, and its hand-off parasitics by their folder.
 $(FIRST_PEAK_RESULTS)/6_1_fill.odb $(FIRST_PEAK_RESULTS)/6_1_fill.sdc $(FIRST_PEAK_RESULTS)/scan_chains.txt &: \
-		$(RELEASE_FINAL)/6_final.odb $(RESULTS)/scan_chains.txt $(FIRST_PEAK_SCRIPTS)
+		$(RELEASE_FINAL)/6_final.odb $(RELEASE_SLOW_SPEF) $(RESULTS)/scan_chains.txt $(FIRST_PEAK_SCRIPTS)
 	$(call FIRST_PEAK_RUN,$(PROJECT_DIR)/$(FIRST_PEAK_DIR)/eco.tcl,eco,ECO_ODB=$(RELEASE_FINAL)/6_final.odb \
-		ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt ECO_SCAN_CHAINS=$(FIRST_PEAK_RESULTS)/scan_chains.txt)
+		ECO_START_SPEF=$(RELEASE_SLOW_SPEF) ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
+		ECO_SCAN_CHAINS=$(FIRST_PEAK_RESULTS)/scan_chains.txt)
 
 $(FIRST_PEAK_RESULTS)/6_final.gds: $(FIRST_PEAK_RESULTS)/6_1_fill.odb
 	cp $(FIRST_PEAK_RESULTS)/6_1_fill.sdc $(FIRST_PEAK_RESULTS)/6_final.sdc

@@ -6,6 +6,8 @@ set measure_gates {1 2 3}
 set eco_cells {}
 set eco_removed {}
 set eco_flops {}
+set held_nets {}
+set eco_resized {}
 
 proc fail {message} {
   error "first-peak patch: $message"
@@ -85,6 +87,88 @@ proc same_signal {net signal} {
   lassign [net_source $net] source inversions
   lassign [net_source $signal] signal_source signal_inversions
   return [expr {$source eq $signal_source && ($inversions - $signal_inversions) % 2 == 0}]
+}
+
+# Check that a net feeds a pin within some levels of logic
+proc reaches {net target levels} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$iterm getId] == [$target getId]} {
+      return 1
+    }
+    if {$levels > 1 && ![string match sg13g2_sdfrbpq_* [master_name [$iterm getInst]]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && [reaches [$output getNet] $target [expr {$levels - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Setup slack at an instance pin
+# The slacks are read before the patch changes anything, since the timer
+# sees half-joined new cells afterwards.
+proc read_slack {inst pin} {
+  set pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin]
+  if {[llength $pins] != 1} {
+    fail "the timer finds no pin $pin of [$inst getName]"
+  }
+  dict set ::early_slack "[$inst getName]/$pin" [get_property $pins slack_max]
+}
+
+proc pin_slack {inst pin} {
+  if {![dict exists $::early_slack "[$inst getName]/$pin"]} {
+    fail "no slack was read for [$inst getName]/$pin"
+  }
+  return [dict get $::early_slack "[$inst getName]/$pin"]
+}
+
+# Choose where block joins the peak-mode term
+# The term must stay a conjunct of its cell's output, so the inputs that
+# can take it are those that force the output low on their own: any input of
+# an AND, the inverted input B_N of a nor2b, and the OR inputs of an
+# AND-OR-invert. A true input takes block through a nor2b (input & ~block),
+# an inverted one through an or2 (input | block). Of these inputs, the one
+# with the most setup slack is taken.
+set term_inputs {
+  sg13g2_and2_* {A true B true}
+  sg13g2_and3_* {A true B true C true}
+  sg13g2_and4_* {A true B true C true D true}
+  sg13g2_nor2_* {A inverted B inverted}
+  sg13g2_nor3_* {A inverted B inverted C inverted}
+  sg13g2_nor4_* {A inverted B inverted C inverted D inverted}
+  sg13g2_nor2b_* {A inverted B_N true}
+  sg13g2_a21oi_* {B1 inverted}
+  sg13g2_a211oi_* {B1 inverted C1 inverted}
+  sg13g2_a221oi_* {C1 inverted}
+}
+
+proc term_insertion {cell} {
+  set master [master_name $cell]
+  set inputs {}
+  foreach {pattern pins} $::term_inputs {
+    if {[string match $pattern $master]} {
+      set inputs $pins
+      break
+    }
+  }
+  if {[llength $inputs] == 0} {
+    fail "the peak-mode term comes from [$cell getName], a $master, which has no input that ANDs into its output"
+  }
+  set best {}
+  foreach {pin sense} $inputs {
+    set slack [pin_slack $cell $pin]
+    puts [format "  %s %s: %.3f ns" [$cell getName] $pin $slack]
+    if {[llength $best] == 0 || $slack > [lindex $best 0]} {
+      set best [list $slack $pin [expr {$sense eq "true" ? "sg13g2_nor2b_1" : "sg13g2_or2_1"}]]
+    }
+  }
+  return [lrange $best 1 2]
 }
 
 # Trace a clock net up to its clock gate
@@ -331,6 +415,60 @@ for {set rows -66} {$rows <= 66} {incr rows 2} {
 set room_offsets [lsort -integer -index 0 $room_offsets]
 set stretches [free_stretches]
 
+# Find the peak gate wrapper's a21oi that takes the term on B1
+proc wrapper_cell {term slot} {
+  foreach iterm [$term getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string first [db_name "${slot}u_peak_gate."] [$inst getName]] == 0} {
+      if {![string match sg13g2_a21oi_* [master_name $inst]] || [[$iterm getMTerm] getName] ne "B1"} {
+        fail "[$inst getName] takes [$term getName] on [[$iterm getMTerm] getName] of a [master_name $inst]"
+      }
+      return $inst
+    }
+  }
+  fail "no cell of the ${slot}u_peak_gate wrapper takes [$term getName]"
+}
+
+# Size up the driver of a late net that the run logic taps
+# The run logic adds a pin to the window net and to the window-and-reached
+# net, which lie on the peak clock gate enables. Where such a net has less
+# than 0.15 ns of setup slack, its driver takes the next drive strength in
+# place, into the free room on its east side.
+proc size_up_driver {net} {
+  set driver [driver_of $net]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  set slack [pin_slack $driver $output]
+  if {$slack >= 0.15} {
+    return
+  }
+  set master [master_name $driver]
+  set stronger [[ord::get_db] findMaster [regsub {_1$} $master _2]]
+  if {![string match *_1 $master] || $stronger eq "NULL"} {
+    puts "  driver [$driver getName] ($master) has $slack ns and no stronger size"
+    return
+  }
+  set block [ord::get_db_block]
+  set box [$driver getBBox]
+  set x_min [$box xMax]
+  set x_max [expr {[$box xMin] + [$stronger getWidth]}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst ne $driver && [$other xMin] < $x_max && [$other xMax] > $x_min
+        && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      puts "  driver [$driver getName] ($master) has $slack ns, but [$inst getName] fills the room beside it"
+      return
+    }
+  }
+  $driver swapMaster $stronger
+  lappend ::eco_resized [$driver getName]
+  puts [format "  driver %s: %s to %s, %.3f ns of slack before" [$driver getName] $master \
+    [$stronger getName] $slack]
+}
+
 # Patch one measure gate
 proc patch_gate {lane gate} {
   set unit "g_lane\[$lane\].u_lane.u_gate_unit."
@@ -384,50 +522,26 @@ proc patch_gate {lane gate} {
   }
   set reached [lindex $reached 0]
 
-  # Find the peak clock gate's enable cell
-  # It joins the inverted update from the wrapper with the reset, which
-  # holds the gate open: a nand2 with the reset, or a nand2b with the
-  # inverted reset on A_N.
+  # Find the peak-mode term
+  # It is the D net of the later-neighbour mark after_pending, and it feeds
+  # the peak clock gate's enable a few cells further on.
   set peak_gate [find_instance "${slot}u_peak_gate.u_cell"]
-  set enable [pin_net $peak_gate GATE]
-  if {[load_count $enable] != 1} {
-    fail "the enable of [$peak_gate getName] has other loads"
+  set after_flop [find_instance "${unit}after_pending\[$gate\]\$_DFFE_PP0P_"]
+  set term [pin_net $after_flop D]
+  set term_cell [driver_of $term]
+  if {$term_cell eq "NULL"} {
+    fail "the D net of [$after_flop getName] has no driver"
   }
-  set enable_cell [driver_of $enable]
-  if {$enable_cell eq "NULL" || ![regexp {^sg13g2_nand2b?_} [master_name $enable_cell]]} {
-    fail "the enable of [$peak_gate getName] comes from no nand2 or nand2b"
+  if {![reaches $term [$peak_gate findITerm GATE] 5]} {
+    fail "[$term getName] does not feed the enable of [$peak_gate getName]"
   }
-  set enable_point [cell_point $enable_cell]
-  set update_pin {}
-  set reset_pin {}
-  dict for {pin net} [input_nets $enable_cell] {
-    if {[string first "u_peak_gate." [$net getName]] >= 0} {
-      lappend update_pin $pin
-    } else {
-      lappend reset_pin $pin
-    }
-  }
-  if {[llength $update_pin] != 1 || [llength $reset_pin] != 1} {
-    fail "[$enable_cell getName] does not take one net of the peak gate wrapper and one reset"
-  }
-  set update_inverse [pin_net $enable_cell $update_pin]
-  set reset [pin_net $enable_cell $reset_pin]
-  lassign [net_source $reset] reset_source reset_inversions
-  lassign [net_source [pin_net $hit_flop RESET_B]] register_source register_inversions
-  if {$reset_source ne $register_source} {
-    fail "[$enable_cell getName] takes [$reset getName], which is not the registers' reset"
-  }
-  set same_polarity [expr {($reset_inversions - $register_inversions) % 2 == 0}]
-  if {[master_name $enable_cell] in {sg13g2_nand2_1 sg13g2_nand2_2} && !$same_polarity} {
-    fail "[$enable_cell getName] takes the reset inverted"
-  }
-  if {[string match sg13g2_nand2b_* [master_name $enable_cell]] && ($update_pin ne "B" || $same_polarity)} {
-    fail "[$enable_cell getName] does not take the inverted reset on A_N"
-  }
+  set term_point [cell_point $term_cell]
+  lassign [term_insertion $term_cell] term_pin term_gate
 
   # Find the start of sweep, the active mode and the read data
   set sos [pin_net [find_instance "g_lane\[$lane\].u_lane.u_envelope.envelope_sos_q\$_DFF_PP0_"] Q]
-  set sos [nearest_copy $sos $enable_point 2]
+  set run_point [roomy_point $hit_point 26]
+  set sos [nearest_copy $sos $run_point 2]
   set active_crossing [register_output "${unit}active_crossing\[$gate\]\$_DFF_PP0_" $active_gate]
   set memory [find_instance "${unit}u_gate_memory.u_macro"]
   set crossing_flop "${slot}g_measure_mode.crossing\$_DFF_PP0_"
@@ -435,14 +549,12 @@ proc patch_gate {lane gate} {
   if {[pin_net [find_instance $crossing_flop] D] ne [pin_net $memory "A_DOUT\[56\]"]} {
     fail "the staging crossing bit of gate $gate in lane $lane is not read from A_DOUT\[56\]"
   }
-  set after_flop [find_instance "${unit}after_pending\[$gate\]\$_DFFE_PP0P_"]
   set slot_flop [find_instance "${unit}slot_valid\[$gate\]\$_DFF_PP0_"]
 
-  # Find room for the run logic and the staging bits
-  set run_point [roomy_point $hit_point 20]
-  set staging_point [roomy_point [pin_point [$memory findITerm "A_DOUT\[59\]"]] 3]
-
   # Add staging and active first_peak and gap
+  # Both copies sit beside the run logic. The read data bits leave the gate
+  # memory at its east end, and the rows under the memory are full, so one
+  # long net per bit is cheaper there than three staging outputs.
   set bits {}
   set rows -1
   foreach {field bit register active} [list \
@@ -450,7 +562,7 @@ proc patch_gate {lane gate} {
       gap_0 59 "${slot}g_measure_mode.gap\[0\]" "${unit}active_gap\[$gate\]\[0\]" \
       gap_1 60 "${slot}g_measure_mode.gap\[1\]" "${unit}active_gap\[$gate\]\[1\]"] {
     set staged [add_net $register]
-    add_flop ${prefix}_staging_$field $staging_point [pin_net $memory "A_DOUT\[$bit\]"] $staged \
+    add_flop ${prefix}_staging_$field [shifted $run_point -54 $rows] [pin_net $memory "A_DOUT\[$bit\]"] $staged \
       $staging_gate lane${lane}_gate${gate}_staging $unit
     dict set bits $field [add_net $active]
     add_flop ${prefix}_active_$field [shifted $run_point -42 $rows] $staged [dict get $bits $field] $active_gate \
@@ -466,9 +578,12 @@ proc patch_gate {lane gate} {
     lappend count [add_net "${slot}g_peak.below_count\[$bit\]"]
   }
   set run_ended [add_net "${slot}g_peak.run_ended"]
-  set block [add_gate sg13g2_nor2b_1 ${prefix}_block $enable_point Y [list A $sos B_N $run_ended]]
+  set block [add_gate sg13g2_nor2b_1 ${prefix}_block [shifted $run_point 60 1] Y [list A $sos B_N $run_ended]]
   set quiet [add_gate sg13g2_nor2_1 ${prefix}_quiet [cell_point [driver_of $reached]] Y [list A $reached B $sos]]
   set low [add_gate sg13g2_and3_1 ${prefix}_low_in_run $hit_point X [list A $window B $hit C $quiet]]
+  lappend ::held_nets [$window getName] [$reached getName]
+  size_up_driver $window
+  size_up_driver $reached
 
   # Count low samples in a row
   # The run logic is laid out as a small datapath, a row for each counter
@@ -523,29 +638,43 @@ proc patch_gate {lane gate} {
   }
   add_flop ${prefix}_run_ended [shifted $run_point 42 0] $run_next $run_ended $count_gate lane${lane}_count $unit
 
-  # Hold the peak clock gate once the run has ended
-  # A nand2 gives way to an o21ai of the same depth, since this enable is the
-  # worst setup group of the gate unit. The o21ai pulls up through two
-  # transistors in series and comes in one size only, so it sits at the
-  # clock gate, and the wrapper's own gate drives the wire between them. The
-  # nand2b gates have more slack and take block on their update input.
-  if {[string match sg13g2_nand2b_* [master_name $enable_cell]]} {
-    set held [add_gate sg13g2_or2_1 ${prefix}_peak_hold $enable_point X [list A $update_inverse B $block]]
-    [$enable_cell findITerm B] disconnect
-    [$enable_cell findITerm B] connect $held
+  # Hold the peak registers once the run has ended
+  # The block term joins the peak-mode term at its cell's input with the
+  # most slack. The enable, the later-neighbour mark and the after-neighbour
+  # enable all take the term from there, and the enable's last cell stays as
+  # it is. The new gate goes to the nearest place with some room, since the
+  # term cells of lane 2 sit at the gate memory's west edge, where Metal2 is
+  # full.
+  set term_input [pin_net $term_cell $term_pin]
+  [$term_cell findITerm $term_pin] disconnect
+  set hold_point [roomy_point $term_point 2]
+  if {$term_gate eq "sg13g2_nor2b_1"} {
+    set gated [add_gate sg13g2_nor2b_1 ${prefix}_peak_hold $hold_point Y [list A $block B_N $term_input]]
   } else {
-    lappend ::eco_removed [$enable_cell getName]
-    odb::dbInst_destroy $enable_cell
-    add_cell sg13g2_o21ai_1 ${prefix}_peak_enable [cell_point $peak_gate] \
-      [list A1 $update_inverse A2 $block B1 $reset Y $enable]
+    set gated [add_gate sg13g2_or2_1 ${prefix}_peak_hold $hold_point X [list A $term_input B $block]]
   }
+  [$term_cell findITerm $term_pin] connect $gated
+  puts "  block joins [$term_cell getName] ([master_name $term_cell]) on $term_pin"
 
-  # Clear the after mark on a search step after the run
-  set after_next [pin_net $after_flop D]
-  [$after_flop findITerm D] disconnect
-  set pending [add_gate sg13g2_nor2b_1 ${prefix}_after_pending_next [cell_point $after_flop] Y \
-    [list A $block B_N $after_next]]
-  [$after_flop findITerm D] connect $pending
+  # Hold the wrapper's other branch where the term comes from an a21oi
+  # The a21oi's B1 input is the inverted peak step itself, and the peak
+  # gate's wrapper reuses it in the AND branch of its own a21oi, next to the
+  # term on B1. That branch takes block as well, where it is not in crossing
+  # mode, so that the update stays equal to release 1.0's update and not
+  # block. Either form of block agrees with the term, which is low in
+  # crossing mode.
+  if {[string match sg13g2_a21oi_* [master_name $term_cell]]} {
+    set wrapper [wrapper_cell $term $slot]
+    set branch_pin [expr {[pin_slack $wrapper A1] >= [pin_slack $wrapper A2] ? "A1" : "A2"}]
+    set branch_input [pin_net $wrapper $branch_pin]
+    set peak_block [add_gate sg13g2_nor2b_1 ${prefix}_peak_block $hold_point Y \
+      [list A $active_crossing B_N $block]]
+    [$wrapper findITerm $branch_pin] disconnect
+    set branch [add_gate sg13g2_nor2b_1 ${prefix}_peak_branch [cell_point $wrapper] Y \
+      [list A $peak_block B_N $branch_input]]
+    [$wrapper findITerm $branch_pin] connect $branch
+    puts "  block joins [$wrapper getName] ([master_name $wrapper]) on $branch_pin"
+  }
 
   # Report a first-peak result where a run has started
   set slot_next [pin_net $slot_flop D]
@@ -553,6 +682,40 @@ proc patch_gate {lane gate} {
   set result [add_gate sg13g2_mux2_1 ${prefix}_slot_valid_next [cell_point $slot_flop] X \
     [list A0 $slot_next A1 $hit S [dict get $bits first_peak]]]
   [$slot_flop findITerm D] connect $result
+}
+
+# Read the slacks of the window drivers, the drivers of hit's next state
+# inputs and the peak-mode term cells
+set early_slack {}
+foreach lane $lanes {
+  foreach gate $measure_gates {
+    set unit "g_lane\[$lane\].u_lane.u_gate_unit."
+    set window_driver [driver_of [pin_net [find_instance "${unit}gate_flags\[$gate\]\$_DFF_PP0_"] D]]
+    set next_state [driver_of [pin_net [find_instance "${unit}hit\[$gate\]\$_DFFE_PP0P_"] D]]
+    dict for {pin net} [input_nets $next_state] {
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isOutputSignal]} {
+            read_slack $driver [[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+    set term [pin_net [find_instance "${unit}after_pending\[$gate\]\$_DFFE_PP0P_"] D]
+    set term_cell [driver_of $term]
+    foreach iterm [concat [$window_driver getITerms] [$term_cell getITerms]] {
+      if {([$iterm isOutputSignal] && [$iterm getInst] eq $window_driver)
+          || ([$iterm isInputSignal] && [$iterm getInst] eq $term_cell && [$iterm getNet] ne "NULL")} {
+        read_slack [$iterm getInst] [[$iterm getMTerm] getName]
+      }
+    }
+    if {[string match sg13g2_a21oi_* [master_name $term_cell]]} {
+      set wrapper [wrapper_cell $term "${unit}g_gate\[$gate\]."]
+      read_slack $wrapper A1
+      read_slack $wrapper A2
+    }
+  }
 }
 
 foreach lane $lanes {
@@ -706,168 +869,369 @@ foreach entry $eco_flops {
   [$flop findITerm SCE] connect [neighbour_net $flop $unit 2]
 }
 
-# Stitch the scan chains
-# Each new flip-flop goes in front of a clk_core flip-flop of a chain and
-# takes over its scan input. The cheapest insertion of all, in added wire,
-# is made first, as long as the chain stays within one flip-flop of the
-# others. A new flip-flop in a chain is a cheap neighbour for the next, so
-# the new flip-flops of a gate end up in short runs, mostly on one clock.
-proc read_chains {path} {
-  set chains {}
-  set channel [open $path]
-  while {[gets $channel line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    lassign $line chain position name cell clock
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      fail "chain $chain holds $name, which the database lacks"
-    }
-    dict lappend chains $chain [list $name $cell $clock [cell_point $inst]]
+# Read the chains of release 1.0
+# Each chain is held as a linked list of its elements, and the elements are
+# filed by chain in squares of 40 um, so that the links near a point can be
+# found quickly.
+set scan_square [expr {40 * $dbu}]
+set scan_reach [expr {120 * $dbu}]
+set scan_element {}
+set scan_next {}
+set scan_previous {}
+set scan_head {}
+set scan_count {}
+set scan_squares {}
+
+proc square_of {point} {
+  return [list [expr {[lindex $point 0] / $::scan_square}] [expr {[lindex $point 1] / $::scan_square}]]
+}
+
+proc file_element {name chain} {
+  lassign [square_of [dict get $::scan_element $name point]] column row
+  dict lappend ::scan_squares "$chain $column $row" $name
+}
+
+proc unfile_element {name chain} {
+  lassign [square_of [dict get $::scan_element $name point]] column row
+  set key "$chain $column $row"
+  dict set ::scan_squares $key [lsearch -all -inline -exact -not [dict get $::scan_squares $key] $name]
+}
+
+set channel [open $::env(ECO_BASE_CHAINS)]
+set last {}
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
   }
-  close $channel
-  return $chains
+  lassign $line chain position name cell clock
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "chain $chain holds $name, which the database lacks"
+  }
+  dict set scan_element $name [dict create chain $chain cell $cell clock $clock point [cell_point $inst]]
+  dict set scan_next $name ""
+  if {![dict exists $scan_head $chain]} {
+    dict set scan_head $chain $name
+    dict set scan_count $chain 0
+    dict set scan_previous $name ""
+  } else {
+    dict set scan_next [dict get $last $chain] $name
+    dict set scan_previous $name [dict get $last $chain]
+  }
+  dict set last $chain $name
+  if {$cell ne "sg13g2_dllrq_1"} {
+    dict incr scan_count $chain
+  }
+  file_element $name $chain
+}
+close $channel
+set chain_ids [lsort -integer [dict keys $scan_head]]
+set old_count 0
+foreach chain $chain_ids {
+  incr old_count [dict get $scan_count $chain]
+}
+puts "Scan: $old_count flip-flops in [llength $chain_ids] chains, [llength $eco_flops] to add"
+
+proc link_length {from to} {
+  return [distance [dict get $::scan_element $from point] [dict get $::scan_element $to point]]
 }
 
-proc flop_count {chain} {
-  return [llength [lsearch -all -exact -index 1 -not $chain sg13g2_dllrq_1]]
+# A flip-flop can go in front of any clk_core flip-flop but a chain's head
+proc takes_front {name} {
+  return [expr {[dict get $::scan_previous $name] ne "" && [dict get $::scan_element $name clock] eq "clk_core"
+    && [dict get $::scan_element $name cell] ne "sg13g2_dllrq_1"}]
 }
 
-proc added_wire {before after point} {
-  return [expr {[distance $before $point] + [distance $point $after] - [distance $before $after]}]
-}
-
-# Find the cheapest insertion into a chain and the flip-flop behind it
-proc best_insertion {chain point} {
+# Find the cheapest link of a chain near a point to put a flip-flop in
+# Returns the added wire and the element the flip-flop goes in front of,
+# or nothing where the chain has no link whose ends both lie within 120 um.
+proc nearest_link {chain point} {
+  lassign [square_of $point] column row
   set best {}
-  set before [lindex $chain 0 3]
-  foreach entry [lrange $chain 1 end] {
-    lassign $entry name cell clock after
-    if {$clock eq "clk_core" && $cell ne "sg13g2_dllrq_1"} {
-      set added [added_wire $before $after $point]
-      if {[llength $best] == 0 || $added < [lindex $best 0]} {
-        set best [list $added $name]
+  for {set dx -3} {$dx <= 3} {incr dx} {
+    for {set dy -3} {$dy <= 3} {incr dy} {
+      set key "$chain [expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $::scan_squares $key]} {
+        continue
+      }
+      foreach name [dict get $::scan_squares $key] {
+        foreach after [list $name [dict get $::scan_next $name]] {
+          if {$after eq "" || ![takes_front $after]} {
+            continue
+          }
+          set before [dict get $::scan_previous $after]
+          set before_point [dict get $::scan_element $before point]
+          set after_point [dict get $::scan_element $after point]
+          if {[distance $before_point $point] > $::scan_reach || [distance $point $after_point] > $::scan_reach} {
+            continue
+          }
+          set added [expr {[distance $before_point $point] + [distance $point $after_point]
+            - [distance $before_point $after_point]}]
+          if {[llength $best] == 0 || $added < [lindex $best 0]} {
+            set best [list $added $after]
+          }
+        }
       }
     }
-    set before $after
   }
   return $best
 }
 
-set chains [read_chains $::env(ECO_BASE_CHAINS)]
-set chain_ids [dict keys $chains]
-set old_count 0
-foreach chain $chain_ids {
-  incr old_count [flop_count [dict get $chains $chain]]
+# Check a scan input against the element in front
+# Returns the input pin where the scan link leaves the nets that it shares
+# with other loads: the scan input itself, or the input of the first buffer
+# or delay cell that serves the link alone.
+proc scan_tap {name from} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $name] findITerm SCD]
+  lassign [net_source [$iterm getNet]] source inversions
+  if {$source ne [pin_net [$block findInst $from] Q] || $inversions % 2 != 0} {
+    fail "the scan input of $name does not come from $from"
+  }
+  while {[load_count [$iterm getNet]] == 1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate4sd\d)_} [master_name $driver]]} {
+      break
+    }
+    set iterm [$driver findITerm A]
+  }
+  return $iterm
 }
+
+# Put a flip-flop into a chain in front of an element
+proc stitch_in {name chain after} {
+  set block [ord::get_db_block]
+  set before [dict get $::scan_previous $after]
+  set flop [$block findInst $name]
+  set follower [$block findInst $after]
+  scan_tap $after $before
+  set scan_input [pin_net $follower SCD]
+  [$flop findITerm SCD] connect $scan_input
+  [$follower findITerm SCD] disconnect
+  [$follower findITerm SCD] connect [pin_net $flop Q]
+  dict set ::scan_element $name chain $chain
+  dict set ::scan_previous $name $before
+  dict set ::scan_next $name $after
+  dict set ::scan_next $before $name
+  dict set ::scan_previous $after $name
+  dict incr ::scan_count $chain
+  file_element $name $chain
+}
+
+# Take a flip-flop out of its chain and join its neighbours
+proc stitch_out {name} {
+  set block [ord::get_db_block]
+  set chain [dict get $::scan_element $name chain]
+  set before [dict get $::scan_previous $name]
+  set after [dict get $::scan_next $name]
+  set flop [$block findInst $name]
+  scan_tap $name $before
+  set tap [scan_tap $after $name]
+  set scan_input [pin_net $flop SCD]
+  [$flop findITerm SCD] disconnect
+  $tap disconnect
+  $tap connect $scan_input
+  dict set ::scan_next $before $after
+  dict set ::scan_previous $after $before
+  dict incr ::scan_count $chain -1
+  unfile_element $name $chain
+}
+
+# Stitch the new flip-flops into the nearest chains
+# They go in from west to east, each at the link that takes the least
+# added wire, so that the new flip-flops of a gate join one another.
+set new_links {}
+foreach item $flops_by_x {
+  set flop [lindex $item 0 0]
+  set name [$flop getName]
+  set point [cell_point $flop]
+  dict set scan_element $name [dict create chain "" cell sg13g2_sdfrbpq_1 clock clk_core point $point]
+  set choice {}
+  foreach chain $chain_ids {
+    set link [nearest_link $chain $point]
+    if {[llength $link] > 0 && ([llength $choice] == 0 || [lindex $link 0] < [lindex $choice 0])} {
+      set choice [list {*}$link $chain]
+    }
+  }
+  if {[llength $choice] == 0} {
+    fail "no scan chain runs within reach of $name"
+  }
+  lassign $choice added after chain
+  stitch_in $name $chain $after
+  lappend new_links $name 2
+}
+foreach chain $chain_ids {
+  puts "Chain $chain: [dict get $scan_count $chain] flip-flops with the new ones"
+}
+
+# Balance the chains
+# The chains that took the new flip-flops hand existing ones over to a
+# chain that runs beside them, each flip-flop to the cheapest link within
+# 120 um, until every chain holds its share. A flip-flop whose neighbours
+# would then lie more than 120 um apart stays. The spare flip-flop stays in
+# the longest chain. The cost of a hand-over is the wire it adds to the
+# taking chain less the wire it saves in the giving one. Where no chain
+# short of its share lies beside the chains still over it, a chain at its
+# share may take a flip-flop and pass another on, at a cost of 40 um more
+# per step, but never back to the chain that gave it one.
 set total [expr {$old_count + [llength $eco_flops]}]
 set share [expr {$total / [llength $chain_ids]}]
 set spare [expr {$total % [llength $chain_ids]}]
-puts "Scan: $old_count flip-flops in [llength $chain_ids] chains, [llength $eco_flops] to add"
-
-# Share out the room
-set room {}
-set taken {}
-foreach chain $chain_ids {
-  set length [flop_count [dict get $chains $chain]]
-  if {$length > $share} {
-    fail "chain $chain already holds $length flip-flops, more than $share"
-  }
-  dict set room $chain [expr {$share - $length}]
-  dict set taken $chain 0
+set target {}
+set by_length [lsort -integer -decreasing -stride 2 -index 1 $scan_count]
+foreach {chain length} $by_length {
+  dict set target $chain [expr {$share + ($spare > 0 ? 1 : 0)}]
+  incr spare -1
 }
 
-# Cost each insertion
-set waiting {}
-foreach entry $eco_flops {
-  set flop [lindex $entry 0]
-  dict set waiting [$flop getName] [cell_point $flop]
-}
-set best {}
-dict for {name point} $waiting {
-  foreach chain $chain_ids {
-    dict set best $name $chain [best_insertion [dict get $chains $chain] $point]
-  }
-}
-
-set scan_wire 0
-while {[dict size $waiting] > 0} {
-  # Take the cheapest insertion with room
-  set choice {}
-  dict for {name point} $waiting {
-    foreach chain $chain_ids {
-      set used [dict get $taken $chain]
-      if {$used > [dict get $room $chain] || ($used == [dict get $room $chain] && $spare == 0)} {
+proc handover_cost {name} {
+  set chain [dict get $::scan_element $name chain]
+  set passing [expr {40 * $::dbu}]
+  set before [dict get $::scan_previous $name]
+  set after [dict get $::scan_next $name]
+  set saved [expr {[link_length $before $name] + [link_length $name $after] - [link_length $before $after]}]
+  set point [dict get $::scan_element $name point]
+  set best {}
+  dict for {other wanted} $::target {
+    set extra 0
+    if {[dict get $::scan_count $other] >= $wanted} {
+      if {!$::passing_on || $other == $chain || [dict get $::scan_count $other] > $wanted
+          || [dict exists $::passed "$other $chain"]} {
         continue
       }
-      set added [lindex [dict get $best $name $chain] 0]
-      if {[llength $choice] == 0 || $added < [lindex $choice 0]} {
-        set choice [list $added $name $chain]
-      }
+      set extra $passing
+    }
+    set link [nearest_link $other $point]
+    if {[llength $link] > 0 && ([llength $best] == 0 || [lindex $link 0] + $extra - $saved < [lindex $best 0])} {
+      set best [list [expr {[lindex $link 0] + $extra - $saved}] [lindex $link 1] $other]
     }
   }
-  lassign $choice added name chain_id
-  if {[dict get $taken $chain_id] == [dict get $room $chain_id]} {
-    incr spare -1
-  }
-  dict incr taken $chain_id
-  set scan_wire [expr {$scan_wire + $added}]
+  return $best
+}
 
-  # Check the link against the database and take over its scan input
-  set chain [dict get $chains $chain_id]
-  set after_name [lindex [dict get $best $name $chain_id] 1]
-  set index [lsearch -exact -index 0 $chain $after_name]
-  set flop [$block findInst $name]
-  set before [$block findInst [lindex $chain [expr {$index - 1}] 0]]
-  set after [$block findInst $after_name]
-  set scan_input [pin_net $after SCD]
-  lassign [net_source $scan_input] source inversions
-  if {$source ne [pin_net $before Q] || $inversions % 2 != 0} {
-    fail "the scan input of [$after getName] does not come from [$before getName]"
-  }
-  [$flop findITerm SCD] connect $scan_input
-  [$after findITerm SCD] disconnect
-  [$after findITerm SCD] connect [pin_net $flop Q]
-  set point [dict get $waiting $name]
-  set before_point [lindex $chain [expr {$index - 1}] 3]
-  set after_point [lindex $chain $index 3]
-  dict set chains $chain_id [linsert $chain $index [list $name sg13g2_sdfrbpq_1 clk_core $point]]
-  dict unset waiting $name
-
-  # Cost the two new links of this chain
-  dict for {other other_point} $waiting {
-    lassign [dict get $best $other $chain_id] other_added other_after
-    if {$other_after eq $after_name} {
-      dict set best $other $chain_id [best_insertion [dict get $chains $chain_id] $other_point]
+proc handover_candidates {} {
+  set candidates {}
+  dict for {chain wanted} $::target {
+    if {[dict get $::scan_count $chain] <= $wanted} {
       continue
     }
-    foreach link [list [list $before_point $point $name] [list $point $after_point $after_name]] {
-      lassign $link from to link_after
-      set link_added [added_wire $from $to $other_point]
-      if {$link_added < [lindex [dict get $best $other $chain_id] 0]} {
-        dict set best $other $chain_id [list $link_added $link_after]
+    for {set name [dict get $::scan_head $chain]} {$name ne ""} {set name [dict get $::scan_next $name]} {
+      if {[string match eco_* $name] || [dict exists $::handed $name] || ![takes_front $name]
+          || [dict get $::scan_next $name] eq "" || ![takes_front [dict get $::scan_next $name]]
+          || [link_length [dict get $::scan_previous $name] [dict get $::scan_next $name]] > $::scan_reach} {
+        continue
       }
+      set cost [handover_cost $name]
+      if {[llength $cost] > 0} {
+        lappend candidates [list [lindex $cost 0] $name]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $candidates]
+}
+
+set handed {}
+set passed {}
+set passing_on 0
+set candidates [handover_candidates]
+set handed_wire 0
+while {1} {
+  set giving 0
+  dict for {chain wanted} $target {
+    incr giving [expr {max(0, [dict get $scan_count $chain] - $wanted)}]
+  }
+  if {$giving == 0} {
+    break
+  }
+  if {[llength $candidates] == 0 && !$passing_on} {
+    puts "Scan: $giving flip-flops over after direct hand-overs, passing on through chains at their share"
+    set passing_on 1
+    set candidates [handover_candidates]
+  }
+  if {[llength $candidates] == 0 || [dict size $handed] > 400} {
+    fail "the chains cannot be balanced by hand-overs within reach, $giving flip-flops over"
+  }
+  set candidates [lassign $candidates candidate]
+  set name [lindex $candidate 1]
+  set chain [dict get $scan_element $name chain]
+  if {[dict get $scan_count $chain] <= [dict get $target $chain] || [dict exists $handed $name]
+      || [dict get $scan_next $name] eq "" || ![takes_front [dict get $scan_next $name]]
+      || ![takes_front $name]
+      || [link_length [dict get $scan_previous $name] [dict get $scan_next $name]] > $scan_reach} {
+    continue
+  }
+
+  # Cost it again, since the links near it may have changed
+  set cost [handover_cost $name]
+  if {[llength $cost] == 0} {
+    continue
+  }
+  if {[llength $candidates] > 0 && [lindex $cost 0] > [lindex $candidates 0 0]} {
+    set index [lsearch -bisect -integer -index 0 $candidates [lindex $cost 0]]
+    set candidates [linsert $candidates [expr {$index + 1}] [list [lindex $cost 0] $name]]
+    continue
+  }
+  lassign $cost added after other
+  set from_before [dict get $scan_previous $name]
+  set from_after [dict get $scan_next $name]
+  stitch_out $name
+  stitch_in $name $other $after
+  dict set handed $name "$chain $other"
+  set handed_wire [expr {$handed_wire + $added}]
+  lappend new_links $name 2 $from_after 1
+  dict set passed "$chain $other" 1
+  if {$passing_on} {
+    set candidates [handover_candidates]
+  }
+}
+set moves {}
+dict for {name move} $handed {
+  dict incr moves $move
+}
+dict for {move flops} $moves {
+  lassign $move from to
+  puts "Scan: $flops flip-flops handed from chain $from to chain $to"
+}
+puts [format "Scan: hand-overs add %.0f um of scan wire" [expr {$handed_wire / double($dbu)}]]
+
+# Report the longest of the new links
+# New and handed flip-flops have new links on both sides, and the element
+# behind a flip-flop that left its chain has a new link in front.
+set longest 0
+set longest_link ""
+foreach {name sides} $new_links {
+  set links [list [dict get $scan_previous $name] $name]
+  if {$sides == 2} {
+    lappend links $name [dict get $scan_next $name]
+  }
+  foreach {from to} $links {
+    if {$from ne "" && $to ne "" && [link_length $from $to] > $longest} {
+      set longest [link_length $from $to]
+      set longest_link "$from -> $to"
     }
   }
 }
-puts [format "Scan: %.0f um of wire added to the chains" [expr {$scan_wire / double($dbu)}]]
+puts [format "Scan: longest new link %.1f um, %s" [expr {$longest / double($dbu)}] $longest_link]
 
 # Write the chain list
 set report [open $::env(ECO_SCAN_CHAINS) w]
 puts $report "# chain position instance cell clock"
 foreach chain $chain_ids {
   set position 0
-  foreach entry [dict get $chains $chain] {
-    lassign $entry name cell clock
+  for {set name [dict get $scan_head $chain]} {$name ne ""} {set name [dict get $scan_next $name]} {
+    set cell [dict get $scan_element $name cell]
+    set clock [dict get $scan_element $name clock]
     if {$cell eq "sg13g2_dllrq_1"} {
-      puts $report "$chain - $name $cell $clock"
+      puts $report "$chain - [db_name $name] $cell $clock"
       continue
     }
-    puts $report "$chain $position $name $cell $clock"
+    puts $report "$chain $position [db_name $name] $cell $clock"
     incr position
   }
-  puts "Chain $chain: $position flip-flops, [dict get $taken $chain] new"
+  puts "Chain $chain: $position flip-flops"
+  if {$position != [dict get $target $chain]} {
+    fail "chain $chain holds $position flip-flops, not [dict get $target $chain]"
+  }
 }
 close $report
 

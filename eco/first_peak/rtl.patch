@@ -1,5 +1,5 @@
 --- a/rtl/gpe_gate_unit.sv	2026-12-26 03:04:30.801164822 +0000
-+++ b/rtl/gpe_gate_unit.sv	2026-12-26 03:04:43.591536166 +0000
++++ c/rtl/gpe_gate_unit.sv	2026-12-26 03:23:13.590418675 +0000
 @@ -144,6 +144,8 @@
    logic [23:0] staging_threshold [NUM_GATES];
    logic        staging_crossing [NUM_GATES];
@@ -89,7 +89,7 @@
        logic        seen;
        logic        seen_before;
        logic        larger;
-+      logic        search;
++      logic        peak_step;
 +      logic        run_ended;
 +      logic        run_ended_before;
        logic [23:0] earlier;
@@ -100,9 +100,9 @@
        assign larger = env > peak_amplitude[gi];
 -      assign update[gi] = window_open[gi] & (crossing_mode ? (reached & ~hit_before) : (~seen_before | larger));
 -      assign result_valid[gi] = active_crossing[gi] ? hit[gi] : seen;
-+      assign search = window_open[gi] & (crossing_mode ? (reached & ~hit_before) : (~seen_before | larger));
 +      assign run_ended_before = run_ended & ~env_sos;
-+      assign update[gi] = search & ~run_ended_before;
++      assign peak_step = (~seen_before | larger) & ~run_ended_before;
++      assign update[gi] = window_open[gi] & (crossing_mode ? (reached & ~hit_before) : peak_step);
 +      assign result_valid[gi] = (active_crossing[gi] | active_first_peak[gi]) ? hit[gi] : seen;
 +
 +      // First-peak run
@@ -129,19 +129,7 @@
  
        always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -394,8 +442,9 @@
-         if (!rst_n) begin
-           after_pending[gi] <= 1'b0;
-           after_in_sweep[gi] <= 1'b0;
--        end else if (update[gi] & ~crossing_mode) begin
--          after_pending[gi] <= 1'b1;
-+        end else if (search & ~crossing_mode) begin
-+          // A search step after the run's end clears the mark, so the later neighbour stays the peak's
-+          after_pending[gi] <= ~run_ended_before;
-         end else if (after_pending[gi]) begin
-           after_pending[gi] <= 1'b0;
-           after_in_sweep[gi] <= env_valid & ~env_sos;
-@@ -445,8 +494,6 @@
+@@ -445,8 +493,6 @@
    end
  
    // Sample and anchor counters
