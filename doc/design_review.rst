@@ -6,7 +6,8 @@ failing case that the review showed, its severity, the fix now in the specificat
 covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Rows R1 to R10 come from the first
 review of the plan, rows S1 to S5 from a second one, rows T1 to T4 from a review of the floorplan change
 that opened routing channels beside the memories and placed decap cells, and rows T5 and T6 from the run that
-put the memories above the routing tile lines.
+put the memories above the routing tile lines. The reviews of the first-peak change of release 1.1 are in their
+own section at the end.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,111 @@ put the memories above the routing tile lines.
      - None beyond the memories one track above a tile line, which gave the best count of the variants
        tried. The residue is listed as open.
      - ``make check-global-route``, run 09 record
+
+First-peak change
+-----------------
+
+The first-peak change of release 1.1 was reviewed twice by reading. The first review (rows F1 to F5) read the
+requirements, the plan's section on the change, the released specification and the gate unit's RTL. The second
+(rows G1 to G7) read the specification change, the ECO plan (*First-peak ECO*), the RTL patch and the sign-off
+configuration, and worked its cases through the patched gate unit in a small simulation of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Window ``[200, 400)``, threshold 1,000, 5,000 left in the peak register by the last sweep, a run from 230
+       to 234 peaking at 2,600. With the threshold compare in the update, sample 200 does not reload the register
+       and the record gives 5,000. With only "run not ended" in it, a window without a run reports its largest
+       noise sample as found.
+     - serious
+     - Release 1.0's update is kept with its first-sample term and ANDed only with the registered run-ended
+       flag. ``FOUND`` comes from the run-started flag, which is the existing ``hit``, and amplitude and time of
+       flight are 0 without a run.
+     - ``test=first_peak`` (stale peak, no sample at the threshold, run high at the window's first sample), on the patched copy
+   * - F2
+     - At 5 MHz the filter's gain is about 0.8, so the envelope dips to about 64% of its crest every 12 samples.
+       An echo peaking at 1.3 times the threshold splits into lobes, and ending the run at the first low sample
+       reports the first lobe, about 12 samples early and 20% low.
+     - serious
+     - ``gap`` (bits 60:59) ends the run after 1, 16, 32 or 64 low samples in a row, derived in the
+       specification.
+     - ``test=vectors`` with the model's ``first_peak_echoes`` at 5 and 2.25 MHz under each gap, ``test=first_peak`` (echo pairs), the model's gap table test
+   * - F3
+     - The worst enable of release 1.0 (lane 1 gate 1, +0.083 ns on the hand-off parasitics) would miss setup
+       by about 0.09 ns with one more AND stage.
+     - serious
+     - The run-ended term comes from a flip-flop and adds no stage to the late path (see G1).
+     - worst enable paths of the ECO on its hand-off parasitics, and sign-off slack (run 12)
+   * - F4
+     - Copying the fan-in cones of the changed enables puts about 230 cells per measure gate, 2,100 in all,
+       beside the gate memories, where the routing tiles are full.
+     - serious
+     - A netlist patch derived by hand that reuses the window and threshold logic, proved equal to the
+       resynthesized RTL.
+     - the ECO's ``cells_added`` goal and ``make first-peak-check-global-route`` (run 12)
+   * - F5
+     - With release 1.0's final layout as the start, keeping logic or netlist fails on the new registers,
+       clock_tree on the new sinks and placement on every removed cell; ``rtl`` against release 1.0's design
+       fails; copied cells with synthesis names change from run to run.
+     - serious
+     - Keep ports, pins, pin order, outline, placement and clock tree, with new registers, removed cells and
+       clock buffers excepted by fixed ``eco_`` names; the configuration describes the patched copy and carries
+       release 1.0's retimed and inserted entries.
+     - ``frozen``, ``equiv`` and ``rtl`` of ``signoff/maitland_gpe_first_peak.toml`` (run 12)
+   * - G1
+     - Replacing the enable's last NAND (0.223 ns in lane 1 gate 1) by the kit's only OR-AND-invert cell takes
+       0.48 ns at the same slew and load, and its slower edge raises the clock gate's setup, so the worst
+       enable misses by about 0.3 ns.
+     - serious
+     - The run-ended term joins the peak-mode term (update and not crossing mode) at that cell's input with
+       the most slack, over 1 ns, and the RTL says the same: the AND sits in the peak-mode term only.
+     - worst enable paths of the ECO (lane 1 gate 1 +0.205 ns, worst +0.057 ns) and ``equiv`` (run 12)
+   * - G2
+     - The gate units lie in chains 4 to 6, so stitching each new register into the nearest chain gives chains
+       of 1,229, 1,216 and 1,203 beside five of 1,177 or 1,178.
+     - serious
+     - New registers join chains 4 to 6 by location, and existing flip-flops at the chains' ends pass to the
+       neighbouring chains, so that the chains stay within one flip-flop.
+     - ``make first-peak-check-scan`` through all eight chains of the ECO's list (run 12)
+   * - G3
+     - The plan put the new read-data connections at the gate memory's west end, but bits 58 to 60 leave at its
+       east end, 300 to 750 um from the logic they feed, so the new nets run under the memory through the tile
+       rows that are full.
+     - serious
+     - The staging and active copies sit beside the run logic, so each lane gains three long nets, and the
+       ECO's global route is checked against the reserve.
+     - ``make first-peak-check-global-route`` on the ECO's log (run 12)
+   * - G4
+     - The gated clocks' leaf nets already hold up to eight sinks, the fanout limit, so the 117 new registers
+       need at least seven new leaf buffers, which the plan did not count.
+     - minor
+     - Leaf buffers with fixed names, hung from the net that drives their sibling leaves, excepted in the
+       frozen clock tree and counted in the cells-added goal.
+     - ``clocks`` and ``electrical`` of the ECO's sign-off, ``make first-peak-check-clocks-final`` (run 12)
+   * - G5
+     - The ECO configuration held no ``[frozen]`` table, goal or view, so a run could pass without comparing
+       the ECO with release 1.0's layout.
+     - serious
+     - The ``[frozen]`` table, goals for cells added, cells moved and nets routed again, and the views of
+       release 1.1 with their ``[[rebuilt]]`` entries.
+     - the ECO's sign-off with ``frozen``, ``goals``, ``rebuilt`` and ``faults`` judged (run 12)
+   * - G6
+     - With a ripple period of exactly 16 samples (3.75 MHz) a gap of 16 bridges, but the specification asked
+       for more than the period and gave 32. In the pass band the envelope dips to 94.6% of its crest, not 95%.
+     - minor
+     - The gap must be at least the ripple period, and the pass-band bound is 94.5%.
+     - the model's gap table test, on the patched copy (``make first-peak-model-test``)
+   * - G7
+     - The worst enable path was said to start at the sample counter (it starts at ``active_anchor``), the bit
+       table said "above the threshold" where the rule is "at or above", and the flip-flop and clock buffer
+       counts of release 1.0 were left in the specification.
+     - minor
+     - Corrected in the specification, the interface and the ECO plan.
+     - reading

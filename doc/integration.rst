@@ -584,3 +584,26 @@ arcs do not. You must apply the block's 5% derate to those arcs in the chip (``s
 with 0.95 early and 1.05 late, as on any other cell), which leaves the setup and hold times unchanged. Without
 it, the model's latest ``cmp_rec_data[0]`` at the slow corner is 4.729 ns instead of 4.966 ns, and its earliest
 ``ring_out_data[0]`` at the fast corner is 0.601 ns instead of 0.571 ns, while the input figures do not change.
+
+Release 1.1
+-----------
+
+Release 1.1 adds first-peak mode to the measure gates (*Maitland-GPE specification*, section Gates). It was made
+as a functional ECO on the routed layout of release 1.0 (*First-peak ECO*), so the outline, the pins and their
+order, the supply straps, the placement of every cell of release 1.0 and its clock tree are the same. The
+latency, the record format and the ring map do not change. The gate memory words keep their layout, and bits 58
+to 60, which release 1.0 stores and ignores, now select the mode. Software that writes 0 to them gets the
+behaviour of release 1.0.
+
+Its views are built by ``make first-peak-views`` into ``build/flow/handoff_first_peak/``, and copies of its LEF,
+Liberty and SDC are committed in ``views/first_peak/``. The LEF of release 1.1 has the pins and obstructions of
+release 1.0. Only the antenna areas of a few pins differ, where the ECO routed wires near them again. Its timing models agree with its layout within 5.6 ps on the 48 figures of
+``make first-peak-compare-views`` (run 12).
+
+The ECO adds 117 scan flip-flops. The eight chains hold 9,537 flip-flops, seven chains of 1,192 and one of 1,193,
+so a full load takes 1,193 shift cycles (47.7 us at 25 MHz). Chain 7 still starts with every ``ring_clk``
+flip-flop and the lockup latch. The list of the chains is written by the ECO as ``scan_chains.txt`` of the
+``first_peak`` layout variant, and the scan shift simulation flushes them all.
+
+The workload's power is 22.46 mW in release 1.1 against 22.25 mW in release 1.0 (run 12), and the static drop
+stays under 0.1% on each rail.

@@ -116,3 +116,21 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,530,020 (59.62%)
      - run-10-release.rst
+   * - 11
+     - first-peak ECO, first form, full sign-off
+     - +0.146
+     - 0
+     - +0.068
+     - none over the reserve
+     - 0
+     - ECO: 551 cells added, 8 removed
+     - run-11-first-peak-first-form.rst
+   * - 12
+     - first-peak ECO, kept form, full sign-off
+     - +0.153
+     - 0
+     - +0.072
+     - none over the reserve
+     - 0
+     - ECO: 602 cells added, none removed or moved
+     - run-12-first-peak-eco.rst

@@ -14,3 +14,18 @@ maitland_gpe,setup_slack_ns,0.168759
 maitland_gpe,synth_cells,37295
 maitland_gpe,timed_endpoints,57555
 maitland_gpe,wire_length_um,4.34305e+06
+maitland_gpe_first_peak,bench_latency_cycles,16
+maitland_gpe_first_peak,bench_throughput_msps,360.01
+maitland_gpe_first_peak,cell_area_um2,1.02497e+06
+maitland_gpe_first_peak,core_area_um2,2.56612e+06
+maitland_gpe_first_peak,die_area_um2,2.64095e+06
+maitland_gpe_first_peak,excepted_endpoints,318
+maitland_gpe_first_peak,exceptions,8
+maitland_gpe_first_peak,hold_slack_ns,0.072121
+maitland_gpe_first_peak,max_delays_ns,8.333
+maitland_gpe_first_peak,period_ns,8.333
+maitland_gpe_first_peak,power_mw,22.4575
+maitland_gpe_first_peak,setup_slack_ns,0.153038
+maitland_gpe_first_peak,synth_cells,37743
+maitland_gpe_first_peak,timed_endpoints,58257
+maitland_gpe_first_peak,wire_length_um,4.42068e+06

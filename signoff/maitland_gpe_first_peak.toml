@@ -221,7 +221,7 @@ says = "GLOBAL-ROUTE FAIL 1 gcell edges over capacity"
 [[fault]]
 name = "fast_model_with_slow_delays"
 build = "cp build/flow/handoff_first_peak/maitland_gpe_slow.lib build/flow/handoff_first_peak/maitland_gpe_fast.lib"
-command = "make first-peak-compare-views"
+command = "make first-peak-compare-views FIRST_PEAK_OLD='$PWD/build/flow/handoff_first_peak/maitland_gpe_slow.spef $PWD/build/flow/handoff_first_peak/maitland_gpe_fast.spef'"
 says = "of the figures differ, are missing or can't be read"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/first_peak/6_final.odb", "build/flow/handoff_first_peak/maitland_gpe_slow.spef", "build/flow/handoff_first_peak/maitland_gpe_fast.spef"]
 

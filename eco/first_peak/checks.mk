@@ -9,14 +9,16 @@ FIRST_PEAK_FINAL_FILES := $(addprefix $(FIRST_PEAK_FINAL)/6_final.,gds def v odb
 FIRST_PEAK_PLACED_DEF := $(FIRST_PEAK_FINAL)/5_eco_place.def
 
 .PHONY: first-peak-views first-peak-update-views first-peak-compare-views own-checks-first-peak first-peak-bench \
-	first-peak-model-test first-peak-memory-march first-peak-slice-figure first-peak-signoff first-peak-equivalence
+	first-peak-model-test first-peak-memory-march first-peak-slice-figure first-peak-signoff first-peak-equivalence \
+	first-peak-picture
 
 # Run a target of the release 1.0 rules on the ECO's layout. Its final files
-# are marked old, so that those rules never remake them.
+# are marked old, so that those rules never remake them, and so are the files
+# that FIRST_PEAK_OLD names.
 FIRST_PEAK_ON_LAYOUT = $(MAKE) --no-print-directory FINAL_VARIANT=first_peak HANDOFF=$(FIRST_PEAK_HANDOFF) \
 	COMPARE_DIR=$(PROJECT_DIR)/build/compare_views_first_peak CHECKS_DIR=$(FIRST_PEAK_CHECKS) \
 	RTL_SOURCES="$(FIRST_PEAK_RTL)" SCAN_CHAIN_REPORT=$(FIRST_PEAK_FINAL)/scan_chains.txt \
-	GLOBAL_ROUTE_LOG=$(FIRST_PEAK_GLOBAL_ROUTE_LOG) $(addprefix -o ,$(FIRST_PEAK_FINAL_FILES))
+	GLOBAL_ROUTE_LOG=$(FIRST_PEAK_GLOBAL_ROUTE_LOG) $(addprefix -o ,$(FIRST_PEAK_FINAL_FILES) $(FIRST_PEAK_OLD))
 
 # One own check of release 1.0 on the ECO's layout, as first-peak-CHECK
 FIRST_PEAK_CHECK_TARGETS := check-reset-x-rtl check-reset-x-final check-scan check-clocks check-clocks-final \
@@ -34,7 +36,7 @@ first-peak-views: $(FIRST_PEAK_FINAL)/6_final.gds
 first-peak-update-views:
 	$(FIRST_PEAK_ON_LAYOUT) update-views COMMITTED_VIEWS=$(PROJECT_DIR)/views/first_peak
 
-first-peak-compare-views: $(FIRST_PEAK_FINAL)/6_final.gds
+first-peak-compare-views:
 	$(FIRST_PEAK_ON_LAYOUT) compare-views
 
 # Slice registers at the ECO's placement, before it routes
@@ -74,3 +76,7 @@ first-peak-equivalence: RTL_SOURCES = $(FIRST_PEAK_RTL)
 first-peak-equivalence: SYNTH_DIR = $(FIRST_PEAK_COPY)/synth
 first-peak-equivalence: $(FIRST_PEAK_COPY)/synth/maitland_gpe.v
 	$(call EQUIVALENCE,$(FIRST_PEAK_COPY)/synth/maitland_gpe.v,build/equiv_first_peak)
+
+# Map of the ECO's cells over the memories, from its final DEF
+first-peak-picture: $(FIRST_PEAK_FINAL)/6_final.gds
+	$(PYTHON_EXE) $(FIRST_PEAK_DIR)/cell_map.py $(FIRST_PEAK_FINAL)/6_final.def $(REPORTS)/first_peak_cells.png
