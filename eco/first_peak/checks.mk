@@ -68,7 +68,8 @@ own-checks-first-peak: $(FIRST_PEAK_COPY)/patched $(FIRST_PEAK_FINAL)/6_final.gd
 	  check-topmetal2 check-utilization check-clock-gating check-global-route routed-slice-figure
 	$(MAKE) --no-print-directory first-peak-slice-figure first-peak-memory-march
 
-first-peak-signoff: $(FIRST_PEAK_FINAL)/6_final.gds first-peak-views own-checks-first-peak
+# The synthesized patched RTL is the reference of the sign-off's equivalence
+first-peak-signoff: $(FIRST_PEAK_NETLIST) $(FIRST_PEAK_FINAL)/6_final.gds first-peak-views own-checks-first-peak
 	$(SIGNOFF) run $(FIRST_PEAK_CONFIG)
 
 # Equivalence of the patched copy's synthesized netlist with its RTL
