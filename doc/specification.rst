@@ -470,6 +470,7 @@ that each register sees clock edges during reset even where the reset was alread
 or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
 
 On the final layout 9,176 of the 9,420 flip-flops (97.4%) are clocked through one of the 143 clock gates. The
+first-peak ECO of release 1.1 adds 117 flip-flops behind existing gates, so 9,293 of 9,537 are gated there. The
 memories and the scan lockup latch are not counted. The flip-flops below run on the ungated clock of their
 domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 

@@ -134,3 +134,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - ECO: 602 cells added, none removed or moved
      - run-12-first-peak-eco.rst
+   * - 13
+     - full sign-off of both releases and release run of the ECO from a clean checkout of ``228252c``
+     - +0.153
+     - 0
+     - +0.072
+     - none over the reserve
+     - 0
+     - ECO: 602 cells added, none removed or moved
+     - run-13-release-1.1.rst

@@ -34,21 +34,26 @@ functional ECO on its routed layout, so the figures that the ECO does not touch 
 | Memory test | the BIST pins are tied off, so through the ring | March C- over the six memories, no mismatch | the same, 28.9 ms at 25 MHz | met |
 | Cells | about 31,000 planned, ceiling 62,000 | release 1.0's cells and 602 more; 37,743 in the synthesis of the patched RTL | 37,295 after synthesis | within the ceiling, 20% over the plan |
 
-Release 1.1's figures come from run 12, the sign-off of the ECO in the working checkout at commit `4fd1f62` with the
-views and record that the next commit adds, and release 1.0's from run 10 on commit `e9ae2d6`.
+Release 1.1's figures come from run 13 on commit `228252c`, a clean checkout whose `make signoff` rebuilt both
+releases and gave the same figures as run 12, and release 1.0's from run 10 on commit `e9ae2d6`.
 The own checks (`make own-checks` and `make own-checks-first-peak`) measure the scan, clock gating, slice, memory
 test, global route and utilization figures.
 
 ## Releases
 
-**Release 1.1 is not yet released.** The ECO's sign-off passed in the working checkout (run 12, SIGNOFF PASS with
-`frozen`, `goals`, `rebuilt` on the views that this commit adds, and 10 of 10 faults). A clean checkout has not yet
-run `make signoff` on both configurations, nor the release run of the ECO.
+**Release 1.1 is commit `228252c`.** A clean checkout with the locked limits beside it and `HOME` set ran `make
+signoff` in 97 minutes: release 1.0 rebuilt byte for byte and ended in SIGNOFF PASS, and the first-peak ECO on its
+layout ended in SIGNOFF PASS with `lock`, `frozen`, `goals`, `rebuilt`, `faults` (10 of 10) and `record` judged,
+after every own check passed on both layouts. The release run `signoff run signoff/maitland_gpe_first_peak.toml
+--release` on the same build ended in SIGNOFF PASS with 12 of 12 faults, the two memory faults included. The clone
+began at commit `56d3d3d` and was fast-forwarded to `228252c` while release 1.0's sign-off ran; that commit only
+makes the ECO's sign-off target build the synthesized patched RTL that its equivalence reads (run 13). Later
+commits change documents only.
 
 **Release 1.0 is commit `e9ae2d6`.** A clean checkout of it ran `make signoff` and the release run, both ending
 in SIGNOFF PASS with `lock`, `goals`, `faults` and `record` judged (run 10; the first attempt, with `HOME` unset,
 failed LVS when the layout extractor crashed at start-up). Its RTL, scripts and testbench stay as they are, and
-`make` rebuilds its routed layout byte for byte (run 11 rebuilt it in a fresh clone).
+`make` rebuilds its routed layout byte for byte (runs 11 and 13).
 
 ### First-peak mode
 
@@ -82,11 +87,12 @@ finding with its test or run; the RTL, model and testbench patches (the first-pe
 release 1.0's RTL, and a model test of the gap table fails on the table's old values); the netlist patch and ECO
 stage; equivalence of the ECO's netlist with the resynthesized RTL; the ECO's sign-off with `frozen`, `goals`,
 `rebuilt`, `faults` and `record` judged; every own check of release 1.0 on the ECO's layout; the views of release
-1.1; CI with the patched copy's model test, testbench with mutants, and equivalence (10 min 18 s on a clean clone).
+1.1; CI with the patched copy's model test, testbench with mutants, and equivalence (10 min 18 s on a clean clone
+of `6494d0a`).
 
-Closed for release 1.0: the specification, interface, integration notes and design review (with reviews of the floorplan
-changes); the reference model; the full RTL with three lanes; the testbench (twelve runs in the sign-off, 99.6% of
-lines and 98.8% of branches, 28 of 30 and 18 of 20 mutants caught); the memory march through the ring;
+Closed for release 1.0: the specification, interface, integration notes and design review (with reviews of the
+floorplan changes); the reference model; the full RTL with three lanes; the testbench (twelve runs in the sign-off,
+99.6% of lines and 98.8% of branches, 28 of 30 and 18 of 20 mutants caught); the memory march through the ring;
 constraints for both modes; synthesis, equivalence, floorplan with routing channels beside the memories and the
 memories above the routing tile lines, grid, scan, bit-slice placement, clock trees, decap, routing and the ECO
 stage on the kit's via resistance; global routing with no edge over the reserve; the hand-off views with SPEF and
@@ -94,46 +100,46 @@ Liberty per corner and an abstract with antenna areas; and a planted fault that 
 
 Open:
 
-- The ECO's first incremental global route left 1 gcell edge 1 track over the reserve under a gate memory after
-  ten passes, and the stage cleared it by moving 11 of its new cells away from that edge (run 12). The tile rows
-  there have no margin in release 1.0 either.
-- The ECO hangs 29 new leaf buffers from the nets that drive their sibling leaves. The clock pins stay within
-  150 ps (worst 129 ps), but one new buffer's input sees 420 ps at the slow corner, and the latest clock arrival
-  at the slow corner rises from 2.21 to 2.51 ns (own clock report of the final layout, run 12). Setup and hold
-  are met.
+- The ECO's first incremental global route left 1 gcell edge 1 track over the reserve under a gate memory after ten
+  passes, and the stage cleared it by moving 11 of its new cells away from that edge (run 12). The tile rows there
+  have no margin in release 1.0 either.
+- The ECO hangs 29 new leaf buffers from the nets that drive their sibling leaves. The clock pins stay within 150
+  ps (worst 129 ps), but one new buffer's input sees 420 ps at the slow corner, and the latest clock arrival at the
+  slow corner rises from 2.21 to 2.51 ns (own clock report of the final layout, run 12). Setup and hold are met.
 - The ECO's goals for cells added (620) and nets routed again (1,700) were raised after the first runs measured
   more than the first estimates (600 and 1,100): the estimate left out the wires of neighbours that the router
   moves. The configuration's comments give both.
-- The chain rule of the floorplan check cannot read a routed layout, because hold cells sit on the scan links,
-  so the ECO's chain lengths rest on its chain list and on the scan shift simulation that flushes it.
-- The 1.0 testbench shapes its random bursts with `$exp(-(x) ** 2)`, which SystemVerilog evaluates as
-  exp(+x^2), so those bursts grow and clip. The locked testbench keeps it; the first-peak tests use the intended
-  shape.
+- The chain rule of the floorplan check cannot read a routed layout, because hold cells sit on the scan links, so
+  the ECO's chain lengths rest on its chain list and on the scan shift simulation that flushes it.
+- The 1.0 testbench shapes its random bursts with `$exp(-(x) ** 2)`, which SystemVerilog evaluates as exp(+x^2), so
+  those bursts grow and clip. The locked testbench keeps it; the first-peak tests use the intended shape.
 - The tile rows under each gate memory's west end carry 25 to 29 routes across on Metal3 and Metal5, at their
   capacity, because the capture registers' outputs, the memory's write data and, in lane 1, the record stream all
   pass there. The released layout ends global routing with no edge over the reserve, but two of five placement
   draws of the same floorplan end with one edge 1 track over at the lane 1 gate memory, and none of nine other
   variants did better (run 09 record). Detailed routing has ended with no violation in every run.
 - The sign-off command's equivalence check notes that 571 of 29,672 compare points rest on 20,000 random cycles
-  rather than a proof (envelope registers and squares, runs 09 and 10), and 576 of 30,005 on the ECO (run 12). The project's own equivalence check of
-  the synthesized netlist proves it equal to the RTL.
+  rather than a proof (envelope registers and squares, runs 09 and 10), and 576 of 30,005 on the ECO (run 12). The
+  project's own equivalence check of the synthesized netlist proves it equal to the RTL.
 - 77.9% of the gate memories' capture registers lie within 30 um of `A_DOUT`, because each read bit feeds five of
   them. Their read paths are not among the worst memory reads, which come from the TCG memories with 0.74 ns of
   slack or more.
-- Four mutants survive, two in each set, in release 1.0 and on the patched copy alike. No mutant of the
-  first-peak logic survived in three draws. Two remove the reset of a pointer synchronizer and of a filter flag, which
-  the clock that runs through every reset flushes. One holds a lane output stage's busy flag at 1, which only
-  keeps the lane's clock gate open: outside a sweep the stage carries zeros, and the interface defines the
-  outputs as 0 while `cmp_valid` is low. One lets the record sequencer load its interpolation flag in every state
-  rather than only in its check state, and that flag's source does not change while a record is being sent. By
-  reading the RTL, no input that the specification allows shows any of them, and no test was written for them.
+- Four mutants survive, two in each set, in release 1.0 and on the patched copy alike. No mutant of the first-peak
+  logic survived in three draws. Other draws of the mutant sets (seeds 2 and 3) let up to five mutants of the
+  synchronizers, resets and core bridge survive, on release 1.0's RTL as on the patched copy. Two remove the reset
+  of a pointer synchronizer and of a filter flag, which the clock that runs through every reset flushes. One holds
+  a lane output stage's busy flag at 1, which only keeps the lane's clock gate open: outside a sweep the stage
+  carries zeros, and the interface defines the outputs as 0 while `cmp_valid` is low. One lets the record sequencer
+  load its interpolation flag in every state rather than only in its check state, and that flag's source does not
+  change while a record is being sent. By reading the RTL, no input that the specification allows shows any of
+  them, and no test was written for them.
 - The design has 20% more cells than the plan's 31,000, mostly in the gate units and the record FIFO (run 01).
-- Inputs of the clock tree's buffers see up to 268 ps at the slow corner on the final layout (own clock report,
-  run 10). The report holds only the clock pins of registers, memories and clock gates to 150 ps at the slow and
-  fast corners (worst 127 ps), sign-off's clock check reads the register clock pins at its typical corner
-  (75.5 ps), and its electrical check holds every pin to the cells' limits.
-- The release run leaves out the kit's extra DRC rules for a block of over 10,000 cells. `make signoff` ran them
-  on the same GDS with no marker. Density rules are checked in neither run.
+- Inputs of the clock tree's buffers see up to 268 ps at the slow corner on the final layout (own clock report, run
+  10). The report holds only the clock pins of registers, memories and clock gates to 150 ps at the slow and fast
+  corners (worst 127 ps), sign-off's clock check reads the register clock pins at its typical corner (75.5 ps), and
+  its electrical check holds every pin to the cells' limits.
+- The release run leaves out the kit's extra DRC rules for a block of over 10,000 cells. `make signoff` ran them on
+  the same GDS with no marker. Density rules are checked in neither run.
 
 The RTL is frozen at commit `0ee78cd`. After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
