@@ -87,8 +87,7 @@ finding with its test or run; the RTL, model and testbench patches (the first-pe
 release 1.0's RTL, and a model test of the gap table fails on the table's old values); the netlist patch and ECO
 stage; equivalence of the ECO's netlist with the resynthesized RTL; the ECO's sign-off with `frozen`, `goals`,
 `rebuilt`, `faults` and `record` judged; every own check of release 1.0 on the ECO's layout; the views of release
-1.1; CI with the patched copy's model test, testbench with mutants, and equivalence (10 min 18 s on a clean clone
-of `6494d0a`).
+1.1; CI with the patched copy's model test, testbench with mutants, and equivalence (7 min 9 s on a clean clone of `18066da`).
 
 Closed for release 1.0: the specification, interface, integration notes and design review (with reviews of the
 floorplan changes); the reference model; the full RTL with three lanes; the testbench (twelve runs in the sign-off,
