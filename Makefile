@@ -5,8 +5,6 @@
 include flow/flow.mk
 include tools/checks.mk
 include signoff/checks/checks.mk
-include eco/first_peak/first_peak.mk
-include eco/first_peak/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml
@@ -57,14 +55,9 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early first-peak-model-test first-peak-bench first-peak-equivalence
+test: model-test ci-signoff ci-place equivalence early
 
-# Every level from a clean checkout to GDS, the sign-off command and the own
-# checks, for release 1.0 and then for the first-peak ECO on its layout. The
-# ECO's sign-off runs whatever the verdict on release 1.0, and the target
-# fails if either fails.
+# Every level from a clean checkout to GDS, the sign-off command and the own checks
 signoff: $(FINAL)/6_final.gds views $(RESULTS)/3_3_place_gp.def
 	$(MAKE) own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG); echo $$? > build/signoff.status
-	$(MAKE) first-peak-signoff
-	test "$$(cat build/signoff.status)" = 0
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)

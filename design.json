@@ -63,14 +63,14 @@
    "+test=review +seed=1",
    "+test=gates +seed=1",
    "+test=long_sweep +seed=1",
-   "+test=short_sweeps +seed=1",
+   "+test=stall,short_sweeps +seed=1",
    "+test=ring +seed=1",
    "+test=bank_swap +seed=1",
    "+test=resets +seed=1",
    "+test=resets +seed=2",
-   "+test=stall +seed=1",
    "+test=random +seed=3",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=first_peak,first_peak_random +seed=4"
   ],
   "timescale": "1ns/1ps",
   "defines": [

@@ -36,6 +36,17 @@ if {![regexp {die width x height \(um\)\s+([\d.]+) x ([\d.]+)} $text -> width he
     || abs($width - [$die dx] / double($dbu)) > 0.01 || abs($height - [$die dy] / double($dbu)) > 0.01} {
   fail "the floorplan report and the layout give different dies"
 }
+
+# Hold the die and core frozen at RTL freeze
+foreach {name box frozen} [list die $die $::env(DIE_AREA) core $core $::env(CORE_AREA)] {
+  set layout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach edge $layout value $frozen {
+    if {$edge != round($value * $dbu)} {
+      fail "$name is [join [lmap edge $layout {microns $edge}]] um, not the frozen [join $frozen]"
+      break
+    }
+  }
+}
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -26,7 +26,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell
 export CORNERS = slow fast
 
 # Floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+# Die and core frozen at RTL freeze: 298 rows and 4,746 sites, twice as wide
+# as tall, for 54% of the release 1.0 netlist
+export DIE_AREA = 0 0 2298.240 1149.120
+export CORE_AREA = 10.080 11.340 2288.160 1137.780
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/start_utilization.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

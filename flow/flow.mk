@@ -12,9 +12,9 @@ LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(PROJECT_DIR)/constraints/func.sdc
 RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/base
 REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/maitland_gpe/base
 LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/maitland_gpe/base
-PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,bands.tcl die_size.tcl floorplan.tcl pdn.tcl pins.tcl \
+PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,bands.tcl floorplan.tcl pdn.tcl pins.tcl \
 	place_setup.tcl release_slices.tcl reset_tree.tcl rows.tcl scan_stitch.tcl scan_swap.tcl \
-	seed_place.tcl slices.tcl tracks.tcl config.mk)
+	seed_place.tcl slices.tcl start_utilization.tcl tracks.tcl config.mk)
 
 # The stock flow takes the netlist as its synthesis result. Its synthesis
 # outputs are named old, so that no later call builds them again.
@@ -103,17 +103,12 @@ $(eval $(call STAGE_TIMING,detail-route,5_route))
 
 # Timing ECO on the routed layout. The script writes the fill stage of the
 # ECO variant, from which the stock steps make the final database and GDS.
-# The views and checks of a later ECO run on its variant, named by
-# FINAL_VARIANT, whose own rules build its final files.
-FINAL_VARIANT ?= eco
-FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)
-FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=$(FINAL_VARIANT) $(3))
-ifeq ($(FINAL_VARIANT),eco)
+FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/eco
+FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=eco $(3))
 $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/cut_resistance.tcl
 	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL))
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
-endif
 
 $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef: $(FINAL)/6_final.gds
 	@test -f $@
@@ -164,7 +159,7 @@ spef: $(HANDOFF_SPEF)
 
 # Each timing model is written in a session of its own, with its corner's
 # parasitics. The abstract is read back into the router before it is kept.
-ABSTRACT_RAW := $(LAYOUT_DIR)/objects/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)/maitland_gpe_abstract.lef
+ABSTRACT_RAW := $(LAYOUT_DIR)/objects/ihp-sg13g2/maitland_gpe/eco/maitland_gpe_abstract.lef
 VIEWS = $(call FINAL_RUN,views.tcl,views_$(1)_$(2)_$(3),VIEW=$(1) VIEW_MODE=$(2) VIEW_DIR=$(HANDOFF) CORNERS=$(3) \
 	ABSTRACT_RAW=$(ABSTRACT_RAW))
 views: $(FINAL)/6_final.gds $(FINAL)/6_final.v $(HANDOFF_SPEF) \

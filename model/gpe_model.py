@@ -9,6 +9,7 @@ MIN_SWEEP = 48
 MAX_SWEEP = 65536
 MIN_SPACING = 4
 REANCHOR_MIN = 4
+GAP_SAMPLES = (1, 16, 32, 64)
 FIFO_DEPTH_PER_LANE = 4
 DIVIDE_CYCLES = 9
 COEFFICIENTS = {1: 20491, 3: 5902, 5: 2590, 7: 1240}
@@ -84,6 +85,8 @@ class GateSetup:
     threshold: int = 0
     crossing: int = 0
     anchor: int = 0
+    first_peak: int = 0
+    gap: int = 0
     reserved: int = 0
 
     @classmethod
@@ -93,7 +96,9 @@ class GateSetup:
                    threshold=(word >> 32) & 0xFFFFFF,
                    crossing=(word >> 56) & 1,
                    anchor=(word >> 57) & 1,
-                   reserved=(word >> 58) & 0x3F)
+                   first_peak=(word >> 58) & 1,
+                   gap=(word >> 59) & 3,
+                   reserved=(word >> 61) & 7)
 
     def encode(self):
         return ((self.start & 0xFFFF)
@@ -101,7 +106,9 @@ class GateSetup:
                 | (self.threshold & 0xFFFFFF) << 32
                 | (self.crossing & 1) << 56
                 | (self.anchor & 1) << 57
-                | (self.reserved & 0x3F) << 58)
+                | (self.first_peak & 1) << 58
+                | (self.gap & 3) << 59
+                | (self.reserved & 7) << 61)
 
 
 @dataclass
@@ -135,6 +142,22 @@ def time_of_flight(env, p, short):
 
 
 # Gate unit
+
+def first_run_peak(env, first, last, threshold, gap):
+    """Peak of the first run at or above the threshold in [first, last), or None without a run."""
+    peak = None
+    low = 0
+    for n in range(first, last):
+        if env[n] >= threshold:
+            low = 0
+            if peak is None or env[n] > env[peak]:
+                peak = n
+        elif peak is not None:
+            low += 1
+            if low == GAP_SAMPLES[gap]:
+                break
+    return peak
+
 
 def evaluate_gates(env, setups, short):
     """Return four GateResult and the per-sample gate flags of one sweep."""
@@ -182,6 +205,12 @@ def evaluate_gates(env, setups, short):
                 result.time_of_flight = 64 * hit
                 if gate == 0:
                     crossing_index = hit
+        elif setup.first_peak:
+            p = first_run_peak(env, first, last, setup.threshold, setup.gap)
+            if p is not None:
+                result.found = 1
+                result.amplitude = env[p]
+                result.time_of_flight, result.interp = time_of_flight(env, p, short)
         else:
             p = first
             for n in range(first + 1, last):

@@ -419,12 +419,81 @@ def reanchor(directory):
     return case.finish(directory)
 
 
+# Case first_peak_echoes
+
+SAMPLE_RATE_MHZ = 120.0
+
+
+def ripple_thresholds(envelope, first, last):
+    """Two levels against the last ripple crest before the envelope's maximum: halfway down to the dip after it,
+    and just below the crest, where the low stretch after the crest is longest."""
+    top = max(range(first, last), key=lambda n: envelope[n])
+    crests = [n for n in range(first + 1, top) if envelope[n - 1] < envelope[n] >= envelope[n + 1]]
+    if not crests:
+        raise SystemExit("first_peak_echoes: no ripple crest before the maximum")
+    crest = crests[-1]
+    dip = min(envelope[crest:top])
+    return (envelope[crest] + dip) // 2, envelope[crest] * 97 // 100
+
+
+def first_peak_echoes(directory):
+    """Echoes below the filter's pass band, whose envelope ripples at twice the carrier, under each gap."""
+    case = Case("first_peak_echoes")
+    rng = random.Random(505)
+    length = 230
+    window = (12, 200)
+    plans = [
+        (0, [(5.0, 110, 26.0, 9000)]),
+        (1, [(2.25, 115, 80.0, 9000)]),
+        (2, [(5.0, 55, 9.0, 4000), (5.0, 125, 14.0, 9000)]),
+    ]
+    for lane, echoes in plans:
+        case.spacing(lane, 16)
+        laws = [8 * lane + gap for gap in range(4)]
+        samples = noise(rng, length, 30)
+        for frequency, centre, width, amplitude in echoes:
+            add_burst(samples, centre, width, frequency / SAMPLE_RATE_MHZ, amplitude, rng.random() * 6)
+        samples = clip(samples)
+
+        # Place the thresholds against the ripple under the first law
+        for law in laws:
+            case.law(lane, law, [(gain(1.0 + 0.02 * k), slope(0.0001)) for k in range(16)])
+        envelope = case.envelope(lane, laws[0], samples)
+        levels = ripple_thresholds(envelope, window[0], window[1])
+
+        # Set gate 1 at half the small echo's peak where a larger echo follows
+        if len(echoes) > 1:
+            levels = (max(envelope[:echoes[1][1] - 40]) // 2, levels[1])
+        for gap, law in enumerate(laws):
+            case.gates(lane, law, [
+                GateSetup(start=0, width=8, threshold=0, crossing=1),
+                GateSetup(start=window[0], width=window[1], threshold=levels[0], first_peak=1, gap=gap),
+                GateSetup(start=window[0], width=window[1], threshold=levels[1], first_peak=1, gap=gap),
+                GateSetup(start=window[0], width=window[1], threshold=levels[0]),
+            ])
+
+        # Send one sweep under each gap
+        case.idle(lane, lane)
+        for law in laws:
+            case.sweep(lane, law, samples)
+            case.idle(lane, 2)
+    result = case.finish(directory)
+
+    # Refuse echoes whose ripple or spacing leaves the first peak the same under every gap
+    for lane in range(model.NUM_LANES):
+        amplitudes = [[sweep.results[gate].amplitude for sweep in result.sweeps[lane]] for gate in (1, 2)]
+        print(f"  lane {lane}: first peaks under gaps 0 to 3: {amplitudes[0]} and {amplitudes[1]}")
+        if not all(gates[0] < gates[-1] for gates in amplitudes):
+            raise SystemExit(f"first_peak_echoes: lane {lane} does not split its echo under gap 0")
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the directed test cases.")
     parser.add_argument("--directory", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args()
     Path(arguments.directory).mkdir(parents=True, exist_ok=True)
-    builds = (r1_law_switch, r2_saturation, r3_r4_peaks, reanchor)
+    builds = (r1_law_switch, r2_saturation, r3_r4_peaks, reanchor, first_peak_echoes)
     for build in builds:
         build(arguments.directory)
 

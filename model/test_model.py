@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Reference model self-test
 
+import math
 import sys
 
 import gpe_model as model
@@ -147,6 +148,180 @@ def test_peak_ties():
     check("peak equal to threshold is found", results[1].found, 1)
 
 
+def example_envelope():
+    """Envelope of the first-peak example: two lobes of one echo, then a larger echo at 320."""
+    env = [300] * 420
+    env[230:235] = [1400, 2000, 2600, 2100, 1100]
+    env[235:240] = [700, 400, 300, 500, 900]
+    env[240:246] = [1600, 2200, 2000, 1700, 1300, 1000]
+    env[310:331] = [1000 + 400 * (10 - abs(n - 320)) for n in range(310, 331)]
+    return env
+
+
+def first_peak_setups():
+    window = dict(start=200, width=200, threshold=1000)
+    return [GateSetup(start=0, width=10, threshold=0, crossing=1),
+            GateSetup(first_peak=1, gap=1, **window),
+            GateSetup(first_peak=1, gap=0, **window),
+            GateSetup(**window)]
+
+
+def test_first_peak_example():
+    env = example_envelope()
+    results, _ = model.evaluate_gates(env, first_peak_setups(), False)
+    summary = [(r.found, r.interp, r.crossing, r.amplitude, r.time_of_flight) for r in results[1:]]
+
+    # Interpolate from E(231), E(232) and E(233): d = 1/22
+    check("gap 1 reports the first echo", summary[0], (1, 1, 0, 2600, 14850))
+    check("gap 0 ends the run at 235, same result", summary[1], (1, 1, 0, 2600, 14850))
+    check("peak mode reports the echo at 320", summary[2][3:], (5000, 64 * 320))
+
+    # Move the run's end by one sample
+    env = example_envelope()
+    env[261] = 3000
+    results, _ = model.evaluate_gates(env, first_peak_setups(), False)
+    check("15 low samples keep the run going", (results[1].amplitude, results[1].time_of_flight), (3000, 64 * 261))
+    check("one low sample ends a run with gap 0", results[2].amplitude, 2600)
+    env[261] = 300
+    env[262] = 3000
+    results, _ = model.evaluate_gates(env, first_peak_setups(), False)
+    check("the 16th low sample ends the run", results[1].amplitude, 2600)
+
+
+def test_first_peak_gaps():
+    # Two lobes apart by exactly G - 1 and G low samples, for every gap
+    for gap, length in enumerate(model.GAP_SAMPLES):
+        for low, joined in ((length - 1, True), (length, False)):
+            env = [0] * 20 + [500, 900, 700] + [10] * low + [800, 1200, 600] + [0] * 100
+            setups = [GateSetup(width=4, crossing=1),
+                      GateSetup(start=5, width=len(env) - 10, threshold=400, first_peak=1, gap=gap)]
+            setups += [GateSetup(width=0)] * 2
+            results, _ = model.evaluate_gates(env, setups, False)
+            expected = 1200 if joined else 900
+            check(f"gap {gap}: {low} low samples", results[1].amplitude, expected)
+
+    # Restart the low count on a high sample
+    env = [0] * 10 + [500] + [0] * 15 + [450] + [0] * 15 + [900, 1000, 900] + [0] * 30
+    setups = [GateSetup(width=4, crossing=1), GateSetup(start=5, width=70, threshold=400, first_peak=1, gap=1)]
+    setups += [GateSetup(width=0)] * 2
+    results, _ = model.evaluate_gates(env, setups, False)
+    check("a high sample restarts the low count", (results[1].amplitude, results[1].time_of_flight), (1000, 64 * 43))
+
+
+def test_first_peak_edges():
+    env = [0] * 10 + [2000, 1800, 1500, 1200, 900, 100] + [0] * 20 + [3000, 3500] + [0] * 20
+
+    # Start the window on a falling flank
+    setups = [GateSetup(width=4, crossing=1),
+              GateSetup(start=11, width=20, threshold=1000, first_peak=1),
+              GateSetup(start=36, width=2, threshold=1000, first_peak=1),
+              GateSetup(start=36, width=1, threshold=1000, first_peak=1)]
+    results, _ = model.evaluate_gates(env, setups, False)
+    check("run high at the window's first sample",
+          (results[1].found, results[1].interp, results[1].amplitude, results[1].time_of_flight), (1, 0, 1800, 704))
+    check("run high at the window's end", (results[2].amplitude, results[2].interp, results[2].cut), (3500, 1, 0))
+    check("peak on the window's last sample, rising", (results[3].amplitude, results[3].interp), (3000, 0))
+
+    # Leave the window without a run
+    setups[1] = GateSetup(start=15, width=20, threshold=1000, first_peak=1)
+    setups[2] = GateSetup(start=15, width=20, threshold=1000)
+    setups[3] = GateSetup(start=0, width=20, threshold=2001, first_peak=1)
+    results, _ = model.evaluate_gates(env, setups, False)
+    check("no run gives all zeros", [(r.found, r.interp, r.amplitude, r.time_of_flight) for r in (results[1], results[3])],
+          [(0, 0, 0, 0)] * 2)
+    check("peak mode reports its largest sample", (results[2].found, results[2].amplitude), (0, 100))
+
+    # Run to the sweep's end, with a cut window
+    env = [0] * 40 + [1500, 2500, 3000]
+    setups = [GateSetup(width=4, crossing=1), GateSetup(start=30, width=50, threshold=1000, first_peak=1, gap=3)]
+    setups += [GateSetup(start=42, width=1, threshold=3000, first_peak=1), GateSetup(width=0)]
+    results, _ = model.evaluate_gates(env, setups, False)
+    check("run ends with the sweep", (results[1].found, results[1].cut, results[1].amplitude, results[1].interp),
+          (1, 1, 3000, 0))
+    check("threshold equal to the sample starts a run", (results[2].found, results[2].time_of_flight), (1, 64 * 42))
+
+
+def test_first_peak_ignored():
+    env = [0] * 10 + [500, 1500, 900] + [0] * 40 + [4000] + [0] * 20
+    word = GateSetup(start=5, width=60, threshold=1000, crossing=1, first_peak=1, gap=3).encode()
+    setups = [GateSetup.decode(word)] * 2 + [GateSetup(start=5, width=60, threshold=1000, gap=2, reserved=7)]
+    setups += [GateSetup.decode(GateSetup(start=5, width=60, threshold=1000, first_peak=1, reserved=7).encode())]
+    results, _ = model.evaluate_gates(env, setups, False)
+    check("gate 0 ignores first_peak", (results[0].crossing, results[0].time_of_flight), (1, 64 * 11))
+    check("crossing mode ignores first_peak", (results[1].crossing, results[1].amplitude), (1, 1500))
+    check("peak mode ignores gap", results[2].amplitude, 4000)
+    check("first-peak mode ignores bits 63:61", results[3].amplitude, 1500)
+    check("gate word fields read back", (GateSetup.decode(word).first_peak, GateSetup.decode(word).gap,
+                                         GateSetup.decode(word).encode() == word), (1, 3, True))
+
+    # Keep ties on the earliest sample, and skip interpolation in a short sweep
+    env = [0] * 10 + [1500, 2000, 2000, 1000, 2000] + [0] * 10
+    setups = [GateSetup(width=4, crossing=1), GateSetup(start=5, width=18, threshold=1000, first_peak=1, gap=1)]
+    setups += [GateSetup(width=0)] * 2
+    results, _ = model.evaluate_gates(env, setups, True)
+    check("earliest of equal peaks in a run", (results[1].time_of_flight, results[1].interp), (64 * 11, 0))
+
+
+def burst_envelope(mhz, phase, cycles, rise=0.0):
+    """Envelope of a burst between zeros, and the window of its samples clear of the filter's edges."""
+    length = round(cycles * 120 / mhz)
+    rf = [round(12000 * (1 + rise * n / length) * math.cos(2 * math.pi * mhz * n / 120 + phase))
+          for n in range(length)]
+    rf = [0] * 32 + rf + [0] * 32
+    quad = model.quadrature(rf)
+    env = [model.envelope(i, q) for i, q in zip(rf, quad)]
+    return env, 32 + 8, 32 + length - 8
+
+
+def longest_low(env, threshold):
+    """Longest stretch below the threshold between the first and last high samples."""
+    high = [n for n, value in enumerate(env) if value >= threshold]
+    longest = low = 0
+    for value in env[high[0]:high[-1] + 1]:
+        low = low + 1 if value < threshold else 0
+        longest = max(longest, low)
+    return longest
+
+
+def test_first_peak_gap_table():
+    crest = 12000 ** 2 >> 8
+    phases = [k * math.pi / 4 for k in range(4)]
+    fractions = (0.3, 0.5, 0.7, 0.9)
+    for mhz, gap in ((5, 1), (3.75, 1), (2.25, 2), (1, 3)):
+        length = model.GAP_SAMPLES[gap]
+        longest = 0
+        kept = []
+        split = []
+        for phase in phases:
+            env, first, end = burst_envelope(mhz, phase, 8)
+            for fraction in fractions:
+                longest = max(longest, longest_low(env[first:end], round(fraction * crest)))
+
+            # Raise the amplitude 5% over the burst, so that the largest sample lies near its end and only a
+            # run that spans the burst reports the same peak as peak mode
+            env, first, end = burst_envelope(mhz, phase, 8, rise=0.05)
+            for fraction in fractions:
+                window = dict(start=first, width=end - first, threshold=round(fraction * crest))
+                setups = [GateSetup(width=0), GateSetup(first_peak=1, gap=gap, **window),
+                          GateSetup(first_peak=1, gap=gap - 1, **window), GateSetup(**window)]
+                results, _ = model.evaluate_gates(env, setups, False)
+                peak = (results[3].amplitude, results[3].time_of_flight)
+                kept.append((results[1].amplitude, results[1].time_of_flight) == peak)
+                split.append((results[2].amplitude, results[2].time_of_flight) != peak)
+        check(f"{mhz} MHz: longest low stretch {longest} is under {length}", longest < length, True)
+        check(f"{mhz} MHz: gap {gap} keeps every burst in one run", kept.count(False), 0)
+        check(f"{mhz} MHz: gap {gap - 1} splits a burst", any(split), True)
+
+    # Flat top at 7.2 MHz
+    bound = 0.945
+    ratios = []
+    for phase in phases:
+        env, first, end = burst_envelope(7.2, phase, 8)
+        ratios.append(min(env[first:end]) / max(env[first:end]))
+    ratio = min(ratios)
+    check(f"7.2 MHz: envelope minimum {ratio:.2%} of the crest is at least {bound:.1%}", ratio >= bound, True)
+
+
 def test_sweep_separation():
     config = unity_config()
     stimulus = [line((1, 1 if n == 0 else 0, 0, 0)) for n in range(60)]
@@ -218,8 +393,9 @@ def test_bank_swap():
 
 def main():
     tests = [test_time_of_flight, test_clipped_echo, test_tcg_multiply, test_accumulator_clamp,
-             test_breakpoint_spacing, test_reanchor, test_peak_ties, test_sweep_separation,
-             test_sweep_rules, test_record_layout, test_packer_drop, test_bank_swap]
+             test_breakpoint_spacing, test_reanchor, test_peak_ties, test_first_peak_example,
+             test_first_peak_gaps, test_first_peak_edges, test_first_peak_ignored, test_first_peak_gap_table,
+             test_sweep_separation, test_sweep_rules, test_record_layout, test_packer_drop, test_bank_swap]
     for test in tests:
         print(test.__name__)
         test()

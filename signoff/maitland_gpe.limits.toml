@@ -91,3 +91,8 @@ max = 18
 [[goal]]
 figure = "die_area_um2"
 max = 2640954
+
+# Release 1.2: workload power 5% below release 1.1's 22.46 mW
+[[goal]]
+figure = "power_mw"
+max = 21.3

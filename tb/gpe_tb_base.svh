@@ -63,9 +63,14 @@
     if ($value$plusargs("period_ns=%f", value)) begin
       period_ns = value;
     end
-    // Allow for the memory march, which keeps the ring busy for about 29 ms
+    // Allow for the memory march, which keeps the ring busy for about 29 ms, and for each test of a list
     if ($value$plusargs("test=%s", name) && name == "memory_march") begin
       watchdog_us = 60000.0;
+    end
+    for (int i = 0; i < name.len(); i++) begin
+      if (name.getc(i) == ",") begin
+        watchdog_us += 1200.0;
+      end
     end
     if ($value$plusargs("watchdog_us=%f", value)) begin
       watchdog_us = value;

@@ -12,6 +12,7 @@ package gpe_tb_pkg;
 
   localparam int HILBERT_OFFSET [4] = '{1, 3, 5, 7};
   localparam int HILBERT_COEF [4] = '{20491, 5902, 2590, 1240};
+  localparam int GAP_SAMPLES [4] = '{1, 16, 32, 64};
 
   typedef struct packed {
     logic [1:0]  lane;
@@ -66,6 +67,27 @@ package gpe_tb_pkg;
     return int'(total >> 8);
   endfunction
 
+  // Envelope of one sweep under a law of one gain and no slope, for placing windows and thresholds
+  function automatic void flat_envelope(input int samples [$], input int gain, output int env [$]);
+    int y [$];
+    longint sum;
+    int earlier;
+    int later;
+    env.delete();
+    foreach (samples[n]) begin
+      y.push_back(tcg_output(samples[n], gain));
+    end
+    foreach (y[n]) begin
+      sum = 0;
+      for (int k = 0; k < 4; k++) begin
+        earlier = n - HILBERT_OFFSET[k];
+        later = n + HILBERT_OFFSET[k];
+        sum += longint'(HILBERT_COEF[k]) * (longint'(earlier >= 0 ? y[earlier] : 0) - longint'(later < y.size() ? y[later] : 0));
+      end
+      env.push_back(envelope(y[n], quadrature(sum)));
+    end
+  endfunction
+
   // Floor of a quotient with a positive divisor
   function automatic longint floor_div(longint numerator, longint divisor);
     if (numerator >= 0) begin
@@ -110,6 +132,14 @@ package gpe_tb_pkg;
       return word;
     endfunction
 
+    static function logic [63:0] first_peak(int start, int width, int threshold, int gap, bit anchor);
+      logic [63:0] word;
+      word = gate(start, width, threshold, 1'b0, anchor);
+      word[58] = 1'b1;
+      word[60:59] = gap[1:0];
+      return word;
+    endfunction
+
     static function string record(logic [63:0] word);
       record_t r;
       r = word;
@@ -119,11 +149,17 @@ package gpe_tb_pkg;
     endfunction
   endclass
 
+  typedef class gpe_trace;
+
   // Number source seeded by the run
   class gpe_random;
     longint unsigned state;
 
     function new(int unsigned seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(int unsigned seed);
       state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0001_0000_01B3);
       for (int i = 0; i < 8; i++) begin
         void'(next());
@@ -180,6 +216,35 @@ package gpe_tb_pkg;
       end
     endfunction
 
+    // Gate words with random mode bits 63:56, first-peak mode in most peak gates
+    function void mode_gates(int length, output logic [63:0] words [4]);
+      gates(length, words);
+      for (int g = 0; g < 4; g++) begin
+        words[g][56] = chance(25);
+        words[g][63:58] = {3'(next()), 2'(next()), chance(75)};
+      end
+    endfunction
+
+    // Echoes at carriers below and within the filter's pass band, whose envelopes ripple below it
+    function void carrier_echoes(output int samples [$], input int length, input int amplitude, input int echoes);
+      gpe_trace trace;
+      real carrier;
+      trace = new(length);
+      trace.add_noise(this, range(0, 200));
+      for (int e = 0; e < echoes; e++) begin
+        case (range(0, 4))
+          0: carrier = 2.25;
+          1: carrier = 3.75;
+          2: carrier = 5.0;
+          3: carrier = 7.2;
+          default: carrier = real'(range(72, 528)) / 10.0;
+        endcase
+        trace.add_echo(real'(range(0, length - 1)), real'(range(30, 400)) / 10.0, carrier, real'(range(amplitude / 8, amplitude)),
+                       real'(range(0, 628)) / 100.0);
+      end
+      trace.take(samples);
+    endfunction
+
     // Noise with a few tone bursts
     function void echo(output int samples [$], input int length, input int amplitude, input int bursts, input int noise);
       real trace [$];
@@ -229,6 +294,55 @@ package gpe_tb_pkg;
         return -32768;
       end
       return int'(value);
+    endfunction
+  endclass
+
+  // Sweep samples built from echoes and level blocks
+  class gpe_trace;
+    localparam real SAMPLE_RATE_MHZ = 120.0;
+    real value [$];
+
+    function new(int length);
+      for (int n = 0; n < length; n++) begin
+        value.push_back(0.0);
+      end
+    endfunction
+
+    function void add_noise(gpe_random random, int level);
+      foreach (value[n]) begin
+        value[n] += real'(random.range(-level, level));
+      end
+    endfunction
+
+    // Gaussian burst of a carrier given in MHz
+    function void add_echo(real center, real spread, real carrier_mhz, real amplitude, real phase);
+      int low;
+      int high;
+      low = int'(center - 4.0 * spread);
+      high = int'(center + 4.0 * spread);
+      for (int n = (low < 0 ? 0 : low); n <= high && n < value.size(); n++) begin
+        value[n] += amplitude * $exp(-(((real'(n) - center) / spread) ** 2))
+                    * $sin(2.0 * PI * carrier_mhz / SAMPLE_RATE_MHZ * real'(n) + phase);
+      end
+    endfunction
+
+    function void add_block(int first, int length, int level);
+      for (int n = first; n < first + length && n < value.size(); n++) begin
+        value[n] += real'(level);
+      end
+    endfunction
+
+    function void take(output int samples [$]);
+      samples.delete();
+      foreach (value[n]) begin
+        if (value[n] > 32767.0) begin
+          samples.push_back(32767);
+        end else if (value[n] < -32768.0) begin
+          samples.push_back(-32768);
+        end else begin
+          samples.push_back(int'(value[n]));
+        end
+      end
     endfunction
   endclass
 
@@ -518,6 +632,28 @@ package gpe_tb_pkg;
       end
     endfunction
 
+    // Peak of the first run at or above the threshold in [low, high), or -1 without a run
+    function int first_run_peak(longint low, longint high, int threshold, int gap);
+      int peak;
+      int below;
+      peak = -1;
+      below = 0;
+      for (longint n = low; n < high; n++) begin
+        if (env[n] >= threshold) begin
+          below = 0;
+          if (peak < 0 || env[n] > env[peak]) begin
+            peak = int'(n);
+          end
+        end else if (peak >= 0) begin
+          below++;
+          if (below == GAP_SAMPLES[gap]) begin
+            break;
+          end
+        end
+      end
+      return peak;
+    endfunction
+
     function gpe_variant copy();
       gpe_variant other;
       other = new();
@@ -550,6 +686,11 @@ package gpe_tb_pkg;
     string choice;
     int x [$];
     gpe_variant variant [2];
+
+    // Expected first-peak results so far: with a run, interpolated, and without a run
+    static int first_peak_runs = 0;
+    static int first_peak_interpolated = 0;
+    static int first_peak_empty = 0;
 
     function new(int lane_index, int law_index, int sweep_count, int sweep_spacing);
       lane = lane_index;
@@ -734,6 +875,24 @@ package gpe_tb_pkg;
                   r.amplitude = v.env[n];
                   r.tof = 22'(64 * n);
                   break;
+                end
+              end
+            end else if (low < high && v.setup[g][58]) begin
+              peak = v.first_run_peak(low, high, threshold, v.setup[g][60:59]);
+              if (h == 0) begin
+                first_peak_runs += peak >= 0;
+                first_peak_empty += peak < 0;
+              end
+              if (peak >= 0) begin
+                r.found = 1'b1;
+                r.amplitude = v.env[peak];
+                r.tof = 22'(64 * peak);
+                if (peak >= 1 && peak + 1 < length && length >= MIN_SWEEP
+                    && v.env[peak] >= v.env[peak - 1] && v.env[peak] >= v.env[peak + 1]
+                    && !(v.env[peak - 1] == v.env[peak] && v.env[peak + 1] == v.env[peak])) begin
+                  r.interp = 1'b1;
+                  r.tof = 22'(interpolate(peak, v.env[peak - 1], v.env[peak], v.env[peak + 1]));
+                  first_peak_interpolated += h == 0;
                 end
               end
             end else if (low < high) begin

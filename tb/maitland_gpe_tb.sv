@@ -68,32 +68,54 @@ module maitland_gpe_tb;
   `include "gpe_tb_tests.svh"
   `include "gpe_tb_vectors.svh"
 
-  // Select and run one test
-  initial begin
-    string name;
-    bench_setup();
-    if (!$value$plusargs("test=%s", name)) begin
-      name = "workload";
-    end
-    test_name = name;
-    $display("[%9.3f us] test %s, seed %0d, clk_core period %0.3f ns, ring_clk phase %0.3f ns",
-             now_us(), name, seed, period_ns, ring_phase_ns);
-    power_up();
+  task automatic run_test(string name);
     case (name)
-      "workload":     test_workload();
-      "review":       test_review();
-      "gates":        test_gates();
-      "long_sweep":   test_long_sweep();
-      "short_sweeps": test_short_sweeps();
-      "ring":         test_ring();
-      "bank_swap":    test_bank_swap();
-      "resets":       test_resets();
-      "stall":        test_stall();
-      "random":       test_random();
-      "vectors":      test_vectors();
-      "memory_march": test_memory_march();
-      default:        report_error($sformatf("unknown test %s", name));
+      "workload":          test_workload();
+      "review":            test_review();
+      "gates":             test_gates();
+      "long_sweep":        test_long_sweep();
+      "short_sweeps":      test_short_sweeps();
+      "ring":              test_ring();
+      "bank_swap":         test_bank_swap();
+      "resets":            test_resets();
+      "stall":             test_stall();
+      "random":            test_random();
+      "vectors":           test_vectors();
+      "memory_march":      test_memory_march();
+      "first_peak":        test_first_peak();
+      "first_peak_random": test_first_peak_random();
+      default:             report_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Run the tests of a comma-separated list. Each later test starts from both resets and from the run's seed.
+  initial begin
+    string list;
+    string names [$];
+    int from;
+    bench_setup();
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0) begin
+        settle_all();
+        source.reseed(seed);
+      end
+      $display("[%9.3f us] test %s, seed %0d, clk_core period %0.3f ns, ring_clk phase %0.3f ns",
+               now_us(), names[i], seed, period_ns, ring_phase_ns);
+      power_up();
+      run_test(names[i]);
+    end
+    test_name = list;
     bench_finish();
   end
 

@@ -7,7 +7,7 @@ include tools/checks.mk
 
 FAULT_LOGS := build/faults
 FAULT_BASE := build/flow/results/ihp-sg13g2/maitland_gpe/base
-FAULT_FINAL ?= build/flow/results/ihp-sg13g2/maitland_gpe/eco
+FAULT_FINAL := build/flow/results/ihp-sg13g2/maitland_gpe/eco
 
 # Run a damage script on a database: $(call DAMAGE,SCRIPT,DATABASE)
 DAMAGE = mkdir -p $(FAULT_LOGS) && \

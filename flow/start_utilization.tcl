@@ -1,9 +1,8 @@
-# Die size
+# Start utilization
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 
 # Sum cell and memory areas, each flop at the size of its scan twin
 set cell_area 0.0
@@ -24,44 +23,20 @@ foreach inst [$block getInsts] {
 }
 set total_area [expr {$cell_area + $macro_area}]
 
-# Read the row site
+# Die and core, frozen at RTL freeze
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
     break
   }
 }
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-
-# Keep about 10 um between core and die for the pins, on the site grid
-set offset_x [expr {ceil(10.0 / $site_width) * $site_width}]
-set offset_y [expr {3 * $row_height}]
-
-# Try row counts around the estimate and keep the one nearest the target
-set core_estimate [expr {$total_area / $target}]
-set rows_estimate [expr {int(sqrt($core_estimate / 2.0) / $row_height)}]
-set best_error 1.0
-for {set rows [expr {$rows_estimate - 30}]} {$rows <= $rows_estimate + 30} {incr rows} {
-  set die_height [expr {$rows * $row_height + 2 * $offset_y}]
-  set die_width [expr {2.0 * $die_height}]
-  set sites [expr {int(($die_width - 2 * $offset_x) / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  set core_height [expr {$rows * $row_height}]
-  set utilization [expr {$total_area / ($core_width * $core_height)}]
-  if {abs($utilization - $target) < $best_error} {
-    set best_error [expr {abs($utilization - $target)}]
-    set best [list $rows $sites $die_width $die_height $utilization]
-  }
-}
-lassign $best rows sites die_width die_height utilization
-
-set core_left $offset_x
-set core_bottom $offset_y
-set core_right [expr {$core_left + $sites * $site_width}]
-set core_top [expr {$core_bottom + $rows * $row_height}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
+set rows [expr {round(($core_top - $core_bottom) * $dbu / [$site getHeight])}]
+set sites [expr {round(($core_right - $core_left) * $dbu / [$site getWidth])}]
+set utilization [expr {$total_area / (($core_right - $core_left) * ($core_top - $core_bottom))}]
 
 # Write the sizes for the floorplan report
 file mkdir [file dirname $::env(FLOORPLAN_REPORT)]
