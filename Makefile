@@ -55,7 +55,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early
+test: model-test ci-signoff ci-place equivalence early check-lockstep
 
 # Every level from a clean checkout to GDS, the sign-off command and the own checks
 signoff: $(FINAL)/6_final.gds views $(RESULTS)/3_3_place_gp.def

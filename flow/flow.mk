@@ -29,7 +29,7 @@ RUN = $(LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $
 
 .PHONY: floorplan place cts grt route ci-place picture slice-figure timing timing-cts timing-grt \
 	timing-detail-route timing-final worst-paths routed-picture routed-slice-figure eco spef views compare-views \
-	update-views pin-table check-floorplan check-flow
+	update-views pin-table check-floorplan check-flow check-chains-final
 
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -133,6 +133,11 @@ picture: $(RESULTS)/3_place.def
 
 routed-picture: $(FINAL)/6_final.def
 	$(call PICTURE,routed,$<)
+
+# Check the scan chains alone on the final layout, where hold repair has put
+# buffers and delay cells on the links
+check-chains-final: $(FINAL)/6_final.def
+	$(call FINAL_RUN,check_floorplan.tcl,check_chains_final,CHECK_DEF=$< CHECK_CHAINS=$(RESULTS)/scan_chains.txt CHECK_RULES=chains)
 
 # Count the slice registers on the final layout
 routed-slice-figure: $(FINAL)/6_final.def

@@ -128,6 +128,13 @@ says = "is MX, not R0"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.odb"]
 
 [[fault]]
+name = "scan_link_broken_in_final_layout"
+build = "python3 tests/faults/break_routed_scan_link.py build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def build/flow/results/ihp-sg13g2/maitland_gpe/base/scan_chains.txt"
+command = "make check-chains-final RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base FINAL=build/flow/results/ihp-sg13g2/maitland_gpe/eco -o build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"
+says = "is broken, its SCD pin is driven by"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.def"]
+
+[[fault]]
 name = "memory_off_its_route_tile_line"
 build = "python3 tests/faults/move_memory.py build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def 'g_lane[1].u_lane.u_gate_unit.u_gate_memory.u_macro' --dy-um -0.2"
 command = "make check-floorplan RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base REPORTS=build/flow/reports/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"
@@ -160,6 +167,25 @@ build = "make -f tests/faults/faults.mk bypassed-clock-gate"
 command = "make check-clock-gating"
 says = "CLOCK-GATING FAIL"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.odb"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_abstract_pin.py build/flow/handoff/maitland_gpe.lef 'cmp_env[5]'"
+command = "make check-pin-positions"
+says = "PIN-POSITIONS FAIL"
+needs = ["build/flow/handoff/maitland_gpe.lef"]
+
+[[fault]]
+name = "lockstep_output_delay"
+patch = "tests/faults/lockstep_output_delay.patch"
+command = "make check-lockstep"
+says = "LOCKSTEP FAIL"
+
+[[fault]]
+name = "lockstep_first_sample_load"
+patch = "tests/faults/lockstep_first_sample_load.patch"
+command = "make check-lockstep"
+says = "LOCKSTEP FAIL"
 
 [[fault]]
 name = "memory_bit_stuck_at_one"

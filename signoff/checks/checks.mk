@@ -7,10 +7,11 @@ PYTHON_EXE ?= python3
 # Run a command with its output in a log: $(call LOGGED,COMMAND,LOG)
 LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
 
-.PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final
+.PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final check-pin-positions
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
-	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure
+	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
+	check-chains-final check-pin-positions check-lockstep
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -55,3 +56,16 @@ check-clocks-final:
 	    CLOCK_SPEF_SLOW=$(HANDOFF)/maitland_gpe_slow.spef CLOCK_SPEF_FAST=$(HANDOFF)/maitland_gpe_fast.spef \
 	    || exit 1; \
 	done
+
+# Pins of the hand-off abstract where release 1.1 put them. Its abstract is
+# read from the release commit, so a checkout without that history fails.
+PIN_RELEASE := 228252c
+PIN_RELEASE_ABSTRACT := views/first_peak/maitland_gpe.lef
+PIN_ABSTRACT ?= $(HANDOFF)/maitland_gpe.lef
+
+check-pin-positions:
+	@mkdir -p $(CHECKS_DIR)/pins
+	@git show $(PIN_RELEASE):$(PIN_RELEASE_ABSTRACT) > $(CHECKS_DIR)/pins/release_1.1.lef \
+	  || { echo "PIN-POSITIONS FAIL cannot read $(PIN_RELEASE_ABSTRACT) of release 1.1 ($(PIN_RELEASE))"; exit 1; }
+	@$(call LOGGED,$(PYTHON_EXE) $(CHECK_SCRIPTS)/pin_positions.py --reference $(CHECKS_DIR)/pins/release_1.1.lef \
+	  --reference-name "release 1.1 ($(PIN_RELEASE))" $(PIN_ABSTRACT),$(CHECKS_DIR)/pin_positions.log)

@@ -1,0 +1,1374 @@
+// Lockstep against release 1.1
+
+`timescale 1ns/1ps
+
+module lockstep_tb;
+
+  localparam int LANES = 3;
+  localparam logic [7:0] STATION = 8'h21;
+  localparam int CORE_PERIOD_PS = 8333;
+  localparam int CORE_HIGH_PS = 4166;
+  localparam int RING_PERIOD_PS = 40000;
+  localparam int MIN_RESET_PS = 120000;
+
+  // Inputs shared by both designs
+  logic                clk_core;
+  logic                ring_clk;
+  logic                core_rst_n;
+  logic                ring_rst_n;
+  logic [LANES-1:0]    bf_valid;
+  logic [LANES-1:0]    bf_sos;
+  logic [5*LANES-1:0]  bf_law;
+  logic [16*LANES-1:0] bf_data;
+  logic                cmp_rec_ready;
+  logic                ring_in_valid;
+  logic [7:0]          ring_in_data;
+  logic                scan_en;
+  logic                test_mode;
+  logic [7:0]          scan_in;
+
+  // Outputs of the design under test
+  logic [LANES-1:0]    design_bf_ready;
+  logic [LANES-1:0]    design_cmp_valid;
+  logic [LANES-1:0]    design_cmp_sos;
+  logic [24*LANES-1:0] design_cmp_env;
+  logic [16*LANES-1:0] design_cmp_rf;
+  logic [4*LANES-1:0]  design_cmp_gate;
+  logic                design_cmp_rec_valid;
+  logic [63:0]         design_cmp_rec_data;
+  logic                design_ring_out_valid;
+  logic [7:0]          design_ring_out_data;
+  logic [7:0]          design_scan_out;
+
+  // Outputs of release 1.1
+  logic [LANES-1:0]    reference_bf_ready;
+  logic [LANES-1:0]    reference_cmp_valid;
+  logic [LANES-1:0]    reference_cmp_sos;
+  logic [24*LANES-1:0] reference_cmp_env;
+  logic [16*LANES-1:0] reference_cmp_rf;
+  logic [4*LANES-1:0]  reference_cmp_gate;
+  logic                reference_cmp_rec_valid;
+  logic [63:0]         reference_cmp_rec_data;
+  logic                reference_ring_out_valid;
+  logic [7:0]          reference_ring_out_data;
+  logic [7:0]          reference_scan_out;
+
+  maitland_gpe u_design (
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .bf_valid       (bf_valid),
+    .bf_sos         (bf_sos),
+    .bf_law         (bf_law),
+    .bf_data        (bf_data),
+    .bf_ready       (design_bf_ready),
+    .cmp_valid      (design_cmp_valid),
+    .cmp_sos        (design_cmp_sos),
+    .cmp_env        (design_cmp_env),
+    .cmp_rf         (design_cmp_rf),
+    .cmp_gate       (design_cmp_gate),
+    .cmp_rec_valid  (design_cmp_rec_valid),
+    .cmp_rec_data   (design_cmp_rec_data),
+    .cmp_rec_ready  (cmp_rec_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (design_ring_out_valid),
+    .ring_out_data  (design_ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (design_scan_out)
+  );
+
+  ref_maitland_gpe u_reference (
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .bf_valid       (bf_valid),
+    .bf_sos         (bf_sos),
+    .bf_law         (bf_law),
+    .bf_data        (bf_data),
+    .bf_ready       (reference_bf_ready),
+    .cmp_valid      (reference_cmp_valid),
+    .cmp_sos        (reference_cmp_sos),
+    .cmp_env        (reference_cmp_env),
+    .cmp_rf         (reference_cmp_rf),
+    .cmp_gate       (reference_cmp_gate),
+    .cmp_rec_valid  (reference_cmp_rec_valid),
+    .cmp_rec_data   (reference_cmp_rec_data),
+    .cmp_rec_ready  (cmp_rec_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (reference_ring_out_valid),
+    .ring_out_data  (reference_ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (reference_scan_out)
+  );
+
+  // Run options
+  string scenario = "workload";
+  int unsigned seed = 1;
+  longint ring_phase_ps = 0;
+  bit clocks_running = 1'b0;
+
+  // Random source, the same for every simulator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return 32'(random_state >> 11);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    longint span;
+    span = longint'(high) - longint'(low) + 1;
+    return int'(longint'(low) + longint'(random32()) % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic real now_us();
+    return $realtime / 1000.0;
+  endfunction
+
+  // Comparison
+  // Bits that are unknown in both designs are accepted only before the first reset has ended; after it every
+  // bit must be known and equal.
+  bit armed = 1'b0;
+  longint core_cycles = 0;
+  longint ring_cycles = 0;
+  longint compared_core = 0;
+  longint compared_ring = 0;
+
+  function automatic void compare(string port, int width, logic [127:0] design_value, logic [127:0] reference_value,
+                                  string clock_name, longint cycle);
+    logic [127:0] mask;
+    bit differ;
+    mask = (128'd1 << width) - 128'd1;
+    design_value = design_value & mask;
+    reference_value = reference_value & mask;
+    differ = design_value !== reference_value;
+    if (armed && ($isunknown(design_value) || $isunknown(reference_value))) begin
+      differ = 1'b1;
+    end
+    if (differ) begin
+      $display("LOCKSTEP FAIL %s: %s cycle %0d at %0.3f us, port %s: design %0d'h%0h, release 1.1 %0d'h%0h",
+               scenario, clock_name, cycle, now_us(), port, width, design_value, width, reference_value);
+      $fatal(1, "lockstep mismatch on %s", port);
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+    for (int l = 0; l < LANES; l++) begin
+      compare($sformatf("bf_ready[%0d]", l), 1, 128'(design_bf_ready[l]), 128'(reference_bf_ready[l]), "clk_core",
+              core_cycles);
+      compare($sformatf("cmp_valid[%0d]", l), 1, 128'(design_cmp_valid[l]), 128'(reference_cmp_valid[l]), "clk_core",
+              core_cycles);
+      compare($sformatf("cmp_sos[%0d]", l), 1, 128'(design_cmp_sos[l]), 128'(reference_cmp_sos[l]), "clk_core",
+              core_cycles);
+      compare($sformatf("cmp_env lane %0d", l), 24, 128'(design_cmp_env[24*l +: 24]),
+              128'(reference_cmp_env[24*l +: 24]), "clk_core", core_cycles);
+      compare($sformatf("cmp_rf lane %0d", l), 16, 128'(design_cmp_rf[16*l +: 16]), 128'(reference_cmp_rf[16*l +: 16]),
+              "clk_core", core_cycles);
+      compare($sformatf("cmp_gate lane %0d", l), 4, 128'(design_cmp_gate[4*l +: 4]),
+              128'(reference_cmp_gate[4*l +: 4]), "clk_core", core_cycles);
+    end
+    compare("cmp_rec_valid", 1, 128'(design_cmp_rec_valid), 128'(reference_cmp_rec_valid), "clk_core", core_cycles);
+    compare("cmp_rec_data", 64, 128'(design_cmp_rec_data), 128'(reference_cmp_rec_data), "clk_core", core_cycles);
+    compare("scan_out", 8, 128'(design_scan_out), 128'(reference_scan_out), "clk_core", core_cycles);
+    compared_core++;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycles++;
+    compare("ring_out_valid", 1, 128'(design_ring_out_valid), 128'(reference_ring_out_valid), "ring_clk", ring_cycles);
+    compare("ring_out_data", 8, 128'(design_ring_out_data), 128'(reference_ring_out_data), "ring_clk", ring_cycles);
+    compared_ring++;
+  end
+
+  // Clocks
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_running);
+    forever begin
+      #(CORE_HIGH_PS * 1ps);
+      clk_core = 1'b1;
+      #((CORE_PERIOD_PS - CORE_HIGH_PS) * 1ps);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (clocks_running);
+    #(ring_phase_ps * 1ps);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_PS / 2 * 1ps);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_PS / 2 * 1ps);
+    end
+  end
+
+  // Tell whether a time lies within 0.5 ns of an edge of either clock
+  function automatic bit near_edge(longint t_ps);
+    longint core_offset;
+    longint ring_offset;
+    core_offset = t_ps % CORE_PERIOD_PS;
+    ring_offset = (t_ps - ring_phase_ps + 100 * RING_PERIOD_PS) % (RING_PERIOD_PS / 2);
+    return core_offset < 500 || core_offset > CORE_PERIOD_PS - 500 || (core_offset > CORE_HIGH_PS - 500
+           && core_offset < CORE_HIGH_PS + 500) || ring_offset < 500 || ring_offset > RING_PERIOD_PS / 2 - 500;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Resets
+  // Both edges of a pulse are kept away from the clock edges, so that the two designs never see a reset and
+  // a clock edge in one time step.
+  int core_resets = 0;
+  int ring_resets = 0;
+  bit core_reset_seen = 1'b0;
+
+  task automatic pulse_resets(bit core, bit ring, longint length_ps);
+    while (near_edge(now_ps())) begin
+      #0.37ns;
+    end
+    while (near_edge(now_ps() + length_ps)) begin
+      length_ps += 370;
+    end
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_resets++;
+      core_reset_seen = 1'b1;
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      ring_resets++;
+    end
+    #(length_ps * 1ps);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  int ring_release_edges = 100;
+
+  always @(posedge ring_rst_n) begin
+    ring_release_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n) begin
+      ring_release_edges++;
+    end
+  end
+
+  // Beamformer link
+  typedef struct packed {
+    logic        valid;
+    logic        sos;
+    logic [4:0]  law;
+    logic [15:0] data;
+  } bf_item_t;
+
+  bf_item_t bf_queue [LANES][$];
+  bf_item_t bf_current [LANES];
+  bit bf_taken [LANES];
+  longint samples_taken = 0;
+  longint lane_taken [LANES] = '{0, 0, 0};
+
+  for (genvar l = 0; l < LANES; l++) begin : g_bf
+    assign bf_valid[l] = bf_current[l].valid;
+    assign bf_sos[l] = bf_current[l].sos;
+    assign bf_law[5*l +: 5] = bf_current[l].law;
+    assign bf_data[16*l +: 16] = bf_current[l].data;
+  end
+
+  function automatic bf_item_t idle_item();
+    bf_item_t item;
+    item.valid = 1'b0;
+    item.sos = 1'(random32());
+    item.law = 5'(random32());
+    item.data = 16'(random32());
+    return item;
+  endfunction
+
+  // An item stays on the link until release 1.1 takes it; an idle cycle lasts one cycle
+  always @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      bf_taken[l] = bf_current[l].valid && reference_bf_ready[l] === 1'b1;
+      if (bf_taken[l]) begin
+        samples_taken++;
+        lane_taken[l]++;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!bf_current[l].valid || bf_taken[l]) begin
+        bf_current[l] = bf_queue[l].size() > 0 ? bf_queue[l].pop_front() : idle_item();
+        bf_taken[l] = 1'b0;
+      end
+    end
+    scan_in = 8'(random32());
+  end
+
+  function automatic void push_idle(int l, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      bf_queue[l].push_back(idle_item());
+    end
+  endfunction
+
+  function automatic void push_sample(int l, bit sos, int law, int value);
+    bf_item_t item;
+    item.valid = 1'b1;
+    item.sos = sos;
+    item.law = sos ? 5'(law) : 5'(random32());
+    item.data = 16'(value);
+    bf_queue[l].push_back(item);
+  endfunction
+
+  function automatic int queue_depth(int l);
+    return bf_queue[l].size();
+  endfunction
+
+  task automatic wait_link_empty();
+    bit busy;
+    do begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        busy |= bf_queue[l].size() > 0 || bf_current[l].valid;
+      end
+    end while (busy);
+    repeat (24) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Echo samples: a few carrier bursts under a Gaussian envelope, on noise
+  function automatic int clip16(longint value);
+    return value > 32767 ? 32767 : (value < -32768 ? -32768 : int'(value));
+  endfunction
+
+  function automatic void make_samples(int length, int max_amplitude, ref int samples [$]);
+    int echoes;
+    real centre [4];
+    real spread [4];
+    real amplitude [4];
+    real carrier [4];
+    real phase [4];
+    real value;
+    int noise;
+    samples.delete();
+    echoes = random_range(0, 4);
+    noise = random_range(0, 300);
+    for (int e = 0; e < echoes; e++) begin
+      centre[e] = real'(random_range(-10, length + 10));
+      spread[e] = real'(random_range(2, 40));
+      amplitude[e] = real'(random_range(50, max_amplitude));
+      carrier[e] = real'(random_range(20, 330)) / 1000.0;
+      phase[e] = real'(random_range(0, 6283)) / 1000.0;
+    end
+    for (int n = 0; n < length; n++) begin
+      value = real'(random_range(-noise, noise));
+      for (int e = 0; e < echoes; e++) begin
+        value += amplitude[e] * $exp(-((real'(n) - centre[e]) ** 2) / (2.0 * spread[e] ** 2))
+                 * $sin(6.283185307 * carrier[e] * real'(n) + phase[e]);
+      end
+      samples.push_back(clip16(longint'(value)));
+    end
+  endfunction
+
+  // Register ring host
+  longint frames_sent = 0;
+
+  task automatic ring_frame(input logic [7:0] bytes [$]);
+    bit cut;
+    @(negedge ring_clk);
+    while (!ring_rst_n || ring_release_edges < 2) begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random32());
+      @(negedge ring_clk);
+    end
+    cut = 1'b0;
+    for (int i = 0; i < bytes.size(); i++) begin
+      if (i > 0) begin
+        @(negedge ring_clk);
+      end
+      // A ring reset cuts the frame; its other bytes stay off the ring
+      if (!ring_rst_n) begin
+        cut = 1'b1;
+      end
+      ring_in_valid = !cut;
+      ring_in_data = bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(random32());
+    frames_sent++;
+  endtask
+
+  task automatic ring_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random32());
+    end
+  endtask
+
+  function automatic int data_bytes(int address);
+    if (address < 'h20) begin
+      return 2;
+    end
+    return address < 'h2000 ? 4 : 8;
+  endfunction
+
+  task automatic ring_write(int address, logic [63:0] data);
+    logic [7:0] bytes [$];
+    int count;
+    count = data_bytes(address);
+    bytes = '{STATION, 8'(8'h10 + count), 8'(address >> 8), 8'(address)};
+    for (int i = 0; i < count; i++) begin
+      bytes.push_back(data[8*i +: 8]);
+    end
+    ring_frame(bytes);
+  endtask
+
+  task automatic ring_read(int address);
+    ring_frame('{STATION, 8'h20, 8'(address >> 8), 8'(address)});
+  endtask
+
+  task automatic ring_fetch();
+    logic [7:0] bytes [$];
+    bytes = '{STATION, 8'h39, 8'(random32()), 8'(random32())};
+    for (int i = 0; i < 9; i++) begin
+      bytes.push_back(8'(random32()));
+    end
+    ring_frame(bytes);
+  endtask
+
+  // Configuration, as written through the ring
+  localparam int NUM_LAWS = 6;
+  int traffic_laws [NUM_LAWS] = '{0, 3, 9, 17, 30, 31};
+  logic [31:0] tcg_word [LANES][512];
+  bit tcg_written [LANES][512];
+  logic [63:0] gate_word [LANES][256];
+  bit gate_written [LANES][256];
+
+  function automatic int tcg_address(int l, int law, int breakpoint);
+    return 'h1000 + 'h400 * l + 16 * law + breakpoint;
+  endfunction
+
+  function automatic int gate_address(int l, int bank, int law, int gate);
+    return 'h2000 + 'h400 * l + 128 * bank + 4 * law + gate;
+  endfunction
+
+  task automatic write_tcg(int l, int law, int breakpoint, logic [31:0] word);
+    ring_write(tcg_address(l, law, breakpoint), 64'(word));
+    tcg_word[l][16 * law + breakpoint] = word;
+    tcg_written[l][16 * law + breakpoint] = 1'b1;
+  endtask
+
+  task automatic write_gate(int l, int bank, int law, int gate, logic [63:0] word);
+    ring_write(gate_address(l, bank, law, gate), word);
+    gate_word[l][128 * bank + 4 * law + gate] = word;
+    gate_written[l][128 * bank + 4 * law + gate] = 1'b1;
+  endtask
+
+  function automatic logic [31:0] random_breakpoint();
+    logic [15:0] gain;
+    logic [15:0] slope;
+    case (random_range(0, 19))
+      0: gain = 16'd0;
+      1: gain = 16'(random_range(4096, 65535));
+      2: gain = 16'd256;
+      default: gain = 16'(random_range(48, 900));
+    endcase
+    case (random_range(0, 9))
+      0: slope = 16'(random32());
+      1: slope = 16'd0;
+      default: slope = 16'(random_range(-600, 600));
+    endcase
+    return {gain, slope};
+  endfunction
+
+  function automatic logic [23:0] random_threshold();
+    int shift;
+    shift = random_range(0, 14);
+    return 24'(random_range(100, 199) << shift);
+  endfunction
+
+  // Gate word from a mode number: bit 0 crossing, bit 1 anchor, bit 2 first_peak, bits 4:3 gap
+  function automatic logic [63:0] random_gate_word(int gate, int mode);
+    logic [63:0] word;
+    logic [15:0] start;
+    logic [15:0] width;
+    bit anchor;
+    anchor = gate != 0 && mode[1];
+    if (anchor) begin
+      start = 16'(chance(30) ? random_range(0, 4) : random_range(5, 80));
+    end else begin
+      start = 16'(chance(20) ? 0 : random_range(1, 500));
+    end
+    case (random_range(0, 9))
+      0: width = 16'd0;
+      1: width = 16'(random_range(1, 3));
+      2: width = 16'hFFFF;
+      default: width = 16'(random_range(4, 700));
+    endcase
+    word = '0;
+    word[15:0] = start;
+    word[31:16] = width;
+    word[55:32] = random_threshold();
+    word[56] = mode[0];
+    word[57] = mode[1];
+    word[58] = mode[2];
+    word[60:59] = 2'(mode >> 3);
+    word[63:61] = 3'(random32());
+    return word;
+  endfunction
+
+  // Write every breakpoint of the traffic laws and both banks of their gate words
+  task automatic configure_laws();
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < NUM_LAWS; i++) begin
+        for (int b = 0; b < 16; b++) begin
+          write_tcg(l, traffic_laws[i], b, random_breakpoint());
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int g = 0; g < 4; g++) begin
+            write_gate(l, bank, traffic_laws[i], g, random_gate_word(g, random_range(0, 31)));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic write_spacing(int l, int spacing);
+    ring_write('h08 + l, 64'(spacing));
+  endtask
+
+  // Read a register or a written memory word, and sometimes fetch the answers
+  task automatic ring_random_read();
+    int l;
+    int word;
+    case (random_range(0, 2))
+      0: begin
+        int registers [12] = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h08, 'h09, 'h0A, 'h0C, 'h0D, 'h0E, 'h1F};
+        ring_read(registers[random_range(0, 11)]);
+      end
+      1: begin
+        l = random_range(0, LANES - 1);
+        word = 16 * traffic_laws[random_range(0, NUM_LAWS - 1)] + random_range(0, 15);
+        if (tcg_written[l][word]) begin
+          ring_read('h1000 + 'h400 * l + word);
+        end
+      end
+      default: begin
+        l = random_range(0, LANES - 1);
+        word = 128 * random_range(0, 1) + 4 * traffic_laws[random_range(0, NUM_LAWS - 1)] + random_range(0, 3);
+        if (gate_written[l][word]) begin
+          ring_read('h2000 + 'h400 * l + word);
+        end
+      end
+    endcase
+  endtask
+
+  // Frames that the station must drop or only forward
+  task automatic ring_malformed();
+    logic [7:0] bytes [$];
+    case (random_range(0, 5))
+      0: bytes = '{8'h22, 8'h12, 8'h00, 8'h01, 8'h07, 8'h00};
+      1: bytes = '{STATION, 8'h14, 8'h00, 8'h01, 8'h07, 8'h00, 8'h00, 8'h00};
+      2: bytes = '{STATION, 8'h52, 8'h00, 8'h01, 8'h07, 8'h00};
+      3: bytes = '{STATION, 8'h12, 8'h30, 8'h00, 8'h07, 8'h00};
+      4: bytes = '{STATION, 8'h39, 8'h00, 8'h00, 8'h00};
+      default: bytes = '{STATION, 8'h20, 8'h00};
+    endcase
+    ring_frame(bytes);
+  endtask
+
+  // Beamformer traffic
+  // Sweeps of traffic_min to traffic_max samples, back to back or after a gap; a gap may be followed by orphan
+  // samples. No sweep is shorter than 4 samples, the specification's minimum.
+  bit traffic_on = 1'b0;
+  int traffic_min = 200;
+  int traffic_max = 1000;
+  int gap_percent = 0;
+  int gap_max = 10;
+  int orphan_percent = 0;
+  int amplitude_max = 6000;
+  int sweeps_pushed = 0;
+
+  function automatic void push_sweep(int l, int law, int samples [$]);
+    foreach (samples[n]) begin
+      push_sample(l, n == 0, law, samples[n]);
+    end
+    sweeps_pushed++;
+  endfunction
+
+  task automatic feed_lane(int l);
+    int samples [$];
+    while (traffic_on) begin
+      if (queue_depth(l) > 64) begin
+        @(negedge clk_core);
+        continue;
+      end
+      make_samples(random_range(traffic_min, traffic_max), amplitude_max, samples);
+      push_sweep(l, traffic_laws[random_range(0, NUM_LAWS - 1)], samples);
+      if (chance(gap_percent)) begin
+        push_idle(l, random_range(1, gap_max));
+        if (chance(orphan_percent)) begin
+          for (int i = random_range(1, 6); i > 0; i--) begin
+            push_sample(l, 1'b0, 0, int'(random32()));
+          end
+          if (chance(50)) begin
+            push_idle(l, random_range(1, 3));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_traffic();
+    traffic_on = 1'b1;
+    fork
+      feed_lane(0);
+      feed_lane(1);
+      feed_lane(2);
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait_link_empty();
+  endtask
+
+  // Compressor record sink
+  localparam int READY_HIGH = 0;
+  localparam int READY_BOUNDED = 1;
+  localparam int READY_RANDOM = 2;
+
+  int ready_mode = READY_HIGH;
+  int ready_run = 0;
+  bit ready_state = 1'b1;
+  longint records_taken = 0;
+
+  always @(negedge clk_core) begin
+    case (ready_mode)
+      READY_HIGH: begin
+        ready_state = 1'b1;
+      end
+      READY_BOUNDED: begin
+        if (ready_run > 0) begin
+          ready_run--;
+        end else begin
+          ready_state = !ready_state;
+          ready_run = ready_state ? random_range(12, 52) - 1 : random_range(1, 48) - 1;
+        end
+      end
+      default: begin
+        if (ready_run > 0) begin
+          ready_run--;
+        end else begin
+          ready_state = !ready_state;
+          ready_run = ready_state ? random_range(1, 60) : (chance(10) ? random_range(100, 1500) : random_range(1, 30));
+        end
+      end
+    endcase
+    cmp_rec_ready = ready_state;
+  end
+
+  // What the stimulus reached, from release 1.1's outputs
+  longint records_found = 0;
+  longint records_interpolated = 0;
+  longint records_cut = 0;
+  longint records_short = 0;
+  longint records_crossing = 0;
+  longint window_samples [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk_core) begin
+    if (reference_cmp_rec_valid === 1'b1 && cmp_rec_ready) begin
+      records_taken++;
+      records_found += reference_cmp_rec_data[50];
+      records_interpolated += reference_cmp_rec_data[49];
+      records_cut += reference_cmp_rec_data[48];
+      records_short += reference_cmp_rec_data[47];
+      records_crossing += reference_cmp_rec_data[46];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int g = 0; g < 4; g++) begin
+        window_samples[g] += reference_cmp_gate[4 * l + g] === 1'b1;
+      end
+    end
+  end
+
+  // Progress and end of run
+  function automatic void progress(string text);
+    $display("[%9.3f us] %s: %s (%0d clk_core and %0d ring_clk cycles compared)", now_us(), scenario, text,
+             compared_core, compared_ring);
+  endfunction
+
+  task automatic drain();
+    stop_traffic();
+    ready_mode = READY_HIGH;
+    repeat (400) begin
+      @(posedge clk_core);
+    end
+    for (int i = 0; i < 4; i++) begin
+      ring_random_read();
+    end
+    ring_fetch();
+    ring_fetch();
+    ring_idle(8);
+  endtask
+
+  task automatic power_up();
+    #1ns;
+    pulse_resets(1'b1, 1'b1, 200000);
+    armed = 1'b1;
+    core_resets = 0;
+    ring_resets = 0;
+    core_reset_seen = 1'b0;
+    repeat (4) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic enable_lanes(logic [3:0] mask);
+    ring_write('h01, 64'(mask));
+  endtask
+
+  // Scenario: configuration through the ring
+  // Every gate mode and gap reaches every gate of every lane over eight rounds, with bank swaps, spacing
+  // changes between sweeps and read-back of words and registers.
+  task automatic scenario_config();
+    int spacings [8] = '{64, 1, 4, 7, 16, 100, 300, 3};
+    configure_laws();
+    enable_lanes(4'b0111);
+    progress("traffic laws written");
+    traffic_min = 48;
+    traffic_max = 400;
+    gap_percent = 30;
+    for (int round = 0; round < 8; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        write_spacing(l, spacings[(round + l) % 8]);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        for (int i = 0; i < NUM_LAWS; i++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            for (int g = 0; g < 4; g++) begin
+              write_gate(l, bank, traffic_laws[i], g, random_gate_word(g, (4 * round + 7 * i + 3 * l + g + 16 * bank) % 32));
+            end
+          end
+        end
+      end
+      run_traffic();
+      for (int action = 0; action < 24; action++) begin
+        case (random_range(0, 5))
+          0: ring_write('h02, 64'(random_range(1, 7)));
+          1: begin
+            int l;
+            int law;
+            l = random_range(0, LANES - 1);
+            law = traffic_laws[random_range(0, NUM_LAWS - 1)];
+            write_tcg(l, law, random_range(0, 15), random_breakpoint());
+          end
+          2: ring_fetch();
+          default: ring_random_read();
+        endcase
+      end
+      ring_fetch();
+      stop_traffic();
+      progress($sformatf("round %0d of gate modes, %0d sweeps so far", round, sweeps_pushed));
+    end
+  endtask
+
+  // Scenario: sustained workload, every lane a sample per cycle
+  longint workload_cycles = 250000;
+
+  task automatic scenario_workload();
+    configure_laws();
+    enable_lanes(4'b0111);
+    progress("traffic laws written");
+    traffic_min = 200;
+    traffic_max = 1200;
+    gap_percent = 0;
+    run_traffic();
+    for (int block = 0; compared_core < workload_cycles; block++) begin
+      int g;
+      repeat (4) begin
+        ring_random_read();
+      end
+      ring_fetch();
+      g = random_range(0, 3);
+      write_gate(random_range(0, LANES - 1), random_range(0, 1), traffic_laws[random_range(0, NUM_LAWS - 1)], g,
+                 random_gate_word(g, random_range(0, 31)));
+      if (block % 3 == 2) begin
+        ring_write('h02, 64'(random_range(1, 7)));
+      end
+      ring_idle(random_range(100, 200));
+      if (block % 25 == 24) begin
+        progress($sformatf("%0d sweeps, %0d samples and %0d records taken", sweeps_pushed, samples_taken,
+                           records_taken));
+      end
+    end
+    drain();
+  endtask
+
+  // Change the enabled lanes in the middle of long sweeps
+  // A lane disabled within the first 4 samples of a sweep would cut it below the specification's minimum, so
+  // the write is sent once every lane is about 100 samples into a sweep of 600.
+  task automatic change_lanes(logic [3:0] mask);
+    int samples [$];
+    longint taken [LANES];
+    bit early;
+    stop_traffic();
+    for (int l = 0; l < LANES; l++) begin
+      make_samples(600, amplitude_max, samples);
+      push_sweep(l, traffic_laws[random_range(0, NUM_LAWS - 1)], samples);
+      taken[l] = lane_taken[l];
+    end
+    do begin
+      @(posedge clk_core);
+      early = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        early |= lane_taken[l] - taken[l] < 100 && bf_queue[l].size() > 0;
+      end
+    end while (early);
+    enable_lanes(mask);
+    progress($sformatf("lanes %b enabled in mid-sweep", mask[2:0]));
+    run_traffic();
+  endtask
+
+  // Scenario: random traffic with bubbles, orphans, record stalls and ring requests of every kind
+  task automatic scenario_random();
+    configure_laws();
+    for (int l = 0; l < LANES; l++) begin
+      write_spacing(l, random_range(1, 120));
+    end
+    enable_lanes(4'b0111);
+    progress("traffic laws written");
+    traffic_min = 4;
+    traffic_max = 700;
+    gap_percent = 50;
+    gap_max = 20;
+    orphan_percent = 40;
+    ready_mode = READY_RANDOM;
+    run_traffic();
+    for (int action = 0; action < 1200; action++) begin
+      case (random_range(0, 15))
+        0, 1: ring_fetch();
+        2: ring_malformed();
+        3: ring_write('h02, 64'(random_range(0, 15)));
+        4: ring_write('h03, 64'(random32()));
+        5: ring_write('h04, 64'(random32()));
+        6: begin
+          if (chance(20)) begin
+            change_lanes(4'(random_range(0, 15)));
+          end
+        end
+        7: begin
+          int l;
+          l = random_range(0, LANES - 1);
+          write_tcg(l, traffic_laws[random_range(0, NUM_LAWS - 1)], random_range(0, 15), random_breakpoint());
+        end
+        8, 9: begin
+          int g;
+          g = random_range(0, 3);
+          write_gate(random_range(0, LANES - 1), random_range(0, 1), traffic_laws[random_range(0, NUM_LAWS - 1)], g,
+                     random_gate_word(g, random_range(0, 31)));
+        end
+        10: ring_idle(random_range(1, 100));
+        default: ring_random_read();
+      endcase
+      if (action % 200 == 199) begin
+        progress($sformatf("%0d ring requests, %0d sweeps, %0d records", action + 1, sweeps_pushed, records_taken));
+      end
+    end
+    change_lanes(4'b0111);
+    drain();
+  endtask
+
+  // Scenario: short and back-to-back sweeps, with short breakpoint spacings
+  task automatic scenario_sweeps();
+    int lengths [12] = '{4, 5, 6, 7, 8, 11, 16, 31, 47, 48, 49, 64};
+    int samples [$];
+    configure_laws();
+    for (int l = 0; l < LANES; l++) begin
+      write_spacing(l, 4 + 3 * l);
+    end
+    enable_lanes(4'b0111);
+    progress("traffic laws written");
+
+    // Run every listed length back to back, in every lane and in a different order
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int i = 0; i < 12; i++) begin
+          make_samples(lengths[(i * (pass + 1) + l) % 12], amplitude_max, samples);
+          push_sweep(l, traffic_laws[(i + pass + l) % NUM_LAWS], samples);
+        end
+        if (pass % 2 == 1) begin
+          push_idle(l, random_range(1, 3));
+        end
+      end
+      wait_link_empty();
+      progress($sformatf("pass %0d of listed lengths", pass));
+    end
+
+    // Random short sweeps under bounded and random record stalls
+    traffic_min = 4;
+    traffic_max = 60;
+    gap_percent = 10;
+    gap_max = 2;
+    ready_mode = READY_BOUNDED;
+    run_traffic();
+    ring_idle(1500);
+    ready_mode = READY_RANDOM;
+    ring_idle(1500);
+    stop_traffic();
+    progress($sformatf("%0d short sweeps", sweeps_pushed));
+
+    // Sweeps longer than 16 spacings, with the last breakpoint's slope rising
+    ready_mode = READY_HIGH;
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 16; b++) begin
+        write_tcg(l, traffic_laws[0], b, {16'(b == 15 ? 2000 : 200 + 10 * b), 16'(b == 15 ? 32767 : 0)});
+      end
+      make_samples(16 * (4 + 3 * l) + 300, 3000, samples);
+      push_sweep(l, traffic_laws[0], samples);
+      make_samples(48, 3000, samples);
+      push_sweep(l, traffic_laws[1], samples);
+    end
+    wait_link_empty();
+    progress("sweeps past the last breakpoint");
+
+    // The longest sweep, 65,536 samples, and the orphans after it, in lane 0
+    make_samples(65540, 3000, samples);
+    push_sweep(0, traffic_laws[2], samples);
+    samples.delete();
+    make_samples(40, 3000, samples);
+    push_sweep(0, traffic_laws[3], samples);
+    wait_link_empty();
+    progress("65,540-sample sweep in lane 0");
+    drain();
+  endtask
+
+  // Scenario: resets of each domain alone and together, in mid-traffic
+  task automatic recover_core();
+    wait (core_rst_n);
+    ring_idle(3);
+    core_reset_seen = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      write_spacing(l, 8 + 8 * l);
+    end
+    enable_lanes(4'b0111);
+  endtask
+
+  task automatic scenario_resets();
+    bit done;
+    configure_laws();
+    for (int l = 0; l < LANES; l++) begin
+      write_spacing(l, 8 + 8 * l);
+    end
+    enable_lanes(4'b0111);
+    progress("traffic laws written");
+    traffic_min = 40;
+    traffic_max = 300;
+    gap_percent = 20;
+    gap_max = 5;
+    orphan_percent = 20;
+    ready_mode = READY_BOUNDED;
+    run_traffic();
+    done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 36; i++) begin
+          longint length_ps;
+          repeat (random_range(300, 2500)) begin
+            @(posedge clk_core);
+          end
+          #(random_range(0, 8332) * 1ps);
+          length_ps = chance(50) ? MIN_RESET_PS : MIN_RESET_PS + random_range(0, 400000);
+          pulse_resets(i % 3 != 1, i % 3 != 0, length_ps);
+          progress($sformatf("%s reset for %0.1f ns", i % 3 == 0 ? "core" : (i % 3 == 1 ? "ring" : "core and ring"),
+                             real'(length_ps) / 1000.0));
+        end
+        repeat (2000) begin
+          @(posedge clk_core);
+        end
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          if (core_reset_seen) begin
+            recover_core();
+          end
+          case (random_range(0, 7))
+            0, 1: ring_fetch();
+            2: ring_write('h02, 64'(random_range(1, 7)));
+            3: ring_write('h03, 64'hFFFF);
+            4: begin
+              int g;
+              g = random_range(0, 3);
+              write_gate(random_range(0, LANES - 1), random_range(0, 1), traffic_laws[random_range(0, NUM_LAWS - 1)],
+                         g, random_gate_word(g, random_range(0, 31)));
+            end
+            default: ring_random_read();
+          endcase
+        end
+      end
+    join
+    if (core_reset_seen) begin
+      recover_core();
+    end
+    drain();
+  endtask
+
+  // Envelope of a sweep at unity gain, from the specification's filter, for the directed cases
+  localparam int HILBERT [4] = '{20491, 5902, 2590, 1240};
+
+  function automatic void sweep_envelope(int samples [$], ref longint envelope [$]);
+    longint sum;
+    longint q;
+    int length;
+    envelope.delete();
+    length = samples.size();
+    for (int n = 0; n < length; n++) begin
+      sum = 0;
+      for (int k = 0; k < 4; k++) begin
+        int offset;
+        offset = 2 * k + 1;
+        sum += longint'(HILBERT[k]) * ((n - offset >= 0 ? longint'(samples[n - offset]) : 0)
+                                       - (n + offset < length ? longint'(samples[n + offset]) : 0));
+      end
+      q = (sum + 16384) >>> 15;
+      q = q > 32767 ? 32767 : (q < -32768 ? -32768 : q);
+      envelope.push_back((longint'(samples[n]) * samples[n] + q * q) >> 8);
+    end
+  endfunction
+
+  // Directed cases check their envelope against release 1.1, so that every window lands where it is meant to
+  longint expected_envelope [LANES][$];
+  bit envelope_check = 1'b0;
+  longint envelopes_checked = 0;
+
+  always @(posedge clk_core) begin
+    if (envelope_check) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (reference_cmp_valid[l] === 1'b1) begin
+          if (expected_envelope[l].size() == 0) begin
+            $display("LOCKSTEP FAIL %s: lane %0d gave a sample that no directed sweep holds", scenario, l);
+            $fatal(1, "directed case out of step");
+          end else if (64'(reference_cmp_env[24*l +: 24]) != expected_envelope[l][0]) begin
+            $display("LOCKSTEP FAIL %s: directed case off its plan, lane %0d envelope %0d, planned %0d", scenario, l,
+                     reference_cmp_env[24*l +: 24], expected_envelope[l][0]);
+            $fatal(1, "directed case off its plan");
+          end
+          void'(expected_envelope[l].pop_front());
+          envelopes_checked++;
+        end
+      end
+    end
+  end
+
+  localparam int UNITY_LAW_FIRST = 20;
+  int directed_cases = 0;
+
+  // A smooth echo whose envelope peaks once
+  function automatic void echo_sweep(int length, int centre, int amplitude, int carrier_permille,
+                                     ref int samples [$], ref longint envelope [$]);
+    samples.delete();
+    for (int n = 0; n < length; n++) begin
+      samples.push_back(clip16(longint'(real'(amplitude) * $exp(-((real'(n - centre)) ** 2) / 72.0)
+                                        * $sin(6.283185307 * real'(carrier_permille) / 1000.0 * real'(n) + 0.4))));
+    end
+    sweep_envelope(samples, envelope);
+  endfunction
+
+  function automatic int peak_between(longint envelope [$], int first, int last);
+    int peak;
+    peak = first;
+    for (int n = first; n <= last; n++) begin
+      if (envelope[n] > envelope[peak]) begin
+        peak = n;
+      end
+    end
+    return peak;
+  endfunction
+
+  // Length at which a cut echo sweep has its peak on its last sample
+  function automatic int cut_length(int centre, int amplitude, int carrier_permille);
+    int samples [$];
+    longint envelope [$];
+    for (int length = centre - 12; length <= centre + 12; length++) begin
+      echo_sweep(length, centre, amplitude, carrier_permille, samples, envelope);
+      if (peak_between(envelope, length - 12, length - 1) == length - 1) begin
+        return length;
+      end
+    end
+    $display("LOCKSTEP FAIL %s: no cut echo sweep peaks on its last sample", scenario);
+    $fatal(1, "directed case impossible");
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] gate_setup(int start, int width, longint threshold, bit crossing, bit anchor,
+                                            bit first_peak, int gap);
+    return {3'b000, 2'(gap), first_peak, anchor, crossing, 24'(threshold), 16'(width), 16'(start)};
+  endfunction
+
+  task automatic directed_law(int l, int law, logic [63:0] gates [4]);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int g = 0; g < 4; g++) begin
+        write_gate(l, bank, law, g, gates[g]);
+      end
+    end
+  endtask
+
+  function automatic void plan_sweep(int l, int law, int samples [$], longint envelope [$]);
+    push_sweep(l, law, samples);
+    foreach (envelope[n]) begin
+      expected_envelope[l].push_back(envelope[n]);
+    end
+    directed_cases++;
+  endfunction
+
+  // Scenario: directed cases at the edges of the enables
+  task automatic scenario_directed();
+    int samples [$];
+    longint envelope [$];
+    int peak;
+    int crossing;
+    logic [63:0] gates [4];
+    int carriers [LANES] = '{250, 100, 60};
+    int cut_at [LANES];
+    int law;
+
+    // Unity gain for the directed laws
+    for (int l = 0; l < LANES; l++) begin
+      for (law = UNITY_LAW_FIRST; law < 32; law++) begin
+        for (int b = 0; b < 16; b++) begin
+          write_tcg(l, law, b, {16'd256, 16'd0});
+        end
+      end
+      write_spacing(l, 64);
+    end
+    enable_lanes(4'b0111);
+    progress("unity-gain laws written");
+
+    for (int l = 0; l < LANES; l++) begin
+      echo_sweep(200, 100 + 3 * l, 8000, carriers[l], samples, envelope);
+      peak = peak_between(envelope, 60, 140);
+
+      // Law 20: the peak on a window's first sample, in peak mode, a first-peak run starting there, and a crossing
+      gates[0] = gate_setup(0, 200, envelope[peak] / 4, 1'b1, 1'b0, 1'b0, 0);
+      gates[1] = gate_setup(peak, 10, envelope[peak] / 2, 1'b0, 1'b0, 1'b0, 0);
+      gates[2] = gate_setup(peak, 10, envelope[peak] / 2, 1'b0, 1'b0, 1'b1, 0);
+      gates[3] = gate_setup(peak, 40, envelope[peak] / 3, 1'b0, 1'b0, 1'b1, 1);
+      directed_law(l, 20, gates);
+
+      // Law 21: the peak on a window's last sample, whose next sample lies outside the window
+      gates[1] = gate_setup(peak - 9, 10, envelope[peak] / 2, 1'b0, 1'b0, 1'b0, 0);
+      gates[2] = gate_setup(peak - 20, 21, envelope[peak] / 4, 1'b0, 1'b0, 1'b1, 3);
+      gates[3] = gate_setup(peak - 9, 10, envelope[peak], 1'b1, 1'b0, 1'b0, 0);
+      directed_law(l, 21, gates);
+
+      // Law 22: the peak on the sweep's last sample, windows cut by the sweep's end
+      cut_at[l] = cut_length(100 + 3 * l, 8000, carriers[l]);
+      echo_sweep(cut_at[l], 100 + 3 * l, 8000, carriers[l], samples, envelope);
+      peak = cut_at[l] - 1;
+      gates[1] = gate_setup(peak - 9, 30, envelope[peak] / 2, 1'b0, 1'b0, 1'b0, 0);
+      gates[2] = gate_setup(peak - 5, 6, envelope[peak] / 3, 1'b0, 1'b0, 1'b1, 2);
+      gates[3] = gate_setup(peak, 1, envelope[peak] / 2, 1'b0, 1'b0, 1'b0, 0);
+      directed_law(l, 22, gates);
+
+      // Law 23 leaves every gate unused, law 24 opens every gate on sample 0
+      gates[0] = gate_setup(0, 0, 1000, 1'b1, 1'b0, 1'b0, 0);
+      gates[1] = gate_setup(0, 0, 1000, 1'b0, 1'b0, 1'b0, 0);
+      gates[2] = gate_setup(0, 0, 1000, 1'b0, 1'b0, 1'b1, 0);
+      gates[3] = gate_setup(0, 0, 1000, 1'b1, 1'b0, 1'b0, 0);
+      directed_law(l, 23, gates);
+      gates[0] = gate_setup(0, 10, 5000, 1'b1, 1'b0, 1'b0, 0);
+      gates[1] = gate_setup(0, 1 + 7 * l, 5000, 1'b0, 1'b0, 1'b0, 0);
+      gates[2] = gate_setup(0, 8, 5000, 1'b0, 1'b0, 1'b1, 0);
+      gates[3] = gate_setup(0, 30, 5000, l == 2, 1'b0, l != 2, 1);
+      directed_law(l, 24, gates);
+
+      // Law 25: an anchored window that opens on the peak, four samples after the interface crossing
+      echo_sweep(200, 100 + 3 * l, 8000, 250, samples, envelope);
+      peak = peak_between(envelope, 60, 140);
+      crossing = peak - 30;
+      while (envelope[crossing] < envelope[peak - 4]) begin
+        crossing++;
+      end
+      if (peak - crossing < 4) begin
+        $display("LOCKSTEP FAIL %s: the interface crossing of lane %0d lies too close to the peak", scenario, l);
+        $fatal(1, "directed case impossible");
+      end
+      gates[0] = gate_setup(peak - 30, 40, envelope[peak - 4], 1'b1, 1'b0, 1'b0, 0);
+      gates[1] = gate_setup(peak - crossing, 6, envelope[peak] / 2, 1'b0, 1'b1, 1'b0, 0);
+      gates[2] = gate_setup(l, 6, envelope[peak] / 2, 1'b0, 1'b1, 1'b1, 0);
+      gates[3] = gate_setup(0, 1, envelope[peak] / 2, 1'b0, 1'b1, 1'b0, 0);
+      directed_law(l, 25, gates);
+
+      // Law 26: bubbles in an open window, and a peak just before one
+      gates[0] = gate_setup(0, 300, 2000, 1'b1, 1'b0, 1'b0, 0);
+      gates[1] = gate_setup(20, 300, 1000, 1'b0, 1'b0, 1'b0, 0);
+      gates[2] = gate_setup(20, 300, 1000, 1'b0, 1'b0, 1'b1, 1);
+      gates[3] = gate_setup(0, 300, 1000, 1'b0, 1'b1, 1'b0, 0);
+      directed_law(l, 26, gates);
+
+      // Law 27: a first-peak gate that a large earlier echo left with a stale peak
+      gates[0] = gate_setup(0, 200, 100000, 1'b1, 1'b0, 1'b0, 0);
+      gates[1] = gate_setup(50, 100, 1000, 1'b0, 1'b0, 1'b1, 0);
+      gates[2] = gate_setup(50, 100, 1000, 1'b0, 1'b0, 1'b1, 1);
+      gates[3] = gate_setup(50, 100, 1000000, 1'b0, 1'b0, 1'b1, 3);
+      directed_law(l, 27, gates);
+    end
+    ring_idle(20);
+    progress("directed gate words written");
+    envelope_check = 1'b1;
+
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      for (int l = 0; l < LANES; l++) begin
+        // Peak on a window's first and last sample, with a large and a small echo so that stale values differ
+        echo_sweep(200, 100 + 3 * l, 8000, carriers[l], samples, envelope);
+        plan_sweep(l, 20, samples, envelope);
+        plan_sweep(l, 21, samples, envelope);
+        push_idle(l, 1);
+        plan_sweep(l, 20, samples, envelope);
+        echo_sweep(200, 100 + 3 * l, 3000, carriers[l], samples, envelope);
+        plan_sweep(l, 21, samples, envelope);
+
+        // Peak on the sweep's last sample, ended by a bubble and then by the next start of sweep
+        echo_sweep(cut_at[l], 100 + 3 * l, 8000, carriers[l], samples, envelope);
+        plan_sweep(l, 22, samples, envelope);
+        push_idle(l, 1 + l);
+        plan_sweep(l, 22, samples, envelope);
+
+        // A gate with start 0 right after a law that left it unused, back to back and after a gap
+        echo_sweep(60, 30, 4000, carriers[l], samples, envelope);
+        plan_sweep(l, 23, samples, envelope);
+        samples.delete();
+        samples = '{20000, -3000, 1500, -800, 400, -200, 100, -50};
+        for (int n = 0; n < 40; n++) begin
+          samples.push_back(random_range(-150, 150));
+        end
+        sweep_envelope(samples, envelope);
+        plan_sweep(l, 24, samples, envelope);
+        plan_sweep(l, 23, samples, envelope);
+        push_idle(l, 2);
+        plan_sweep(l, 24, samples, envelope);
+
+        // Anchored window opening on the peak
+        echo_sweep(200, 100 + 3 * l, 8000, 250, samples, envelope);
+        plan_sweep(l, 25, samples, envelope);
+
+        // Bubbles: a sweep ended in an open window, orphans, and a peak on the sample before the bubble
+        echo_sweep(cut_length(90, 6000, carriers[l]), 90, 6000, carriers[l], samples, envelope);
+        plan_sweep(l, 26, samples, envelope);
+        push_idle(l, 1);
+        for (int i = 0; i < 3; i++) begin
+          push_sample(l, 1'b0, 0, 30000);
+        end
+        echo_sweep(120, 40, 6000, carriers[l], samples, envelope);
+        plan_sweep(l, 26, samples, envelope);
+        push_idle(l, 1);
+
+        // Stale peak: a large echo in one sweep, a small one in the next, and none in the third
+        echo_sweep(200, 100, 9000, carriers[l], samples, envelope);
+        plan_sweep(l, 27, samples, envelope);
+        echo_sweep(200, 80, 600, carriers[l], samples, envelope);
+        plan_sweep(l, 27, samples, envelope);
+        echo_sweep(200, 80, 100, carriers[l], samples, envelope);
+        plan_sweep(l, 27, samples, envelope);
+      end
+      wait_link_empty();
+      ready_mode = READY_BOUNDED;
+      progress($sformatf("pass %0d of directed sweeps, %0d planned envelopes checked", repeat_index, envelopes_checked));
+    end
+    envelope_check = 1'b0;
+    drain();
+    progress($sformatf("%0d directed sweeps", directed_cases));
+  endtask
+
+  // Watchdog
+  real watchdog_us = 4000.0;
+
+  initial begin
+    wait (clocks_running);
+    #(watchdog_us * 1us);
+    $display("LOCKSTEP FAIL %s: watchdog expired after %0.1f us", scenario, watchdog_us);
+    $fatal(1, "watchdog");
+  end
+
+  initial begin
+    int number;
+    real value;
+    if ($value$plusargs("seed=%d", number)) begin
+      seed = number;
+    end
+    void'($value$plusargs("scenario=%s", scenario));
+    if ($value$plusargs("watchdog_us=%f", value)) begin
+      watchdog_us = value;
+    end
+    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    repeat (4) begin
+      void'(random32());
+    end
+    ring_phase_ps = random_range(1000, RING_PERIOD_PS - 1000);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cmp_rec_ready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      bf_current[l] = idle_item();
+      bf_taken[l] = 1'b0;
+    end
+    clocks_running = 1'b1;
+    $display("[%9.3f us] %s: seed %0d, ring_clk phase %0.3f ns", now_us(), scenario, seed, real'(ring_phase_ps) / 1000.0);
+    power_up();
+    case (scenario)
+      "config": scenario_config();
+      "workload": scenario_workload();
+      "random": scenario_random();
+      "sweeps": scenario_sweeps();
+      "resets": scenario_resets();
+      "directed": scenario_directed();
+      default: begin
+        $display("LOCKSTEP FAIL unknown scenario %s", scenario);
+        $fatal(1, "unknown scenario");
+      end
+    endcase
+    progress($sformatf("%0d samples and %0d records taken, %0d ring frames, %0d core and %0d ring resets",
+                       samples_taken, records_taken, frames_sent, core_resets, ring_resets));
+    progress($sformatf("records with FOUND %0d, INTERP %0d, CUT %0d, SHORT %0d, CROSSING %0d", records_found,
+                       records_interpolated, records_cut, records_short, records_crossing));
+    progress($sformatf("samples in open windows of gates 0 to 3: %0d, %0d, %0d, %0d", window_samples[0],
+                       window_samples[1], window_samples[2], window_samples[3]));
+    if (samples_taken == 0 || records_taken == 0 || frames_sent == 0) begin
+      $display("LOCKSTEP FAIL %s: the scenario moved no samples, records or frames", scenario);
+      $fatal(1, "empty scenario");
+    end
+    $display("LOCKSTEP PASS %s: %0d clk_core cycles and %0d ring_clk cycles in lockstep", scenario, compared_core,
+             compared_ring);
+    $finish;
+  end
+
+endmodule
