@@ -165,7 +165,7 @@ First-peak change
 
 The first-peak change of release 1.1 was reviewed twice by reading. The first review (rows F1 to F5) read the
 requirements, the plan's section on the change, the released specification and the gate unit's RTL. The second
-(rows G1 to G7) read the specification change, the ECO plan (*First-peak ECO*), the RTL patch and the sign-off
+(rows G1 to G7) read the specification change, the ECO plan (*First-peak ECO*, in commit ``228252c``), the RTL patch and the sign-off
 configuration, and worked its cases through the patched gate unit in a small simulation of its own.
 
 .. list-table::

@@ -589,14 +589,14 @@ Release 1.1
 -----------
 
 Release 1.1 adds first-peak mode to the measure gates (*Maitland-GPE specification*, section Gates). It was made
-as a functional ECO on the routed layout of release 1.0 (*First-peak ECO*), so the outline, the pins and their
+as a functional ECO on the routed layout of release 1.0 (*First-peak ECO*, in commit ``228252c``), so the outline, the pins and their
 order, the supply straps, the placement of every cell of release 1.0 and its clock tree are the same. The
 latency, the record format and the ring map do not change. The gate memory words keep their layout, and bits 58
 to 60, which release 1.0 stores and ignores, now select the mode. Software that writes 0 to them gets the
 behaviour of release 1.0.
 
-Its views are built by ``make first-peak-views`` into ``build/flow/handoff_first_peak/``, and copies of its LEF,
-Liberty and SDC are committed in ``views/first_peak/``. The LEF of release 1.1 has the pins and obstructions of
+At commit ``228252c`` its views are built by ``make first-peak-views`` into ``build/flow/handoff_first_peak/``,
+and copies of its LEF, Liberty and SDC are committed in ``views/first_peak/``. The LEF of release 1.1 has the pins and obstructions of
 release 1.0. Only the antenna areas of a few pins differ, where the ECO routed wires near them again. Its timing models agree with its layout within 5.6 ps on the 48 figures of
 ``make first-peak-compare-views`` (run 12).
 

@@ -143,3 +143,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - ECO: 602 cells added, none removed or moved
      - run-13-release-1.1.rst
+   * - 14
+     - folded design through release 1.0's scripts with the frozen outline, full sign-off
+     - +0.102
+     - 0
+     - +0.102
+     - 4 edges 1 track over the reserve
+     - 0
+     - 1,024,472 cells, 22.41 mW
+     - run-14-fold.rst
