@@ -397,10 +397,10 @@ sample with valid low. The latency ``L`` is 16. A sample accepted at rising edge
      - pre-subtracted pairs times coefficients
    * - 12
      - FIR2
-     - ``Q(n)`` and ``I(n)``
+     - ``Q(n)``, and partial squares of ``I(n)`` from delay-line tap 8
    * - 13
      - SQ
-     - partial squares of ``Q(n)``, with ``I(n)^2`` formed from the centre tap at edges 11 and 12
+     - partial squares of ``Q(n)`` and ``I(n)^2``
    * - 14
      - ENV
      - ``E(n)``
@@ -409,7 +409,7 @@ sample with valid low. The latency ``L`` is 16. A sample accepted at rising edge
      - threshold compares, windows and gate state
    * - 16
      - OUT
-     - compressor port registers
+     - compressor port registers, with ``cmp_rf`` and ``cmp_valid`` taken from delay-line tap 13
 
 The four gate words of a new sweep are read in the four cycles before its first sample reaches CMP, into a
 staging set that becomes the active set when that sample arrives. The previous sweep therefore finishes with its
@@ -464,13 +464,18 @@ Clocks
      - port on the north edge, asynchronous to ``clk_core``
 
 Every data and configuration register group sits behind a clock-gate wrapper around ``sg13g2_slgcp_1``, whose
-test enable is ``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight.
+test enable is ``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight. The
+valid, tag and start-of-sweep bits of the Hilbert delay line are clocked only in the cycles in which they change.
 Configuration, gate state and record slots are gated by their load enables. Every gate is also open while its group is in reset, so
 that each register sees clock edges during reset even where the reset was already low at power-up. Every path between the clocks goes through a request
 or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
 
 On the final layout 9,176 of the 9,420 flip-flops (97.4%) are clocked through one of the 143 clock gates. The
-first-peak ECO of release 1.1 adds 117 flip-flops behind existing gates, so 9,293 of 9,537 are gated there. The
+first-peak ECO of release 1.1 adds 117 flip-flops behind existing gates, so 9,293 of 9,537 are gated there.
+Release 1.2 drops 531 flip-flops: the in-phase, RF, envelope and valid pipelines that the Hilbert delay line and
+the gate unit's previous envelope make redundant, and the constant and sign-copy bits of the filter terms and
+squares. It adds one clock gate per lane for the delay line's valid, tag and start-of-sweep bits. Its synthesis
+gives 8,765 of 9,006 flip-flops behind 146 clock gates. The
 memories and the scan lockup latch are not counted. The flip-flops below run on the ungated clock of their
 domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 
@@ -489,9 +494,9 @@ domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
    * - binary and Gray pointers of both FIFOs
      - 24
      - three bits each, advanced by push or pop through their own enable
-   * - read marks of the TCG and gate memories, gate flags, sweep state, status pulses, ``bf_ready``, lane
-       enable edge, orphan pulse, ``ring_out_valid``
-     - 49
+   * - read marks of the TCG and gate memories, gate flags, status pulses, ``bf_ready``, lane enable edge,
+       orphan pulse, ``ring_out_valid``
+     - 46
      - loaded in every cycle
    * - sequencers, flags and counters of the gate units, dividers, core bridge, packer and ring station, lane
        enables, bank swap flags

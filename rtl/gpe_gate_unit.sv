@@ -13,6 +13,8 @@ module gpe_gate_unit #(
   input  logic        env_valid,
   input  logic        env_sos,
   input  logic [23:0] env,
+  input  logic        compare_valid,
+  output logic [23:0] previous_env,
   output logic [3:0]  gate_flags,
   output logic        rec_valid,
   output logic [63:0] rec_data,
@@ -160,27 +162,19 @@ module gpe_gate_unit #(
   logic [7:0]  active_count;
 
   // Sweep tracking at the envelope stage
-  logic        sweep_running;
   logic        sweep_start;
   logic        sweep_end;
   logic [16:0] sample_count;
   logic [16:0] anchor_count;
   logic [15:0] sample_index;
-  logic [23:0] previous_env;
   logic        crossed;
   logic        count_clk;
 
+  // A valid sample at CMP always belongs to a running sweep, because a sweep
+  // only continues from the sample in the cycle before.
   assign sweep_start = env_valid & env_sos;
-  assign sweep_end = sweep_running & (~env_valid | env_sos);
+  assign sweep_end = compare_valid & (~env_valid | env_sos);
   assign sample_index = env_sos ? 16'd0 : sample_count[15:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweep_running <= 1'b0;
-    end else begin
-      sweep_running <= env_valid & (env_sos | sweep_running);
-    end
-  end
 
   // The active set changes only on the first sample of a sweep
   logic active_clk;

@@ -16,11 +16,14 @@ module gpe_hilbert (
   output logic               early_sos,
   output logic [1:0]         early_tag,
 
-  output logic signed [15:0] centre,
-  output logic               iq_valid,
   output logic               iq_sos,
   output logic signed [15:0] inphase,
   output logic signed [15:0] quadrature,
+
+  output logic               env_valid,
+  output logic               compare_valid,
+  output logic               out_valid,
+  output logic signed [15:0] rf,
   output logic               busy
 );
 
@@ -51,17 +54,50 @@ module gpe_hilbert (
       for (int k = 1; k <= 14; k++) begin
         tap_q[k] <= '0;
       end
+    end else begin
+      tap_q[1] <= y;
+      for (int k = 2; k <= 14; k++) begin
+        tap_q[k] <= tap_q[k-1];
+      end
+    end
+  end
+
+  // Shift the sideband lines only where they change
+  // A line whose taps all equal its input shifts onto itself, so its clock
+  // stops then. Within a run of sweeps the lines change only in the edges
+  // after a start of sweep and after the last sample.
+  logic valid_change;
+  logic sos_change;
+  logic tag_change;
+  logic sideband_clk;
+
+  assign valid_change = ({tap_valid_q[13:1], y_valid} != tap_valid_q);
+  assign sos_change = ({tap_sos_q[6:1], y_sos} != tap_sos_q);
+
+  always_comb begin
+    tag_change = (y_tag != tap_tag_q[1]);
+    for (int k = 2; k <= 13; k++) begin
+      tag_change = tag_change | (tap_tag_q[k] != tap_tag_q[k-1]);
+    end
+  end
+
+  gpe_clock_gate u_sideband_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (pipeline_enable & (valid_change | sos_change | tag_change)),
+    .scan_en   (scan_en),
+    .gated_clk (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 1; k <= 13; k++) begin
         tap_tag_q[k] <= '0;
       end
       tap_valid_q <= '0;
       tap_sos_q <= '0;
     end else begin
-      tap_q[1] <= y;
       tap_tag_q[1] <= y_tag;
-      for (int k = 2; k <= 14; k++) begin
-        tap_q[k] <= tap_q[k-1];
-      end
       for (int k = 2; k <= 13; k++) begin
         tap_tag_q[k] <= tap_tag_q[k-1];
       end
@@ -148,34 +184,40 @@ module gpe_hilbert (
   end
 
   // FIR1 stage
-  logic signed [31:0] fir_term_q [4];
-  logic signed [15:0] centre_q;
-  logic               fir_valid_q;
+  // The terms are stored halved and only over the bits that can differ. A
+  // pair lies within +-65535, so the terms of offsets 3, 5 and 7 fit in 30,
+  // 29 and 28 bits, and their even coefficients leave 1, 1 and 3 low bits
+  // at 0. The low bit of the offset-1 term then never reaches the rounded
+  // sum.
+  logic signed [30:0] fir_offset1_q;
+  logic signed [28:0] fir_offset3_q;
+  logic signed [27:0] fir_offset5_q;
+  logic signed [24:0] fir_offset7_q;
   logic               fir_sos_q;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        fir_term_q[i] <= '0;
-      end
-      centre_q <= '0;
-      fir_valid_q <= 1'b0;
+      fir_offset1_q <= '0;
+      fir_offset3_q <= '0;
+      fir_offset5_q <= '0;
+      fir_offset7_q <= '0;
       fir_sos_q <= 1'b0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        fir_term_q[i] <= fir_term[i];
-      end
-      centre_q <= tap_q[CENTRE];
-      fir_valid_q <= tap_valid_q[CENTRE];
+      fir_offset1_q <= fir_term[0][31:1];
+      fir_offset3_q <= fir_term[1][29:1];
+      fir_offset5_q <= fir_term[2][28:1];
+      fir_offset7_q <= fir_term[3][27:3];
       fir_sos_q <= tap_sos_q[CENTRE];
     end
   end
 
   // Round half-up and saturate
+  logic signed [31:0] fir_half_sum;
   logic signed [16:0] fir_scaled;
   logic signed [15:0] fir_saturated;
 
-  assign fir_scaled = 17'((fir_term_q[0] + fir_term_q[1] + fir_term_q[2] + fir_term_q[3]) >>> 15);
+  assign fir_half_sum = 32'(fir_offset1_q) + 32'(fir_offset3_q) + 32'(fir_offset5_q) + (32'(fir_offset7_q) <<< 2);
+  assign fir_scaled = 17'(fir_half_sum >>> 14);
 
   always_comb begin
     if (fir_scaled > 17'sd32767) begin
@@ -189,29 +231,31 @@ module gpe_hilbert (
 
   // FIR2 stage
   logic signed [15:0] quadrature_q;
-  logic signed [15:0] inphase_q;
-  logic               iq_valid_q;
   logic               iq_sos_q;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       quadrature_q <= '0;
-      inphase_q <= '0;
-      iq_valid_q <= 1'b0;
       iq_sos_q <= 1'b0;
     end else begin
       quadrature_q <= fir_saturated;
-      inphase_q <= centre_q;
-      iq_valid_q <= fir_valid_q;
       iq_sos_q <= fir_sos_q;
     end
   end
 
-  assign centre = tap_q[CENTRE];
-  assign iq_valid = iq_valid_q;
   assign iq_sos = iq_sos_q;
-  assign inphase = inphase_q;
   assign quadrature = quadrature_q;
-  assign busy = (|tap_valid_q) | fir_valid_q | iq_valid_q;
+
+  // Later stages from the delay line
+  // A sample moves one tap on every pipeline edge, so tap 7 + k holds the
+  // sample that is k stages past the centre: I of FIR1 at tap 8, and the
+  // samples of ENV, CMP and OUT at taps 11, 12 and 13. These taps stand in
+  // for the I, RF and valid registers of those stages.
+  assign inphase = tap_q[CENTRE + 1];
+  assign env_valid = tap_valid_q[CENTRE + 4];
+  assign compare_valid = tap_valid_q[CENTRE + 5];
+  assign out_valid = tap_valid_q[CENTRE + 6];
+  assign rf = tap_q[CENTRE + 6];
+  assign busy = |tap_valid_q;
 
 endmodule

@@ -54,8 +54,6 @@ module gpe_lane #(
   logic               input_busy;
   logic               tcg_busy;
   logic               hilbert_busy;
-  logic               envelope_busy;
-  logic               output_busy;
 
   logic               sweep_start;
   logic               sweep_continue;
@@ -79,8 +77,6 @@ module gpe_lane #(
   logic               tcg_next_valid;
   logic [1:0]         tcg_next_tag;
 
-  logic signed [15:0] centre;
-  logic               iq_valid;
   logic               iq_sos;
   logic signed [15:0] inphase;
   logic signed [15:0] quadrature;
@@ -88,11 +84,15 @@ module gpe_lane #(
   logic               env_valid;
   logic               env_sos;
   logic [23:0]        env;
-  logic signed [15:0] rf;
+  logic               compare_valid;
+  logic [23:0]        previous_env;
   logic [3:0]         gate_flags;
+  logic               out_valid;
+  logic signed [15:0] rf;
 
   // Run the pipeline while enabled or draining
-  assign pipeline_enable = lane_enable | input_busy | tcg_busy | hilbert_busy | envelope_busy | output_busy;
+  // The Hilbert delay line carries the valid bits of every later stage.
+  assign pipeline_enable = lane_enable | input_busy | tcg_busy | hilbert_busy;
 
   gpe_lane_input u_input (
     .clk             (clk),
@@ -169,11 +169,13 @@ module gpe_lane #(
     .y_next_tag      (tcg_next_tag),
     .early_sos       (tap_sos),
     .early_tag       (tap_tag),
-    .centre          (centre),
-    .iq_valid        (iq_valid),
     .iq_sos          (iq_sos),
     .inphase         (inphase),
     .quadrature      (quadrature),
+    .env_valid       (env_valid),
+    .compare_valid   (compare_valid),
+    .out_valid       (out_valid),
+    .rf              (rf),
     .busy            (hilbert_busy)
   );
 
@@ -182,43 +184,40 @@ module gpe_lane #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .pipeline_enable (pipeline_enable),
-    .centre          (centre),
-    .iq_valid        (iq_valid),
     .iq_sos          (iq_sos),
     .inphase         (inphase),
     .quadrature      (quadrature),
-    .env_valid       (env_valid),
     .env_sos         (env_sos),
-    .env             (env),
-    .rf              (rf),
-    .busy            (envelope_busy)
+    .env             (env)
   );
 
   gpe_gate_unit #(
     .LANE (LANE)
   ) u_gate_unit (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .early_sos   (early_sos),
-    .early_law   (early_law),
-    .early_bank  (early_bank),
-    .early_count (early_count),
-    .env_valid   (env_valid),
-    .env_sos     (env_sos),
-    .env         (env),
-    .gate_flags  (gate_flags),
-    .rec_valid   (rec_valid),
-    .rec_data    (rec_data),
-    .rec_ready   (rec_ready),
-    .short_pulse (short_pulse),
-    .lost_pulse  (lost_pulse),
-    .gate_req    (gate_req),
-    .gate_write  (gate_write),
-    .gate_addr   (gate_addr),
-    .gate_wdata  (gate_wdata),
-    .gate_grant  (gate_grant),
-    .gate_rdata  (gate_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .early_sos     (early_sos),
+    .early_law     (early_law),
+    .early_bank    (early_bank),
+    .early_count   (early_count),
+    .env_valid     (env_valid),
+    .env_sos       (env_sos),
+    .env           (env),
+    .compare_valid (compare_valid),
+    .previous_env  (previous_env),
+    .gate_flags    (gate_flags),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_ready     (rec_ready),
+    .short_pulse   (short_pulse),
+    .lost_pulse    (lost_pulse),
+    .gate_req      (gate_req),
+    .gate_write    (gate_write),
+    .gate_addr     (gate_addr),
+    .gate_wdata    (gate_wdata),
+    .gate_grant    (gate_grant),
+    .gate_rdata    (gate_rdata)
   );
 
   gpe_lane_output u_output (
@@ -226,17 +225,17 @@ module gpe_lane #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .pipeline_enable (pipeline_enable),
-    .env_valid       (env_valid),
     .env_sos         (env_sos),
-    .env             (env),
-    .rf              (rf),
+    .compare_valid   (compare_valid),
+    .previous_env    (previous_env),
     .gate_flags      (gate_flags),
+    .out_valid       (out_valid),
+    .rf              (rf),
     .cmp_valid       (cmp_valid),
     .cmp_sos         (cmp_sos),
     .cmp_env         (cmp_env),
     .cmp_rf          (cmp_rf),
-    .cmp_gate        (cmp_gate),
-    .busy            (output_busy)
+    .cmp_gate        (cmp_gate)
   );
 
 endmodule

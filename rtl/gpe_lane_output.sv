@@ -6,18 +6,18 @@ module gpe_lane_output (
   input  logic        scan_en,
   input  logic        pipeline_enable,
 
-  input  logic        env_valid,
   input  logic        env_sos,
-  input  logic [23:0] env,
-  input  logic [15:0] rf,
+  input  logic        compare_valid,
+  input  logic [23:0] previous_env,
   input  logic [3:0]  gate_flags,
+  input  logic        out_valid,
+  input  logic [15:0] rf,
 
   output logic        cmp_valid,
   output logic        cmp_sos,
   output logic [23:0] cmp_env,
   output logic [15:0] cmp_rf,
-  output logic [3:0]  cmp_gate,
-  output logic        busy
+  output logic [3:0]  cmp_gate
 );
 
   logic pipeline_clk;
@@ -31,55 +31,42 @@ module gpe_lane_output (
   );
 
   // CMP stage
-  logic        compare_valid_q;
-  logic        compare_sos_q;
-  logic [23:0] compare_env_q;
-  logic [15:0] compare_rf_q;
+  logic compare_sos_q;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_valid_q <= 1'b0;
       compare_sos_q <= 1'b0;
-      compare_env_q <= '0;
-      compare_rf_q <= '0;
     end else begin
-      compare_valid_q <= env_valid;
       compare_sos_q <= env_sos;
-      compare_env_q <= env;
-      compare_rf_q <= rf;
     end
   end
 
   // OUT stage
-  // Envelope and RF of a sample outside a sweep are already 0, so only the
-  // gate flags are masked with valid.
-  logic        out_valid_q;
+  // The gate unit's previous envelope holds the envelope of the CMP sample
+  // whenever that sample is valid, and the envelope of an invalid sample is
+  // 0, so the envelope is taken from there and masked with valid. Gate flags
+  // are already low for an invalid sample.
   logic        out_sos_q;
   logic [23:0] out_env_q;
-  logic [15:0] out_rf_q;
   logic [3:0]  out_gate_q;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
       out_sos_q <= 1'b0;
       out_env_q <= '0;
-      out_rf_q <= '0;
       out_gate_q <= '0;
     end else begin
-      out_valid_q <= compare_valid_q;
       out_sos_q <= compare_sos_q;
-      out_env_q <= compare_env_q;
-      out_rf_q <= compare_rf_q;
-      out_gate_q <= compare_valid_q ? gate_flags : 4'd0;
+      out_env_q <= compare_valid ? previous_env : 24'd0;
+      out_gate_q <= gate_flags;
     end
   end
 
-  assign cmp_valid = out_valid_q;
+  // Valid and RF leave from the delay line's tap 13
+  assign cmp_valid = out_valid;
   assign cmp_sos = out_sos_q;
   assign cmp_env = out_env_q;
-  assign cmp_rf = out_rf_q;
+  assign cmp_rf = rf;
   assign cmp_gate = out_gate_q;
-  assign busy = compare_valid_q | out_valid_q;
 
 endmodule
