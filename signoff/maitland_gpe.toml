@@ -188,6 +188,12 @@ command = "make check-lockstep"
 says = "LOCKSTEP FAIL"
 
 [[fault]]
+name = "sideband_gate_always_open"
+patch = "tests/faults/sideband_gate_always_open.patch"
+command = "make check-lockstep LOCKSTEP_SCENARIOS=workload"
+says = "clocks its sideband lines on"
+
+[[fault]]
 name = "memory_bit_stuck_at_one"
 patch = "tests/faults/memory_stuck_at.patch"
 command = "make check-memory-march"

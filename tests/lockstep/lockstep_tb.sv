@@ -799,6 +799,39 @@ module lockstep_tb;
   // Scenario: sustained workload, every lane a sample per cycle
   longint workload_cycles = 250000;
 
+  // Count the edges that reach each lane's delay line and its sideband lines
+  longint pipeline_edges [LANES];
+  longint sideband_edges [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_activity
+    initial begin
+      pipeline_edges[l] = 0;
+      sideband_edges[l] = 0;
+    end
+
+    always @(posedge clk_core) begin
+      if (core_rst_n) begin
+        pipeline_edges[l] += longint'(u_design.g_lane[l].u_lane.u_hilbert.u_pipeline_gate.u_cell.GATE === 1'b1);
+        sideband_edges[l] += longint'(u_design.g_lane[l].u_lane.u_hilbert.u_sideband_gate.u_cell.GATE === 1'b1);
+      end
+    end
+  end
+
+  // Check that the sideband lines stop while their taps hold still. In the
+  // workload they change only around the ends of sweeps, about one edge in
+  // ten, so a gate open on half the pipeline edges has lost its enable.
+  task automatic check_sideband_activity();
+    for (int l = 0; l < LANES; l++) begin
+      progress($sformatf("lane %0d: sideband lines clocked on %0d of %0d pipeline edges", l, sideband_edges[l],
+                         pipeline_edges[l]));
+      if (pipeline_edges[l] == 0 || 2 * sideband_edges[l] > pipeline_edges[l]) begin
+        $display("LOCKSTEP FAIL workload: lane %0d clocks its sideband lines on %0d of %0d pipeline edges", l,
+                 sideband_edges[l], pipeline_edges[l]);
+        $fatal(1, "sideband activity");
+      end
+    end
+  endtask
+
   task automatic scenario_workload();
     configure_laws();
     enable_lanes(4'b0111);
@@ -826,6 +859,7 @@ module lockstep_tb;
       end
     end
     drain();
+    check_sideband_activity();
   endtask
 
   // Change the enabled lanes in the middle of long sweeps
