@@ -44,8 +44,9 @@ if {"outline" in $rules} {
   close $report
   if {![regexp {starting utilization \(%\)\s+([\d.]+)} $text -> utilization]} {
     fail "the floorplan report gives no starting utilization"
-  } elseif {abs($utilization - $::env(CORE_UTILIZATION_TARGET)) > 0.5} {
-    fail "starting utilization is $utilization%, not $::env(CORE_UTILIZATION_TARGET)%"
+  } elseif {$utilization > $::env(CORE_UTILIZATION_TARGET) + 0.5} {
+    # The frozen core holds a smaller netlist at a lower start
+    fail "starting utilization is $utilization%, above $::env(CORE_UTILIZATION_TARGET)%"
   }
   if {![regexp {die width x height \(um\)\s+([\d.]+) x ([\d.]+)} $text -> width height]
       || abs($width - [$die dx] / double($dbu)) > 0.01 || abs($height - [$die dy] / double($dbu)) > 0.01} {

@@ -35,6 +35,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+# Start utilization that the frozen core was sized for, held from above
 export CORE_UTILIZATION_TARGET = 54
 export FLOORPLAN_REPORT = $(REPORTS_DIR)/floorplan.rpt
 

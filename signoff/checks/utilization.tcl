@@ -175,7 +175,10 @@ puts [format "  %d cells of %.1f um2, %d memories of %.1f um2, %d fillers left o
 puts [format "FIGURE utilization_%s_pct %.2f" $name $utilization]
 puts [format "FIGURE cell_density_%s_pct %.2f" $name $density]
 puts [format "FIGURE core_area_%s_um2 %.1f" $name $core_area]
-if {$target ne "" && abs($utilization - $target) > $tolerance} {
-  fail [format "%s utilization is %.2f%%, outside %s%% +/- %s" $name $utilization $target $tolerance]
+# Hold the start to the target from above only. The outline was frozen at the
+# target for the netlist of RTL freeze, and a later netlist with fewer cells
+# starts lower in the same core.
+if {$target ne "" && $utilization > $target + $tolerance} {
+  fail [format "%s utilization is %.2f%%, above %s%% + %s" $name $utilization $target $tolerance]
 }
 puts "UTILIZATION PASS"
