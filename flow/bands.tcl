@@ -60,3 +60,15 @@ proc lane_memories {} {
   }
   return $memories
 }
+
+# Find the west side of the blockage beside a gate memory's west edge
+proc gate_halo_left {memory} {
+  set box [$memory getBBox]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set halo [$blockage getBBox]
+    if {[$halo xMax] == [$box xMin] && [$halo yMin] == [$box yMin] && [$halo yMax] == [$box yMax]} {
+      return [$halo xMin]
+    }
+  }
+  error "gate memory [$memory getName] has no blockage on its west side"
+}

@@ -48,6 +48,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Scan flops go in before the grid is drawn
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_corners.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/seed_place.tcl

@@ -31,6 +31,7 @@ set west_channel [expr {round(20.16 * $dbu)}]
 # round that corner. With 10 um, global routing overflowed there by 2 to 4
 # tracks, with 30 um by 2 and with 50 um by 1.
 set gate_halo [expr {round(50.4 * $dbu)}]
+set corner_depth [expr {round(36.0 * $dbu)}]
 
 # Lift each memory 2.5 um off its row edge. The rail below then keeps the
 # 0.6 um that Metal1 needs beside the memory's wide obstruction. A cell's
@@ -98,6 +99,15 @@ foreach lane {0 1 2} {
   set gate [dict get $memories $lane gate]
   set gate_width [$gate_master getWidth]
   set gate_x [expr {[$core xMin] + (([$core dx] - $gate_width - $east_channel) / $site_width) * $site_width}]
+
+  # Move the gate memory west onto a line of the routing tiles, by less
+  # than a tile. With its west edge inside a tile, that column kept only a
+  # few tracks up beside the memory, and the routes round the corner filled
+  # them.
+  set gate_x [expr {($gate_x / $route_tile) * $route_tile}]
+  if {($gate_x - [$core xMin]) % $site_width != 0} {
+    error "the gate memory's west edge at [expr {$gate_x / double($dbu)}] um is off the site grid"
+  }
   set gate_y [on_route_grid [expr {$bottom + ($top_rows - $halo_rows - $gate_rows) * $row_height + $rail_clearance}] \
     [$gate_master getHeight] $top]
   $gate setOrient R0
@@ -116,6 +126,13 @@ foreach lane {0 1 2} {
   set box [$gate getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $gate_halo}] [$box yMin] [$box xMin] [$box yMax]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] $top
+
+  # Keep cells out of the top of the channel round the gate memory's west
+  # corner. Nets between cells on both sides of that corner filled the top
+  # tile rows under the memory's west end, while the rows below had tracks
+  # to spare.
+  odb::dbBlockage_create $block [expr {[$box xMin] - 2 * $gate_halo}] [expr {[$box yMin] - $corner_depth}] \
+    [expr {[$box xMin] + $gate_halo}] [$box yMin]
 }
 
 # Check the bands as the later steps will read them

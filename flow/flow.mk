@@ -12,7 +12,7 @@ LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(PROJECT_DIR)/constraints/func.sdc
 RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/base
 REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/maitland_gpe/base
 LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/maitland_gpe/base
-PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,bands.tcl floorplan.tcl pdn.tcl pins.tcl \
+PLACE_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/,bands.tcl floorplan.tcl pdn.tcl pdn_corners.tcl pins.tcl \
 	place_setup.tcl release_slices.tcl reset_tree.tcl rows.tcl scan_stitch.tcl scan_swap.tcl \
 	seed_place.tcl slices.tcl start_utilization.tcl tracks.tcl config.mk)
 

@@ -148,6 +148,13 @@ command = "make check-global-route"
 says = "GLOBAL-ROUTE FAIL 1 gcell edges over capacity"
 
 [[fault]]
+name = "global_route_west_end_full"
+build = "python3 tests/faults/crowd_west_end.py build/flow/reports/ihp-sg13g2/maitland_gpe/base/global_route_geometry.txt --lane 1"
+command = "make check-global-route"
+says = "smallest margin -"
+needs = ["build/flow/logs/ihp-sg13g2/maitland_gpe/base/5_1_grt.log", "build/flow/reports/ihp-sg13g2/maitland_gpe/base/global_route_segments.txt", "build/flow/reports/ihp-sg13g2/maitland_gpe/base/global_route_geometry.txt"]
+
+[[fault]]
 name = "fast_model_with_slow_delays"
 build = "cp build/flow/handoff/maitland_gpe_slow.lib build/flow/handoff/maitland_gpe_fast.lib"
 command = "make compare-views -o $PWD/build/flow/results/ihp-sg13g2/maitland_gpe/eco/6_final.gds -o $PWD/build/flow/handoff/maitland_gpe_slow.spef -o $PWD/build/flow/handoff/maitland_gpe_fast.spef"

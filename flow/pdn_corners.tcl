@@ -1,0 +1,64 @@
+# Via stacks round the gate memories
+
+source [file join [file dirname [info script]] bands.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Take the rail stacks out round each gate memory's west corner. A stack
+# from Metal1 to TopMetal1 takes four tracks of Metal2 to Metal5 from every
+# tile edge that it lies on, and the routes that turn round that corner
+# filled the tracks left beside it. The window holds the memory's halo, the
+# blocked corner of the channel and three more tile rows, where few cells
+# draw from the rails, which stay fed from the stacks on either side.
+set reach [expr {round(57.6 * $dbu)}]
+set below [expr {round(43.2 * $dbu)}]
+set above [expr {round(7.2 * $dbu)}]
+set windows {}
+dict for {lane band} [lane_bands] {
+  lassign [dict get $band gate_box] left bottom right top
+  lappend windows [list [expr {$left - $reach}] [expr {$bottom - $below}] [expr {$left + $reach}] [expr {$top + $above}]]
+  lappend windows [list [expr {$right - $reach}] [expr {$bottom - $below}] [expr {$right + $reach}] [expr {$top + $above}]]
+  lassign [dict get $band tcg_box] left bottom right top
+  lappend windows [list [expr {$right - $reach}] [expr {$bottom - $below}] [expr {$right + $reach}] [expr {$top + $above}]]
+}
+
+# Keep the memories' own stacks
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Remove the vias of the rail grid whose centre lies in a window
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[inside $x $y $windows] && ![inside $x $y $memory_boxes]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Removed $removed rail vias round the gate memories' west corners"
