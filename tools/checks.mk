@@ -99,12 +99,17 @@ check-memory-march:
 	@$(call SIMULATE,$(CHECKS_DIR)/march/rtl.f,maitland_gpe_tb,1,$(CHECKS_DIR)/march/memory_march.log,BENCH PASS,+test=memory_march)
 
 # No gcell edge over the adjusted capacity after the last global route, read
-# from the table at the end of the global route step's log
+# from the table at the end of the global route step's log, and at least one
+# track to spare on every edge, counted from the routes and routing geometry
+# that the step writes beside its reports
 GLOBAL_ROUTE_LOG ?= $(LOGS)/5_1_grt.log
+GLOBAL_ROUTE_SEGMENTS ?= $(REPORTS)/global_route_segments.txt
+GLOBAL_ROUTE_GEOMETRY ?= $(REPORTS)/global_route_geometry.txt
 
 check-global-route:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call LOGGED,$(PYTHON_EXE) tools/global_route_check.py $(GLOBAL_ROUTE_LOG),$(CHECKS_DIR)/global_route.log)
+	@$(call LOGGED,$(PYTHON_EXE) tools/global_route_check.py $(GLOBAL_ROUTE_LOG) --segments $(GLOBAL_ROUTE_SEGMENTS) \
+	  --geometry $(GLOBAL_ROUTE_GEOMETRY),$(CHECKS_DIR)/global_route.log)
 
 # Lockstep of the RTL against release 1.1, taken from its commit. LOCKSTEP_RTL
 # names the design under test, as source files or folders of them.
