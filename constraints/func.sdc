@@ -8,6 +8,13 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock slew
+# Hold every pin of the clock network to 200 ps rather than the registers'
+# 150 ps. A clock gate reaches 160 ps at 23 fF at the slow corner, so 150 ps
+# would put a buffer level under every gate, at about 0.25 ns of its enable
+# path.
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # Use the built tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

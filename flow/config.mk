@@ -61,16 +61,27 @@ export SLICE_REPORT = $(RESULTS_DIR)/slices.txt
 export PLACE_DENSITY = 0.60
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the clock nets as well. A buffer distance
-# of 150 um made the tree twice as deep and 0.6 ns later than the builder's
-# own spacing, so none is given. The skew bound comes from the tools' make
-# include. Timing repair waits for the hook, which reads the constraints
-# again so that the port budgets count from the built tree. SDC_FILE is unset
-# by then.
+# The hook before the tree places each clock gate at the centroid of its
+# registers and builds the levels under it, eight loads to a buffer, since
+# Liberty's fanout limit of 8 binds the clock nets as well. The tree builder
+# then builds the trunk alone, on the two clock nets from the ports. The
+# skew bound comes from the tools' make include. Timing repair waits for the
+# hook after the tree, which sizes the buffers, delays early gated branches
+# and reads the constraints again so that the port budgets count from the
+# built tree. SDC_FILE is unset by then.
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_leaves.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	$(PLACE_ROUTE_CTS_ARGS)
+	-clk_nets {clk_core ring_clk} $(PLACE_ROUTE_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Slew aims of the clock buffers at the placement's wire estimates, in ns.
+# Buffers that drive registers and memories aim under their 150 ps limit,
+# the others under the 200 ps limit of every clock pin. Routed and extracted
+# for the slow corner, slews read about a third above these estimates, and
+# up to twice where a net detours round congestion.
+export CLOCK_LEAF_SLEW = 0.115
+export CLOCK_INNER_SLEW = 0.115
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 

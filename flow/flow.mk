@@ -54,7 +54,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl clock_report.tcl)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(PROJECT_DIR)/flow/,clock_leaves.tcl clock_tree.tcl clock_report.tcl)
 	$(LAYOUT) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl reroute.tcl)

@@ -17,9 +17,6 @@ set windows {}
 dict for {lane band} [lane_bands] {
   lassign [dict get $band gate_box] left bottom right top
   lappend windows [list [expr {$left - $reach}] [expr {$bottom - $below}] [expr {$left + $reach}] [expr {$top + $above}]]
-  lappend windows [list [expr {$right - $reach}] [expr {$bottom - $below}] [expr {$right + $reach}] [expr {$top + $above}]]
-  lassign [dict get $band tcg_box] left bottom right top
-  lappend windows [list [expr {$right - $reach}] [expr {$bottom - $below}] [expr {$right + $reach}] [expr {$top + $above}]]
 }
 
 # Keep the memories' own stacks
@@ -41,24 +38,30 @@ proc inside {x y boxes} {
   return 0
 }
 
-# Remove the vias of the rail grid whose centre lies in a window
+# Remove the vias of the grid whose centre lies in a window, and the small
+# metal patches of their stacks, which would be left floating
+set patch [expr {round(2.0 * $dbu)}]
 set removed 0
+set patches 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[inside $x $y $windows] && ![inside $x $y $memory_boxes]} {
+      if {![inside $x $y $windows] || [inside $x $y $memory_boxes]} {
+        continue
+      }
+      if {[$box isVia]} {
         odb::dbSBox_destroy $box
         incr removed
+      } elseif {[$box getDX] < $patch && [$box getDY] < $patch} {
+        odb::dbSBox_destroy $box
+        incr patches
       }
     }
   }
 }
-puts "Removed $removed rail vias round the gate memories' west corners"
+puts "Removed $removed vias and $patches patches of the grid round the gate memories' west corners"

@@ -31,6 +31,7 @@ if {$widest eq ""} {
 
 # Swap it for the smallest buffer
 set before [[$widest getMaster] getName]
+$widest setDoNotTouch 0
 $widest swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
 
 write_db $::env(FAULT_ODB)
