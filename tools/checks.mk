@@ -78,19 +78,22 @@ check-scan:
 	@$(call SIMULATION_FILES,$(CHECKS_DIR)/scan/scan.f,$(SCAN_SIMULATED),tests/scan_shift/scan_shift_tb.sv,$(CHECKS_DIR)/scan)
 	@$(call SIMULATE,$(CHECKS_DIR)/scan/scan.f,scan_shift_tb,1,$(CHECKS_DIR)/scan/scan_shift.log,SCAN-SHIFT PASS)
 
-# Clock tree report at the slow and the fast corner, each in a session of its own
+# Clock tree report at the slow and the fast corner in each mode, each in a
+# session of its own
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
-CLOCK_SDC ?= constraints/func.sdc
+CLOCK_MODES ?= func shift
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 FAST_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
-CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@$(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_CORNER=slow CLOCK_LIBERTY="$(SLOW_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_SLOW),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/slow.log,CLOCK-REPORT PASS)
-	@$(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_CORNER=fast CLOCK_LIBERTY="$(FAST_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_FAST),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/fast.log,CLOCK-REPORT PASS)
+	@for mode in $(CLOCK_MODES); do \
+	  $(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=slow CLOCK_LIBERTY="$(SLOW_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_SLOW),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/$${mode}_slow.log,CLOCK-REPORT PASS) || exit 1; \
+	  $(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=fast CLOCK_LIBERTY="$(FAST_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_FAST),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/$${mode}_fast.log,CLOCK-REPORT PASS) || exit 1; \
+	done
 
 # March C- over every word of the six memories through the register ring,
 # the testbench's memory_march run on the RTL

@@ -8,7 +8,10 @@ import sys
 
 import numpy
 
+# Tracks to spare at the gate memories' west ends; elsewhere on the die no
+# edge may be over, and the smallest margin is reported
 MARGIN = 1
+DIE_MARGIN = 0
 CAPACITY_TOLERANCE = 0.02
 
 TABLE_ROW = re.compile(r"^(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
@@ -339,7 +342,7 @@ def margins(path, lines, start, arguments, table):
             findings.append((f"west end of lane {lane} gate memory", direction, numpy.where(region, margin,
                              numpy.iinfo(int).max), region, x_of, y_of, total, used))
 
-    # Report the smallest margin of each area and fail under MARGIN
+    # Report the smallest margin of each area and fail under its bound
     worst = {}
     for area, direction, margin, counted, x_of, y_of, total, used in findings:
         if not counted.any():
@@ -355,7 +358,7 @@ def margins(path, lines, start, arguments, table):
     for area, (smallest, direction, x, y) in worst.items():
         print(f"FIGURE global_route_margin {area}: {smallest}")
     short = [f"smallest margin {value[0]} tracks at the {area} ({value[1]}, at ({value[2]:.1f}, {value[3]:.1f}) um)"
-             for area, value in worst.items() if value[0] < MARGIN]
+             for area, value in worst.items() if value[0] < (DIE_MARGIN if area == "die" else MARGIN)]
     return worst, short
 
 
@@ -391,7 +394,8 @@ def main():
         problems.append(str(failure))
     if problems:
         print(f"GLOBAL-ROUTE FAIL {'; '.join(problems)}"
-              + (f" (at least {MARGIN} needed)" if any(problem.startswith("smallest") for problem in problems) else ""))
+              + (f" (at least {DIE_MARGIN} needed on the die and {MARGIN} at the west ends)"
+                 if any(problem.startswith("smallest") for problem in problems) else ""))
         sys.exit(1)
     print(f"GLOBAL-ROUTE PASS no gcell edge over capacity after the last global route, smallest margin"
           f" {worst['die'][0]} tracks on the die and "

@@ -11,8 +11,9 @@ THREADS ?= 8
 # Clock tree options of laypnr
 # Its tree builder spends skew on timing unless -max_skew bounds it. Unbounded,
 # the memories were clocked 1.3 ns ahead of their registers, past the port
-# skew limit.
-PLACE_ROUTE_CTS_ARGS ?= -max_skew 0.15
+# skew limit. It aims at the constraints' clock slew limit of 200 ps on every
+# pin unless -max_sink_slew holds the register pins to their 150 ps.
+PLACE_ROUTE_CTS_ARGS ?= -max_skew 0.15 -max_sink_slew 0.15
 
 empty :=
 space := $(empty) $(empty)
