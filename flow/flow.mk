@@ -29,7 +29,7 @@ RUN = $(LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $
 
 .PHONY: floorplan place cts grt route ci-place picture slice-figure timing timing-cts timing-grt \
 	timing-detail-route timing-final worst-paths routed-picture routed-slice-figure eco spef views compare-views \
-	update-views pin-table check-floorplan check-flow check-chains-final
+	update-views pin-table check-floorplan check-flow check-chains-final power-table
 
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
@@ -219,3 +219,13 @@ pin-table: $(FINAL)/6_final.def $(PROJECT_DIR)/flow/pin_table.py
 worst-paths: $(HANDOFF)/maitland_gpe_slow.spef
 	$(call FINAL_RUN,worst_paths.tcl,worst_paths,WORST_SPEF=$< WORST_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 		WORST_REPORT=$(FINAL)/worst_paths.txt CORNERS=slow)
+
+# Power by clock gate, group and unit from the last sign-off run, with the
+# share of workload cycles in which each clock gate is open
+POWER_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/maitland_gpe
+POWER_TABLE_DIR ?= $(PROJECT_DIR)/build/power_table
+POWER_SOURCE ?= the sign-off run in $(POWER_SIGNOFF)
+
+power-table:
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/power_table.py --signoff $(POWER_SIGNOFF) --layout $(FINAL)/6_final.v \
+		--output $(POWER_TABLE_DIR) --source "$(POWER_SOURCE)"
