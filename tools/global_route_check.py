@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import math
+import os
 import re
 import sys
 
@@ -283,8 +284,11 @@ def margins(path, lines, start, arguments, table):
             digest = hashlib.sha256(source.read()).hexdigest()
     except OSError as error:
         fail(f"can't read {arguments.segments}: {error}")
-    if written.get(arguments.segments) != digest:
-        fail(f"{path} does not name {arguments.segments} with its content among the files of its last route")
+    # Match by name and content, since a copy of the build lies in another folder
+    name = os.path.basename(arguments.segments)
+    if not any(os.path.basename(written_path) == name and written_digest == digest
+               for written_path, written_digest in written.items()):
+        fail(f"{path} does not name {name} with the content of {arguments.segments} among the files of its last route")
     resources = read_resources(path, lines, start)
     adjustments = read_adjustments(path, lines, start)
     geometry = read_geometry(arguments.geometry)
