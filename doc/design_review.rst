@@ -267,3 +267,67 @@ configuration, and worked its cases through the patched gate unit in a small sim
      - minor
      - Corrected in the specification, the interface and the ECO plan.
      - reading
+
+Power recovery of release 1.2
+-----------------------------
+
+The plan for release 1.2 was reviewed by reading the requirements, the plan and the design of release 1.1, and
+working cases through them (rows P1 to P5). All five changed the plan before any of it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The floorplan script derived the die from the netlist area. Release 1.0 lay about 2,970 um2 below the
+       switch from 298 to 299 rows, and the fold of the first-peak change adds about 10,600 um2, so the die would
+       have grown to 2,305.80 x 1,152.90 um (2,658,357 um2), over the die area frozen at RTL freeze, while the
+       floorplan check still passed.
+     - serious
+     - The die and core of release 1.0 are inputs of the floorplan. The start script only reports the
+       utilization, and the floorplan check holds the die and core exactly. The utilization is held to 54% from
+       above only, since the frozen core holds a smaller netlist at a lower start.
+     - ``die_area_um2`` goal and ``make check-floorplan`` from the first landing (runs 14 to 16)
+   * - P2
+     - A clocked ``sg13g2_sdfrbpq_1`` draws power even where its data holds, so the register power of release
+       1.1 came from the registers clocked in every cycle of the workload, not from the enables that the plan
+       named, which were already exact. Enables alone would recover 0.1 to 0.4 mW.
+     - serious
+     - The goal is 5% (21.3 mW). A table of every clock gate, its flip-flops and the share of workload cycles
+       that its enable is high, and of power by group and unit, came first (``flow/power_table.py``); registers
+       that another register already holds leave the every-cycle set ahead of any enable.
+     - the tables in ``runs/power-1.1/`` and ``runs/power-1.2/``, ``power_mw`` against the goal (runs 15 and 16)
+   * - P3
+     - A registered window flag misses the load of a peak on a window's first sample; an enable from the active
+       set drops the load on a sweep's first sample for a gate with start 0 after a law that left it unused;
+       holding ``later`` outside the window changes a time of flight (6,986 to 6,949 for a peak at 109 with
+       E(108..110) = 1,800, 2,000, 1,900).
+     - serious
+     - The gate unit's registers keep their enables. The one new enable (the delay line's valid, tag and
+       start-of-sweep bits) is high whenever one of those lines would change, so it holds on every edge that
+       loads a different value.
+     - the directed scenario of ``make check-lockstep`` against release 1.1's RTL (each case on all three
+       lanes), and its planted fault of a first-sample load from the active set
+   * - P4
+     - The peak clock-gate enables are the worst setup group (+0.057 ns in release 1.1). One more term in their
+       ``update`` cones costs about 0.03 ns and a second makes it negative, and a buffer level under a clock
+       gate costs its enable about 0.25 ns; with a clock slew limit of 150 ps, ``sg13g2_slgcp_1`` (0.163 ns at
+       23 fF, slow corner) needs such a level.
+     - serious
+     - No term enters the ``update`` cones. The clock-path slew limit is 200 ps in both modes' constraints, and
+       the own clock report holds every pin of the tree to it. The group is read after every step.
+     - the group's worst path on the hand-off parasitics after each step (runs 14 to 16), ``slack`` of the
+       sign-off
+   * - P5
+     - A lock that still held release 1.0's ``rtl/`` and ``tb/`` fails ``lock`` at the first landing; a vectors
+       run that reads the patched copy's cases cannot run once the ECO's folder leaves; the reference of a
+       lockstep simulation exists only in history.
+     - serious
+     - The lock holds release 1.1's testbench and no ``rtl/``; the vectors run reads ``tests/cases``; the
+       lockstep takes release 1.1's RTL from commit ``228252c`` and fails plainly when it cannot read it.
+     - ``signoff lock`` and CI at the first landing (run 14, CI on a clean clone of ``9f25904``)

@@ -607,3 +607,25 @@ flip-flop and the lockup latch. The list of the chains is written by the ECO as 
 
 The workload's power is 22.46 mW in release 1.1 against 22.25 mW in release 1.0 (run 12), and the static drop
 stays under 0.1% on each rail.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 at lower power. Every output port carries the same value on every
+cycle for the same inputs, which a lockstep simulation against release 1.1's RTL checks (``make
+check-lockstep``), and the latency, record format, ring map and gate word layout are unchanged. The layout is
+new: the RTL drops 531 flip-flops that duplicated the Hilbert delay line, and the clock tree, placement and
+routing were built again. The outline, the pins and their order are those of release 1.1, and ``make
+check-pin-positions`` compares the abstract's pins and outline with release 1.1's abstract, read from commit
+``228252c``. The memories lie where they did, except that each gate memory sits 5.76 um further west, so the
+abstract's obstructions differ.
+
+Its views are built by ``make views`` into ``build/flow/handoff/`` and committed in ``views/``, and its timing
+models agree with its layout within 2.1 ps on the 48 figures of ``make compare-views`` (run 16).
+
+The eight scan chains hold 9,006 flip-flops, six of 1,126 and two of 1,125, so a full load takes 1,126 shift
+cycles (45.0 us at 25 MHz). Chain 7 still starts with every ``ring_clk`` flip-flop and the lockup latch.
+
+The workload's power is 18.71 mW against 22.46 mW in release 1.1 (run 16). The output ports ``cmp_rf`` and
+``cmp_valid`` are now driven from the Hilbert delay line's last taps, which sit further from the east edge than
+the output registers of release 1.1, and meet the compressor budget of 3.8 ns in the sign-off.

@@ -470,13 +470,11 @@ Configuration, gate state and record slots are gated by their load enables. Ever
 that each register sees clock edges during reset even where the reset was already low at power-up. Every path between the clocks goes through a request
 or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
 
-On the final layout 9,176 of the 9,420 flip-flops (97.4%) are clocked through one of the 143 clock gates. The
-first-peak ECO of release 1.1 adds 117 flip-flops behind existing gates, so 9,293 of 9,537 are gated there.
-Release 1.2 drops 531 flip-flops: the in-phase, RF, envelope and valid pipelines that the Hilbert delay line and
-the gate unit's previous envelope make redundant, and the constant and sign-copy bits of the filter terms and
-squares. It adds one clock gate per lane for the delay line's valid, tag and start-of-sweep bits. Its synthesis
-gives 8,765 of 9,006 flip-flops behind 146 clock gates. The
-memories and the scan lockup latch are not counted. The flip-flops below run on the ungated clock of their
+Release 1.2 has 9,006 flip-flops. Against release 1.1 it drops 531: the in-phase, RF, envelope and valid stages
+that the Hilbert delay line and the gate unit's previous envelope make redundant, and the constant and sign-copy
+bits of the filter terms and squares. It adds one clock gate per lane for the delay line's valid, tag and
+start-of-sweep bits. On the final layout 8,765 of the 9,006 flip-flops (97.3%) are clocked through one of the 146
+clock gates (run 16). The memories and the scan lockup latch are not counted. The flip-flops below run on the ungated clock of their
 domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 
 .. list-table::
@@ -503,12 +501,24 @@ domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
      - 125
      - single bits and counters of up to eight bits, held by their own next-state logic
 
-The memories' clock pins are balanced with the lane registers. The TCG memory ends a port path through the
-breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock arrival, and no useful
-skew is planned on any memory. Every clock pin of a register, memory or clock gate sees a slew of at most 150 ps
-at the slow and at the fast corner. The ECO extracts the wires with the kit's cut resistances, as the hand-off
-views do, and gives a clock pin above 130 ps a buffer of its own beside it. The hand-off parasitics of the slow
-corner carry 12% more capacitance than that extraction.
+The clock tree is built for power from the clock gates down. Before the tree is built, each clock gate is placed
+at the centroid of its registers, and its registers are grouped eight to a leaf buffer (Liberty's fanout limit),
+split where a memory lies between them. The tree builder then builds only the trunk from the two clock ports to
+the gates and the ungated registers. After it, the buffers under each gate are sized from the registers up to the
+smallest that meets the slew aim (115 ps on the placement's wire estimate), trunk drivers over the aim are sized
+up or split at the end of a memory that their net passes, and a gate whose registers would be clocked early gets
+small buffers in front of its clock pin. A clock port whose loads lie more than 50 um from its pin drives them
+through a buffer beside the pin.
+
+Every pin of the clock tree (buffers, inverters, clock gates and the clock pins of registers and memories) sees
+a slew of at most 200 ps, and every clock pin of a register or memory at most 150 ps, at the slow and fast corners
+in both modes. The constraints of both modes hold the clock paths to 200 ps rather than 150 ps, because a clock
+gate (``sg13g2_slgcp_1``, 160 ps at 23 fF at the slow corner) would otherwise need a buffer level under it, which
+costs its enable path about 0.25 ns. The memories' clock pins are balanced with the lane registers. The TCG memory
+ends a port path through the breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock
+arrival, and no useful skew is planned on any memory. The ECO stage extracts the wires with the kit's cut
+resistances, as the hand-off views do, and gives a register or memory clock pin above 130 ps a buffer of its own
+beside it. The hand-off parasitics of the slow corner carry 12% more capacitance than that extraction.
 
 Resets
 ------
@@ -618,11 +628,12 @@ host's wait for each fetch answer.
 Floorplan
 ---------
 
-The die is a rectangle twice as wide as it is tall. Its area follows from the synthesized netlist: the standard
-cells, with every flip-flop counted at the area of its scan twin, and the six SRAMs fill 54% of the core. The
-floorplan script computes this from the netlist and the LEF sizes, so the outline was fixed at the first
-synthesis, whose 9,356 flip-flops gave 53.87%. The frozen RTL registers the bridge's read word once more (64
-flip-flops), which the table includes.
+The die is a rectangle twice as wide as it is tall. It was sized at RTL freeze so that the standard cells, with
+every flip-flop counted at the area of its scan twin, and the six SRAMs fill 54% of the core, and it has been
+frozen since. The die and core are inputs of the floorplan (``DIE_AREA`` and ``CORE_AREA``), the start script
+reports the utilization that a netlist gives in them, and the floorplan check holds both exactly. A later netlist
+may start lower, never above 54.5%. The table gives the netlist of RTL freeze (release 1.0); release 1.2's
+netlist, with 9,006 flip-flops, starts at 53.09%.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +683,11 @@ the gate unit. The floorplan script sums every band from the LEF sizes and stops
 Under the gate memory the channel is 31 rows deep, because the gate memory is 72.56 um lower. Each memory is
 lifted at least 2.5 um off the row below it, so that the Metal1 rail keeps its spacing to the memory's obstruction
 and the N-well of a cell in that row stays 1.8 um from the memory's own N-well. The capture
-registers of each memory are placed in its channel, and the hold cells of the memory inputs go there too.
+registers of each TCG memory are placed in its channel, and the hold cells of the memory inputs go there too. Each
+read bit of a gate memory loads five capture registers (four staging registers and the ring's read register).
+Held at the pin, their five outputs all crossed the tile rows under the memory's west end on their way to the gate
+unit, so from release 1.2 the placer moves them to their loads, and one wire per bit runs there. Their read paths
+keep their slack at sign-off (run 16).
 
 The memories block Metal1 to Metal4, so a net between the channel under a memory and the logic above it must
 pass round one of the memory's ends. Each memory therefore keeps a channel free of cells between its outer end and
@@ -683,7 +698,14 @@ bridge, and 50 um carries about 150 tracks on Metal2 and Metal4. The rows in the
 that no rail or via stack of the grid takes tracks there. The edge pins stay 20 um below the memories. Each memory
 is raised by another 0.3 to 4.3 um, so that its south edge lies one Metal3 track (0.42 um) above a line of the
 7.2 um tiles of global routing. On a line or just below one, the memory's obstruction takes the top tracks from
-the whole row of tiles under it, where the capture registers' outputs run west. Bit
+the whole row of tiles under it, where the capture registers' outputs run west. The west edge of each gate memory
+lies on a tile line too, since a column of tiles split by the edge kept only a few tracks up beside the memory.
+Cells are kept out of the top 36 um of the channel from 100.8 um west to 50.4 um east of that corner, and the
+rail via stacks are left out of a window 57.6 um either side of it, from 43.2 um below the memory to 7.2 um above
+it. Each stack takes four tracks of Metal2 to Metal5 from every tile edge that it lies on, and the routes that
+turn round the corner filled what was left. The rails there stay fed from the stacks on either side. With these,
+global routing ends with no edge over the reserve and at least one track to spare on every edge at the gate
+memories' west ends (``make check-global-route``, run 16). Bit
 ``b`` of a ``W``-bit pipeline register is placed in slice ``floor(16 b / W)``, LSB to the south, with the stages
 running west to east.
 
@@ -699,6 +721,33 @@ Power
 Metal1 rails follow the rows. TopMetal1 straps, 6 um wide at a pitch of 37.8 um, run north to south over the
 whole core and are the block's supply pins. Over every SRAM, Metal5 straps 4 um wide at a pitch of 40 um cross
 the memory's Metal4 supply pins and join TopMetal1. No TopMetal2 is drawn, because that layer belongs to the chip.
+
+The workload run of the testbench draws the power below at the typical corner, as the sign-off measures it on
+the extracted layout. Release 1.2 has a goal of 21.3 mW, 5% below release 1.1. Most of the registers' power comes
+from the flip-flops that are clocked on every cycle of a sweep (the delay line, the filter and envelope stages,
+the TCG and the output), because a clocked flip-flop draws about 43 fJ per edge even where its data holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - clock tree (buffers and clock gates)
+     - 5.71
+     - 4.33
+   * - registers
+     - 12.33
+     - 10.27
+   * - logic
+     - 3.64
+     - 3.34
+   * - memories
+     - 0.79
+     - 0.79
+   * - total
+     - 22.46
+     - 18.71
 
 Almost all of the static drop lies along the Metal1 rails between two straps, and it grows with the square of
 the strap pitch. At an estimated 124 mW (slow corner, input activity 0.2, clock tree not included) a pitch of

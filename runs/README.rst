@@ -152,3 +152,21 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 1,024,472 cells, 22.41 mW
      - run-14-fold.rst
+   * - 15
+     - registers out of the every-cycle set, release 1.0's layout scripts; power, slack and clocks checks
+     - +0.132
+     - 0
+     - +0.093
+     - 3 edges 1 track over the reserve
+     - not run
+     - 37,014 cells after synthesis, 19.81 mW
+     - run-15-registers.rst
+   * - 16
+     - clock tree for power and routing margin at the memories' corners, full sign-off
+     - +0.343
+     - 0
+     - +0.100
+     - none over the reserve, west ends 2, 1 and 4 tracks
+     - 0
+     - 18.71 mW
+     - run-16-clock-tree-routing.rst

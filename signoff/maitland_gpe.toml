@@ -146,6 +146,7 @@ name = "global_route_over_capacity"
 build = "cp tools/excerpts/global_route_run07.log build/flow/logs/ihp-sg13g2/maitland_gpe/base/5_1_grt.log"
 command = "make check-global-route"
 says = "GLOBAL-ROUTE FAIL 1 gcell edges over capacity"
+needs = ["build/flow/reports/ihp-sg13g2/maitland_gpe/base/global_route_segments.txt", "build/flow/reports/ihp-sg13g2/maitland_gpe/base/global_route_geometry.txt"]
 
 [[fault]]
 name = "global_route_west_end_full"

@@ -3,11 +3,14 @@
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
 
-# Remove the ten highest rows
-set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
-foreach entry [lrange $rows 0 9] {
-  puts "  removing [[lindex $entry 1] getName]"
-  odb::dbRow_destroy [lindex $entry 1]
+# Remove every row piece at the ten highest row positions
+set heights [lsort -integer -decreasing -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+set highest [lrange $heights 0 9]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] in $highest} {
+    puts "  removing [$row getName]"
+    odb::dbRow_destroy $row
+  }
 }
 
 write_db $::env(FAULT_ODB)
