@@ -121,6 +121,13 @@ says = "pin cmp_valid[0] is not on the east edge"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"]
 
 [[fault]]
+name = "die_grown_by_a_row"
+build = "python3 tests/faults/grow_die.py build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"
+command = "make check-floorplan RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base REPORTS=build/flow/reports/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"
+says = "not the frozen"
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.def"]
+
+[[fault]]
 name = "mirrored_memory"
 build = "make -f tests/faults/faults.mk mirrored-memory"
 command = "make check-flow RESULTS=build/flow/results/ihp-sg13g2/maitland_gpe/base -o build/flow/results/ihp-sg13g2/maitland_gpe/base/3_3_place_gp.odb"
