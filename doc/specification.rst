@@ -474,8 +474,8 @@ Release 1.2 has 9,006 flip-flops. Against release 1.1 it drops 531: the in-phase
 that the Hilbert delay line and the gate unit's previous envelope make redundant, and the constant and sign-copy
 bits of the filter terms and squares. It adds one clock gate per lane for the delay line's valid, tag and
 start-of-sweep bits. On the final layout 8,765 of the 9,006 flip-flops (97.3%) are clocked through one of the 146
-clock gates (run 16). The memories and the scan lockup latch are not counted. The flip-flops below run on the ungated clock of their
-domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
+clock gates (run 16). The memories and the scan lockup latch are not counted. The flip-flops below run on the
+ungated clock of their domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 
 .. list-table::
    :header-rows: 1

@@ -170,3 +170,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 18.71 mW
      - run-16-clock-tree-routing.rst
+   * - 17
+     - full sign-off and release run of release 1.2 from a clean checkout of ``0622258``, release run at ``ab254f5``
+     - +0.343
+     - 0
+     - +0.100
+     - none over the reserve, west ends 2, 1 and 4 tracks
+     - 0
+     - 964,807 cells, 18.71 mW
+     - run-17-release-1.2.rst

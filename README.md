@@ -11,16 +11,19 @@ hardened flat as `maitland_gpe` on IHP SG13G2 at 120 MHz, with six SRAMs.
 
 ## Releases
 
-**Release 1.2 candidate (HEAD).** Release 1.2 is a new implementation of release 1.1's function that draws
-18.71 mW on the workload, 17% below release 1.1 and under the goal of 21.3 mW. In the working checkout its
-`make own-checks` passed, and `signoff run signoff/maitland_gpe.toml --record` passed every check but `faults`,
-where three planted faults failed on their own set-up; mended, they passed in a run of `faults` alone (run 16).
-**Release 1.1 (commit `228252c`) stays the signed-off release** until a clean checkout of release 1.2 passes
-`make signoff` and the release run.
+**Release 1.2 is commit `ab254f5`.** It is a new implementation of release 1.1's function that draws 18.71 mW on
+the workload, 17% below release 1.1 and under the goal of 21.3 mW. A clean checkout of `0622258` with the locked limits
+beside it and `HOME` set ran `make signoff` in 46 minutes: every own check passed and the sign-off ended in
+SIGNOFF PASS (32 passed, with `lock`, `rebuilt`, `goals`, `faults` and `record` judged). Its first release run
+failed on the two memory faults, whose patches no longer applied to release 1.1's testbench. The clone was
+fast-forwarded to `ab254f5`, which mends those patches and changes nothing that the build reads, and
+`signoff run signoff/maitland_gpe.toml --release` on the same build ended in SIGNOFF PASS with 22 of 22 faults
+(run 17). The final DEF is byte-identical to that of run 16 in the working checkout. Later commits change
+documents only.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.2 candidate | HEAD | release 1.1's function with 531 flip-flops fewer, a clock tree built for power and routing margin at the gate memories | every check passed in the working checkout (run 16) |
+| 1.2 | `ab254f5` | release 1.1's function with 531 flip-flops fewer, a clock tree built for power and routing margin at the gate memories | SIGNOFF PASS, release run passed (run 17) |
 | 1.1 | `228252c` | first-peak mode, as a functional ECO on release 1.0's routed layout | SIGNOFF PASS, release run passed (run 13) |
 | 1.0 | `e9ae2d6` | the first release | SIGNOFF PASS, release run passed (run 10) |
 
@@ -43,8 +46,9 @@ each measured on a full layout before the next (runs 15 and 16):
 | clock tree for power, routing margin (run 16) | 18.71 | 4.33, 10.27, 3.34, 0.79 | +0.343, +0.100 | +0.300 |
 
 The analysis that chose the steps is in `runs/power-1.1/` and run 15's record: 3,097 flip-flops were clocked
-on every cycle of a sweep, and 531 of them, the in-phase, RF, envelope and valid stages beside the Hilbert delay
-line, held values that the delay line's taps already hold. The RTL now takes those from the taps. A lockstep
+on every cycle of a sweep. The in-phase, RF, envelope and valid stages beside the Hilbert delay line held values
+that the delay line's taps already hold, and the RTL now takes those from the taps; with the constant and
+sign-copy bits of the filter terms and squares, 531 flip-flops left. A lockstep
 simulation against release 1.1's RTL, taken from commit `228252c`, compares every output port on every cycle
 (`make check-lockstep`). The clock gates now sit at their registers with leaves sized by load and every clock
 pin within 200 ps, and global routing keeps at least one track at the gate memories' west ends.
@@ -52,10 +56,10 @@ pin within 200 ps, and global routing keeps at least one track at the gate memor
 ## Targets
 
 Timing figures are from the sign-off command on the extracted layout, with 5% OCV and the specification's
-uncertainty; power and drop are at its typical corner. The release 1.2 column holds the figures of run 16, the
-working checkout at commit `e5a713e`.
+uncertainty; power and drop are at its typical corner. The release 1.2 column holds the figures of run 17 on
+commit `0622258`, which equal those of run 16 in the working checkout.
 
-| Target | Specification | Release 1.2 candidate (run 16) | Release 1.1 (run 13) | Status of the candidate |
+| Target | Specification | Release 1.2 (run 17) | Release 1.1 (run 13) | Status |
 |---|---|---|---|---|
 | Throughput | 360 Msample/s | 360.01 Msample/s | 360.01 Msample/s | met |
 | Latency, envelope and flags | at most 18 cycles, equal in all lanes | 16 cycles in every lane | 16 cycles in every lane | met |
@@ -80,18 +84,17 @@ pin, lockstep and utilization figures.
 
 ## Status
 
-Closed for the release 1.2 candidate: the fold of release 1.1's function into the sources with release 1.1's
+Closed for release 1.2: the fold of release 1.1's function into the sources with release 1.1's
 testbench; the frozen die and core as inputs of the floorplan; the power analysis by clock gate, group and unit;
 531 flip-flops out of the every-cycle set and one new enable, each checked by the lockstep simulation against
 release 1.1's RTL; the clock tree built for power with every tree pin within 200 ps, checked at both corners in
 both modes; at least one track of global routing margin at the gate memories' west ends, checked from the
 router's segments; the chain rule on the routed layout; the pins equal to release 1.1's abstract; the review of
-the plan (rows P1 to P5 of the design review); and every check of the sign-off in the working checkout (run 16). Every new
-check was seen to fail on a planted fault.
+the plan (rows P1 to P5 of the design review); the views of release 1.2; and the sign-off and release run from a
+clean checkout (run 17). Every new check was seen to fail on a planted fault.
 
 Open:
 
-- Release 1.2 is not yet signed off from a clean checkout, and its release run has not run.
 - The die outside the gate memories' west ends has no track to spare at some edges (26 edges within one track,
   the tightest at the lane 0 TCG memory's south-west corner), though none is over. Via windows at the other
   memory corners moved the tightest edge from corner to corner and cut rail pieces off east of the gate memories
