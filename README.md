@@ -91,7 +91,8 @@ release 1.1's RTL; the clock tree built for power with every tree pin within 200
 both modes; at least one track of global routing margin at the gate memories' west ends, checked from the
 router's segments; the chain rule on the routed layout; the pins equal to release 1.1's abstract; the review of
 the plan (rows P1 to P5 of the design review); the views of release 1.2; and the sign-off and release run from a
-clean checkout (run 17). Every new check was seen to fail on a planted fault.
+clean checkout (run 17); CI on a clean clone of `0622258` (7 min 20 s). Every new check was seen to fail on a
+planted fault.
 
 Open:
 
