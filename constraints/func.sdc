@@ -1,7 +1,7 @@
 # Maitland-GPE functional mode
 
 # Clocks
-set core_period 8.333
+set core_period 7.692
 set ring_period 40.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

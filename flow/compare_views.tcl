@@ -3,7 +3,7 @@
 set compare_dir $::env(COMPARE_DIR)
 set side $::env(COMPARE_SIDE)
 set corners {slow fast}
-set clock_periods {clk_core 8.333 ring_clk 40.0}
+set clock_periods {clk_core 7.692 ring_clk 40.0}
 file mkdir $compare_dir
 
 # Port paths, each with the clock of its port

@@ -28,7 +28,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN = $(LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
 .PHONY: floorplan place cts grt route ci-place picture slice-figure timing timing-cts timing-grt \
-	timing-detail-route timing-final worst-paths routed-picture routed-slice-figure eco spef views compare-views \
+	timing-detail-route timing-final worst-paths group-slack group-slack-place group-slack-cts group-slack-final routed-picture routed-slice-figure eco spef views compare-views \
 	update-views pin-table check-floorplan check-flow check-chains-final power-table
 
 floorplan: $(RESULTS)/2_floorplan.def
@@ -219,6 +219,21 @@ pin-table: $(FINAL)/6_final.def $(PROJECT_DIR)/flow/pin_table.py
 worst-paths: $(HANDOFF)/maitland_gpe_slow.spef
 	$(call FINAL_RUN,worst_paths.tcl,worst_paths,WORST_SPEF=$< WORST_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 		WORST_REPORT=$(FINAL)/worst_paths.txt CORNERS=slow)
+
+# Worst setup slack by path group at the slow corner: at placement, after the
+# tree and on the final layout with the slow parasitics of the hand-off views
+GROUP_SLACK = $(call RUN,group_slack.tcl,group_slack_$(1),GROUP_ODB=$(2) CORNERS=slow \
+	GROUP_SDC=$(PROJECT_DIR)/constraints/func.sdc GROUP_REPORT=$(REPORTS)/group_slack_$(1).txt GROUP_DETAIL=1 $(3))
+group-slack-place: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/group_slack.tcl
+	$(call GROUP_SLACK,place,$<)
+
+group-slack-cts: $(RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/group_slack.tcl
+	$(call GROUP_SLACK,cts,$<)
+
+group-slack-final: $(HANDOFF)/maitland_gpe_slow.spef $(PROJECT_DIR)/flow/group_slack.tcl
+	$(call GROUP_SLACK,final,$(FINAL)/6_final.odb,GROUP_SPEF=$<)
+
+group-slack: group-slack-place group-slack-cts group-slack-final
 
 # Power by clock gate, group and unit from the last sign-off run, with the
 # share of workload cycles in which each clock gate is open

@@ -16,13 +16,13 @@ top_supply_layer = "TopMetal1"
 
 # Crossings between clk_core and ring_clk are bounded to one clk_core period
 [timing]
-max_delay_ns = 8.333
+max_delay_ns = 7.692
 
-# Clocks by mode
+# Clocks by mode; clk_core at 130 MHz from release 1.3
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 8.333
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -77,10 +77,10 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Three samples per cycle at 120 MHz, from the workload run
+# Three samples per cycle at 130 MHz, from the workload run
 [[goal]]
 figure = "bench_throughput_msps"
-min = 360.0
+min = 390.0
 
 # Envelope and gate flags within 18 cycles of the sample
 [[goal]]
@@ -92,7 +92,7 @@ max = 18
 figure = "die_area_um2"
 max = 2640954
 
-# Release 1.2: workload power 5% below release 1.1's 22.46 mW
+# Workload power 5% below release 1.1's 22.46 mW, at 130 MHz from release 1.3
 [[goal]]
 figure = "power_mw"
 max = 21.3

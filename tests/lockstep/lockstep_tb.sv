@@ -6,7 +6,7 @@ module lockstep_tb;
 
   localparam int LANES = 3;
   localparam logic [7:0] STATION = 8'h21;
-  localparam int CORE_PERIOD_PS = 8333;
+  localparam int CORE_PERIOD_PS = 7692;
   localparam int CORE_HIGH_PS = 4166;
   localparam int RING_PERIOD_PS = 40000;
   localparam int MIN_RESET_PS = 120000;

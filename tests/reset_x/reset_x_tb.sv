@@ -5,7 +5,7 @@
 module reset_x_tb;
 
   localparam int  LANES = 3;
-  localparam real CORE_PERIOD_NS = 8.333;
+  localparam real CORE_PERIOD_NS = 7.692;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_NS = 120.0;
   localparam int  IDLE_RING_CYCLES = 64;
