@@ -87,7 +87,8 @@ A sample accepted at rising edge ``t`` of ``clk_core``, where ``bf_valid`` and `
 high, appears on that lane's ``cmp_env``, ``cmp_rf`` and ``cmp_gate``, together with ``cmp_valid`` and
 ``cmp_sos``, after edge ``t + 16`` (*Maitland-GPE specification*, section *Pipeline and latency*). The lane
 pipeline advances on every cycle, so the count does not depend on the data, the law, the gate setup, ring
-traffic or ``cmp_rec_ready``. The compressor aligns gate marks by this count.
+traffic or ``cmp_rec_ready``. The compressor aligns gate marks by this count. In time the 16 cycles are
+123.1 ns at 130 MHz (release 1.3) and 133.3 ns at 120 MHz (release 1.2).
 
 The testbench run ``test=workload`` streams 6,144 samples into every lane, checks every output sample against
 the reference model at this latency, and measures the latency at every start of sweep. It measured 16 cycles in
@@ -112,7 +113,7 @@ early and late.
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - 8.333 ns (120 MHz)
+     - 7.692 ns (130 MHz) in release 1.3, 8.333 ns (120 MHz) in release 1.2
      - 40 ns (25 MHz)
      - 0.25 ns
      - 0.05 ns
@@ -123,8 +124,9 @@ early and late.
      - 0.05 ns
 
 In functional mode every path between the two clocks passes a crossing FIFO or a two-flop synchronizer and is
-bounded to one ``clk_core`` period, so you need not relate the clocks to each other in the chip. In shift mode
-the block times them as one synchronous pair, so you must drive both from one source.
+bounded to one ``clk_core`` period (7.692 ns in release 1.3, 8.333 ns in release 1.2), so you need not relate
+the clocks to each other in the chip. In shift mode the block times them as one synchronous pair, so you must
+drive both from one source.
 
 The budgets below are the time that the chip may use outside the block, before an input pin or after an output
 pin. Each counts from the mean clock arrival at the block's registers, not from the clock port. Hold is timed
@@ -163,11 +165,11 @@ with zero delay outside, so any outside delay of 0 ns or more meets it.
      - 16 ns
    * - ``core_rst_n``, ``ring_rst_n``
      - ``clk_core``
-     - 3.333 ns (40%)
+     - 3.077 ns (40%), 3.333 ns in release 1.2
      -
    * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``
      - ``clk_core``
-     - 3.333 ns (40%)
+     - 3.077 ns (40%), 3.333 ns in release 1.2
      -
    * - ``scan_in[7]``
      - ``ring_clk``
@@ -176,11 +178,13 @@ with zero delay outside, so any outside delay of 0 ns or more meets it.
    * - ``scan_out[7:0]``
      - ``clk_core``
      -
-     - 3.333 ns (40%)
+     - 3.077 ns (40%), 3.333 ns in release 1.2
 
-Both resets take their budget from ``clk_core``, because each also clears the crossing logic on the ``clk_core``
-side. In shift mode every port has 16 ns (40% of 40 ns) each way, on ``ring_clk`` for the ring ports and
-``scan_in[7]`` and on ``clk_core`` for all others.
+The data ports keep the same budgets in both releases, because they are the neighbouring blocks' clock-to-output
+and wire delays, which do not shrink with this block's clock. The resets and the test ports in functional mode
+get 40% of the ``clk_core`` period. Both resets take their budget from ``clk_core``, because each also clears the
+crossing logic on the ``clk_core`` side. In shift mode every port has 16 ns (40% of 40 ns) each way, on
+``ring_clk`` for the ring ports and ``scan_in[7]`` and on ``clk_core`` for all others.
 
 Every port, the clock ports included, is timed with an ``sg13g2_buf_4`` driving it and a load of 20 fF. Drive
 each input with a cell at least that strong and keep each output's load within 20 fF, which leaves room for only
@@ -329,7 +333,7 @@ high. ``test_mode`` high bypasses the reset synchronizers, so that the tester dr
    * - functional
      - 0
      - 0
-     - ``clk_core`` 120 MHz, ``ring_clk`` 25 MHz
+     - ``clk_core`` 130 MHz (release 1.3) or 120 MHz (release 1.2), ``ring_clk`` 25 MHz
    * - shift
      - 1
      - 1
@@ -393,9 +397,9 @@ scan shift simulation of the routed netlist passed a 0011 pattern, a walking one
 eight chains with no mismatch (run 09).
 
 A capture pulse runs the functional paths at the shift rate. Within each clock they are covered by the
-functional mode, whose setup is timed at 120 MHz and whose hold does not depend on the rate. Between the two
-clocks the functional mode has no hold check, so in a capture pulse those paths rely on the hold repair of the
-layout flow, which timed both clocks as one synchronous pair. Sign-off does not time a capture mode.
+functional mode, whose setup is timed at the functional clock and whose hold does not depend on the rate.
+Between the two clocks the functional mode has no hold check, so in a capture pulse those paths rely on the hold
+repair of the layout flow, which timed both clocks as one synchronous pair. Sign-off does not time a capture mode.
 
 The memories have no bypass. Each wrapper holds ``A_MEN`` low while ``scan_en`` is high, and the memory's read
 data (``A_DOUT``) goes straight to its capture registers. In a capture pulse ``A_DOUT`` still holds the last word
@@ -629,3 +633,17 @@ cycles (45.0 us at 25 MHz). Chain 7 still starts with every ``ring_clk`` flip-fl
 The workload's power is 18.71 mW against 22.46 mW in release 1.1 (run 16). The output ports ``cmp_rf`` and
 ``cmp_valid`` are now driven from the Hilbert delay line's last taps, which sit further from the east edge than
 the output registers of release 1.1, and meet the compressor budget of 3.8 ns in the sign-off.
+
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2 with ``clk_core`` at 130 MHz (7.692 ns) in functional mode, so the
+three lanes take 390 Msample/s. The latency stays at 16 cycles in every lane, and the ports, the pin order and
+positions, the outline, the record format, the ring map and the gate word layout are those of release 1.2, so the
+compressor aligns gate marks by the same count as before. The ring clock, shift mode, the clock uncertainties and
+the budgets of the data ports are unchanged. The budgets that follow the ``clk_core`` period and the crossing
+bound are given under *Timing at the ports*.
+
+The sample rate of each lane follows ``clk_core``, so the figures of the first-peak gap and of the filter's gain
+by carrier frequency differ between the releases. *Maitland-GPE specification*, section *Choosing the gap*, gives
+them for 130 and 120 Msample/s. Release 1.2 stays the 120 MHz part, at commit ``ab254f5``.

@@ -125,7 +125,7 @@ Ports
      - in
      -
      - north
-     - core clock, 120 MHz
+     - core clock, 130 MHz in release 1.3 and 120 MHz in release 1.2
    * - ``core_rst_n``
      - 1
      - in

@@ -8,16 +8,18 @@ by parabolic interpolation. Envelope, TCG-scaled RF and per-sample gate flags le
 together with one 64-bit record per gate and sweep. Configuration and status use an 8-bit register ring on its
 own clock.
 
-The block is hardened flat as ``maitland_gpe`` on IHP SG13G2 and is closed at 120 MHz at the slow corner
-(1.08 V, 125 C). The ports, registers, frames and records are tabulated in *Maitland-GPE interface*. This page
+The block is hardened flat as ``maitland_gpe`` on IHP SG13G2 and is timed at the slow corner (1.08 V, 125 C).
+Release 1.3 runs ``clk_core`` at 130 MHz, and release 1.2 is the 120 MHz part. Both have the same function, ports
+and latency. The ports, registers, frames and records are tabulated in *Maitland-GPE interface*. This page
 gives the function, the pipeline, the clocks and resets, and the floorplan.
 
 Lanes
 -----
 
 There is one lane per focal law. ``NUM_LANES`` is 3, so the block contains three lanes, a shared result packer
-and a shared ring station. Each lane accepts one sample in every ``clk_core`` cycle, so three lanes take
-360 Msample/s.
+and a shared ring station. Each lane accepts one sample in every ``clk_core`` cycle, so the sample rate of a
+lane equals the ``clk_core`` frequency. Three lanes take 390 Msample/s at 130 MHz (release 1.3) and 360 Msample/s
+at 120 MHz (release 1.2).
 
 Each lane owns two SRAM macros.
 
@@ -51,6 +53,7 @@ high and ``bf_sos`` low. The sweep ends at the first cycle in which one of these
 
 A sample with ``bf_valid`` high and ``bf_sos`` low that arrives outside a sweep of an enabled lane, the
 65,537th sample among them, is dropped and sets the lane's ``ORPHAN`` status bit. The samples of a sweep are numbered from 0, and the sample index has 16 bits.
+The longest sweep, 65,536 samples, lasts 504.1 us at 130 Msample/s and 546.1 us at 120 Msample/s.
 
 A lane counts its sweeps in an 8-bit sweep count, which wraps. The count is cleared when the lane is enabled,
 and the first sweep after that has count 1. Lanes that are enabled by one write of ``LANE_ENABLE`` therefore
@@ -119,8 +122,9 @@ Hilbert filter
 --------------
 
 Each lane filters the TCG output ``y`` with a fixed 15-tap antisymmetric FIR. The coefficients are an
-equiripple (Parks-McClellan) Hilbert design with 15 taps and a pass band from 0.06 to 0.44 of the sample rate.
-They are quantized to Q0.15 and only the odd offsets are nonzero.
+equiripple (Parks-McClellan) Hilbert design with 15 taps and a pass band from 0.06 to 0.44 of the sample rate,
+which is 7.8 to 57.2 MHz at 130 Msample/s and 7.2 to 52.8 MHz at 120 Msample/s. They are quantized to Q0.15 and
+only the odd offsets are nonzero.
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +264,51 @@ Choosing the gap
 ^^^^^^^^^^^^^^^^
 
 Below the filter's pass band the quadrature part is smaller than the in-phase part. For a carrier at frequency
-``f`` the filter's gain is ``g(f) = 2 sum over k of c_k sin(2 pi k f / f_s)``, with ``f_s`` the sample rate of
-120 MHz. An echo of amplitude ``A`` then has the envelope ``A^2 (cos^2 phi + g^2 sin^2 phi)``, which ripples at
-twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f)`` samples.
+``f`` the filter's gain is ``g(f) = 2 sum over k of c_k sin(2 pi k f / f_s)``, with ``f_s`` the sample rate. An
+echo of amplitude ``A`` then has the envelope ``A^2 (cos^2 phi + g^2 sin^2 phi)``, which ripples at twice the
+carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f)`` samples. Gain and period depend on the
+sample rate, so the choice of gap for a given carrier differs between the two speed grades.
 
-.. list-table::
+.. list-table:: At 130 Msample/s (release 1.3)
+   :header-rows: 1
+
+   * - Carrier
+     - ``g``
+     - Envelope minimum of the crest
+     - Ripple period (samples)
+     - Smallest ``gap`` that bridges it
+   * - 7.8 MHz and above
+     - 0.97 to 1.03
+     - 94.5% or more
+     - 8.3 or fewer
+     - 0 (1 sample), while the threshold lies below 94.5% of the crest
+   * - 7.2 MHz
+     - 0.94
+     - 88.8%
+     - 9.0
+     - 0 (1 sample), while the threshold lies below 88.8% of the crest, else 1 (16 samples)
+   * - 5 MHz
+     - 0.76
+     - 58%
+     - 13
+     - 1 (16 samples)
+   * - 3.75 MHz
+     - 0.61
+     - 37%
+     - 17.3
+     - 2 (32 samples)
+   * - 2.25 MHz
+     - 0.39
+     - 15%
+     - 28.9
+     - 2 (32 samples)
+   * - 1 MHz
+     - 0.18
+     - 3%
+     - 65
+     - 3 (64 samples), while the threshold lies at or below 99% of the crest
+
+.. list-table:: At 120 Msample/s (release 1.2)
    :header-rows: 1
 
    * - Carrier
@@ -288,7 +332,7 @@ twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f
      - 16
      - 1 (16 samples)
    * - 2.25 MHz
-     - 0.41
+     - 0.42
      - 17%
      - 26.7
      - 2 (32 samples)
@@ -300,9 +344,20 @@ twice the carrier between ``A^2`` and ``g^2 A^2``, with a period of ``f_s / (2 f
 
 Within one echo the envelope reaches its crest once in every ripple period, so no stretch of low samples is as
 long as the period, and a gap of at least the period keeps an echo in one run. ``G`` must therefore be at least
-``f_s / (2 f)``: 16 serves carriers of 3.75 MHz and above, 32 of 1.875 MHz and above and 64 of 0.94 MHz and
-above. A longer gap also joins a second echo that follows within ``G`` samples of the
-first one's last high sample. To separate two echoes, choose the smallest gap that bridges the ripple.
+``f_s / (2 f)``. At 130 Msample/s a gap of 16 serves carriers of 4.07 MHz and above, 32 of 2.04 MHz and above and
+64 of 1.02 MHz and above. At 120 Msample/s the same gaps serve 3.75, 1.875 and 0.94 MHz and above.
+
+Note that a 3.75 MHz echo needs gap 2 at 130 Msample/s. Its ripple period of 17.3 samples exceeds 16, and with
+the threshold near the crest (99% in the self-test below) gap 1 ends the run inside the echo. A 1 MHz echo at
+130 Msample/s ripples every 65 samples, one more than the longest gap. Gap 3 still keeps it in one run while the
+threshold lies at or below 99% of the crest, because at least four samples of every ripple period then reach the
+threshold. A 7.2 MHz carrier lies below the pass band at 130 Msample/s, so its envelope dips to 88.8% of the
+crest.
+
+A longer gap also joins a second echo that follows within ``G`` samples of the first one's last high sample. To
+separate two echoes, choose the smallest gap that bridges the ripple. The reference model's self-test (``make
+model-test``) checks every row of both tables on the model's envelope, with bursts of eight carrier cycles at four
+phases and thresholds from 30% to 99% of the crest.
 
 Empty and cut windows
 ~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +382,8 @@ The denominator ``E(p-1) - 2 E(p) + E(p+1)`` is then negative, and the offset
 ``d = (E(p-1) - E(p+1)) / (2 (E(p-1) - 2 E(p) + E(p+1)))``
 
 lies within one half sample. The time of flight is ``max(0, floor(64 (p + d)))``, with 16 integer and 6
-fraction bits, and ``INTERP`` is set. Otherwise it is ``64 p`` and ``INTERP`` is 0.
+fraction bits, and ``INTERP`` is set. Otherwise it is ``64 p`` and ``INTERP`` is 0. The time of flight counts
+samples, so its LSB is 1/64 of a ``clk_core`` period, 120.2 ps at 130 MHz and 130.2 ps at 120 MHz.
 
 For example, with ``p = 100`` and envelopes 900, 1000 and 800, ``d = -1/6`` and the time of flight is 6389
 (99 + 53/64).
@@ -457,7 +513,7 @@ Clocks
      - Frequency
      - Source
    * - ``clk_core``
-     - 120 MHz (8.333 ns)
+     - 130 MHz (7.692 ns) in release 1.3, 120 MHz (8.333 ns) in release 1.2
      - port at the middle of the north edge
    * - ``ring_clk``
      - 25 MHz (40 ns)
@@ -468,7 +524,8 @@ test enable is ``scan_en``. The lane pipeline runs while its lane is enabled or 
 valid, tag and start-of-sweep bits of the Hilbert delay line are clocked only in the cycles in which they change.
 Configuration, gate state and record slots are gated by their load enables. Every gate is also open while its group is in reset, so
 that each register sees clock edges during reset even where the reset was already low at power-up. Every path between the clocks goes through a request
-or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period.
+or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period (7.692 ns in release 1.3,
+8.333 ns in release 1.2).
 
 Release 1.2 has 9,006 flip-flops. Against release 1.1 it drops 531: the in-phase, RF, envelope and valid stages
 that the Hilbert delay line and the gate unit's previous envelope make redundant, and the constant and sign-copy
@@ -571,7 +628,7 @@ its ``clk_core`` flip-flops. No chain ends on the first stage of a synchronizer.
    * - ``func``
      - 0
      - 0
-     - ``clk_core`` 120 MHz, ``ring_clk`` 25 MHz
+     - ``clk_core`` 130 MHz (release 1.3) or 120 MHz (release 1.2), ``ring_clk`` 25 MHz
    * - ``shift``
      - 1
      - 1
@@ -723,9 +780,9 @@ whole core and are the block's supply pins. Over every SRAM, Metal5 straps 4 um 
 the memory's Metal4 supply pins and join TopMetal1. No TopMetal2 is drawn, because that layer belongs to the chip.
 
 The workload run of the testbench draws the power below at the typical corner, as the sign-off measures it on
-the extracted layout. Release 1.2 has a goal of 21.3 mW, 5% below release 1.1. Most of the registers' power comes
-from the flip-flops that are clocked on every cycle of a sweep (the delay line, the filter and envelope stages,
-the TCG and the output), because a clocked flip-flop draws about 43 fJ per edge even where its data holds.
+the extracted layout. Release 1.2 has a goal of 21.3 mW, 5% below release 1.1, and release 1.3 keeps that goal at
+130 MHz. Most of the registers' power comes from the flip-flops that are clocked on every cycle of a sweep (the
+delay line, the filter and envelope stages, the TCG and the output), because a clocked flip-flop draws about 43 fJ per edge even where its data holds.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,7 @@ BAND = (0.06, 0.44)
 FRACTION_BITS = 15
 SPECIFIED = {1: 20491, 3: 5902, 5: 2590, 7: 1240}
 LIMIT = 0.028
+SAMPLE_RATES_MHZ = (120, 130)
 
 
 def design():
@@ -47,6 +48,8 @@ def main():
     deviation, frequency = worst_deviation(coefficients)
     print(f"worst magnitude deviation {100 * deviation:.3f}% at {frequency:.4f} of the sample rate "
           f"over {BAND[0]} to {BAND[1]}")
+    for rate in SAMPLE_RATES_MHZ:
+        print(f"pass band at {rate} Msample/s: {BAND[0] * rate:.1f} to {BAND[1] * rate:.1f} MHz")
 
     # Compare with the specified table
     failed = False

@@ -262,10 +262,35 @@ def test_first_peak_ignored():
     check("earliest of equal peaks in a run", (results[1].time_of_flight, results[1].interp), (64 * 11, 0))
 
 
-def burst_envelope(mhz, phase, cycles, rise=0.0):
+# Gap table by sample rate: carrier (MHz), filter gain, envelope minimum as a share of the crest, ripple period
+# (samples) and the smallest gap that bridges the ripple
+GAP_TABLES = {
+    120: ((7.2, 0.97, 0.945, 8.3, 0),
+          (5, 0.80, 0.65, 12, 1),
+          (3.75, 0.65, 0.42, 16, 1),
+          (2.25, 0.42, 0.17, 26.7, 2),
+          (1, 0.19, 0.04, 60, 3)),
+    130: ((7.8, 0.97, 0.945, 8.3, 0),
+          (7.2, 0.94, 0.888, 9.0, 0),
+          (5, 0.76, 0.58, 13, 1),
+          (3.75, 0.61, 0.37, 17.3, 2),
+          (2.25, 0.39, 0.15, 28.9, 2),
+          (1, 0.18, 0.03, 65, 3)),
+}
+CREST = 12000 ** 2 >> 8
+THRESHOLDS = (0.3, 0.5, 0.7, 0.9, 0.99)
+PHASES = [k * math.pi / 4 for k in range(4)]
+
+
+def carrier_gain(mhz, rate):
+    """Gain of the quantized filter for a carrier, Q against I."""
+    return sum(2.0 * value / 32768 * math.sin(2 * math.pi * k * mhz / rate) for k, value in model.COEFFICIENTS.items())
+
+
+def burst_envelope(mhz, rate, phase, cycles, rise=0.0):
     """Envelope of a burst between zeros, and the window of its samples clear of the filter's edges."""
-    length = round(cycles * 120 / mhz)
-    rf = [round(12000 * (1 + rise * n / length) * math.cos(2 * math.pi * mhz * n / 120 + phase))
+    length = round(cycles * rate / mhz)
+    rf = [round(12000 * (1 + rise * n / length) * math.cos(2 * math.pi * mhz * n / rate + phase))
           for n in range(length)]
     rf = [0] * 32 + rf + [0] * 32
     quad = model.quadrature(rf)
@@ -283,43 +308,68 @@ def longest_low(env, threshold):
     return longest
 
 
+def burst_runs(mhz, rate, gaps):
+    """For each threshold, whether each gap keeps every burst in one run."""
+    kept = {fraction: [True] * len(gaps) for fraction in THRESHOLDS}
+    for phase in PHASES:
+        # Raise the amplitude 5% over the burst, so that the largest sample lies near its end and only a run that
+        # spans the burst reports the same peak as peak mode
+        env, first, end = burst_envelope(mhz, rate, phase, 8, rise=0.05)
+        for fraction in THRESHOLDS:
+            window = dict(start=first, width=end - first, threshold=round(fraction * CREST))
+            setups = [GateSetup(width=0)] + [GateSetup(first_peak=1, gap=gap, **window) for gap in gaps]
+            setups += [GateSetup(**window)]
+            results, _ = model.evaluate_gates(env, setups, False)
+            peak = (results[-1].amplitude, results[-1].time_of_flight)
+            for index in range(len(gaps)):
+                if (results[1 + index].amplitude, results[1 + index].time_of_flight) != peak:
+                    kept[fraction][index] = False
+    return kept
+
+
 def test_first_peak_gap_table():
-    crest = 12000 ** 2 >> 8
-    phases = [k * math.pi / 4 for k in range(4)]
-    fractions = (0.3, 0.5, 0.7, 0.9)
-    for mhz, gap in ((5, 1), (3.75, 1), (2.25, 2), (1, 3)):
-        length = model.GAP_SAMPLES[gap]
-        longest = 0
-        kept = []
-        split = []
-        for phase in phases:
-            env, first, end = burst_envelope(mhz, phase, 8)
-            for fraction in fractions:
-                longest = max(longest, longest_low(env[first:end], round(fraction * crest)))
+    for rate, rows in GAP_TABLES.items():
+        for mhz, gain, minimum, period, gap in rows:
+            name = f"{rate} Msample/s, {mhz} MHz"
 
-            # Raise the amplitude 5% over the burst, so that the largest sample lies near its end and only a
-            # run that spans the burst reports the same peak as peak mode
-            env, first, end = burst_envelope(mhz, phase, 8, rise=0.05)
-            for fraction in fractions:
-                window = dict(start=first, width=end - first, threshold=round(fraction * crest))
-                setups = [GateSetup(width=0), GateSetup(first_peak=1, gap=gap, **window),
-                          GateSetup(first_peak=1, gap=gap - 1, **window), GateSetup(**window)]
-                results, _ = model.evaluate_gates(env, setups, False)
-                peak = (results[3].amplitude, results[3].time_of_flight)
-                kept.append((results[1].amplitude, results[1].time_of_flight) == peak)
-                split.append((results[2].amplitude, results[2].time_of_flight) != peak)
-        check(f"{mhz} MHz: longest low stretch {longest} is under {length}", longest < length, True)
-        check(f"{mhz} MHz: gap {gap} keeps every burst in one run", kept.count(False), 0)
-        check(f"{mhz} MHz: gap {gap - 1} splits a burst", any(split), True)
+            # Compare gain, envelope minimum and ripple period with the table
+            exact = carrier_gain(mhz, rate)
+            check(f"{name}: gain {exact:.4f} is {gain:.2f}", round(exact, 2), gain)
+            ratio = 1.0
+            for phase in PHASES:
+                env, first, end = burst_envelope(mhz, rate, phase, 8)
+                ratio = min(ratio, min(env[first:end]) / max(env[first:end]))
+            square = min(exact ** 2, exact ** -2)
+            check(f"{name}: envelope minimum {ratio:.2%} (g^2 {square:.2%}) is {minimum:.1%}",
+                  abs(ratio - minimum) <= 0.005 and abs(square - minimum) <= 0.005, True)
+            ripple = rate / (2 * mhz)
+            check(f"{name}: ripple period {ripple:.2f} is {period}", round(ripple, 1), period)
 
-    # Flat top at 7.2 MHz
-    bound = 0.945
-    ratios = []
-    for phase in phases:
-        env, first, end = burst_envelope(7.2, phase, 8)
-        ratios.append(min(env[first:end]) / max(env[first:end]))
-    ratio = min(ratios)
-    check(f"7.2 MHz: envelope minimum {ratio:.2%} of the crest is at least {bound:.1%}", ratio >= bound, True)
+            # Keep a flat envelope in one run with gap 0 while the threshold lies below its minimum
+            if gap == 0:
+                check(f"{name}: minimum {minimum:.1%} lies at or below the envelope's", minimum <= min(ratio, square),
+                      True)
+                kept = burst_runs(mhz, rate, (0, 1))
+                below = [fraction for fraction in THRESHOLDS if fraction < minimum]
+                check(f"{name}: gap 0 keeps every burst below {minimum:.1%} of the crest",
+                      all(kept[fraction][0] for fraction in below), True)
+                check(f"{name}: gap 0 splits a burst above it",
+                      any(not kept[fraction][0] for fraction in THRESHOLDS if fraction >= minimum), True)
+                check(f"{name}: gap 1 keeps every burst", all(kept[fraction][1] for fraction in THRESHOLDS), True)
+                continue
+
+            # Bridge the ripple with the table's gap, and split a burst with the one below
+            length = model.GAP_SAMPLES[gap]
+            longest = 0
+            for phase in PHASES:
+                env, first, end = burst_envelope(mhz, rate, phase, 8)
+                for fraction in THRESHOLDS:
+                    longest = max(longest, longest_low(env[first:end], round(fraction * CREST)))
+            check(f"{name}: longest low stretch {longest} is under {length}", longest < length, True)
+            kept = burst_runs(mhz, rate, (gap, gap - 1))
+            check(f"{name}: gap {gap} keeps every burst in one run", all(kept[fraction][0] for fraction in THRESHOLDS),
+                  True)
+            check(f"{name}: gap {gap - 1} splits a burst", any(not kept[fraction][1] for fraction in THRESHOLDS), True)
 
 
 def test_sweep_separation():
