@@ -57,6 +57,8 @@ module gpe_lane #(
 
   logic               sweep_start;
   logic               sweep_continue;
+  logic               port_open;
+  logic               sweep_running;
   logic               in_valid;
   logic               in_sos;
   logic [1:0]         in_tag;
@@ -109,6 +111,8 @@ module gpe_lane #(
     .swap_target     (swap_target),
     .sweep_start     (sweep_start),
     .sweep_continue  (sweep_continue),
+    .port_open       (port_open),
+    .sweep_running   (sweep_running),
     .in_valid        (in_valid),
     .in_sos          (in_sos),
     .in_tag          (in_tag),
@@ -135,6 +139,10 @@ module gpe_lane #(
     .tcg_spacing     (tcg_spacing),
     .sweep_start     (sweep_start),
     .sweep_continue  (sweep_continue),
+    .port_valid      (bf_valid),
+    .port_sos        (bf_sos),
+    .port_open       (port_open),
+    .sweep_running   (sweep_running),
     .port_law        (bf_law),
     .law             (law),
     .in_valid        (in_valid),

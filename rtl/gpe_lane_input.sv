@@ -18,6 +18,8 @@ module gpe_lane_input (
 
   output logic        sweep_start,
   output logic        sweep_continue,
+  output logic        port_open,
+  output logic        sweep_running,
 
   output logic        in_valid,
   output logic        in_sos,
@@ -98,6 +100,8 @@ module gpe_lane_input (
   assign sweep_start = taken & bf_sos;
   assign sweep_continue = taken & ~bf_sos & sweep_open;
   assign sample_valid = sweep_start | sweep_continue;
+  assign port_open = ready_q & lane_enable;
+  assign sweep_running = sweep_open;
   assign orphan = taken & ~bf_sos & ~sweep_open;
 
   // IN stage registers

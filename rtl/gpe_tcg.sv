@@ -9,6 +9,10 @@ module gpe_tcg (
 
   input  logic               sweep_start,
   input  logic               sweep_continue,
+  input  logic               port_valid,
+  input  logic               port_sos,
+  input  logic               port_open,
+  input  logic               sweep_running,
   input  logic [4:0]         port_law,
   input  logic [4:0]         law,
 
@@ -84,20 +88,31 @@ module gpe_tcg (
 
   // Arbitrate the TCG memory
   // Breakpoint 0 is addressed straight from the port law, because the law is
-  // not known any earlier. Keep this path to the address mux alone.
-  assign prefetch = sweep_continue & (in_sos | boundary_q) & ~last_breakpoint;
-  assign datapath_read = sweep_start | prefetch;
+  // not known any earlier. The port's valid and start-of-sweep bits arrive
+  // late, so they select last between addresses formed without them.
+  logic       start_ready;
+  logic       prefetch_ready;
+  logic [8:0] start_address;
+  logic [8:0] continue_address;
+
+  assign start_ready = port_open;
+  assign prefetch_ready = port_open & sweep_running & (in_sos | boundary_q) & ~last_breakpoint;
+  assign start_address = start_ready ? {port_law, 4'd0} : tcg_addr;
+  assign continue_address = prefetch_ready ? {law, breakpoint_q + 4'd1} : tcg_addr;
+
+  assign prefetch = port_valid & ~port_sos & prefetch_ready;
+  assign datapath_read = port_valid & (port_sos ? start_ready : prefetch_ready);
   assign tcg_grant = tcg_req & ~datapath_read;
   assign memory_enable = datapath_read | tcg_req;
   assign memory_write = tcg_grant & tcg_write;
 
   always_comb begin
-    if (sweep_start) begin
-      memory_address = {port_law, 4'd0};
-    end else if (prefetch) begin
-      memory_address = {law, breakpoint_q + 4'd1};
-    end else begin
+    if (!port_valid) begin
       memory_address = tcg_addr;
+    end else if (port_sos) begin
+      memory_address = start_address;
+    end else begin
+      memory_address = continue_address;
     end
   end
 
