@@ -11,6 +11,12 @@ SIGNOFF_CONFIG := signoff/maitland_gpe.toml
 PYTHON ?= python3
 STAMPS := build/stamps
 
+# The functional clock period, as design.json gives it to the testbench
+CORE_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk_core'))")
+ifeq ($(CORE_PERIOD_NS),)
+$(error the clk_core period can't be read from design.json)
+endif
+
 .PHONY: test model-test cases bench ci-signoff synth equivalence early signoff FORCE
 
 # Stamp the content of a stage's inputs, so that a fresh checkout with an old

@@ -342,6 +342,49 @@ if {[llength $delay_buffers] > 0} {
   set_dont_touch $delay_buffers
 }
 
+# Clock the TCG memories early
+# The tree builder balances each TCG memory with a chain of small buffers.
+# Its beamformer address path then needs about 1 ns of hold cells at the
+# slow corner for 0.3 ns of hold at the fast one, so take the memory clock
+# off the chain where it is at least TCG_CLOCK_ADVANCE earlier. The port
+# skew check allows a memory on a port path 500 ps from the mean.
+set advance $::env(TCG_CLOCK_ADVANCE)
+estimate_parasitics -placement
+foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_512x32*"] {
+  set memory_inst [$block findInst [get_full_name $memory]]
+  set clock_pin [$memory_inst findITerm A_CLK]
+  set arrival [get_property [get_pins [get_full_name $memory]/A_CLK] arrival_max_rise]
+  set net [$clock_pin getNet]
+  set chain {}
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [$inst findITerm A]
+    lappend chain $inst
+    set net [$input getNet]
+    if {$arrival - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise] >= $advance} {
+      break
+    }
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set gain [expr {$arrival - [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]}]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  puts [format "%s clocked %.3f ns earlier, %d chain buffers removed" [get_full_name $memory] $gain [llength $chain]]
+}
+detailed_placement
+
 # Read the constraints again, so that the port budgets count from the
 # mean arrival of the built tree
 set ::clock_tree_built 1

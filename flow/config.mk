@@ -83,6 +83,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_LEAF_SLEW = 0.115
 export CLOCK_INNER_SLEW = 0.115
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
+# Clock advance of the TCG memories, in ns at the slow corner, taken from
+# the tree's balancing chain in front of each one
+export TCG_CLOCK_ADVANCE ?= 0.25
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 
 # Timing repair at both corners
@@ -113,6 +117,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ECO_HOLD_MARGIN = 0.05
 
 # Clock pins of registers, memories and clock gates are held to 150 ps at
-# the slow corner on the hand-off parasitics, which carry 12% more
-# capacitance than the ECO's extraction, so the ECO buffers any above 130 ps
-export ECO_CLOCK_SLEW = 0.13
+# the slow corner on the hand-off parasitics, which the ECO now reads too,
+# so it buffers any above 145 ps
+export ECO_CLOCK_SLEW = 0.145

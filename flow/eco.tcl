@@ -9,12 +9,21 @@ set eco_dir $::env(ECO_RESULTS)
 file mkdir $eco_dir
 
 # Extract the routed wires for the timer
+# Each corner reads its own copy with the capacitance factor of the hand-off
+# views, which extract as sign-off does. On the nominal extraction alone the
+# slow corner read up to 0.3 ns better than sign-off, so the repair left
+# paths that it saw above its margin.
+source [file join [file dirname [info script]] scale_spef.tcl]
 proc read_routed_parasitics {name} {
-  set spef [file join $::env(OBJECTS_DIR) $name.spef]
+  set nominal [file join $::env(OBJECTS_DIR) $name.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  write_spef $nominal
+  foreach {corner factor} $::env(SPEF_SCALES) {
+    set spef [file join $::env(OBJECTS_DIR) ${name}_$corner.spef]
+    scale_spef $nominal $spef $factor
+    read_spef -corner $corner $spef
+  }
 }
 
 # Report what is left to mend

@@ -105,8 +105,8 @@ $(eval $(call STAGE_TIMING,detail-route,5_route))
 # ECO variant, from which the stock steps make the final database and GDS.
 FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/eco
 FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=eco $(3))
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/cut_resistance.tcl
-	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL))
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl)
+	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(FINAL) SPEF_SCALES="$(SPEF_SCALES)")
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -157,7 +157,7 @@ SPEF_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pattern
 SPEF_SCALES := slow 1.12 fast 0.88
 HANDOFF_SPEF := $(HANDOFF)/maitland_gpe_slow.spef $(HANDOFF)/maitland_gpe_fast.spef
 
-$(HANDOFF_SPEF) &: $(FINAL)/6_final.gds $(PROJECT_DIR)/flow/spef.tcl $(PROJECT_DIR)/flow/cut_resistance.tcl
+$(HANDOFF_SPEF) &: $(FINAL)/6_final.gds $(addprefix $(PROJECT_DIR)/flow/,spef.tcl cut_resistance.tcl scale_spef.tcl)
 	$(call FINAL_RUN,spef.tcl,views_spef,SPEF_DIR=$(HANDOFF) SPEF_RULES=$(SPEF_RULES) SPEF_SCALES="$(SPEF_SCALES)")
 
 spef: $(HANDOFF_SPEF)
