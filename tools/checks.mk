@@ -99,7 +99,7 @@ check-clocks:
 # the testbench's memory_march run on the RTL
 check-memory-march:
 	@$(call SIMULATION_FILES,$(CHECKS_DIR)/march/rtl.f,$(RTL_SOURCES),tb/gpe_tb_pkg.sv tb/maitland_gpe_tb.sv,tb)
-	@$(call SIMULATE,$(CHECKS_DIR)/march/rtl.f,maitland_gpe_tb,1,$(CHECKS_DIR)/march/memory_march.log,BENCH PASS,+test=memory_march)
+	@$(call SIMULATE,$(CHECKS_DIR)/march/rtl.f,maitland_gpe_tb,1,$(CHECKS_DIR)/march/memory_march.log,BENCH PASS,+test=memory_march +period_ns=$(CORE_PERIOD_NS))
 
 # No gcell edge over the adjusted capacity after the last global route, read
 # from the table at the end of the global route step's log, and at least one

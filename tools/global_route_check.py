@@ -346,8 +346,10 @@ def margins(path, lines, start, arguments, table):
             findings.append((f"west end of lane {lane} gate memory", direction, numpy.where(region, margin,
                              numpy.iinfo(int).max), region, x_of, y_of, total, used))
 
-    # Report the smallest margin of each area and fail under its bound
+    # Report the smallest margin of each area and fail under its bound, and
+    # list the die's edges within one track
     worst = {}
+    tight_edges = {}
     for area, direction, margin, counted, x_of, y_of, total, used in findings:
         if not counted.any():
             fail(f"no gcell edge {direction} counted at the {area}")
@@ -357,10 +359,17 @@ def margins(path, lines, start, arguments, table):
         x, y = x_of[index] / geometry["units"], y_of[index] / geometry["units"]
         print(f"  {area}, edges {direction}: smallest margin {smallest} tracks ({int(used[index])} of"
               f" {int(total[index])}) at ({x:.1f}, {y:.1f}) um, {tight} edges within {MARGIN} track")
+        if area == "die":
+            tight_edges[direction] = tight
+            for row, column in zip(*numpy.nonzero((margin < MARGIN + 1) & counted)):
+                print(f"    within {MARGIN} track, edge {direction} at ({x_of[row, column] / geometry['units']:.1f},"
+                      f" {y_of[row, column] / geometry['units']:.1f}) um: margin {int(margin[row, column])}"
+                      f" ({int(used[row, column])} of {int(total[row, column])})")
         if area not in worst or smallest < worst[area][0]:
             worst[area] = (smallest, direction, x, y)
     for area, (smallest, direction, x, y) in worst.items():
         print(f"FIGURE global_route_margin {area}: {smallest}")
+    print(f"FIGURE global_route_tight_edges die: {sum(tight_edges.values())}")
     short = [f"smallest margin {value[0]} tracks at the {area} ({value[1]}, at ({value[2]:.1f}, {value[3]:.1f}) um)"
              for area, value in worst.items() if value[0] < (DIE_MARGIN if area == "die" else MARGIN)]
     return worst, short
