@@ -67,7 +67,8 @@ set group_ends [list \
   "output ports" [list -to [all_outputs]] \
   "all paths" {}]
 
-# Sum the delay of the hold cells on a path
+# Sum the delay of the hold cells on a path, with the delay cells that a
+# later repair renamed
 proc hold_cell_delay {path} {
   set total 0.0
   set previous ""
@@ -75,8 +76,8 @@ proc hold_cell_delay {path} {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     set cell [get_cells -quiet -of_objects $pin]
-    if {$previous ne "" && [llength $cell] > 0 && [string match hold* [get_name $cell]]
-        && [get_property $pin direction] eq "output"} {
+    if {$previous ne "" && [llength $cell] > 0 && [get_property $pin direction] eq "output"
+        && ([string match hold* [get_name $cell]] || [string match sg13g2_dlygate* [get_property $cell ref_name]])} {
       set total [expr {$total + $arrival - $previous}]
     }
     set previous $arrival

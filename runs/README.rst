@@ -179,3 +179,12 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 964,807 cells, 18.71 mW
      - run-17-release-1.2.rst
+   * - 18
+     - release 1.2 at 130 MHz (first landing, ``188633d``), full sign-off in the working checkout
+     - +0.095
+     - 0
+     - +0.093
+     - one Metal2 edge 1 track over
+     - 0
+     - 975,891 in cells, 19.75 mW
+     - run-18-first-landing-130mhz.rst
