@@ -209,6 +209,18 @@ command = "make check-lockstep LOCKSTEP_SCENARIOS=workload"
 says = "clocks its sideband lines on"
 
 [[fault]]
+name = "lockstep_last_word_peak"
+patch = "tests/faults/lockstep_last_word_peak.patch"
+command = "make check-lockstep LOCKSTEP_SCENARIOS=last_word"
+says = "LOCKSTEP FAIL last_word"
+
+[[fault]]
+name = "lockstep_meeting_forward"
+patch = "tests/faults/lockstep_meeting_forward.patch"
+command = "make check-lockstep LOCKSTEP_SCENARIOS=meeting"
+says = "LOCKSTEP FAIL meeting: case meeting"
+
+[[fault]]
 name = "memory_bit_stuck_at_one"
 patch = "tests/faults/memory_stuck_at.patch"
 command = "make check-memory-march"
