@@ -114,10 +114,10 @@ check-global-route:
 	@$(call LOGGED,$(PYTHON_EXE) tools/global_route_check.py $(GLOBAL_ROUTE_LOG) --segments $(GLOBAL_ROUTE_SEGMENTS) \
 	  --geometry $(GLOBAL_ROUTE_GEOMETRY),$(CHECKS_DIR)/global_route.log)
 
-# Lockstep of the RTL against release 1.1, taken from its commit. LOCKSTEP_RTL
+# Lockstep of the RTL against release 1.2, taken from its commit. LOCKSTEP_RTL
 # names the design under test, as source files or folders of them.
 LOCKSTEP_RTL ?= $(RTL_SOURCES)
-LOCKSTEP_COMMIT ?= 228252c
+LOCKSTEP_COMMIT ?= ab254f5
 LOCKSTEP_SCENARIOS ?= config workload random sweeps resets directed
 LOCKSTEP_SEED ?= 1
 LOCKSTEP_DIR = $(CHECKS_DIR)/lockstep
@@ -132,7 +132,7 @@ check-lockstep:
 	@sh tests/lockstep/reference_rtl.sh $(LOCKSTEP_COMMIT) $(LOCKSTEP_DIR)/reference
 	@$(call SIMULATION_FILES,$(LOCKSTEP_DIR)/lockstep.f,$(LOCKSTEP_SOURCES) $$(cat $(LOCKSTEP_DIR)/reference/files.txt),tests/lockstep/lockstep_tb.sv)
 	@for scenario in $(LOCKSTEP_SCENARIOS); do \
-	  echo "Lockstep against release 1.1, scenario $$scenario, seed $(LOCKSTEP_SEED)"; \
+	  echo "Lockstep against release 1.2, scenario $$scenario, seed $(LOCKSTEP_SEED)"; \
 	  start=$$(date +%s); \
 	  $(call SIMULATE,$(LOCKSTEP_DIR)/lockstep.f,lockstep_tb,$(LOCKSTEP_SEED),$(LOCKSTEP_DIR)/$$scenario.log,LOCKSTEP PASS,+scenario=$$scenario) \
 	    || { echo "LOCKSTEP FAIL scenario $$scenario, see $(LOCKSTEP_DIR)/$$scenario.log"; exit 1; }; \
