@@ -37,9 +37,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Release 1.1 figures at the slow corner, for comparison
-set reference_latest 2.51
-set reference_port_skew [dict create func 0.156 shift 0.443]
+# Release 1.2 figures at the slow corner, for comparison
+set reference_latest 1.90
+set reference_port_skew [dict create func 0.141 shift 0.213]
 
 # Read the late arrival of the rising edge at a clock pin
 proc arrival {pin} {
@@ -96,9 +96,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-# Latest arrival at a clk_core flop against release 1.1
+# Latest arrival at a clk_core flop against release 1.2
 set latest [tcl::mathfunc::max {*}[lmap {name entry} $clocked {lindex $entry 1}]]
-puts [format "Latest clock arrival in %s mode at %s: %.3f ns (release 1.1: %.3f ns at the slow corner)" \
+puts [format "Latest clock arrival in %s mode at %s: %.3f ns (release 1.2: %.3f ns at the slow corner)" \
   $mode $corner $latest $reference_latest]
 puts [format "FIGURE clock_latest_%s_%s_ns %.3f" $mode $corner $latest]
 
@@ -143,7 +143,7 @@ foreach clock {clk_core ring_clk} {
   }
   set reference ""
   if {$clock eq "clk_core"} {
-    set reference [format " (release 1.1: %.3f ns at the slow corner)" [dict get $reference_port_skew $mode]]
+    set reference [format " (release 1.2: %.3f ns at the slow corner)" [dict get $reference_port_skew $mode]]
   }
   puts [format "Port skew of %s in %s mode at %s: %.3f ns at %s, %d port registers%s" \
     $clock $mode $corner $worst $worst_name $registers $reference]
