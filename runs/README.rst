@@ -188,3 +188,13 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 975,891 in cells, 19.75 mW
      - run-18-first-landing-130mhz.rst
+   * - 19
+     - release 1.3 candidate: address select, early TCG memory clock, ECO on sign-off parasitics; full sign-off
+       with ``--record`` in the working checkout (``26767e0``, ``1b32267``)
+     - +0.465
+     - 0
+     - +0.104
+     - none over the reserve, west ends 1, 1 and 3 tracks
+     - 0
+     - 989,057 in cells, 19.75 mW
+     - run-19-address-clock-eco.rst

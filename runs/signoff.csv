@@ -1,19 +1,19 @@
 name,figure,value
 maitland_gpe,bench_latency_cycles,16
-maitland_gpe,bench_throughput_msps,360.01
-maitland_gpe,cell_area_um2,964807
+maitland_gpe,bench_throughput_msps,390.02
+maitland_gpe,cell_area_um2,989057
 maitland_gpe,core_area_um2,2.56612e+06
 maitland_gpe,die_area_um2,2.64095e+06
 maitland_gpe,excepted_endpoints,318
 maitland_gpe,exceptions,8
-maitland_gpe,hold_slack_ns,0.099515
-maitland_gpe,max_delays_ns,8.333
-maitland_gpe,period_ns,8.333
-maitland_gpe,power_mw,18.711
-maitland_gpe,setup_slack_ns,0.343261
-maitland_gpe,synth_cells,37008
+maitland_gpe,hold_slack_ns,0.103625
+maitland_gpe,max_delays_ns,7.692
+maitland_gpe,period_ns,7.692
+maitland_gpe,power_mw,19.7464
+maitland_gpe,setup_slack_ns,0.464767
+maitland_gpe,synth_cells,37620
 maitland_gpe,timed_endpoints,55107
-maitland_gpe,wire_length_um,3.90572e+06
+maitland_gpe,wire_length_um,3.92927e+06
 maitland_gpe_first_peak,bench_latency_cycles,16
 maitland_gpe_first_peak,bench_throughput_msps,360.01
 maitland_gpe_first_peak,cell_area_um2,1.02497e+06
