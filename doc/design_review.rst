@@ -331,3 +331,72 @@ working cases through them (rows P1 to P5). All five changed the plan before any
      - The lock holds release 1.1's testbench and no ``rtl/``; the vectors run reads ``tests/cases``; the
        lockstep takes release 1.1's RTL from commit ``228252c`` and fails plainly when it cannot read it.
      - ``signoff lock`` and CI at the first landing (run 14, CI on a clean clone of ``9f25904``)
+
+130 MHz speed grade of release 1.3
+----------------------------------
+
+The plan for release 1.3 was reviewed by reading the requirements, the plan, the limits and the design of release
+1.2, and working cases through them against the budgets at 7.692 ns (rows V1 to V5). All five changed the plan
+before any of it was built. The first landing (run 18) then showed that release 1.2's RTL closes every group at
+7.692 ns by sizing alone, with the address path the worst at +0.092 ns, so of the retiming steps only the
+address change of V1 was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The beamformer-to-address path and the TCG memory read start and end at the same memory clock pin, so
+       skew there only moves slack between them (about -0.47 and +0.10 ns at 7.692 ns, from run 09's figures),
+       and the address path carries the hold cells that the memory clock's insertion delay calls for.
+       Registering the port before the address makes the latency 17, an interface change.
+     - serious
+     - The latency stays 16. ``bf_valid`` and ``bf_sos`` select last between addresses formed without them, and
+       the same selection drives the memory enable and the ring grant. Run 18 showed 1.72 ns of hold and delay
+       cells on the worst address path at the slow corner, so the memory clock leaves the tree's balancing chain
+       about 0.32 ns early. The sign-off's port skew stays within its bounds (0.288 ns against 0.5 ns in the
+       functional mode, run 19).
+     - ``make group-slack`` before and after (address +0.092 to +0.508 ns, TCG memory reads +0.213 to +0.558 ns,
+       runs 18 and 19), ``slack`` of the sign-off, ``bench_latency_cycles`` = 16, the lockstep against release 1.2
+   * - V2
+     - An enable computed a cycle earlier has no start or width for the gate word read last, so a peak-mode gate
+       with start 0 and its largest envelope on sample 0 misses that sample and reports a later, smaller peak.
+     - serious
+     - The gate words are read one cycle earlier wherever the enables are computed a cycle earlier. In release
+       1.3 the enables are not retimed: their group closes by sizing at +0.412 ns on the final layout (run 19),
+       so the gate words keep release 1.2's read cycle. The directed case stands for any later retiming.
+     - the ``last_word`` case of ``make check-lockstep`` in each lane, checked against release 1.2 and the
+       specification, and its planted fault (gate 3's sample-0 load enabled from the previous sweep)
+   * - V3
+     - 18.71 mW scales to 20.27 mW at 130 MHz, 1.03 mW under 21.3 mW. An address stage (about 60 flip-flops,
+       0.25 mW) and a cut through the Hilbert sum (about 200 flip-flops, 0.84 mW) together exceed the margin before
+       any upsizing.
+     - serious
+     - No register rank and no flip-flop were added; the every-cycle set keeps its 2,425 flip-flops. Each step
+       was priced by ``power_mw`` on a full layout.
+     - ``power_mw``: 19.75 mW at the first landing (run 18) and 19.75 mW for release 1.3 (run 19), with the
+       tables in ``runs/power-1.2-130mhz/`` and ``runs/power-1.3/``
+   * - V4
+     - With a latency of 17, a core reset on edge r cuts the sample accepted on edge r-17, which release 1.2
+       delivers; a ring write that meets a gate-word read that moved by a cycle lands before the read in one
+       design and after it in the other, and both answers meet the specification.
+     - serious
+     - The latency stays 16, so every output is compared on every cycle. A ring write that meets a gate-word
+       read is checked against the specification, which accepts the whole old or the whole new word for that
+       sweep, and the case is named in the lockstep's documentation.
+     - the ``meeting`` case of ``make check-lockstep`` and its planted fault (a write forwarded into the read of
+       its own word); traffic over all 32 laws in ``workload`` and ``random``
+   * - V5
+     - The first-peak gap table and the filter's gain by carrier were derived at 120 Msample/s. At 130 Msample/s
+       the ripple period at 3.75 MHz is 17.3 samples and a 7.2 MHz carrier falls below the pass band (gain 0.943,
+       crest 89%).
+     - moderate
+     - The specification and the integration notes give these figures for 120 and 130 Msample/s. At 130
+       Msample/s 3.75 MHz needs gap 2, and 1 MHz holds with gap 3 only up to 99% of the crest.
+     - the model's gap-table test at both sample rates (``make model-test``), which fails on a wrong entry at
+       either rate

@@ -647,3 +647,10 @@ bound are given under *Timing at the ports*.
 The sample rate of each lane follows ``clk_core``, so the figures of the first-peak gap and of the filter's gain
 by carrier frequency differ between the releases. *Maitland-GPE specification*, section *Choosing the gap*, gives
 them for 130 and 120 Msample/s. Release 1.2 stays the 120 MHz part, at commit ``ab254f5``.
+
+The layout of release 1.3 is new, built from the RTL inside the same die and core. The abstract's 318 pins and its
+outline equal those of release 1.2, which ``make check-pin-positions`` reads from commit ``ab254f5``. The TCG
+memories are clocked 0.46 to 0.65 ns ahead of their lane's registers at the slow corner, and the port skew there is
+0.288 ns in functional mode and 0.305 ns in shift mode as the sign-off measures it (run 19), against 0.5 ns and
+1.2 ns allowed. Allow for that spread when you balance the chip's clock to the block's mean arrival. The
+workload draws 19.75 mW at 130 MHz and the static drop is 0.054% on VDD (run 19).

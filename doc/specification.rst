@@ -531,7 +531,8 @@ Release 1.2 has 9,006 flip-flops. Against release 1.1 it drops 531: the in-phase
 that the Hilbert delay line and the gate unit's previous envelope make redundant, and the constant and sign-copy
 bits of the filter terms and squares. It adds one clock gate per lane for the delay line's valid, tag and
 start-of-sweep bits. On the final layout 8,765 of the 9,006 flip-flops (97.3%) are clocked through one of the 146
-clock gates (run 16). The memories and the scan lockup latch are not counted. The flip-flops below run on the
+clock gates (run 16), and release 1.3 has the same flip-flops and clock gates. The memories and the scan lockup
+latch are not counted. The flip-flops below run on the
 ungated clock of their domain, and ``make check-clock-gating`` fails on any other flip-flop that does.
 
 .. list-table::
@@ -571,11 +572,14 @@ Every pin of the clock tree (buffers, inverters, clock gates and the clock pins 
 a slew of at most 200 ps, and every clock pin of a register or memory at most 150 ps, at the slow and fast corners
 in both modes. The constraints of both modes hold the clock paths to 200 ps rather than 150 ps, because a clock
 gate (``sg13g2_slgcp_1``, 160 ps at 23 fF at the slow corner) would otherwise need a buffer level under it, which
-costs its enable path about 0.25 ns. The memories' clock pins are balanced with the lane registers. The TCG memory
-ends a port path through the breakpoint-0 read, so its clock must lie within the port-skew limit of the mean clock
-arrival, and no useful skew is planned on any memory. The ECO stage extracts the wires with the kit's cut
-resistances, as the hand-off views do, and gives a register or memory clock pin above 130 ps a buffer of its own
-beside it. The hand-off parasitics of the slow corner carry 12% more capacitance than that extraction.
+costs its enable path about 0.25 ns. The gate memories' clock pins are balanced with the lane registers. The TCG
+memory ends a port path through the breakpoint-0 read, and from release 1.3 its clock is taken early: the tree
+builder balances it with a chain of small buffers, and the memory clock leaves that chain at the first point that
+is 0.25 ns or more earlier at the placement estimate (three buffers, about 0.32 ns). Its address path then needs
+fewer hold cells, and its read path gains the same time. The port skew stays within the sign-off's bounds (run
+19). The ECO stage extracts the wires with the kit's cut resistances, as the hand-off views do, and each corner
+reads that extraction with its own capacitance factor (1.12 slow, 0.88 fast), as sign-off does. It gives a
+register or memory clock pin above 145 ps a buffer of its own beside it.
 
 Resets
 ------
@@ -690,7 +694,8 @@ every flip-flop counted at the area of its scan twin, and the six SRAMs fill 54%
 frozen since. The die and core are inputs of the floorplan (``DIE_AREA`` and ``CORE_AREA``), the start script
 reports the utilization that a netlist gives in them, and the floorplan check holds both exactly. A later netlist
 may start lower, never above 54.5%. The table gives the netlist of RTL freeze (release 1.0); release 1.2's
-netlist, with 9,006 flip-flops, starts at 53.09%.
+netlist, with 9,006 flip-flops, starts at 52.89% and release 1.3's, with the same flip-flops and the cells that
+synthesis gives for 7.692 ns, at 53.13% (own utilization check, runs 17 and 19).
 
 .. list-table::
    :header-rows: 1
@@ -790,21 +795,27 @@ delay line, the filter and envelope stages, the TCG and the output), because a c
    * - Group
      - Release 1.1 (mW)
      - Release 1.2 (mW)
+     - Release 1.3 at 130 MHz (mW)
    * - clock tree (buffers and clock gates)
      - 5.71
      - 4.33
+     - 4.83
    * - registers
      - 12.33
      - 10.27
+     - 10.56
    * - logic
      - 3.64
      - 3.34
+     - 3.49
    * - memories
      - 0.79
      - 0.79
+     - 0.87
    * - total
      - 22.46
      - 18.71
+     - 19.75
 
 Almost all of the static drop lies along the Metal1 rails between two straps, and it grows with the square of
 the strap pitch. At an estimated 124 mW (slow corner, input activity 0.2, clock tree not included) a pitch of
