@@ -120,7 +120,8 @@ Open:
 - The 1.0 testbench shapes its random bursts with `$exp(-(x) ** 2)`, which SystemVerilog evaluates as exp(+x^2), so
   those bursts grow and clip. The locked testbench keeps it; the first-peak tests use the intended shape.
 - The sign-off command's equivalence check notes that some compare points rest on 20,000 random cycles
-  rather than a proof; the project's own equivalence check proves the synthesized netlist equal to the RTL.
+  rather than a proof (530 of 28,346 in run 19); the project's own equivalence check proves the synthesized
+  netlist equal to the RTL.
 - Three mutants of the sign-off's set survive that predate release 1.2 (a synchronizer stage and a filter flag
   without reset, and the record sequencer's check state), and one in the sideband clock gate of release 1.2, which
   changes no port and which the lockstep's activity bound catches. By reading the RTL, no input that the
