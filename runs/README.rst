@@ -198,3 +198,13 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 989,057 in cells, 19.75 mW
      - run-19-address-clock-eco.rst
+   * - 20
+     - release 1.3 from a clean checkout of ``e935fd5``: ``make signoff`` (every own check, SIGNOFF PASS) and
+       the release run
+     - +0.465
+     - 0
+     - +0.104
+     - none over the reserve, west ends 1, 1 and 3 tracks
+     - 0
+     - 989,057 in cells, 19.75 mW
+     - run-20-release-1.3.rst

@@ -12,13 +12,13 @@ release 1.2.
 
 ## Releases
 
-**Release 1.3, the 130 MHz grade, is being signed off from a clean checkout (run 20).** Its layout passed the own
-checks and SIGNOFF PASS in the working checkout (run 19). Until run 20 passes, release 1.2 stays the
-signed-off release.
+**Release 1.3 is commit `e935fd5`, the 130 MHz grade.** A clean checkout of it ended `make signoff` in SIGNOFF
+PASS with every own check passing, and its release run passed (run 20). Release 1.2, commit `ab254f5`, stays the
+120 MHz part.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.3 | not yet named | release 1.2's function at 130 MHz (`clk_core` 7.692 ns), latency 16 cycles, interface unchanged | SIGNOFF PASS in the working checkout (run 19); clean checkout and release run to come (run 20) |
+| 1.3 | `e935fd5` | release 1.2's function at 130 MHz (`clk_core` 7.692 ns), latency 16 cycles, interface unchanged | SIGNOFF PASS, release run passed (run 20) |
 | 1.2 | `ab254f5` | release 1.1's function with 531 flip-flops fewer, a clock tree built for power and routing margin at the gate memories, 120 MHz | SIGNOFF PASS, release run passed (run 17) |
 | 1.1 | `228252c` | first-peak mode, as a functional ECO on release 1.0's routed layout | SIGNOFF PASS, release run passed (run 13) |
 | 1.0 | `e9ae2d6` | the first release | SIGNOFF PASS, release run passed (run 10) |
@@ -59,10 +59,11 @@ every cycle, with traffic over all 32 laws (`make check-lockstep`).
 ## Targets
 
 Timing figures are from the sign-off command on the extracted layout, with 5% OCV and the specification's
-uncertainty; power and drop are at its typical corner. The release 1.3 column holds the figures of run 19 in the
-working checkout at commit `26767e0`; the release 1.2 column those of run 17 on commit `0622258`.
+uncertainty; power and drop are at its typical corner. The release 1.3 column holds the figures of run 20, a
+clean checkout of commit `e935fd5`, which equal those of run 19 in the working checkout; the release 1.2 column
+those of run 17 on commit `0622258`.
 
-| Target | Specification | Release 1.3 (run 19) | Release 1.2 (run 17) | Status |
+| Target | Specification | Release 1.3 (run 20) | Release 1.2 (run 17) | Status |
 |---|---|---|---|---|
 | Throughput | 390 Msample/s (release 1.3), 360 Msample/s (release 1.2) | 390.02 Msample/s | 360.01 Msample/s | met |
 | Latency, envelope and flags | at most 18 cycles, equal in all lanes | 16 cycles in every lane | 16 cycles in every lane | met |
@@ -95,17 +96,19 @@ all 32 laws and the directed `last_word` and `meeting` cases (V2, V4), each seen
 filter's gain by carrier, the ripple period and the first-peak gap table at 120 and 130 Msample/s, with the
 model's gap-table test at both rates (V5); the clock tree rules at both corners in both modes; the global route
 check's list of the die's edges within one track; the pins equal to release 1.2's abstract; the views at
-7.692 ns; the review rows V1 to V5; and the sign-off in the working checkout (run 19).
+7.692 ns; the review rows V1 to V5; the sign-off in the working checkout (run 19); and the sign-off from a
+clean checkout with the release run (run 20).
 
 Open:
 
-- Release 1.3 is not yet signed off from a clean checkout, and its release run has not run (run 20).
 - The retiming steps of the plan (partial products of the multiply in the stage before, a balanced Hilbert adder
   tree, the gate unit's clock-gate enables from values known a cycle earlier with the gate words read a cycle
-  earlier) were not made, because every group closed by sizing (run 19: +0.660, +0.423 and +0.412 ns). The
-  `last_word` and `meeting` cases are in place for them. A trial that read the gate words a cycle earlier failed
-  the `sweeps` scenario on back-to-back 4-sample sweeps, whose next gate-0 word reached the staging set while the
-  running sweep's first sample was compared, so such a change must handle those.
+  earlier) were not made. The plan makes them only where sizing cannot close a group, and every group closed by
+  sizing (run 19: +0.660, +0.423 and +0.412 ns), so release 1.3 adds no flip-flop and its every-cycle set keeps
+  release 1.2's 2,425. The `last_word` and `meeting` cases are in place for such a change. A trial that read the
+  gate words a cycle earlier failed the `sweeps` scenario on back-to-back 4-sample sweeps, whose next gate-0 word
+  reached the staging set while the running sweep's first sample was compared, so such a change must handle
+  those.
 - Port skew rose to 0.313 ns in the functional mode and 0.335 ns in shift mode (release 1.2: 0.141 and
   0.213 ns), at a lane 1 input register and a gate unit read register, and the latest arrival to 2.196 ns
   (1.90 ns). The TCG memories' clocks arrive 0.46 to 0.65 ns before their lane's flip-flops at the slow corner.
@@ -120,8 +123,8 @@ Open:
 - The 1.0 testbench shapes its random bursts with `$exp(-(x) ** 2)`, which SystemVerilog evaluates as exp(+x^2), so
   those bursts grow and clip. The locked testbench keeps it; the first-peak tests use the intended shape.
 - The sign-off command's equivalence check notes that some compare points rest on 20,000 random cycles
-  rather than a proof (530 of 28,346 in run 19); the project's own equivalence check proves the synthesized
-  netlist equal to the RTL.
+  rather than a proof (530 of 28,346 in runs 19 and 20); the project's own equivalence check proves the
+  synthesized netlist equal to the RTL.
 - Three mutants of the sign-off's set survive that predate release 1.2 (a synchronizer stage and a filter flag
   without reset, and the record sequencer's check state), and one in the sideband clock gate of release 1.2, which
   changes no port and which the lockstep's activity bound catches. By reading the RTL, no input that the
