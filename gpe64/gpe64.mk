@@ -1,0 +1,45 @@
+# Maitland-GPE-64, the 64-law derivative
+
+# The derivative is built from a copy of the sources with every patch of the
+# CLIP change applied, its top renamed and 64 laws set as every default
+GPE64_COPY := build/gpe64
+GPE64_TOP := maitland_gpe64
+GPE64_RTL := $(sort $(patsubst $(CLIP_COPY)/rtl/maitland_gpe.sv,$(GPE64_COPY)/rtl/$(GPE64_TOP).sv, \
+	$(patsubst $(CLIP_COPY)/%,$(GPE64_COPY)/%,$(CLIP_RTL))))
+
+.PHONY: gpe64-copy check-clip-patches
+
+gpe64-copy: $(GPE64_COPY)/configured
+
+# Copy, patch and configure
+$(GPE64_COPY)/configured: $(CLIP_PATCHES) $(CLIP_SOURCES) gpe64/gpe64.mk
+	rm -rf $(addprefix $(GPE64_COPY)/,rtl tb model tests constraints) $@
+	mkdir -p $(GPE64_COPY)
+	cp -r rtl tb model tests constraints $(GPE64_COPY)/
+	@for patch in $(CLIP_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -d $(GPE64_COPY) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	mv $(GPE64_COPY)/rtl/maitland_gpe.sv $(GPE64_COPY)/rtl/$(GPE64_TOP).sv
+	sed -i 's/\<maitland_gpe\>/$(GPE64_TOP)/g' $(GPE64_COPY)/rtl/$(GPE64_TOP).sv $(GPE64_COPY)/tb/*.sv
+	sed -i 's/\(parameter int NUM_LAWS = \)32\>/\164/' $(GPE64_COPY)/rtl/*.sv $(GPE64_COPY)/tb/*.sv
+	@grep -q 'module $(GPE64_TOP)\>' $(GPE64_COPY)/rtl/$(GPE64_TOP).sv || { echo "no module $(GPE64_TOP) in the copy"; exit 1; }
+	@for file in $(GPE64_COPY)/rtl/$(GPE64_TOP).sv $(GPE64_COPY)/tb/maitland_gpe_tb.sv; do \
+	  grep -q 'parameter int NUM_LAWS = 64\>' $$file || { echo "NUM_LAWS is not set to 64 in $$file"; exit 1; }; \
+	done
+	@! grep -n 'parameter int NUM_LAWS = 32\>' $(GPE64_COPY)/rtl/*.sv $(GPE64_COPY)/tb/*.sv || \
+	  { echo "a default of 32 laws is left in the copy"; exit 1; }
+	touch $@
+
+# Apply every patch of the CLIP change to a fresh copy without fuzz
+CLIP_PATCH_CHECK := build/clip_patch_check
+check-clip-patches:
+	@rm -rf $(CLIP_PATCH_CHECK) && mkdir -p $(CLIP_PATCH_CHECK)
+	@cp -r rtl tb model tests constraints $(CLIP_PATCH_CHECK)/
+	@for patch in $(CLIP_PATCHES); do \
+	  patch -d $(CLIP_PATCH_CHECK) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(CLIP_PATCH_CHECK)/patch.log 2>&1 || \
+	    { cat $(CLIP_PATCH_CHECK)/patch.log; echo "CLIP-PATCHES FAIL $$patch does not apply without fuzz"; exit 1; }; \
+	  ! grep -n 'fuzz' $(CLIP_PATCH_CHECK)/patch.log || { echo "CLIP-PATCHES FAIL $$patch applied with fuzz"; exit 1; }; \
+	  echo "$$patch applies without fuzz"; \
+	done
+	@echo "CLIP-PATCHES PASS $(words $(CLIP_PATCHES)) patches"
