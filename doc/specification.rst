@@ -11,7 +11,8 @@ own clock.
 The block is hardened flat as ``maitland_gpe`` on IHP SG13G2 and is timed at the slow corner (1.08 V, 125 C).
 Release 1.3 runs ``clk_core`` at 130 MHz, and release 1.2 is the 120 MHz part. Both have the same function, ports
 and latency. The ports, registers, frames and records are tabulated in *Maitland-GPE interface*. This page
-gives the function, the pipeline, the clocks and resets, and the floorplan.
+gives the function, the pipeline, the clocks and resets, and the floorplan. Release 1.5 adds a part with 64
+laws per lane, ``maitland_gpe64``, which section *Maitland-GPE-64* describes.
 
 Lanes
 -----
@@ -903,3 +904,216 @@ transistor models at 1.2 V (run 09). This is 1.1 times the capacitance that the 
 (22.25 mW at 1.2 V and 120 MHz, about 129 pF), on top of the capacitance of the cells that do not switch. They are placed
 before detailed routing, because placed as fill after routing they broke Metal1 spacing (M1.b) beside the
 routed pins.
+
+Maitland-GPE-64
+---------------
+
+Release 1.5 adds a second part, ``maitland_gpe64`` (Maitland-GPE-64), for sectorial scans that need more focal
+laws than a 5-bit index reaches. It has release 1.4's function, first-peak mode and the ``CLIP`` status bits
+included, with 64 laws per lane, and is laid out at 130 MHz in a larger outline. Clocks, modes, resets,
+port names and the rules of the sections above apply to it unless this section says otherwise.
+``maitland_gpe`` stays as released, and both parts are signed off from the same commit.
+
+Both parts are built from one set of sources with a single parameter, ``NUM_LAWS`` (32 or 64), whose default of 32
+gives ``maitland_gpe``. The derivative is built from a copy of the sources with the ``CLIP`` patches applied, the
+top module renamed ``maitland_gpe64`` and ``NUM_LAWS`` set to 64 (``make gpe64-copy``), so one ``CLIP`` change
+serves both parts.
+
+Laws and memories
+~~~~~~~~~~~~~~~~~
+
+``bf_law`` carries a 6-bit law index per lane. Each lane owns three SRAM macros, so the block holds nine, which
+cover 928,600 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Word address
+     - Content
+   * - breakpoint memory A
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``{law[5:0], breakpoint[2:0]}``
+     - breakpoints 0 to 7, each word laid out as in the TCG memory
+   * - breakpoint memory B
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``{law[5:0], breakpoint[2:0]}``
+     - breakpoints 8 to 15
+   * - gate memory
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``{bank, law[5:0], gate[1:0]}``
+     - gate setup word (see *Gates*)
+
+A start of sweep reads memory A alone, at ``{bf_law[5:0], 000}``, in the cycle that accepts the sample. The
+accumulator loads breakpoint 0 from memory A's read data at edge 1 through the same single multiplexer as in
+``maitland_gpe``, so the pipeline table of section *Pipeline and latency* holds with memory A in place of the
+TCG memory. Breakpoints 1 to 7 are prefetched from memory A and breakpoints 8 to 15 from memory B, each in the
+cycle that section *Time-corrected gain* gives. Memory B's read data lands in a capture rank of its own beside
+its pins. The registered breakpoint index selects between the two capture ranks one cycle before the segment
+boundary, so a sweep passes from breakpoint 7 to breakpoint 8 like any other boundary. The gain law and its
+arithmetic are unchanged.
+
+The breakpoints are split by index because breakpoint 0 of a new law must reach the accumulator at edge 1. A split
+by law would select between the memories with the registered ``law[5]`` at edge 2, after the multiply has used
+the old gain, or else add a multiplexer and a long wire to the read of breakpoint 0, whose group keeps only
++0.238 ns in release 1.4's base (run 21). A single 1024x32 macro answers more than 7.2 ns after its clock at the
+slow corner, too late to register breakpoint 0 within 7.692 ns, and it is too tall for the band.
+
+The 512x64 macro answers 6.42 ns after its clock at the slow corner (6.74 ns with 5% OCV), about 1.3 ns later
+than the 256x64, which leaves about 0.4 ns for wire. The staging registers therefore capture its words directly
+and are placed under its pin edge, within about 30 um of ``A_DOUT``. The gate words are read in the same cycles
+as in ``maitland_gpe``, and the minimum sweep length ``M`` is still 48 samples. The rules of section *Memory
+access* hold for each of the three memories of a lane.
+
+The 16-cycle latency is the same in both parts, so the compressor aligns gate marks by the same count, and three
+lanes still take 390 Msample/s at 130 MHz. The address map of both parts, with the unmapped addresses of each,
+is given in *Maitland-GPE interface*, section *Maitland-GPE-64*.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+A memory's clock offset is the late arrival at its clock pin less the mean late arrival at the ``clk_core``
+registers, the memories left out, at the slow corner. A negative offset is an early clock. In release 1.4 the
+TCG memories sat within 0.18 ns of the mean, against 0.46 to 0.65 ns early in release 1.3, and their reads lost
+0.32 ns (run 21). In the derivative the clock script therefore sets each breakpoint memory's offset on purpose,
+as follows:
+
+* Memory A ends the port path of the breakpoint-0 read. Its clock leaves the tree's balancing chain at the first
+  point that is at least 0.25 ns earlier at the placement estimate, as the TCG memory's did in release 1.3. Its
+  address path then needs fewer hold cells, and its read path gains the same time. The port skew check bounds
+  the offset, since a memory on a port path may lie at most 500 ps from the mean.
+* Memory B ends no port path, because its addresses come from registers. Its clock is taken early by the same
+  rule, which gives the read into its capture rank the same time and its address inputs fewer hold cells.
+* The gate memory is balanced with the lane's registers, as in ``maitland_gpe``.
+
+The clock report prints the offset of each memory after the tree is built and on the final layout, and the slack
+table by group reads memory A, memory B and the gate memory of each lane. The offsets of a layout are recorded
+with its run.
+
+Outline and bands
+~~~~~~~~~~~~~~~~~
+
+The die is a rectangle twice as wide as it is tall. It is sized once, at the derivative's RTL freeze, so that the
+synthesized standard cells with their spare islands and the nine macros fill 53.75% of the core, and it is fixed
+from then on. The floorplan check holds the start utilization between 53.5% and 54.0%. Until that netlist
+exists, the figures below are estimates from release 1.4's cells and the plan's additions, and the sized die
+replaces them.
+
+.. list-table:: Outline at the estimate
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells of release 1.4's base, 42 spare islands included (run 21)
+     - 860,100 um2
+   * - law bit, memory B's capture rank, ``CLIP``, added memory hold cells, about 50 islands with their clock
+       gates (estimate)
+     - 17,500 um2
+   * - nine macros
+     - 928,600 um2
+   * - total
+     - 1,806,200 um2
+   * - core at 53.75%
+     - 3,360,400 um2
+   * - die, with the core offsets of ``maitland_gpe`` (10.08 um left and right, 11.34 um top and bottom)
+     - 2,625.2 x 1,312.6 um, 3,446,000 um2
+   * - rows
+     - 341 of 3.78 um, about 113 per band
+
+The die area limit of 3,523,000 um2 lies 2.2% above this estimate. Once the die is fixed, 0.25% of the core is
+about 8,400 um2, so a later netlist can grow or shrink by about that much, about 1% of its cell area, before it
+leaves the window.
+
+The three lanes are horizontal bands, lane 0 to the south, as in ``maitland_gpe``. The north strip of each band
+holds, from west to east, memory A above the TCG stage and nearest the beamformer pins, memory B, the Hilbert and
+envelope logic, and the gate memory above the gate unit. The three macros are all 191.34 um tall, so one memory
+row sets the band's height and the capture channel is equally deep under each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band item
+     - Rows
+     - Height (um)
+   * - 16 slices of 2 rows
+     - 32
+     - 120.96
+   * - capture channel under the memories, at least
+     - 6
+     - 22.68
+   * - memory, lifted 2.5 um off its row
+     - 52
+     - 196.56
+   * - halo above the memory (at least 10 um)
+     - 3
+     - 11.34
+   * - smallest band
+     - 93
+     - 351.54
+
+A band of about 113 rows leaves about 20 rows for the capture channels, where memory B's capture rank, the
+staging registers and the hold cells of the memory inputs are placed. Along the width, the three macros of a band
+take 1,617.8 um of the core's estimated 2,605.1 um. This leaves about 987 um for the channels at the core's west
+and east edges, the space between the two breakpoint memories and the Hilbert and envelope logic. The pins
+follow the rules of *Maitland-GPE interface*, section *Maitland-GPE-64*.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands have the content, spacing rule and routing margin of section *Spare cells*, and are planned again on
+the derivative's floorplan. Two rules change after release 1.4's results.
+
+The spare flip-flops of each lane band hang from one clock gate at the root of their own clock levels. Its enable
+is tied low and its scan enable is ``scan_en``, so in function neither the flip-flops nor their clock levels
+toggle, while in shift they move with their chains. In release 1.4 the spares drew 0.48 mW in the flip-flops and
+0.50 mW in their clock levels (run 21), and a gate inside each island would have stopped only the first part,
+because each level spans about four islands. The spare flip-flops are now behind a clock gate and leave the list
+of ungated flip-flops. An ECO that uses a spare flip-flop ties its band's gate enable high, which clocks all
+spare flip-flops of that band again, and its power figure includes them.
+
+No wire of the base is routed on Metal1 or Metal2 over a spare's pins, so that an ECO can reach each input and
+output. In release 1.4 some spare outputs lay under the base's Metal2 wires and could not be used. The spare
+check fails on any spare whose pins the router cannot reach.
+
+Power budget
+~~~~~~~~~~~~
+
+``maitland_gpe64`` must draw at most 21.8 mW in the workload run at 130 MHz. The budget starts from release 1.4's
+``CLIP`` ECO, the laid-out design nearest to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - mW
+   * - release 1.4's ``CLIP`` ECO (run 22)
+     - 20.86
+   * - three more macros, at 0.145 mW each (run 21)
+     - +0.45
+   * - reads of the 512x64 in place of the 256x64
+     - +0.10
+   * - clock tree over a core about 31% larger
+     - +0.40
+   * - law bit and memory B's capture rank
+     - +0.20
+   * - spare clocks stopped by the band gates
+     - -0.95
+   * - estimate
+     - 21.06
+   * - kept for repair
+     - 0.74
+   * - limit
+     - 21.80
+
+An added flip-flop that clocks on every cycle costs about 4.2 uW, so it is priced from the power table before it
+is placed.
+
+Memory test of the nine macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+March C- runs over the nine memories as section *Memory test* gives. Breakpoint ``k`` of law ``L`` is ring word
+``16 L + k`` of its lane's breakpoint region, so a march up the region runs up both breakpoint memories at once,
+eight words of each in turn, and a march down runs down both. At the per-word costs of section *Memory test*,
+the two backgrounds take 921,601 ``ring_clk`` cycles for the 3,072 breakpoint words and 522,240 for the 1,536
+gate words, 57.75 ms in all at 25 MHz. These times are computed, not measured.
