@@ -4,7 +4,7 @@ Maitland-GPE interface
 This page gives what is seen at the ports and registers of ``maitland_gpe`` with ``NUM_LANES`` = 3. The function
 behind them is described in *Maitland-GPE specification*. Lane ``i`` occupies bits ``[16i+15:16i]`` of
 ``bf_data`` and the matching slice of every other per-lane bus, and each lane's pins lie within its own band of
-the edge, LSB to the south.
+the edge, LSB to the south. Section *Maitland-GPE-64* gives where the 64-law part ``maitland_gpe64`` differs.
 
 Ports
 -----
@@ -417,3 +417,97 @@ Where requests meet
      - executed in the order of their frames
    * - ``LANE_ENABLE`` written during a sweep that disables its lane
      - the sweep ends at once, and its records are sent
+
+Maitland-GPE-64
+---------------
+
+``maitland_gpe64`` takes 64 laws per lane and runs at 130 MHz. It has the ports, frames, records and registers
+of ``maitland_gpe`` with release 1.4's ``CLIP`` bits, so a clear of every status bit writes ``0x7FFF``. Only the
+law port and the memory regions of the address map differ. ``ID`` reads ``0x4750`` in both parts. Software can
+tell them apart by a read of ``0x1200``, which ``maitland_gpe`` drops as unmapped and ``maitland_gpe64`` answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+     - Function
+   * - ``bf_law``
+     - 18
+     - in
+     - ``clk_core``
+     - west
+     - 6-bit law index per lane, lane ``i`` at bits ``[6i+5:6i]``, read with ``bf_sos``
+
+Address map of both parts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table covers the whole 16-bit address space. Lane ``i`` runs from 0 to 2, and ``w`` is the word offset within the
+lane's region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - ``maitland_gpe``
+     - ``maitland_gpe64``
+   * - ``0x0000`` to ``0x001F``
+     - registers
+     - registers
+   * - ``0x1000 + 0x400 i + w``, ``w`` from 0 to 511
+     - TCG word ``w`` (laws 0 to 31)
+     - breakpoint word ``w`` (laws 0 to 31)
+   * - ``0x1000 + 0x400 i + w``, ``w`` from 512 to 1023
+     - unmapped
+     - breakpoint word ``w`` (laws 32 to 63)
+   * - ``0x2000 + 0x400 i + w``, ``w`` from 0 to 255
+     - gate word ``w`` (banks 0 and 1)
+     - gate word ``w`` (bank 0)
+   * - ``0x2000 + 0x400 i + w``, ``w`` from 256 to 511
+     - unmapped
+     - gate word ``w`` (bank 1)
+   * - ``0x2000 + 0x400 i + w``, ``w`` from 512 to 1023
+     - unmapped
+     - unmapped
+   * - any other address
+     - unmapped
+     - unmapped
+
+.. list-table:: Unmapped addresses
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Ranges
+   * - ``maitland_gpe``
+     - ``0x0020`` to ``0x0FFF``, ``0x1200`` to ``0x13FF``, ``0x1600`` to ``0x17FF``, ``0x1A00`` to ``0x1FFF``,
+       ``0x2100`` to ``0x23FF``, ``0x2500`` to ``0x27FF``, ``0x2900`` to ``0xFFFF``
+   * - ``maitland_gpe64``
+     - ``0x0020`` to ``0x0FFF``, ``0x1C00`` to ``0x1FFF``, ``0x2200`` to ``0x23FF``, ``0x2600`` to ``0x27FF``,
+       ``0x2A00`` to ``0xFFFF``
+
+A frame to an unmapped address is dropped and reported in the next fetch, as section *Register ring* gives.
+
+In ``maitland_gpe64`` breakpoint ``k`` of law ``L`` is word ``w = 16 L + k``, which fills the lane's 0x400-word
+region. Bit 3 of ``w`` selects memory B, and the memory word is ``{w[9:4], w[2:0]}``. Gate ``g`` of law ``L`` in
+bank ``b`` is word ``w = 256 b + 4 L + g``. In ``maitland_gpe`` the same gate word is ``128 b + 4 L + g``, so
+software that serves both parts computes gate addresses from the part's law count. Breakpoint and gate words
+keep their layout (*Maitland-GPE specification*, sections *Time-corrected gain* and *Gates*).
+
+The cases of section *Where requests meet* hold for each of the three memories of a lane. For example, a ring
+write to breakpoint 15 of law 63 (word 1023, the last word of memory B) in the cycle of its prefetch is made in a
+later cycle, so the running sweep uses the old word and later sweeps of that law use the new one.
+
+Pin order
+~~~~~~~~~
+
+The pins of ``maitland_gpe64`` follow the rules of ``maitland_gpe``. Each lane's beamformer pins (``bf_``) lie
+on the west edge and its compressor pins (``cmp_``) on the east edge, both within the lane's band, with data
+bits LSB to the south. The record stream leaves on the east edge beside the packer. The ring pins, clocks and
+resets are on the north edge with ``clk_core`` at the middle, and the test pins on the south edge. The west edge
+carries 75 signal pins, three law bits more than ``maitland_gpe``, and the east edge 204, for 319 in all. Pin
+positions depend on the die, which is sized at the derivative's RTL freeze, so they are listed in a table
+generated from its final layout.
