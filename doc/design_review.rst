@@ -7,7 +7,7 @@ covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Ro
 review of the plan, rows S1 to S5 from a second one, rows T1 to T4 from a review of the floorplan change
 that opened routing channels beside the memories and placed decap cells, and rows T5 and T6 from the run that
 put the memories above the routing tile lines. The reviews of the first-peak change of release 1.1 are in their
-own section at the end, and those of release 1.3 and release 1.4 follow it.
+own section at the end, and those of releases 1.3, 1.4 and 1.5 follow it.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +468,76 @@ pulse to the status register with spare repeaters.
      - sign-off's ``bench`` in both configurations. The locked testbench on the patched RTL failed its ``ring``,
        ``bank_swap``, ``random`` and ``first_peak`` runs with reads of ``0x7000`` where it expects 0, and the
        patched testbench passes all 16 runs
+
+64-law derivative of release 1.5
+--------------------------------
+
+The plan for release 1.5, the 64-law part ``maitland_gpe64`` built beside the 32-law part from the same
+sources, was reviewed by reading the requirements, the whole plan, the limits of both parts, the released RTL,
+testbench, ``CLIP`` patches and flow, and runs 02 and 20 to 22, and working cases through them (rows X1 to X5).
+All five changed the plan. The review found no fault in the register map's collisions, the pin counts (75 west,
+204 east), the band height (93 of about 113 rows), the die and its 2:1 arithmetic, the rejection of a single
+1024x32 macro, memory B's address path, the 512x64 read path (about 0.38 ns left, tight but not shown to fail),
+the lockstep over laws 0 to 31, bank swaps, the 9-bit gate address, scan of the macros and spare clock gates, or
+the cell ceiling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - With the breakpoints split by law and both words captured first, the registered ``law[5]`` selects at
+       edge 2, after the multiply has used the old gain. Law 31 ending at gain 40.0 followed by law 32 at 1.0
+       saturates sample 0 = 1000 to +32,767 and sets ``CLIP``. Selecting before the accumulator instead adds a
+       multiplexer and 208 um of wire to a read path with +0.238 ns (run 21).
+     - serious
+     - The breakpoints are split by index. Memory A holds breakpoints 0 to 7 of all 64 laws, and a start of sweep
+       reads it alone at ``{bf_law[5:0], 000}``, so breakpoint 0 keeps release 1.4's read path. Memory B's
+       prefetches land in a capture rank of their own.
+     - ``make gpe64-bench``: law changes 31 to 32, 32 to 31 and 3 to 36 on every lane with breakpoint-0 gains
+       40.0 and 1.0 (samples 0 to 9 of ``cmp_rf`` and ``cmp_env`` against the model), a sweep through
+       breakpoints 7 and 8, and a ring write to law 63's last breakpoint meeting its prefetch.
+       ``make check-lockstep-gpe64`` over laws 0 to 31. The slack table by group for memory A, memory B and the
+       gate memory of each lane
+   * - X2
+     - Writing ``CLIP`` into ``rtl/`` and ``tb/`` edits lines that the ``eco/clip`` patches change, so the copy
+       fails to patch, and with it the ECO's bench, equivalence, lockstep and sign-off. Clock gates inside the
+       32-law base's islands would also stop the ECO's ``CLIP`` flip-flops.
+     - serious
+     - ``rtl/`` and ``tb/`` gain ``NUM_LAWS`` only, with 32 as the default. The derivative is built from a copy
+       with the ``CLIP`` patches applied. The 32-law base's synthesis and flow, islands included, are
+       unchanged.
+     - ``make check-clip-patches`` in CI (every patch applies without fuzz). The base's final DEF against run
+       21's MD5 (``c803a44f01d1cccf933499baadedd1bc``). ``make signoff`` with SIGNOFF PASS for the base, the
+       ``CLIP`` ECO and ``maitland_gpe64``
+   * - X3
+     - Release 1.4's spares draw 0.48 mW in the flip-flops and 0.50 mW in clock levels that span about four
+       islands each (run 21). A clock gate inside each island stops only the flip-flops, so with more islands
+       and the 512x64 reads the estimate is about 21.7 mW before repair against 21.8 mW.
+     - serious
+     - One clock gate per lane band at the root of the spare flip-flops' clock levels, with its enable tied low
+       and its scan enable on ``scan_en``, so the levels stop too. The budget is 21.06 mW with 0.74 mW kept for
+       repair.
+     - ``power_mw`` at the sign-off of ``maitland_gpe64`` (at most 21.8 mW), and the spare-cell row of its
+       power table by unit near zero
+   * - X4
+     - A 2,616 x 1,308 um die gives 54.01% start utilization, and about 50 islands with their gates 54.14%, over
+       the floorplan check's 54.0%.
+     - minor
+     - The die is sized at the derivative's RTL freeze from its synthesized netlist and island plan for 53.75%,
+       about 3,446,000 um2 at the plan's estimate, under the 3,523,000 um2 limit.
+     - the floorplan check of ``maitland_gpe64`` (53.5% to 54.0%) and ``die_area_um2``, from the first landing
+   * - X5
+     - At 64 laws the testbench's malformed writes to ``0x1200`` and ``0x2100`` become law 32's breakpoint 0
+       and bank 1's first gate word, so no unmapped address inside a lane's regions is tested, and a decode fault
+       that maps gate words 512 to 1023 goes unseen.
+     - minor
+     - The testbench's unmapped list follows ``NUM_LAWS`` and holds ``0x2200 + 0x400 i`` at 64 laws. The
+       lockstep translates unmapped addresses too.
+     - the unmapped reads of ``make gpe64-bench`` at both settings of ``NUM_LAWS``, seen to fail on a planted
+       decode fault. ``make check-lockstep-gpe64``
