@@ -4,6 +4,11 @@
 # CLIP change applied, its top renamed and 64 laws set as every default
 GPE64_COPY := build/gpe64
 GPE64_TOP := maitland_gpe64
+# The gate memory wrapper names its macro in the copy. A macro chosen by
+# NUM_LAWS would need a generate block, which renames the 32-law part's macro
+# instances, so the copy takes the 512x64 macro in place of the 256x64.
+GPE64_GATE_MACRO_32 := RM_IHPSG13_1P_256x64_c2_bm_bist
+GPE64_GATE_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 GPE64_RTL := $(sort $(patsubst $(CLIP_COPY)/rtl/maitland_gpe.sv,$(GPE64_COPY)/rtl/$(GPE64_TOP).sv, \
 	$(patsubst $(CLIP_COPY)/%,$(GPE64_COPY)/%,$(CLIP_RTL))))
 
@@ -23,6 +28,9 @@ $(GPE64_COPY)/configured: $(CLIP_PATCHES) $(CLIP_SOURCES) gpe64/gpe64.mk
 	mv $(GPE64_COPY)/rtl/maitland_gpe.sv $(GPE64_COPY)/rtl/$(GPE64_TOP).sv
 	sed -i 's/\<maitland_gpe\>/$(GPE64_TOP)/g' $(GPE64_COPY)/rtl/$(GPE64_TOP).sv $(GPE64_COPY)/tb/*.sv
 	sed -i 's/\(parameter int NUM_LAWS = \)32\>/\164/' $(GPE64_COPY)/rtl/*.sv $(GPE64_COPY)/tb/*.sv
+	sed -i 's/\<$(GPE64_GATE_MACRO_32)\>/$(GPE64_GATE_MACRO)/' $(GPE64_COPY)/rtl/gpe_sram_256x64.sv
+	@grep -q '^ *$(GPE64_GATE_MACRO) u_macro\>' $(GPE64_COPY)/rtl/gpe_sram_256x64.sv || \
+	  { echo "the gate memory wrapper of the copy does not hold $(GPE64_GATE_MACRO)"; exit 1; }
 	@grep -q 'module $(GPE64_TOP)\>' $(GPE64_COPY)/rtl/$(GPE64_TOP).sv || { echo "no module $(GPE64_TOP) in the copy"; exit 1; }
 	@for file in $(GPE64_COPY)/rtl/$(GPE64_TOP).sv $(GPE64_COPY)/tb/maitland_gpe_tb.sv; do \
 	  grep -q 'parameter int NUM_LAWS = 64\>' $$file || { echo "NUM_LAWS is not set to 64 in $$file"; exit 1; }; \

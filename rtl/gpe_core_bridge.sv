@@ -1,7 +1,8 @@
 // Core side of the register ring
 
 module gpe_core_bridge #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES = 3,
+  parameter int NUM_LAWS = 32
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -9,7 +10,7 @@ module gpe_core_bridge #(
   input  logic                      scan_en,
 
   input  logic                      request_empty,
-  input  logic [77:0]               request_data,
+  input  logic [$clog2(NUM_LAWS)+72:0] request_data,
   output logic                      request_pop,
 
   input  logic                      response_full,
@@ -29,14 +30,14 @@ module gpe_core_bridge #(
 
   output logic [NUM_LANES-1:0]      tcg_req,
   output logic                      tcg_write,
-  output logic [8:0]                tcg_addr,
+  output logic [$clog2(NUM_LAWS)+3:0] tcg_addr,
   output logic [31:0]               tcg_wdata,
   input  logic [NUM_LANES-1:0]      tcg_grant,
   input  logic [32*NUM_LANES-1:0]   tcg_rdata,
 
   output logic [NUM_LANES-1:0]      gate_req,
   output logic                      gate_write,
-  output logic [7:0]                gate_addr,
+  output logic [$clog2(NUM_LAWS)+2:0] gate_addr,
   output logic [63:0]               gate_wdata,
   input  logic [NUM_LANES-1:0]      gate_grant,
   input  logic [64*NUM_LANES-1:0]   gate_rdata
@@ -56,6 +57,7 @@ module gpe_core_bridge #(
 
   localparam logic [15:0] BLOCK_ID = 16'h4750;
   localparam logic [15:0] SPACING_RESET = 16'd64;
+  localparam int WORD_BITS = $clog2(NUM_LAWS) + 4;
 
   // Take one request at a time
   logic        executing;
@@ -63,7 +65,7 @@ module gpe_core_bridge #(
   logic        exec_read;
   logic [1:0]  exec_target;
   logic [1:0]  exec_lane;
-  logic [8:0]  exec_word;
+  logic [WORD_BITS-1:0] exec_word;
   logic [63:0] exec_data;
   logic        exec_clk;
   logic        done;
@@ -88,10 +90,10 @@ module gpe_core_bridge #(
       exec_word <= '0;
       exec_data <= '0;
     end else begin
-      exec_read <= request_data[77];
-      exec_target <= request_data[76:75];
-      exec_lane <= request_data[74:73];
-      exec_word <= request_data[72:64];
+      exec_read <= request_data[WORD_BITS+68];
+      exec_target <= request_data[WORD_BITS+67:WORD_BITS+66];
+      exec_lane <= request_data[WORD_BITS+65:WORD_BITS+64];
+      exec_word <= request_data[WORD_BITS+63:64];
       exec_data <= request_data[63:0];
     end
   end
@@ -125,7 +127,7 @@ module gpe_core_bridge #(
   assign tcg_addr = exec_word;
   assign tcg_wdata = exec_data[31:0];
   assign gate_write = ~exec_read;
-  assign gate_addr = exec_word[7:0];
+  assign gate_addr = exec_word[WORD_BITS-2:0];
   assign gate_wdata = exec_data;
 
   // Read data is valid two cycles after the grant cycle, and is registered

@@ -1,13 +1,14 @@
 // Gate unit
 
 module gpe_gate_unit #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int NUM_LAWS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        early_sos,
-  input  logic [4:0]  early_law,
+  input  logic [$clog2(NUM_LAWS)-1:0] early_law,
   input  logic        early_bank,
   input  logic [7:0]  early_count,
   input  logic        env_valid,
@@ -23,7 +24,7 @@ module gpe_gate_unit #(
   output logic        lost_pulse,
   input  logic        gate_req,
   input  logic        gate_write,
-  input  logic [7:0]  gate_addr,
+  input  logic [$clog2(NUM_LAWS)+2:0] gate_addr,
   input  logic [63:0] gate_wdata,
   output logic        gate_grant,
   output logic [63:0] gate_rdata
@@ -37,12 +38,12 @@ module gpe_gate_unit #(
   // Staging read sequence
   logic       read_busy;
   logic [1:0] read_gate;
-  logic [4:0] read_law;
+  logic [$clog2(NUM_LAWS)-1:0] read_law;
   logic       read_bank;
   logic [7:0] read_count;
   logic       staging_read;
   logic [1:0] staging_gate;
-  logic [7:0] staging_address;
+  logic [$clog2(NUM_LAWS)+2:0] staging_address;
 
   assign staging_read = early_sos | read_busy;
   assign staging_gate = early_sos ? 2'd0 : read_gate;
@@ -86,7 +87,7 @@ module gpe_gate_unit #(
   // Gate memory and ring access
   logic        memory_enable;
   logic        memory_write;
-  logic [7:0]  memory_address;
+  logic [$clog2(NUM_LAWS)+2:0] memory_address;
   logic [63:0] memory_read_data;
 
   assign gate_grant = gate_req & ~staging_read;
@@ -94,7 +95,9 @@ module gpe_gate_unit #(
   assign memory_write = gate_grant & gate_write;
   assign memory_address = staging_read ? staging_address : gate_addr;
 
-  gpe_sram_256x64 u_gate_memory (
+  gpe_sram_256x64 #(
+    .NUM_LAWS (NUM_LAWS)
+  ) u_gate_memory (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),

@@ -1,7 +1,8 @@
 // Lane
 
 module gpe_lane #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int NUM_LAWS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,7 +10,7 @@ module gpe_lane #(
 
   input  logic        bf_valid,
   input  logic        bf_sos,
-  input  logic [4:0]  bf_law,
+  input  logic [$clog2(NUM_LAWS)-1:0] bf_law,
   input  logic [15:0] bf_data,
   output logic        bf_ready,
 
@@ -37,14 +38,14 @@ module gpe_lane #(
 
   input  logic        tcg_req,
   input  logic        tcg_write,
-  input  logic [8:0]  tcg_addr,
+  input  logic [$clog2(NUM_LAWS)+3:0] tcg_addr,
   input  logic [31:0] tcg_wdata,
   output logic        tcg_grant,
   output logic [31:0] tcg_rdata,
 
   input  logic        gate_req,
   input  logic        gate_write,
-  input  logic [7:0]  gate_addr,
+  input  logic [$clog2(NUM_LAWS)+2:0] gate_addr,
   input  logic [63:0] gate_wdata,
   output logic        gate_grant,
   output logic [63:0] gate_rdata
@@ -63,12 +64,12 @@ module gpe_lane #(
   logic               in_sos;
   logic [1:0]         in_tag;
   logic [15:0]        in_sample;
-  logic [4:0]         law;
+  logic [$clog2(NUM_LAWS)-1:0] law;
 
   logic               tap_sos;
   logic [1:0]         tap_tag;
   logic               early_sos;
-  logic [4:0]         early_law;
+  logic [$clog2(NUM_LAWS)-1:0] early_law;
   logic               early_bank;
   logic [7:0]         early_count;
 
@@ -131,7 +132,9 @@ module gpe_lane #(
     .busy            (input_busy)
   );
 
-  gpe_tcg u_tcg (
+  gpe_tcg #(
+    .NUM_LAWS (NUM_LAWS)
+  ) u_tcg (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -200,7 +203,8 @@ module gpe_lane #(
   );
 
   gpe_gate_unit #(
-    .LANE (LANE)
+    .LANE     (LANE),
+    .NUM_LAWS (NUM_LAWS)
   ) u_gate_unit (
     .clk           (clk),
     .rst_n         (rst_n),

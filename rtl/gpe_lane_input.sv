@@ -1,6 +1,10 @@
 // Lane input stage
 
-module gpe_lane_input (
+module gpe_lane_input #(
+  // The lane leaves this at its default, which the 64-law part's copy of the
+  // sources sets
+  parameter int NUM_LAWS = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -8,7 +12,7 @@ module gpe_lane_input (
 
   input  logic        bf_valid,
   input  logic        bf_sos,
-  input  logic [4:0]  bf_law,
+  input  logic [$clog2(NUM_LAWS)-1:0] bf_law,
   input  logic [15:0] bf_data,
   output logic        bf_ready,
 
@@ -25,12 +29,12 @@ module gpe_lane_input (
   output logic        in_sos,
   output logic [1:0]  in_tag,
   output logic [15:0] in_sample,
-  output logic [4:0]  law,
+  output logic [$clog2(NUM_LAWS)-1:0] law,
 
   input  logic        tap_sos,
   input  logic [1:0]  tap_tag,
   output logic        early_sos,
-  output logic [4:0]  early_law,
+  output logic [$clog2(NUM_LAWS)-1:0] early_law,
   output logic        early_bank,
   output logic [7:0]  early_count,
 
@@ -57,7 +61,7 @@ module gpe_lane_input (
   logic [1:0]  tag_q;
   logic [7:0]  count_q;
   logic        bank_q;
-  logic [4:0]  law_q;
+  logic [$clog2(NUM_LAWS)-1:0] law_q;
   logic [1:0]  next_tag;
   logic [7:0]  next_count;
   logic        swap_now;
@@ -216,11 +220,11 @@ module gpe_lane_input (
   // until that sample reaches the early point, nine edges later. An entry is
   // only rewritten four starts later, which a sweep of three samples or more
   // never reaches in nine edges.
-  logic [13:0] sideband [4];
+  logic [$clog2(NUM_LAWS)+8:0] sideband [4];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_sideband
     logic        entry_clk;
-    logic [13:0] entry_q;
+    logic [$clog2(NUM_LAWS)+8:0] entry_q;
 
     gpe_clock_gate u_entry_gate (
       .clk       (clk),
@@ -242,7 +246,7 @@ module gpe_lane_input (
   end
 
   assign early_sos = tap_sos;
-  assign early_law = sideband[tap_tag][13:9];
+  assign early_law = sideband[tap_tag][$clog2(NUM_LAWS)+8:9];
   assign early_bank = sideband[tap_tag][8];
   assign early_count = sideband[tap_tag][7:0];
 

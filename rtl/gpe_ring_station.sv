@@ -2,6 +2,7 @@
 
 module gpe_ring_station #(
   parameter int         NUM_LANES = 3,
+  parameter int NUM_LAWS = 32,
   parameter logic [7:0] RING_ID = 8'h21
 ) (
   input  logic        clk,
@@ -15,7 +16,7 @@ module gpe_ring_station #(
   output logic [7:0]  ring_out_data,
 
   output logic        request_push,
-  output logic [77:0] request_data,
+  output logic [$clog2(NUM_LAWS)+72:0] request_data,
   input  logic        request_full,
 
   output logic        response_pop,
@@ -34,6 +35,8 @@ module gpe_ring_station #(
   localparam logic [2:0] CODE_NONE = 3'd0;
   localparam logic [2:0] CODE_DATA = 3'd1;
   localparam logic [2:0] CODE_ABORTED = 3'd2;
+
+  localparam int WORD_BITS = $clog2(NUM_LAWS) + 4;
 
   // Register the input byte
   logic       byte_valid;
@@ -155,26 +158,33 @@ module gpe_ring_station #(
   logic       gate_space;
   logic [3:0] expected_length;
   logic [1:0] target;
-  logic [8:0] word;
+  logic [WORD_BITS-1:0] word;
 
   assign lane_exists = ({30'd0, address[11:10]} < NUM_LANES);
   assign register_space = (address[15:5] == 11'd0);
-  assign tcg_space = (address[15:12] == 4'h1) & ~address[9] & lane_exists;
-  assign gate_space = (address[15:12] == 4'h2) & (address[9:8] == 2'd0) & lane_exists;
+
+  // Breakpoints of 64 laws fill the lane's stride, and gate words its lower half
+  if (NUM_LAWS > 32) begin : g_map_64
+    assign tcg_space = (address[15:12] == 4'h1) & lane_exists;
+    assign gate_space = (address[15:12] == 4'h2) & ~address[9] & lane_exists;
+  end else begin : g_map_32
+    assign tcg_space = (address[15:12] == 4'h1) & ~address[9] & lane_exists;
+    assign gate_space = (address[15:12] == 4'h2) & (address[9:8] == 2'd0) & lane_exists;
+  end
 
   always_comb begin
     if (tcg_space) begin
       expected_length = 4'd4;
       target = TARGET_TCG;
-      word = address[8:0];
+      word = address[WORD_BITS-1:0];
     end else if (gate_space) begin
       expected_length = 4'd8;
       target = TARGET_GATE;
-      word = {1'b0, address[7:0]};
+      word = {1'b0, address[WORD_BITS-2:0]};
     end else begin
       expected_length = 4'd2;
       target = TARGET_REGISTER;
-      word = {4'd0, address[4:0]};
+      word = {{(WORD_BITS-5){1'b0}}, address[4:0]};
     end
   end
 

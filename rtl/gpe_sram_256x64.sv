@@ -1,11 +1,13 @@
 // Gate memory wrapper
 
-module gpe_sram_256x64 (
+module gpe_sram_256x64 #(
+  parameter int NUM_LAWS = 32
+) (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
-  input  logic [7:0]  address,
+  input  logic [$clog2(NUM_LAWS)+2:0] address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data
 );
@@ -29,7 +31,7 @@ module gpe_sram_256x64 (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
+    .A_BIST_ADDR ('0),
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );

@@ -1,6 +1,8 @@
 // Time-corrected gain
 
-module gpe_tcg (
+module gpe_tcg #(
+  parameter int NUM_LAWS = 32
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -13,8 +15,8 @@ module gpe_tcg (
   input  logic               port_sos,
   input  logic               port_open,
   input  logic               sweep_running,
-  input  logic [4:0]         port_law,
-  input  logic [4:0]         law,
+  input  logic [$clog2(NUM_LAWS)-1:0] port_law,
+  input  logic [$clog2(NUM_LAWS)-1:0] law,
 
   input  logic               in_valid,
   input  logic               in_sos,
@@ -31,11 +33,15 @@ module gpe_tcg (
 
   input  logic               tcg_req,
   input  logic               tcg_write,
-  input  logic [8:0]         tcg_addr,
+  input  logic [$clog2(NUM_LAWS)+3:0] tcg_addr,
   input  logic [31:0]        tcg_wdata,
   output logic               tcg_grant,
   output logic [31:0]        tcg_rdata
 );
+
+  // A memory holds 512 breakpoints, so 64 laws take two, split by
+  // breakpoint index: memory A holds breakpoints 0 to 7, memory B 8 to 15.
+  localparam int SLOT_BITS = 9 - $clog2(NUM_LAWS);
 
   logic        pipeline_clk;
   logic [15:0] spacing;
@@ -52,6 +58,13 @@ module gpe_tcg (
   logic [31:0] memory_read_data;
   logic        prefetch_q;
   logic        ring_read_q;
+
+  logic        next_in_b;
+  logic        reserve_b;
+  logic        ring_in_b;
+  logic [8:0]  ring_address;
+  logic [15:0] next_gain;
+  logic [15:0] next_slope;
 
   gpe_clock_gate u_pipeline_gate (
     .clk       (clk),
@@ -92,23 +105,26 @@ module gpe_tcg (
   // late, so they select last between addresses formed without them.
   logic       start_ready;
   logic       prefetch_ready;
+  logic       prefetch_ready_a;
   logic [8:0] start_address;
   logic [8:0] continue_address;
 
   assign start_ready = port_open;
   assign prefetch_ready = port_open & sweep_running & (in_sos | boundary_q) & ~last_breakpoint;
-  assign start_address = start_ready ? {port_law, 4'd0} : tcg_addr;
-  assign continue_address = prefetch_ready ? {law, breakpoint_q + 4'd1} : tcg_addr;
+  assign prefetch_ready_a = prefetch_ready & ~next_in_b;
+  assign start_address = start_ready ? {port_law, SLOT_BITS'(0)} : ring_address;
+  assign continue_address = prefetch_ready_a ? {law, SLOT_BITS'(breakpoint_q + 4'd1)} : ring_address;
 
-  assign prefetch = port_valid & ~port_sos & prefetch_ready;
-  assign datapath_read = port_valid & (port_sos ? start_ready : prefetch_ready);
-  assign tcg_grant = tcg_req & ~datapath_read;
-  assign memory_enable = datapath_read | tcg_req;
-  assign memory_write = tcg_grant & tcg_write;
+  // A ring access waits while the datapath reads its memory
+  assign prefetch = port_valid & ~port_sos & prefetch_ready_a;
+  assign datapath_read = port_valid & (port_sos ? start_ready : prefetch_ready_a);
+  assign tcg_grant = tcg_req & ~(ring_in_b ? reserve_b : datapath_read);
+  assign memory_enable = datapath_read | (tcg_req & ~ring_in_b);
+  assign memory_write = tcg_grant & tcg_write & ~ring_in_b;
 
   always_comb begin
     if (!port_valid) begin
-      memory_address = tcg_addr;
+      memory_address = ring_address;
     end else if (port_sos) begin
       memory_address = start_address;
     end else begin
@@ -133,7 +149,7 @@ module gpe_tcg (
       ring_read_q <= 1'b0;
     end else begin
       prefetch_q <= prefetch;
-      ring_read_q <= tcg_grant & ~tcg_write;
+      ring_read_q <= tcg_grant & ~tcg_write & ~ring_in_b;
     end
   end
 
@@ -180,7 +196,118 @@ module gpe_tcg (
     end
   end
 
-  assign tcg_rdata = capture_ring_q;
+  // Split the breakpoints over two memories
+  // Memory B serves only prefetches and the ring, so its address and enable
+  // are formed without the port's late valid and start bits. A ring access to
+  // memory B therefore waits through every prefetch cycle of breakpoints 8 to
+  // 15, whether or not the port presents a sample in it.
+  if (NUM_LAWS > 32) begin : g_split
+    logic        memory_b_enable;
+    logic        memory_b_write;
+    logic [8:0]  memory_b_address;
+    logic [31:0] memory_b_read_data;
+    logic        prefetch_b_q;
+    logic        ring_read_b_q;
+    logic        ring_from_b_q;
+
+    assign next_in_b = (breakpoint_q >= 4'd7);
+    assign reserve_b = prefetch_ready & next_in_b;
+    assign ring_in_b = tcg_addr[3];
+    assign ring_address = {tcg_addr[9:4], tcg_addr[2:0]};
+
+    assign memory_b_enable = reserve_b | (tcg_req & ring_in_b);
+    assign memory_b_write = tcg_grant & tcg_write & ring_in_b;
+    assign memory_b_address = reserve_b ? {law, 3'(breakpoint_q + 4'd1)} : ring_address;
+
+    gpe_sram_512x32 u_tcg_memory_b (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (memory_b_enable),
+      .write      (memory_b_write),
+      .address    (memory_b_address),
+      .write_data (tcg_wdata),
+      .read_data  (memory_b_read_data)
+    );
+
+    // Mark reads of memory B to capture
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_b_q <= 1'b0;
+        ring_read_b_q <= 1'b0;
+      end else begin
+        prefetch_b_q <= port_valid & ~port_sos & reserve_b;
+        ring_read_b_q <= tcg_grant & ~tcg_write & ring_in_b;
+      end
+    end
+
+    // Capture breakpoints 8 to 15
+    logic        next_b_clk;
+    logic [15:0] capture_b_gain_q;
+    logic [15:0] capture_b_slope_q;
+
+    gpe_clock_gate u_next_b_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (prefetch_b_q),
+      .scan_en   (scan_en),
+      .gated_clk (next_b_clk)
+    );
+
+    always_ff @(posedge next_b_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_b_gain_q <= '0;
+        capture_b_slope_q <= '0;
+      end else begin
+        capture_b_gain_q <= memory_b_read_data[31:16];
+        capture_b_slope_q <= memory_b_read_data[15:0];
+      end
+    end
+
+    // Choose the rank of the next breakpoint
+    // The breakpoint index has already stepped in the boundary cycle, so it
+    // selects from a register and adds no memory output to the load path.
+    assign next_gain = breakpoint_q[3] ? capture_b_gain_q : capture_next_gain_q;
+    assign next_slope = breakpoint_q[3] ? capture_b_slope_q : capture_next_slope_q;
+
+    // Capture ring read data of memory B
+    logic        ring_read_b_clk;
+    logic [31:0] capture_ring_b_q;
+
+    gpe_clock_gate u_ring_b_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (ring_read_b_q),
+      .scan_en   (scan_en),
+      .gated_clk (ring_read_b_clk)
+    );
+
+    always_ff @(posedge ring_read_b_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_ring_b_q <= '0;
+      end else begin
+        capture_ring_b_q <= memory_b_read_data;
+      end
+    end
+
+    // Return the word of the last ring read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_from_b_q <= 1'b0;
+      end else if (ring_read_q | ring_read_b_q) begin
+        ring_from_b_q <= ring_read_b_q;
+      end
+    end
+
+    assign tcg_rdata = ring_from_b_q ? capture_ring_b_q : capture_ring_q;
+  end else begin : g_whole
+    assign next_in_b = 1'b0;
+    assign reserve_b = 1'b0;
+    assign ring_in_b = 1'b0;
+    assign ring_address = tcg_addr;
+    assign next_gain = capture_next_gain_q;
+    assign next_slope = capture_next_slope_q;
+    assign tcg_rdata = capture_ring_q;
+  end
 
   // Load the segment slope
   logic        slope_clk;
@@ -200,7 +327,7 @@ module gpe_tcg (
     end else if (in_sos) begin
       capture_slope_q <= memory_read_data[15:0];
     end else begin
-      capture_slope_q <= capture_next_slope_q;
+      capture_slope_q <= next_slope;
     end
   end
 
@@ -223,7 +350,7 @@ module gpe_tcg (
     end
   end
 
-  assign accumulator_next = boundary_q ? {capture_next_gain_q, 8'd0} : step_clamped;
+  assign accumulator_next = boundary_q ? {next_gain, 8'd0} : step_clamped;
 
   gpe_clock_gate u_accumulator_gate (
     .clk       (clk),

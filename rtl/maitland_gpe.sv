@@ -2,6 +2,7 @@
 
 module maitland_gpe #(
   parameter int         NUM_LANES = 3,
+  parameter int NUM_LAWS = 32,
   parameter logic [7:0] RING_ID = 8'h21
 ) (
   input  logic                    clk_core,
@@ -11,7 +12,7 @@ module maitland_gpe #(
 
   input  logic [NUM_LANES-1:0]    bf_valid,
   input  logic [NUM_LANES-1:0]    bf_sos,
-  input  logic [5*NUM_LANES-1:0]  bf_law,
+  input  logic [$clog2(NUM_LAWS)*NUM_LANES-1:0] bf_law,
   input  logic [16*NUM_LANES-1:0] bf_data,
   output logic [NUM_LANES-1:0]    bf_ready,
 
@@ -34,6 +35,9 @@ module maitland_gpe #(
   input  logic [7:0]              scan_in,
   output logic [7:0]              scan_out
 );
+
+  localparam int LAW_BITS = $clog2(NUM_LAWS);
+  localparam int REQUEST_WIDTH = LAW_BITS + 73;
 
   // Tie off scan outputs, which the layout stitches
   assign scan_out = '0;
@@ -78,11 +82,11 @@ module maitland_gpe #(
 
   // Ring station
   logic        request_push;
-  logic [77:0] request_write_data;
+  logic [REQUEST_WIDTH-1:0] request_write_data;
   logic        request_full;
   logic        request_pop;
   logic        request_empty;
-  logic [77:0] request_read_data;
+  logic [REQUEST_WIDTH-1:0] request_read_data;
   logic        response_push;
   logic [65:0] response_write_data;
   logic        response_full;
@@ -92,6 +96,7 @@ module maitland_gpe #(
 
   gpe_ring_station #(
     .NUM_LANES (NUM_LANES),
+    .NUM_LAWS  (NUM_LAWS),
     .RING_ID   (RING_ID)
   ) u_ring_station (
     .clk            (ring_clk),
@@ -112,7 +117,7 @@ module maitland_gpe #(
 
   // Crossing FIFOs
   gpe_async_fifo #(
-    .WIDTH (78)
+    .WIDTH (REQUEST_WIDTH)
   ) u_request_fifo (
     .scan_en     (scan_en),
     .write_clk   (ring_clk),
@@ -157,19 +162,20 @@ module maitland_gpe #(
 
   logic [NUM_LANES-1:0]    tcg_req;
   logic                    tcg_write;
-  logic [8:0]              tcg_addr;
+  logic [LAW_BITS+3:0]     tcg_addr;
   logic [31:0]             tcg_wdata;
   logic [NUM_LANES-1:0]    tcg_grant;
   logic [32*NUM_LANES-1:0] tcg_rdata;
   logic [NUM_LANES-1:0]    gate_req;
   logic                    gate_write;
-  logic [7:0]              gate_addr;
+  logic [LAW_BITS+2:0]     gate_addr;
   logic [63:0]             gate_wdata;
   logic [NUM_LANES-1:0]    gate_grant;
   logic [64*NUM_LANES-1:0] gate_rdata;
 
   gpe_core_bridge #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES (NUM_LANES),
+    .NUM_LAWS  (NUM_LAWS)
   ) u_core_bridge (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
@@ -212,14 +218,15 @@ module maitland_gpe #(
 
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
     gpe_lane #(
-      .LANE (i)
+      .LANE     (i),
+      .NUM_LAWS (NUM_LAWS)
     ) u_lane (
       .clk          (clk_core),
       .rst_n        (core_reset_n),
       .scan_en      (scan_en),
       .bf_valid     (bf_valid[i]),
       .bf_sos       (bf_sos[i]),
-      .bf_law       (bf_law[5*i +: 5]),
+      .bf_law       (bf_law[LAW_BITS*i +: LAW_BITS]),
       .bf_data      (bf_data[16*i +: 16]),
       .bf_ready     (bf_ready[i]),
       .cmp_valid    (cmp_valid[i]),
