@@ -4,6 +4,6 @@
 # copy's own folder, into its synth/ folder: $(call SYNTHESIZE_COPY,FOLDER).
 # The exit status is kept across the tee.
 SYNTHESIZE_COPY = mkdir -p $(1)/synth && \
-	{ cd $(1) && $(SYNTHESIS_EXE) $(abspath tools/synthesis.tcl) synth $(THREADS) 2>&1; \
+	{ cd $(1) && $(SYNTHESIS_EXE) $(abspath tools/synthesis.tcl) synth $(THREADS) $(DESIGN_TOP) "$(MEMORIES)" 2>&1; \
 	  echo $$? > $(abspath $(1))/synth/synthesis.status; } | tee $(1)/synth/synthesis.log && \
 	exit $$(cat $(1)/synth/synthesis.status)

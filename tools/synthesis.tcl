@@ -1,18 +1,23 @@
 # Maitland-GPE synthesis
 
-lassign $argv out_dir threads
+lassign $argv out_dir threads top memories
 if {$out_dir eq ""} {
     set out_dir build/synth
 }
 if {$threads eq ""} {
     set threads 8
 }
+if {$top eq ""} {
+    set top maitland_gpe
+}
+if {$memories eq ""} {
+    set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+}
 file mkdir $out_dir
 set_thread_count $threads
 
 # Read the slow corner, macros last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $memories {
     read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
@@ -45,9 +50,9 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Read the RTL
-read_rtl -top maitland_gpe -parameter NUM_LANES=3 [lsort [glob rtl/*.sv]]
+read_rtl -top $top -parameter NUM_LANES=3 [lsort [glob rtl/*.sv]]
 link_design
-puts "synthesis: linked maitland_gpe"
+puts "synthesis: linked $top"
 
 # Keep the instantiated clock gates
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
@@ -67,9 +72,10 @@ puts "synthesis: mapping on $threads threads"
 synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist
-write_netlist -flat -paths $out_dir/maitland_gpe.v
+set netlist_file $out_dir/$top.v
+write_netlist -flat -paths $netlist_file
 write_register_record -flat $out_dir/registers.tsv
-puts "synthesis: wrote $out_dir/maitland_gpe.v"
+puts "synthesis: wrote $netlist_file"
 
 # Report at the sign-off derate
 set_timing_derate -late 1.05 -cell_delay
@@ -84,7 +90,7 @@ puts "synthesis: worst slack [worst_slack] ns at ideal clocks"
 
 # Count cells by unit and lane
 set units {}
-set netlist [open $out_dir/maitland_gpe.v]
+set netlist [open $netlist_file]
 while {[gets $netlist line] >= 0} {
     if {![regexp {^\s+(sg13g2_\w+|RM_\w+)\s+\\?(\S+)\s*\($} $line -> cell name]} {
         continue

@@ -19,10 +19,15 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Top module and its memories
+# A target of another part sets both for itself, so the kit views below
+# follow them when they are used.
+DESIGN_TOP ?= maitland_gpe
+MEMORIES ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
 # Kit views at the slow corner
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MEMORIES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-SLOW_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
@@ -31,9 +36,9 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 # The script runs from the project root and writes the netlist, its stages and
 # its reports into SYNTH_DIR. The exit status is kept across the tee.
 SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/maitland_gpe.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTHESIZE = mkdir -p $(SYNTH_DIR) && \
-	{ $(SYNTHESIS_EXE) tools/synthesis.tcl $(SYNTH_DIR) $(THREADS) 2>&1; echo $$? > $(SYNTH_DIR)/synthesis.status; } | \
+	{ $(SYNTHESIS_EXE) tools/synthesis.tcl $(SYNTH_DIR) $(THREADS) $(DESIGN_TOP) "$(MEMORIES)" 2>&1; echo $$? > $(SYNTH_DIR)/synthesis.status; } | \
 	tee $(SYNTH_DIR)/synthesis.log && \
 	exit $$(cat $(SYNTH_DIR)/synthesis.status)
 
@@ -47,12 +52,12 @@ EQUIVALENCE_BUDGET ?= 3600
 EQUIVALENCE_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBERTY),'$(lib)')))
 define EQUIVALENCE
 rm -rf $(2) && mkdir -p $(2)/in
-$(SYNTHESIS_EXE) ref --top maitland_gpe -G NUM_LANES=3 $(addprefix --lib ,$(SLOW_LIBERTY)) \
+$(SYNTHESIS_EXE) ref --top $(DESIGN_TOP) -G NUM_LANES=3 $(addprefix --lib ,$(SLOW_LIBERTY)) \
 	--remove-port scan_out --findings $(2)/in/reference.found -o $(2)/in/reference.v $(RTL_SOURCES)
-perl -0777 -pe 's/(module\s+maitland_gpe\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+perl -0777 -pe 's/(module\s+$(DESIGN_TOP)\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
 	$(1) > $(2)/in/netlist.v
 cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-sed -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
+sed -e "s|@TOP@|$(DESIGN_TOP)|" -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
 	tools/equivalence.yaml > $(2)/job.yaml
 cd $$(realpath $(2)) && $(EQUIVALENCE_EXE) --config job.yaml
 endef
