@@ -202,6 +202,7 @@ module gpe_tcg #(
   // memory B therefore waits through every prefetch cycle of breakpoints 8 to
   // 15, whether or not the port presents a sample in it.
   if (NUM_LAWS > 32) begin : g_split
+    logic        ring_grant_b;
     logic        memory_b_enable;
     logic        memory_b_write;
     logic [8:0]  memory_b_address;
@@ -215,8 +216,9 @@ module gpe_tcg #(
     assign ring_in_b = tcg_addr[3];
     assign ring_address = {tcg_addr[9:4], tcg_addr[2:0]};
 
+    assign ring_grant_b = tcg_req & ring_in_b & ~reserve_b;
     assign memory_b_enable = reserve_b | (tcg_req & ring_in_b);
-    assign memory_b_write = tcg_grant & tcg_write & ring_in_b;
+    assign memory_b_write = ring_grant_b & tcg_write;
     assign memory_b_address = reserve_b ? {law, 3'(breakpoint_q + 4'd1)} : ring_address;
 
     gpe_sram_512x32 u_tcg_memory_b (
@@ -236,7 +238,7 @@ module gpe_tcg #(
         ring_read_b_q <= 1'b0;
       end else begin
         prefetch_b_q <= port_valid & ~port_sos & reserve_b;
-        ring_read_b_q <= tcg_grant & ~tcg_write & ring_in_b;
+        ring_read_b_q <= ring_grant_b & ~tcg_write;
       end
     end
 
