@@ -9,7 +9,7 @@ GPE64_TOP := maitland_gpe64
 # instances, so the copy takes the 512x64 macro in place of the 256x64.
 GPE64_GATE_MACRO_32 := RM_IHPSG13_1P_256x64_c2_bm_bist
 GPE64_GATE_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
-GPE64_RTL := $(sort $(patsubst $(CLIP_COPY)/rtl/maitland_gpe.sv,$(GPE64_COPY)/rtl/$(GPE64_TOP).sv, \
+GPE64_RTL := $(sort $(patsubst $(GPE64_COPY)/rtl/maitland_gpe.sv,$(GPE64_COPY)/rtl/$(GPE64_TOP).sv, \
 	$(patsubst $(CLIP_COPY)/%,$(GPE64_COPY)/%,$(CLIP_RTL))))
 
 .PHONY: gpe64-copy check-clip-patches
@@ -51,3 +51,28 @@ check-clip-patches:
 	  echo "$$patch applies without fuzz"; \
 	done
 	@echo "CLIP-PATCHES PASS $(words $(CLIP_PATCHES)) patches"
+
+# Synthesis of the copy
+# Synthesis leaves an unchanged netlist with its old time, so the netlist is
+# touched to mark the run.
+GPE64_SYNTH_DIR := $(GPE64_COPY)/synth
+GPE64_NETLIST := $(GPE64_SYNTH_DIR)/$(GPE64_TOP).v
+GPE64_MEMORIES := RM_IHPSG13_1P_512x32_c2_bm_bist $(GPE64_GATE_MACRO)
+
+.PHONY: gpe64-synth gpe64-equivalence
+
+gpe64-synth: $(GPE64_NETLIST)
+
+$(GPE64_NETLIST): DESIGN_TOP = $(GPE64_TOP)
+$(GPE64_NETLIST): MEMORIES = $(GPE64_MEMORIES)
+$(GPE64_NETLIST): $(GPE64_COPY)/configured tools/synthesis.tcl tools/tools.mk tools/eco.mk
+	$(call SYNTHESIZE_COPY,$(GPE64_COPY))
+	touch $@
+
+# Prove the copy's synthesized netlist equal to its RTL
+gpe64-equivalence: RTL_SOURCES = $(GPE64_RTL)
+gpe64-equivalence: SYNTH_DIR = $(GPE64_SYNTH_DIR)
+gpe64-equivalence: DESIGN_TOP = $(GPE64_TOP)
+gpe64-equivalence: MEMORIES = $(GPE64_MEMORIES)
+gpe64-equivalence: $(GPE64_NETLIST)
+	$(call EQUIVALENCE,$(GPE64_NETLIST),build/equiv_gpe64)
