@@ -4,6 +4,10 @@ from dataclasses import dataclass, field
 from fractions import Fraction
 
 NUM_LANES = 3
+NUM_LAWS = 32
+LAW_COUNTS = (32, 64)
+BREAKPOINTS = 16
+GATES = 4
 LATENCY = 16
 MIN_SWEEP = 48
 MAX_SWEEP = 65536
@@ -248,45 +252,93 @@ def unpack_record(word):
 
 # Configuration
 
+def law_bits(laws):
+    """Width of the law index on bf_law."""
+    if laws not in LAW_COUNTS:
+        raise ValueError(f"{laws} laws per lane is not a configuration of the block")
+    return (laws - 1).bit_length()
+
+
+def tcg_words(laws):
+    return BREAKPOINTS * laws
+
+
+def gate_bank_words(laws):
+    return GATES * laws
+
+
+def gate_words(laws):
+    return 2 * gate_bank_words(laws)
+
+
+def decode_address(address, lanes=NUM_LANES, laws=NUM_LAWS):
+    """Return (target, lane, word) of a ring address, with target None where it is not mapped."""
+    law_bits(laws)
+    if 0 <= address < 0x20:
+        return "register", None, address
+    for target, base, words in (("tcg", TCG_BASE, tcg_words(laws)), ("gate", GATE_BASE, gate_words(laws))):
+        lane, word = divmod(address - base, LANE_STRIDE)
+        if 0 <= lane < lanes and 0 <= word < words:
+            return target, lane, word
+    return None, None, None
+
+
+def unmapped_lane_addresses(lanes=NUM_LANES, laws=NUM_LAWS):
+    """First address past each lane's TCG and gate words that still lies in the lane's stride."""
+    addresses = []
+    for base, words in ((TCG_BASE, tcg_words(laws)), (GATE_BASE, gate_words(laws))):
+        if words < LANE_STRIDE:
+            addresses += [base + LANE_STRIDE * lane + words for lane in range(lanes)]
+    return addresses
+
+
 @dataclass
 class Config:
     num_lanes: int = NUM_LANES
     spacing: list = None
     tcg: list = None
     gates: list = None
+    num_laws: int = NUM_LAWS
 
     def __post_init__(self):
+        law_bits(self.num_laws)
         if self.spacing is None:
             self.spacing = [SPACING_RESET] * self.num_lanes
         if self.tcg is None:
-            self.tcg = [[None] * 512 for _ in range(self.num_lanes)]
+            self.tcg = [[None] * tcg_words(self.num_laws) for _ in range(self.num_lanes)]
         if self.gates is None:
-            self.gates = [[None] * 256 for _ in range(self.num_lanes)]
+            self.gates = [[None] * gate_words(self.num_laws) for _ in range(self.num_lanes)]
 
     def write(self, address, data):
         """Apply one ring write, as the testbench sends it from a case file."""
-        if address < 0x20:
+        target, lane, word = decode_address(address, self.num_lanes, self.num_laws)
+        if target == "register":
             if REGISTER_SPACING <= address < REGISTER_SPACING + self.num_lanes:
                 self.spacing[address - REGISTER_SPACING] = data & 0xFFFF
                 return
             raise ValueError(f"register 0x{address:04x} is not modelled as a setup write")
-        for base, words, store, mask in ((TCG_BASE, 512, self.tcg, 0xFFFFFFFF),
-                                         (GATE_BASE, 256, self.gates, (1 << 64) - 1)):
-            lane, word = divmod(address - base, LANE_STRIDE)
-            if 0 <= lane < self.num_lanes and 0 <= word < words:
-                store[lane][word] = data & mask
-                return
-        raise ValueError(f"address 0x{address:04x} is not mapped")
+        if target == "tcg":
+            self.tcg[lane][word] = data & 0xFFFFFFFF
+        elif target == "gate":
+            self.gates[lane][word] = data & ((1 << 64) - 1)
+        else:
+            raise ValueError(f"address 0x{address:04x} is not mapped with {self.num_laws} laws")
+
+    def check_law(self, law):
+        if not 0 <= law < self.num_laws:
+            raise ValueError(f"law {law} does not exist with {self.num_laws} laws")
 
     def breakpoints(self, lane, law):
-        words = self.tcg[lane][law * 16:law * 16 + 16]
+        self.check_law(law)
+        words = self.tcg[lane][law * BREAKPOINTS:(law + 1) * BREAKPOINTS]
         if None in words:
             raise ValueError(f"lane {lane} law {law}: TCG words not written")
         return [(word >> 16, signed16(word)) for word in words]
 
     def gate_setups(self, lane, bank, law):
-        base = bank * 128 + law * 4
-        words = self.gates[lane][base:base + 4]
+        self.check_law(law)
+        base = bank * gate_bank_words(self.num_laws) + law * GATES
+        words = self.gates[lane][base:base + GATES]
         if None in words:
             raise ValueError(f"lane {lane} bank {bank} law {law}: gate words not written")
         return [GateSetup.decode(word) for word in words]
@@ -297,11 +349,11 @@ def tcg_word(gain, slope):
 
 
 def tcg_address(lane, law, breakpoint):
-    return TCG_BASE + LANE_STRIDE * lane + law * 16 + breakpoint
+    return TCG_BASE + LANE_STRIDE * lane + law * BREAKPOINTS + breakpoint
 
 
-def gate_address(lane, bank, law, gate):
-    return GATE_BASE + LANE_STRIDE * lane + bank * 128 + law * 4 + gate
+def gate_address(lane, bank, law, gate, laws=NUM_LAWS):
+    return GATE_BASE + LANE_STRIDE * lane + bank * gate_bank_words(laws) + law * GATES + gate
 
 
 # Lane and packer
@@ -391,6 +443,7 @@ def split_sweeps(config, stimulus, swaps=(), enables=None):
                 current[lane] = None
                 continue
             if sos:
+                config.check_law(law)
                 count[lane] = (count[lane] + 1) & 0xFF
                 if target[lane] == count[lane]:
                     bank[lane] ^= 1

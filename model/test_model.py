@@ -424,6 +424,97 @@ def test_packer_drop():
     check("lane order kept", sweeps, [1] * 4 + [2] * 4)
 
 
+def expect_error(name, action):
+    try:
+        action()
+    except ValueError:
+        check(name, True, True)
+        return
+    check(name, "no error", "ValueError")
+
+
+def test_register_map(laws):
+    lanes = model.NUM_LANES
+    check("law index width", model.law_bits(laws), {32: 5, 64: 6}[laws])
+    for lane in range(lanes):
+        last_tcg = model.tcg_address(lane, laws - 1, 15)
+        last_gate = model.gate_address(lane, 1, laws - 1, 3, laws)
+        check(f"lane {lane}: last breakpoint word", model.decode_address(last_tcg, lanes, laws),
+              ("tcg", lane, 16 * laws - 1))
+        check(f"lane {lane}: last gate word", model.decode_address(last_gate, lanes, laws),
+              ("gate", lane, 8 * laws - 1))
+        check(f"lane {lane}: bank 1 starts after the last law of bank 0",
+              model.gate_address(lane, 1, 0, 0, laws), model.gate_address(lane, 0, laws - 1, 3, laws) + 1)
+        check(f"lane {lane}: word after the gate words", model.decode_address(last_gate + 1, lanes, laws)[0], None)
+
+    # Addresses that only the 64-law map holds
+    law_32 = model.decode_address(0x1200, lanes, laws)
+    bank_1 = model.decode_address(0x2100, lanes, laws)
+    if laws == 64:
+        check("0x1200 is law 32, breakpoint 0", law_32, ("tcg", 0, 512))
+        check("0x2100 is bank 0, law 32, gate 0", bank_1, ("gate", 0, 256))
+        check("unmapped lane addresses", model.unmapped_lane_addresses(lanes, laws), [0x2200, 0x2600, 0x2A00])
+    else:
+        check("0x1200 is not mapped", law_32[0], None)
+        check("0x2100 is not mapped", bank_1[0], None)
+        check("unmapped lane addresses", model.unmapped_lane_addresses(lanes, laws),
+              [0x1200, 0x1600, 0x1A00, 0x2100, 0x2500, 0x2900])
+    check("0x1000 + 0x400 NUM_LANES is not mapped", model.decode_address(0x1000 + 0x400 * lanes, lanes, laws)[0], None)
+    check("0x3000 is not mapped", model.decode_address(0x3000, lanes, laws)[0], None)
+
+    # Refuse writes and laws outside the map
+    config = model.Config(num_laws=laws)
+    for address in model.unmapped_lane_addresses(lanes, laws):
+        expect_error(f"write to 0x{address:04x} is refused", lambda: config.write(address, 1))
+    expect_error(f"law {laws} is refused", lambda: config.breakpoints(0, laws))
+    expect_error("a law count of 48 is refused", lambda: model.Config(num_laws=48))
+
+
+def test_law_changes(laws):
+    config = model.Config(num_laws=laws)
+    loud = model.tcg_word(0x2800, 0)
+    quiet = model.tcg_word(0x0100, 0)
+    pairs = [(31, 32), (32, 31), (3, 36)] if laws == 64 else [(31, 30), (30, 31), (3, 4)]
+    for lane in range(model.NUM_LANES):
+        for law in range(laws):
+            for k in range(16):
+                config.write(model.tcg_address(lane, law, k), loud if law in (31, 3) else quiet)
+            for bank in range(2):
+                for gate in range(4):
+                    config.write(model.gate_address(lane, bank, law, gate, laws),
+                                 GateSetup(start=bank, width=8 + law, threshold=1).encode())
+
+    # Alternate a law at 40.0 with one at 1.0, sample 0 to 9 at 1000
+    stimulus = []
+    for first, second in pairs:
+        for law in (first, second):
+            stimulus += [line(*[(1, 1 if n == 0 else 0, law, 1000 if n < 10 else 0)] * 3) for n in range(60)]
+    stimulus += [line()] * 4
+    result = model.run(config, stimulus)
+    for index, (first, second) in enumerate(pairs):
+        for position, law in enumerate((first, second)):
+            sweep = result.sweeps[1][2 * index + position]
+            expected = 32767 if law in (31, 3) else 1000
+            check(f"law {law} after law {(first, second)[1 - position]}: samples 0 to 9", sweep.rf[:10],
+                  [expected] * 10)
+            check(f"law {law}: gate words of bank 0", [result.sweeps[1][2 * index + position].results[g].end
+                                                      for g in range(4)], [8 + law] * 4)
+
+    # Gate words of the last law in both banks
+    last = laws - 1
+    check(f"law {last}, bank 1, gate 3", config.gate_setups(2, 1, last)[3].start, 1)
+    check(f"law {last}, bank 0, gate 3", config.gate_setups(2, 0, last)[3].start, 0)
+    check(f"law {last}, bank 1 word", config.gates[2][model.gate_bank_words(laws) + 4 * last + 3],
+          GateSetup(start=1, width=8 + last, threshold=1).encode())
+
+    # Breakpoints 7 and 8 of the last law
+    config.write(model.tcg_address(0, last, 7), model.tcg_word(0x0200, 0))
+    config.write(model.tcg_address(0, last, 8), model.tcg_word(0x0300, 0))
+    acc = model.tcg_accumulator(config.breakpoints(0, last), 4, 40)
+    check(f"law {last}: breakpoint 7 at sample 28", acc[28] >> 16, 2)
+    check(f"law {last}: breakpoint 8 at sample 32", acc[32] >> 16, 3)
+
+
 def test_bank_swap():
     config = unity_config()
     stimulus = []
@@ -449,6 +540,10 @@ def main():
     for test in tests:
         print(test.__name__)
         test()
+    for laws in model.LAW_COUNTS:
+        for test in (test_register_map, test_law_changes):
+            print(f"{test.__name__}, {laws} laws")
+            test(laws)
     if failures:
         print(f"FAIL: {len(failures)} checks failed")
         return 1
