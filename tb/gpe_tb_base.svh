@@ -63,9 +63,10 @@
     if ($value$plusargs("period_ns=%f", value)) begin
       period_ns = value;
     end
-    // Allow for the memory march, which keeps the ring busy for about 29 ms, and for each test of a list
+    // Allow for the memory march, which keeps the ring busy for about 29 ms at 32 laws and twice that at 64, and
+    // for each test of a list
     if ($value$plusargs("test=%s", name) && name == "memory_march") begin
-      watchdog_us = 60000.0;
+      watchdog_us = 60000.0 * real'(NUM_LAWS) / 32.0;
     end
     for (int i = 0; i < name.len(); i++) begin
       if (name.getc(i) == ",") begin
@@ -162,7 +163,7 @@
   for (genvar l = 0; l < LANES; l++) begin : g_bf
     assign bf_valid[l] = bf_drive[l].valid;
     assign bf_sos[l] = bf_drive[l].sos;
-    assign bf_law[5*l +: 5] = bf_drive[l].law;
+    assign bf_law[LAW_BITS*l +: LAW_BITS] = bf_drive[l].law[LAW_BITS-1:0];
     assign bf_data[16*l +: 16] = bf_drive[l].data;
   end
 

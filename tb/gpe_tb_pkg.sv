@@ -113,7 +113,7 @@ package gpe_tb_pkg;
   typedef struct packed {
     logic        valid;
     logic        sos;
-    logic [4:0]  law;
+    logic [5:0]  law;
     logic [15:0] data;
   } bf_item_t;
 
@@ -429,7 +429,7 @@ package gpe_tb_pkg;
       bf_item_t item;
       item.valid = 1'b1;
       item.sos = sos;
-      item.law = law[4:0];
+      item.law = law[5:0];
       item.data = value[15:0];
       lanes[l].push(item);
     endfunction
@@ -490,9 +490,11 @@ package gpe_tb_pkg;
   class gpe_ring_queue;
     ring_command_t commands [$];
     int issued;
+    int gate_bank_words;
 
-    function new();
+    function new(int laws);
       issued = 0;
+      gate_bank_words = 4 * laws;
     endfunction
 
     function int post(int kind, int address, logic [63:0] data, int idle_after, realtime aim);
@@ -533,7 +535,7 @@ package gpe_tb_pkg;
 
     function int post_gates(int l, int bank, int law, logic [63:0] words [4]);
       for (int g = 0; g < 4; g++) begin
-        void'(post(RING_WRITE, 'h2000 + 'h400 * l + bank * 128 + law * 4 + g, words[g], 1, 0.0));
+        void'(post(RING_WRITE, 'h2000 + 'h400 * l + bank * gate_bank_words + law * 4 + g, words[g], 1, 0.0));
       end
       return issued;
     endfunction

@@ -6,8 +6,14 @@
   // Memory contents as written through the ring
   logic [63:0] tcg_value [LANES][512];
   bit tcg_known [LANES][512];
-  logic [63:0] gate_value [LANES][256];
-  bit gate_known [LANES][256];
+
+  // Breakpoint words from 512 on, which only 64 laws have
+  localparam int TCG_UPPER_WORDS = TCG_WORDS > 512 ? TCG_WORDS - 512 : 1;
+  logic [63:0] tcg_upper_value [LANES][TCG_UPPER_WORDS];
+  bit tcg_upper_known [LANES][TCG_UPPER_WORDS];
+
+  logic [63:0] gate_value [LANES][GATE_WORDS];
+  bit gate_known [LANES][GATE_WORDS];
 
   // A write whose moment in the core is known only to lie in [t_low, t_high]
   typedef struct {
@@ -139,7 +145,11 @@
         tcg_value[l][w] = '0;
         tcg_known[l][w] = 1'b0;
       end
-      for (int w = 0; w < 256; w++) begin
+      for (int w = 0; w < TCG_UPPER_WORDS; w++) begin
+        tcg_upper_value[l][w] = '0;
+        tcg_upper_known[l][w] = 1'b0;
+      end
+      for (int w = 0; w < GATE_WORDS; w++) begin
         gate_value[l][w] = '0;
         gate_known[l][w] = 1'b0;
       end
@@ -149,18 +159,41 @@
     end
   end
 
+  // Stored words by lane and word of the lane's TCG or gate region
+  function automatic logic [63:0] memory_value(int kind, int l, int word);
+    if (kind == KIND_GATE) begin
+      return gate_value[l][word];
+    end
+    return word < 512 ? tcg_value[l][word] : tcg_upper_value[l][word - 512];
+  endfunction
+
+  function automatic bit memory_known(int kind, int l, int word);
+    if (kind == KIND_GATE) begin
+      return gate_known[l][word];
+    end
+    return word < 512 ? tcg_known[l][word] : tcg_upper_known[l][word - 512];
+  endfunction
+
+  function automatic void memory_store(int kind, int l, int word, logic [63:0] value);
+    if (kind == KIND_GATE) begin
+      gate_value[l][word] = value;
+      gate_known[l][word] = 1'b1;
+    end else if (word < 512) begin
+      tcg_value[l][word] = value;
+      tcg_known[l][word] = 1'b1;
+    end else begin
+      tcg_upper_value[l][word - 512] = value;
+      tcg_upper_known[l][word - 512] = 1'b1;
+    end
+  endfunction
+
   // Memory value over a span of core time; returns 1 where it may be either of two words
   function automatic bit memory_lookup(int kind, int l, int word, realtime t_first, realtime t_last,
                                        output logic [63:0] early, output logic [63:0] late, output bit known);
     bit loose;
     loose = 1'b0;
-    if (kind == KIND_TCG) begin
-      early = tcg_value[l][word];
-      known = tcg_known[l][word];
-    end else begin
-      early = gate_value[l][word];
-      known = gate_known[l][word];
-    end
+    early = memory_value(kind, l, word);
+    known = memory_known(kind, l, word);
     late = early;
     foreach (memory_writes[i]) begin
       if (memory_writes[i].kind == kind && memory_writes[i].lane == l && memory_writes[i].word == word) begin
@@ -453,7 +486,7 @@
       banks_differ = s.two;
       for (int h = 0; h < (banks_differ ? 2 : 1); h++) begin
         for (int g = 0; g < 4; g++) begin
-          loose = memory_lookup(KIND_GATE, s.lane, (s.variant[h].bank ? 128 : 0) + s.law * 4 + g,
+          loose = memory_lookup(KIND_GATE, s.lane, (s.variant[h].bank ? GATE_BANK_WORDS : 0) + s.law * 4 + g,
                                 edge_time[(s.first_edge + 11) % 64], $realtime, early, late, known);
           if (!known) begin
             bench_error($sformatf("lane %0d bank %0d law %0d gate %0d word was never written", s.lane, s.variant[h].bank,

@@ -73,10 +73,10 @@
       return TARGET_REGISTER;
     end
     for (int l = 0; l < LANES; l++) begin
-      if (address >= 'h1000 + 'h400 * l && address < 'h1000 + 'h400 * l + 512) begin
+      if (address >= 'h1000 + 'h400 * l && address < 'h1000 + 'h400 * l + TCG_WORDS) begin
         return TARGET_TCG;
       end
-      if (address >= 'h2000 + 'h400 * l && address < 'h2000 + 'h400 * l + 256) begin
+      if (address >= 'h2000 + 'h400 * l && address < 'h2000 + 'h400 * l + GATE_WORDS) begin
         return TARGET_GATE;
       end
     end
@@ -177,11 +177,11 @@
     l = (address & 'h0C00) >> 10;
     word = address & 'h3FF;
     kind = target == TARGET_TCG ? KIND_TCG : KIND_GATE;
-    known = kind == KIND_TCG ? tcg_known[l][word] : gate_known[l][word];
+    known = memory_known(kind, l, word);
     if (!known) begin
       bench_error($sformatf("read of address %h, which was never written", address));
     end
-    expected.push_back(kind == KIND_TCG ? tcg_value[l][word] : gate_value[l][word]);
+    expected.push_back(memory_value(kind, l, word));
     latest = -1;
     foreach (memory_writes[i]) begin
       if (memory_writes[i].kind == kind && memory_writes[i].lane == l && memory_writes[i].word == word) begin
@@ -255,17 +255,9 @@
         memory_write.t_high = $realtime + 2 * RING_PERIOD + 20 * period_ns;
         memory_write.uncertain = uncertain;
         memory_write.new_value = data;
-        if (memory_write.kind == KIND_TCG) begin
-          memory_write.old_value = tcg_value[memory_write.lane][memory_write.word];
-          memory_write.old_known = tcg_known[memory_write.lane][memory_write.word];
-          tcg_value[memory_write.lane][memory_write.word] = data;
-          tcg_known[memory_write.lane][memory_write.word] = 1'b1;
-        end else begin
-          memory_write.old_value = gate_value[memory_write.lane][memory_write.word];
-          memory_write.old_known = gate_known[memory_write.lane][memory_write.word];
-          gate_value[memory_write.lane][memory_write.word] = data;
-          gate_known[memory_write.lane][memory_write.word] = 1'b1;
-        end
+        memory_write.old_value = memory_value(memory_write.kind, memory_write.lane, memory_write.word);
+        memory_write.old_known = memory_known(memory_write.kind, memory_write.lane, memory_write.word);
+        memory_store(memory_write.kind, memory_write.lane, memory_write.word, data);
         memory_writes.push_back(memory_write);
       end
     end else begin
@@ -326,13 +318,7 @@
     for (int i = 0; i < memory_writes.size(); i++) begin
       if (memory_writes[i].uncertain && memory_writes[i].lane == l && memory_writes[i].word == word
           && memory_writes[i].kind == (read.target == TARGET_TCG ? KIND_TCG : KIND_GATE)) begin
-        if (read.target == TARGET_TCG) begin
-          tcg_value[l][word] = value;
-          tcg_known[l][word] = 1'b1;
-        end else begin
-          gate_value[l][word] = value;
-          gate_known[l][word] = 1'b1;
-        end
+        memory_store(read.target == TARGET_TCG ? KIND_TCG : KIND_GATE, l, word, value);
       end else begin
         memory_writes[kept] = memory_writes[i];
         kept++;
@@ -739,7 +725,7 @@
 
   // Ring host: one thread carries out the tests' requests in order. Tests queue requests rather than drive the
   // ring themselves, because Verilator inlines every task at every call and the bench would not build in time.
-  gpe_ring_queue ring_queue = new;
+  gpe_ring_queue ring_queue = new(NUM_LAWS);
   int ring_issued = 0;
   int ring_completed = 0;
 

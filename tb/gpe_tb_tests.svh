@@ -600,11 +600,11 @@
             value = 64'(rand32());
           end
           2, 3: begin
-            address = tcg_address(rand_range(0, LANES - 1), rand_range(2, 31), rand_range(0, 15));
+            address = tcg_address(rand_range(0, LANES - 1), rand_range(2, NUM_LAWS - 1), rand_range(0, 15));
             value = {32'd0, rand32()};
           end
           default: begin
-            address = gate_address(rand_range(0, LANES - 1), rand_range(0, 1), rand_range(2, 31), rand_range(0, 3));
+            address = gate_address(rand_range(0, LANES - 1), rand_range(0, 1), rand_range(2, NUM_LAWS - 1), rand_range(0, 3));
             value = {rand32(), rand32()};
           end
         endcase
@@ -647,9 +647,11 @@
     bytes = '{8'(STATION), 8'h14, 8'h00, 8'h08, 8'h05, 8'h00, 8'h00, 8'h00};
     ring_send(bytes);
     ring_write('h0100, 64'h1234);
-    ring_write('h1200, 64'h1234);
+    if (TCG_WORDS < 'h400) begin
+      ring_write('h1000 + TCG_WORDS, 64'h1234);
+    end
     ring_write('h1C05, 64'h1234);
-    ring_write('h2100, 64'h1234);
+    ring_write('h2000 + GATE_WORDS, 64'h1234);
     ring_fetch();
     bytes = '{8'(STATION), 8'h22, 8'h00, 8'h00, 8'h00, 8'h00};
     ring_send(bytes);
@@ -712,7 +714,7 @@
     settle_records();
 
     progress("reads of unmapped addresses, which must go unanswered");
-    addresses = '{'h0020, 'h0030, 'h0FFF, 'h1200, 'h1000 + 'h400 * LANES, 'h2100, 'h2000 + 'h400 * LANES + 4, 'h3000};
+    unmapped_addresses(addresses);
     foreach (addresses[i]) begin
       ring_read(addresses[i]);
       ring_fetch();
@@ -1150,7 +1152,7 @@
     ready_mode = READY_HIGH;
   endtask
 
-  // March C- through the ring over every word of the six memories, once for each data background
+  // March C- through the ring over every TCG and gate word of every lane, once for each data background
   task automatic test_memory_march();
     int l;
     int kind;
@@ -1167,12 +1169,13 @@
     string kind_name [2];
     kind_name = '{"TCG", "gate"};
     kind_cycles = '{0, 0};
-    progress($sformatf("March C- over %0d memories with %0d data backgrounds", 2 * LANES, MARCH_BACKGROUNDS));
+    progress($sformatf("March C- over the TCG and gate words of %0d lanes, %0d laws, with %0d data backgrounds", LANES, NUM_LAWS,
+                       MARCH_BACKGROUNDS));
     for (int b = 0; b < MARCH_BACKGROUNDS; b++) begin
       for (int memory = 0; memory < 2 * LANES; memory++) begin
         l = memory / 2;
         kind = memory % 2;
-        words = kind == 0 ? 512 : 256;
+        words = kind == 0 ? TCG_WORDS : GATE_WORDS;
         width = kind == 0 ? 32 : 64;
         base = (kind == 0 ? 'h1000 : 'h2000) + 'h400 * l;
         start = ring_edge;
@@ -1747,3 +1750,4 @@
       report_first_peak($sformatf("seed %0d", seed + round));
     end
   endtask
+

@@ -13,7 +13,23 @@
   endfunction
 
   function automatic int gate_address(int l, int bank, int law, int g);
-    return 'h2000 + 'h400 * l + bank * 128 + law * 4 + g;
+    return 'h2000 + 'h400 * l + bank * GATE_BANK_WORDS + law * 4 + g;
+  endfunction
+
+  // Addresses outside the map: past the registers, past each lane's TCG and gate words within its stride, the
+  // last gate word of each stride, past the last lane, and past the gate region
+  function automatic void unmapped_addresses(output int addresses [$]);
+    addresses = '{'h0020, 'h0030, 'h0FFF};
+    for (int l = 0; l < LANES; l++) begin
+      if (TCG_WORDS < 'h400) begin
+        addresses.push_back('h1000 + 'h400 * l + TCG_WORDS);
+      end
+      addresses.push_back('h2000 + 'h400 * l + GATE_WORDS);
+      addresses.push_back('h2000 + 'h400 * l + 'h3FF);
+    end
+    addresses.push_back('h1000 + 'h400 * LANES);
+    addresses.push_back('h2000 + 'h400 * LANES + 4);
+    addresses.push_back('h3000);
   endfunction
 
   // Breakpoint tables and gate words, queued on the ring without waiting

@@ -2,9 +2,17 @@
 
 `timescale 1ns/1ps
 
-module maitland_gpe_tb;
+module maitland_gpe_tb #(
+  parameter int NUM_LAWS = 32
+);
 
   import gpe_tb_pkg::*;
+
+  // Law index and register map of the law count
+  localparam int LAW_BITS = $clog2(NUM_LAWS);
+  localparam int TCG_WORDS = 16 * NUM_LAWS;
+  localparam int GATE_BANK_WORDS = 4 * NUM_LAWS;
+  localparam int GATE_WORDS = 2 * GATE_BANK_WORDS;
 
   // Ports of the block
   logic                  clk_core;
@@ -13,7 +21,7 @@ module maitland_gpe_tb;
   logic                  ring_rst_n;
   logic [LANES-1:0]      bf_valid;
   logic [LANES-1:0]      bf_sos;
-  logic [5*LANES-1:0]    bf_law;
+  logic [LAW_BITS*LANES-1:0] bf_law;
   logic [16*LANES-1:0]   bf_data;
   logic [LANES-1:0]      bf_ready;
   logic [LANES-1:0]      cmp_valid;
@@ -33,6 +41,8 @@ module maitland_gpe_tb;
   logic [7:0]            scan_in;
   logic [7:0]            scan_out;
 
+  // The block takes NUM_LAWS from its own default, which the 64-law copy sets as it sets this one, because the
+  // sign-off bench may not override a parameter of the design
   maitland_gpe dut (
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
