@@ -1751,3 +1751,240 @@
     end
   endtask
 
+  // Laws on both sides of the law index's top bit
+
+  localparam int LAW_TOP = NUM_LAWS / 2;
+  localparam int LAW_LAST = NUM_LAWS - 1;
+
+  // Law changes across the top bit with breakpoint-0 gains 40.0 and 1.0, samples 0 to 9 at 1000, and ring reads of
+  // breakpoint 0 while the sweeps start
+  task automatic laws_across_top_bit();
+    int samples [$];
+    int changes [3][2];
+    int laws [4];
+    int pair;
+    changes = '{'{LAW_TOP - 1, LAW_TOP}, '{LAW_TOP, LAW_TOP - 1}, '{3, LAW_TOP + 4}};
+    laws = '{LAW_TOP - 1, LAW_TOP, 3, LAW_TOP + 4};
+    progress($sformatf("law changes %0d to %0d, %0d to %0d and %0d to %0d with breakpoint-0 gains 40.0 and 1.0",
+                       changes[0][0], changes[0][1], changes[1][0], changes[1][1], changes[2][0], changes[2][1]));
+    for (int l = 0; l < LANES; l++) begin
+      set_spacing(l, 8);
+      foreach (laws[i]) begin
+        write_flat_law(l, laws[i], laws[i] == LAW_TOP - 1 || laws[i] == 3 ? 'h2800 : 'h0100);
+        write_random_gates(l, 0, laws[i], 49);
+      end
+    end
+    enable_lanes((1 << LANES) - 1);
+    for (int round = 0; round < 9; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        pair = (l + round) % 3;
+        for (int i = 0; i < 2; i++) begin
+          source.echo(samples, 49, 9000, 1, 100);
+          for (int n = 0; n < 10; n++) begin
+            samples[n] = 1000;
+          end
+          push_sweep(l, changes[pair][i], samples);
+        end
+      end
+    end
+    while (bf_pending_max() > 0) begin
+      for (int l = 0; l < LANES; l++) begin
+        ring_read(tcg_address(l, laws[rand_range(0, 3)], 0));
+      end
+      ring_sync();
+    end
+    settle_records();
+  endtask
+
+  // Sweeps through every breakpoint of a law below and one above the top bit, with a gain step between
+  // breakpoints 7 and 8, at spacings 4, 5 and 9
+  task automatic laws_breakpoint_halves();
+    int gains [16];
+    int slopes [16];
+    int spacings [3];
+    int laws [2];
+    int samples [$];
+    int spacing;
+    spacings = '{4, 5, 9};
+    laws = '{7, LAW_LAST - 1};
+    progress($sformatf("sweeps through breakpoints 7 and 8 of laws %0d and %0d", laws[0], laws[1]));
+    for (int l = 0; l < LANES; l++) begin
+      foreach (laws[i]) begin
+        for (int k = 0; k < 16; k++) begin
+          gains[k] = 'h0100 + 'h0028 * k + 'h0300 * (k / 8) + 8 * i;
+          slopes[k] = (k % 2 == 0 ? 1 : -1) * rand_range(10, 80);
+        end
+        write_law(l, laws[i], gains, slopes);
+        write_random_gates(l, 0, laws[i], 170);
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      enable_lanes(0);
+      for (int l = 0; l < LANES; l++) begin
+        set_spacing(l, spacings[(l + round) % 3]);
+      end
+      enable_lanes((1 << LANES) - 1);
+      for (int i = 0; i < 4; i++) begin
+        for (int l = 0; l < LANES; l++) begin
+          spacing = spacings[(l + round) % 3];
+          source.echo(samples, 16 * spacing + rand_range(8, 30), 7000, 2, 200);
+          push_sweep(l, laws[(i + l) % 2], samples);
+          push_idle(l, rand_range(0, 2));
+        end
+      end
+      drain_with_progress($sformatf("breakpoint halves, round %0d", round + 1));
+      settle_records();
+    end
+  endtask
+
+  // A ring write to the last breakpoint of the last law, timed against its prefetch read at sample 14 S + 1
+  task automatic laws_prefetch_meeting(int trial);
+    int l;
+    int samples [$];
+    longint base;
+    realtime read_time;
+    realtime aim;
+    logic [63:0] value;
+    l = trial % LANES;
+    bf_wait_empty();
+    @(posedge clk_core);
+    #1ns;
+    base = core_edge;
+    source.echo(samples, 70, 8000, 2, 100);
+    for (int k = 0; k < LANES; k++) begin
+      push_idle(k, 60);
+      push_sweep(k, LAW_LAST, samples);
+      push_idle(k, 4);
+      push_sweep(k, LAW_LAST, samples);
+    end
+    read_time = edge_time[base % 64] + real'(61 + 14 * 4 + 1) * period_ns;
+    value = {32'd0, 16'(rand_range('h0080, 'h0300)), 16'(rand_range(-40, 40))};
+    aim = read_time + real'(trial % 16 - 8) * period_ns - 70.0;
+    ring_write_at(tcg_address(l, LAW_LAST, 15), value, aim);
+    bf_wait_empty();
+  endtask
+
+  task automatic laws_last_breakpoint();
+    progress($sformatf("ring writes to breakpoint 15 of law %0d that meet its prefetch read", LAW_LAST));
+    enable_lanes(0);
+    for (int l = 0; l < LANES; l++) begin
+      set_spacing(l, 4);
+      write_random_law(l, LAW_LAST, 'h0080, 'h0300, 40);
+      write_random_gates(l, 0, LAW_LAST, 70);
+    end
+    enable_lanes((1 << LANES) - 1);
+    for (int trial = 0; trial < 16; trial++) begin
+      laws_prefetch_meeting(trial);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      ring_read(tcg_address(l, LAW_LAST, 15));
+      ring_read(tcg_address(l, LAW_LAST, 14));
+      ring_sync();
+    end
+    settle_records();
+  endtask
+
+  // Gate words of the last law in both banks, beside laws that differ from it in one bit of the law or the bank,
+  // and bank swaps of every lane and of one
+  task automatic laws_gate_banks();
+    int laws [4];
+    int masks [3];
+    int samples [$];
+    laws = '{LAW_LAST, 0, LAW_TOP, LAW_TOP - 1};
+    masks = '{(1 << LANES) - 1, 1, (1 << LANES) - 2};
+    progress($sformatf("gate words of law %0d in both banks, and bank swaps", LAW_LAST));
+    for (int l = 0; l < LANES; l++) begin
+      set_spacing(l, 16);
+      write_random_law(l, 0, 'h0080, 'h0200, 30);
+      write_random_law(l, LAW_LAST, 'h0080, 'h0200, 30);
+      foreach (laws[i]) begin
+        write_random_gates(l, 0, laws[i], 80);
+        write_random_gates(l, 1, laws[i], 80);
+      end
+    end
+    ring_fence();
+    for (int l = 0; l < LANES; l++) begin
+      for (int g = 0; g < 4; g++) begin
+        ring_read(gate_address(l, 0, LAW_LAST, g));
+        ring_read(gate_address(l, 1, LAW_LAST, g));
+      end
+      ring_sync();
+    end
+    for (int swap = 0; swap <= 3; swap++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 0; l < LANES; l++) begin
+          source.echo(samples, rand_range(60, 100), 14000, 2, 200);
+          push_sweep(l, laws[(i + l) % 4], samples);
+          push_idle(l, rand_range(0, 3));
+        end
+      end
+      drain_with_progress($sformatf("gate banks, after %0d swaps", swap));
+      settle_records();
+      if (swap < 3) begin
+        ring_write(REG_BANK_SWAP, 64'(masks[swap]));
+        ring_fence();
+        ring_check_register(REG_BANK_SWAP);
+      end
+    end
+  endtask
+
+  // Write frames of full length to unmapped words, then the words that a decoder without the region's top word
+  // bit would reach, and reads of the unmapped words, which must go unanswered
+  task automatic laws_unmapped();
+    int addresses [$];
+    int aliases [$];
+    int count;
+    logic [7:0] bytes [$];
+    logic [63:0] value;
+    progress("write frames of full length to unmapped words of each lane, which must be dropped");
+    for (int l = 0; l < LANES; l++) begin
+      addresses.push_back('h2000 + 'h400 * l + GATE_WORDS);
+      aliases.push_back('h2000 + 'h400 * l);
+      addresses.push_back('h2000 + 'h400 * l + 'h3FF);
+      aliases.push_back('h2000 + 'h400 * l + GATE_WORDS - 1);
+      if (TCG_WORDS < 'h400) begin
+        addresses.push_back('h1000 + 'h400 * l + TCG_WORDS);
+        aliases.push_back('h1000 + 'h400 * l);
+        addresses.push_back('h1000 + 'h400 * l + 'h3FF);
+        aliases.push_back('h1000 + 'h400 * l + TCG_WORDS - 1);
+      end
+    end
+    foreach (aliases[i]) begin
+      ring_write(aliases[i], {rand32(), rand32()});
+    end
+    ring_fence();
+    foreach (addresses[i]) begin
+      count = addresses[i] >= 'h2000 ? 8 : 4;
+      value = {rand32(), rand32()};
+      bytes = '{8'(STATION), 8'(16 + count), 8'(addresses[i] >> 8), 8'(addresses[i])};
+      for (int b = 0; b < count; b++) begin
+        bytes.push_back(value[8*b +: 8]);
+      end
+      ring_send(bytes);
+    end
+    ring_fetch();
+    ring_fence();
+    foreach (aliases[i]) begin
+      ring_read(aliases[i]);
+      if (i % 4 == 3) begin
+        ring_sync();
+      end
+    end
+    ring_sync();
+    progress($sformatf("reads of %0d unmapped words, which must go unanswered", addresses.size()));
+    foreach (addresses[i]) begin
+      ring_read(addresses[i]);
+      ring_fetch();
+    end
+    ring_expect_quiet();
+  endtask
+
+  task automatic test_laws();
+    laws_across_top_bit();
+    laws_breakpoint_halves();
+    laws_last_breakpoint();
+    laws_gate_banks();
+    laws_unmapped();
+    check_quiet_registers();
+  endtask
+

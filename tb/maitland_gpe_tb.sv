@@ -91,6 +91,7 @@ module maitland_gpe_tb #(
       "stall":             test_stall();
       "random":            test_random();
       "vectors":           test_vectors();
+      "laws":              test_laws();
       "memory_march":      test_memory_march();
       "first_peak":        test_first_peak();
       "first_peak_random": test_first_peak_random();
