@@ -9,6 +9,7 @@
   real ring_phase_ns = 0.0;
   real watchdog_us = 1200.0;
   bit clocks_running = 1'b0;
+  bit core_clock_held = 1'b0;
   bit judging = 1'b0;
   int error_count = 0;
   int check_count = 0;
@@ -93,12 +94,13 @@
     clocks_running = 1'b1;
   endtask
 
-  // Core clock from the period option, averaged exactly over two half periods
+  // Core clock from the period option, averaged exactly over two half periods. A test may hold it low for whole
+  // periods, which keeps its phase.
   initial begin
     wait (clocks_running);
     forever begin
       #(core_high_ps * 1ps);
-      clk_core = 1'b1;
+      clk_core = !core_clock_held;
       #(core_low_ps * 1ps);
       clk_core = 1'b0;
     end

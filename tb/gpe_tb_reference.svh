@@ -838,9 +838,12 @@
 
   function automatic void check_ready();
     bit expected;
+    bit early;
     expected = core_rst_n && release_edges >= 3;
+    // In test_mode the reset synchronizers are bypassed, so bf_ready may rise before the third edge
+    early = test_mode && core_rst_n && release_edges < 3;
     for (int l = 0; l < LANES; l++) begin
-      if (bf_ready[l] !== expected) begin
+      if (bf_ready[l] !== expected && !(early && bf_ready[l] === 1'b1)) begin
         report_error($sformatf("lane %0d bf_ready is %b, expected %b (%0d edges after core reset)",
                                l, bf_ready[l], expected, release_edges));
       end

@@ -1988,3 +1988,88 @@
     check_quiet_registers();
   endtask
 
+  // Resets while clk_core is held low
+
+  // One reset with clk_core held low from a chosen edge after a start of sweep until after the release, and a
+  // read whose frame ends near the restart. Without a clock edge in the reset, only the reset itself clears the
+  // pipeline and the crossing's pointer synchronizers. In test_mode, where a tester holds the clocks and drives
+  // the resets directly, no edge reaches the core until the clock starts again.
+  task automatic held_clock_trial(int trial, bit tester);
+    int samples [$];
+    int depth;
+    int kind;
+    longint base;
+    longint stop_edge;
+    realtime aim;
+    realtime restart;
+    depth = trial % 18;
+    kind = tester ? 2 * (trial % 2) : trial % 3;
+    bf_wait_empty();
+    settle_records();
+    if (reg_lane_enable == 0) begin
+      enable_lanes((1 << LANES) - 1);
+    end
+    test_mode = tester;
+
+    // Move the request FIFO's pointers away from 0
+    for (int i = 0; i <= trial % 7; i++) begin
+      ring_read(REG_SPACING + i % LANES);
+    end
+    ring_sync();
+
+    // Hold the clock with the start of sweep depth edges past its acceptance
+    @(posedge clk_core);
+    #1ns;
+    base = core_edge;
+    for (int l = 0; l < LANES; l++) begin
+      push_idle(l, 2);
+      source.echo(samples, 60, 9000, 1, 100);
+      push_sweep(l, 0, samples);
+    end
+    wait (lane_in_sweep[0] && lane_sweep[0].first_edge > base);
+    stop_edge = lane_sweep[0].first_edge + depth;
+    while (core_edge < stop_edge) begin
+      @(posedge clk_core);
+    end
+    #1ns;
+    core_clock_held = 1'b1;
+    #(real'(rand_range(20, 60)) * 1ns);
+    pulse_resets(kind != 1, kind != 0, 160.0);
+
+    // Send a read that ends from 60 ns before to 165 ns after the restart
+    aim = next_ring_negedge($realtime + 6.0 * RING_PERIOD) + 20.0 + 3.0 * RING_PERIOD;
+    void'(ring_post(RING_READ, REG_ID, '0, 1, aim));
+    restart = aim + 60.0 - real'(trial % 16) * 15.0;
+    #(restart - $realtime);
+    core_clock_held = 1'b0;
+    ring_sync();
+    ring_expect_quiet();
+    if (kind != 1) begin
+      bf_flush();
+    end
+    if (reg_lane_enable == 0) begin
+      enable_lanes((1 << LANES) - 1);
+    end
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_held_clock_resets();
+    setup_standard(1, 60);
+    progress("resets with clk_core held low, a start of sweep at each depth of the pipeline and a read at the restart");
+    for (int trial = 0; trial < 18; trial++) begin
+      held_clock_trial(trial, 1'b0);
+    end
+    progress("the same in test_mode, each with a core reset");
+    for (int trial = 0; trial < 18; trial++) begin
+      held_clock_trial(trial, 1'b1);
+    end
+    bf_wait_empty();
+    if (reg_lane_enable == 0) begin
+      enable_lanes((1 << LANES) - 1);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      push_echo_sweep(l, 0, 80, 9000);
+    end
+    bf_wait_empty();
+    check_quiet_registers();
+  endtask

@@ -92,6 +92,7 @@ module maitland_gpe_tb #(
       "random":            test_random();
       "vectors":           test_vectors();
       "laws":              test_laws();
+      "held_clock_resets": test_held_clock_resets();
       "memory_march":      test_memory_march();
       "first_peak":        test_first_peak();
       "first_peak_random": test_first_peak_random();
