@@ -1837,30 +1837,37 @@
     end
   endtask
 
-  // A ring write to the last breakpoint of the last law, timed against its prefetch read at sample 14 S + 1
+  // A ring write to the last breakpoint of the last law, timed against its prefetch read at sample 14 S + 1. The
+  // write frame's last byte is placed on the ring first, and the sweep then starts so that the read falls a
+  // whole number of clk_core cycles from it, which steps the meeting through every cycle across the trials.
   task automatic laws_prefetch_meeting(int trial);
     int l;
     int samples [$];
+    int idle;
     longint base;
+    realtime frame_start;
+    realtime last_byte;
     realtime read_time;
-    realtime aim;
     logic [63:0] value;
     l = trial % LANES;
     bf_wait_empty();
+    ring_wait_done(ring_issued);
     @(posedge clk_core);
     #1ns;
     base = core_edge;
+    frame_start = next_ring_negedge($realtime + 1500.0);
+    last_byte = frame_start + 20.0 + 8.0 * RING_PERIOD;
+    read_time = last_byte + 90.0 + real'(trial % 16 - 8) * period_ns;
+    idle = int'((read_time - edge_time[base % 64]) / period_ns) - 14 * 4 - 2;
     source.echo(samples, 70, 8000, 2, 100);
     for (int k = 0; k < LANES; k++) begin
-      push_idle(k, 60);
+      push_idle(k, idle);
       push_sweep(k, LAW_LAST, samples);
       push_idle(k, 4);
       push_sweep(k, LAW_LAST, samples);
     end
-    read_time = edge_time[base % 64] + real'(61 + 14 * 4 + 1) * period_ns;
     value = {32'd0, 16'(rand_range('h0080, 'h0300)), 16'(rand_range(-40, 40))};
-    aim = read_time + real'(trial % 16 - 8) * period_ns - 70.0;
-    ring_write_at(tcg_address(l, LAW_LAST, 15), value, aim);
+    ring_write_at(tcg_address(l, LAW_LAST, 15), value, last_byte);
     bf_wait_empty();
   endtask
 
