@@ -9,6 +9,7 @@ include eco/clip/patched.mk
 include eco/clip/clip.mk
 include eco/clip/checks.mk
 include gpe64/gpe64.mk
+include gpe64/bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml
@@ -65,7 +66,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early check-lockstep clip-ci check-clip-patches
+test: model-test ci-signoff ci-place equivalence early check-lockstep clip-ci check-clip-patches gpe64-ci
 
 # Every level from a clean checkout to GDS, the sign-off command and the own
 # checks: the base of release 1.4, then its CLIP ECO
