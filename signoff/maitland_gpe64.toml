@@ -90,3 +90,10 @@ name = "unmapped_gate_words_32"
 patch = "tests/faults/unmapped_gate_words_32.patch"
 command = "make check-unmapped-base"
 says = "BENCH FAIL"
+
+# Only the probe testbench sees a CLIP event meet its clearing write
+[[fault]]
+name = "gpe64_clip_clear_wins"
+patch = "tests/faults/gpe64_clip_clear_wins.patch"
+command = "make gpe64-clip-meeting"
+says = "clear of its CLIP bit at edge"
