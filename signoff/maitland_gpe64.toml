@@ -84,6 +84,12 @@ name = "gpe64_unmapped_gate_words"
 patch = "tests/faults/gpe64_unmapped_gate_words.patch"
 fails = "bench:run/test=ring,seed=1"
 
+# A flag whose missing reset only a clock edge in the reset would hide
+[[fault]]
+name = "gpe64_filter_flag_without_reset"
+patch = "tests/faults/gpe64_filter_flag_without_reset.patch"
+fails = "bench:run/test=resets,held_clock_resets,seed=2"
+
 # The 32-law map's decoder, which only the 32-law RTL holds
 [[fault]]
 name = "unmapped_gate_words_32"
