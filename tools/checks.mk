@@ -17,7 +17,8 @@ SIMULATION_FILES = mkdir -p $(dir $(1)) && printf '%s\n' +define+FUNCTIONAL $(ad
 
 # Run a testbench: $(call SIMULATE,FILE,TOP,SEED,LOG,PASS LINE[,PLUSARGS])
 # Cells run without their timing. A run passes on exit status 0 and its pass line.
-SIMULATE = { $(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads 2 --seed $(3) +seed=$(3) $(6) 2>&1; \
+SIMULATION_THREADS ?= 2
+SIMULATE = { $(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads $(SIMULATION_THREADS) --seed $(3) +seed=$(3) $(6) 2>&1; \
 	echo $$? > $(4).status; } | tee $(4); test "$$(cat $(4).status)" = 0 && grep -q '^$(5)' $(4)
 
 # Run an OpenROAD script in the router: $(call ROUTER_RUN,SETTINGS,SCRIPT,LOG,PASS LINE)
