@@ -10,6 +10,7 @@ include eco/clip/clip.mk
 include eco/clip/checks.mk
 include gpe64/gpe64.mk
 include gpe64/bench.mk
+include gpe64/lockstep.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml
