@@ -1305,9 +1305,9 @@ module lockstep64_tb;
   endtask
 
   // Scenario: the register ring, with traffic on every law
-  // Every register address is read and written, every gate word of both banks and four breakpoints of every
-  // law are read back in every lane, unmapped addresses of each kind are read and written with a fetch after
-  // each, and every lane mask of BANK_SWAP is written with the active banks read back.
+  // Every register address is read and written, unmapped addresses of each kind are read and written with a
+  // fetch after each, every gate word of both banks and four breakpoints of every law are read back in every
+  // lane, and every lane mask of BANK_SWAP is written with the active banks read back.
   task automatic scenario_ring();
     int addresses [$];
     int malformed_before;
@@ -1342,6 +1342,36 @@ module lockstep64_tb;
     end
     progress($sformatf("registers read and written, %0d words read", words_read));
 
+    // Read and write unmapped addresses, each followed by a fetch that must report it dropped
+    unmapped_frames = 0;
+    unmapped_reported = 0;
+    for (int kind = 0; kind < UNMAPPED_KINDS; kind++) begin
+      for (int i = 0; i < 8; i++) begin
+        int answers;
+        ring_lock.get(1);
+        settle_reads();
+        malformed_before = malformed_reported;
+        ring_unmapped(kind, 1'b1);
+        answers = fetch_answers;
+        ring_fetch(1'b1);
+        ring_idle_held(4);
+        if (fetch_answers == answers) begin
+          $display("LOCKSTEP FAIL ring: the fetch after an unmapped access was not answered");
+          $fatal(1, "fetch not answered");
+        end
+        ring_lock.put(1);
+        unmapped_frames++;
+        unmapped_reported += malformed_reported - malformed_before;
+      end
+    end
+    progress($sformatf("%0d unmapped reads and writes, %0d reported dropped by release 1.4", unmapped_frames,
+                       unmapped_reported));
+    if (unmapped_reported != unmapped_frames) begin
+      $display("LOCKSTEP FAIL ring: release 1.4 reported %0d of %0d unmapped accesses dropped", unmapped_reported,
+               unmapped_frames);
+      $fatal(1, "unmapped case not reached");
+    end
+
     // Read back the gate words of both banks and breakpoints 0, 7, 8 and 15 of every law, in every lane
     for (int l = 0; l < LANES; l++) begin
       for (int law = 0; law < NUM_LAWS; law++) begin
@@ -1373,36 +1403,6 @@ module lockstep64_tb;
     end
     read_words(addresses);
     progress("last law rewritten and read back");
-
-    // Read and write unmapped addresses, each followed by a fetch that must report it dropped
-    unmapped_frames = 0;
-    unmapped_reported = 0;
-    for (int kind = 0; kind < UNMAPPED_KINDS; kind++) begin
-      for (int i = 0; i < 8; i++) begin
-        int answers;
-        ring_lock.get(1);
-        settle_reads();
-        malformed_before = malformed_reported;
-        ring_unmapped(kind, 1'b1);
-        answers = fetch_answers;
-        ring_fetch(1'b1);
-        ring_idle_held(4);
-        if (fetch_answers == answers) begin
-          $display("LOCKSTEP FAIL ring: the fetch after an unmapped access was not answered");
-          $fatal(1, "fetch not answered");
-        end
-        ring_lock.put(1);
-        unmapped_frames++;
-        unmapped_reported += malformed_reported - malformed_before;
-      end
-    end
-    progress($sformatf("%0d unmapped reads and writes, %0d reported dropped by release 1.4", unmapped_frames,
-                       unmapped_reported));
-    if (unmapped_reported != unmapped_frames) begin
-      $display("LOCKSTEP FAIL ring: release 1.4 reported %0d of %0d unmapped accesses dropped", unmapped_reported,
-               unmapped_frames);
-      $fatal(1, "unmapped case not reached");
-    end
 
     // Swap banks with every lane mask and read the active banks back after a few sweeps
     enable_lanes(4'b0111);
