@@ -29,7 +29,8 @@ proc lane_bands {} {
       slice_pitch [expr {$rows_per_slice * $row_height}] \
       tcg $tcg gate $gate \
       tcg_box [list [$tcg_box xMin] [$tcg_box yMin] [$tcg_box xMax] [$tcg_box yMax]] \
-      gate_box [list [$gate_box xMin] [$gate_box yMin] [$gate_box xMax] [$gate_box yMax]]]
+      gate_box [list [$gate_box xMin] [$gate_box yMin] [$gate_box xMax] [$gate_box yMax]] \
+      memories [dict create tcg $tcg gate $gate] west_right [$tcg_box xMax]]
   }
   return $bands
 }

@@ -42,11 +42,21 @@ if {"outline" in $rules} {
   set report [open $::env(FLOORPLAN_REPORT)]
   set text [read $report]
   close $report
+  # The frozen core holds a smaller netlist at a lower start, unless the
+  # settings give a window (START_UTILIZATION_WINDOW, low and high in %)
+  set low 0
+  set high [expr {$::env(CORE_UTILIZATION_TARGET) + 0.5}]
+  set named $::env(CORE_UTILIZATION_TARGET)
+  if {[info exists ::env(START_UTILIZATION_WINDOW)]} {
+    lassign $::env(START_UTILIZATION_WINDOW) low high
+    set named $high
+  }
   if {![regexp {starting utilization \(%\)\s+([\d.]+)} $text -> utilization]} {
     fail "the floorplan report gives no starting utilization"
-  } elseif {$utilization > $::env(CORE_UTILIZATION_TARGET) + 0.5} {
-    # The frozen core holds a smaller netlist at a lower start
-    fail "starting utilization is $utilization%, above $::env(CORE_UTILIZATION_TARGET)%"
+  } elseif {$utilization > $high} {
+    fail "starting utilization is $utilization%, above $named%"
+  } elseif {$utilization < $low} {
+    fail "starting utilization is $utilization%, below $low%"
   }
   if {![regexp {die width x height \(um\)\s+([\d.]+) x ([\d.]+)} $text -> width height]
       || abs($width - [$die dx] / double($dbu)) > 0.01 || abs($height - [$die dy] / double($dbu)) > 0.01} {
@@ -74,11 +84,22 @@ if {"outline" in $rules} {
     [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]]
 }
 
-# Check the memories: R0, fixed, one pair at the north of each band,
-# each with its top halo and inner side halo blocked
+# Check the memories: R0, fixed, one row at the north of each band, each
+# with its top halo and inner side halo blocked. The outer memories keep a
+# blocked channel to the core's edge. With BANDS_SCRIPT, breakpoint memory
+# B stands between them, with both its sides blocked.
 if {"memories" in $rules} {
   puts "Checking the memories and their halos"
   set halo [expr {10 * $dbu}]
+  set side_of {}
+  if {[info exists ::env(BANDS_SCRIPT)]} {
+    source $::env(BANDS_SCRIPT)
+    dict for {lane roles} [lane_memories] {
+      foreach {role side} {tcg_a west tcg_b middle gate east} {
+        dict set side_of [[dict get $roles $role] getName] $side
+      }
+    }
+  }
   proc blocked {left bottom right top} {
     foreach blockage [[ord::get_db_block] getBlockages] {
       set box [$blockage getBBox]
@@ -111,17 +132,33 @@ if {"memories" in $rules} {
     if {$band_top - [$box yMax] < $halo || ![blocked [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]} {
       fail "memory $name has no 10 um halo on its top edge"
     }
-    if {[string match *512x32* [[$inst getMaster] getName]]} {
-      set inner [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
-      set outer [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+    if {[dict exists $side_of $name]} {
+      set side [dict get $side_of $name]
     } else {
-      set inner [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]
-      set outer [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+      set side [expr {[string match *512x32* [[$inst getMaster] getName]] ? "west" : "east"}]
     }
-    if {![blocked {*}$inner]} {
-      fail "memory $name has no 10 um halo on its inner side"
+    set east_halo [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+    set west_halo [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]
+    switch -- $side {
+      west {
+        set inner [list $east_halo]
+        set outer [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+      }
+      east {
+        set inner [list $west_halo]
+        set outer [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+      }
+      middle {
+        set inner [list $west_halo $east_halo]
+        set outer {}
+      }
     }
-    if {[lindex $outer 2] - [lindex $outer 0] < 20 * $dbu || ![blocked {*}$outer]} {
+    foreach box_side $inner {
+      if {![blocked {*}$box_side]} {
+        fail "memory $name has no 10 um halo on its inner side"
+      }
+    }
+    if {$outer ne "" && ([lindex $outer 2] - [lindex $outer 0] < 20 * $dbu || ![blocked {*}$outer])} {
       fail "memory $name has no blocked routing channel of 20 um or more to the core's edge"
     }
     # The south edge lies one Metal3 track (0.42 um) above a line of the
@@ -131,8 +168,9 @@ if {"memories" in $rules} {
       fail "memory $name lies off its global routing tile line: its south edge is [microns $offset] um above a line, not 0.42"
     }
   }
-  if {$memories != 6} {
-    fail "the layout holds $memories memories, not 6"
+  set expected [expr {[info exists ::env(MEMORY_COUNT)] ? $::env(MEMORY_COUNT) : 6}]
+  if {$memories != $expected} {
+    fail "the layout holds $memories memories, not $expected"
   }
 }
 
@@ -141,8 +179,11 @@ if {"pins" in $rules} {
   puts "Checking the pins"
   set layers {Metal2 Metal3 Metal4 Metal5}
   set band_height [expr {$band_rows * $row_height}]
-  set lane_width {bf_valid 1 bf_sos 1 bf_law 5 bf_data 16 bf_ready 1 cmp_valid 1 cmp_sos 1 \
-    cmp_env 24 cmp_rf 16 cmp_gate 4}
+  set lane_width {}
+  foreach bus {bf_valid bf_sos bf_law bf_data bf_ready cmp_valid cmp_sos cmp_env cmp_rf cmp_gate} {
+    dict set lane_width $bus [expr {[llength [lsearch -all [lmap term [$block getBTerms] {
+      regsub {\[\d+\]$} [$term getName] {}}] $bus]] / 3}]
+  }
   set last_y {}
   foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$term getName] $term}]] {
     lassign $bterm name bterm

@@ -84,8 +84,9 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 6} {
-  fail "the design holds [llength $macros] macros, not 6"
+set expected [expr {[info exists ::env(MEMORY_COUNT)] ? $::env(MEMORY_COUNT) : 6}]
+if {[llength $macros] != $expected} {
+  fail "the design holds [llength $macros] macros, not $expected"
 }
 
 # Check that every supply pin is on a supply net and every fixed part

@@ -267,13 +267,15 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates by buffer levels under them: $level_counts"
 
-# Give the spare flops levels of their own in the same way. Left to the
-# tree builder, its clusters of eight joined flops of islands 300 um apart
-# and memories, and a lane 2 TCG memory clock pin saw 204 ps. It now sees a
-# few buffers in their place.
+# Give the spare flops on the ungated clock levels of their own in the same
+# way. Left to the tree builder, its clusters of eight joined flops of
+# islands 300 um apart and memories, and a lane 2 TCG memory clock pin saw
+# 204 ps. It now sees a few buffers in their place. Spare flops behind a
+# clock gate of their own got their levels with the gates above.
 set points {}
+set clock_net [$block findNet clk_core]
 foreach inst [$block getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
+  if {[string match spare_*_flop_* [$inst getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
     lappend points [pin_point [$inst findITerm CLK]]
   }
 }

@@ -295,9 +295,11 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The spare flops' own gates are left as they are, since their flops never
+# clock in function and meet no other register
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match spare_clock_gate_* [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -352,11 +354,29 @@ if {[llength $delay_buffers] > 0} {
 # Its beamformer address path then needs about 1 ns of hold cells at the
 # slow corner for 0.3 ns of hold at the fast one, so take the memory clock
 # off the chain where it is at least TCG_CLOCK_ADVANCE earlier. The port
-# skew check allows a memory on a port path 500 ps from the mean.
-set advance $::env(TCG_CLOCK_ADVANCE)
+# skew check allows a memory on a port path 500 ps from the mean. Where
+# MEMORY_CLOCK_ADVANCE gives an advance for each role of the lane geometry
+# in BANDS_SCRIPT, each breakpoint memory takes its role's.
+set advances {}
+if {[info exists ::env(MEMORY_CLOCK_ADVANCE)]} {
+  source $::env(BANDS_SCRIPT)
+  dict for {lane roles} [lane_memories] {
+    dict for {role inst} $roles {
+      if {[dict exists $::env(MEMORY_CLOCK_ADVANCE) $role]} {
+        dict set advances [string map {\\ ""} [$inst getName]] [list $role [dict get $::env(MEMORY_CLOCK_ADVANCE) $role]]
+      }
+    }
+  }
+}
 set memory_buffers {}
 estimate_parasitics -placement
 foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_512x32*"] {
+  set advance $::env(TCG_CLOCK_ADVANCE)
+  set key [string map {\\ ""} [get_full_name $memory]]
+  if {[dict exists $advances $key]} {
+    lassign [dict get $advances $key] role advance
+    puts [format "%s is breakpoint memory %s, advanced by up to %.3f ns" [get_full_name $memory] $role $advance]
+  }
   set memory_inst [$block findInst [get_full_name $memory]]
   set clock_pin [$memory_inst findITerm A_CLK]
   set arrival [get_property [get_pins [get_full_name $memory]/A_CLK] arrival_max_rise]

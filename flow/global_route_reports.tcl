@@ -5,7 +5,8 @@
 # check counts each edge's tracks and routes from these two files.
 write_global_route_segments [file join $::env(REPORTS_DIR) global_route_segments.txt]
 
-source [file join [file dirname [info script]] bands.tcl]
+# Take the lane geometry of the part that BANDS_SCRIPT names, else this one's
+source [expr {[info exists ::env(BANDS_SCRIPT)] ? $::env(BANDS_SCRIPT) : [file join [file dirname [info script]] bands.tcl]}]
 set block [ord::get_db_block]
 set geometry [open [file join $::env(REPORTS_DIR) global_route_geometry.txt] w]
 set die [$block getDieArea]

@@ -1,6 +1,7 @@
 # Via stacks round the gate memories
 
-source [file join [file dirname [info script]] bands.tcl]
+# Take the lane geometry of the part that BANDS_SCRIPT names, else this one's
+source [expr {[info exists ::env(BANDS_SCRIPT)] ? $::env(BANDS_SCRIPT) : [file join [file dirname [info script]] bands.tcl]}]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

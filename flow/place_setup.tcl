@@ -9,11 +9,14 @@ source [file join $flow_dir reset_tree.tcl]
 # five at the pin their outputs ran to the gate unit's logic through the
 # tile rows under the memory's west end, where global routing ended at
 # capacity. Free, they gather at their loads and one wire a bit runs there.
+# A part whose gate memory answers too late for that keeps them at the pins
+# (GATE_CAPTURE_HELD = 1).
+set held [expr {[info exists ::env(GATE_CAPTURE_HELD)] && $::env(GATE_CAPTURE_HELD)}]
 set report [open $::env(SLICE_REPORT)]
 set freed 0
 while {[gets $report line] >= 0} {
   set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] eq "capture" && [lindex $fields end] eq "gate"} {
+  if {!$held && [lindex $fields 0] eq "capture" && [lindex $fields end] eq "gate"} {
     set inst [[ord::get_db_block] findInst [lindex $fields 2]]
     if {$inst eq "NULL"} {
       error "capture register [lindex $fields 2] is gone"

@@ -25,8 +25,17 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set report [open $::env(SLICE_REPORT)]
 set slice_total 0
 set slice_near 0
-set capture_total {tcg 0 gate 0}
-set capture_near {tcg 0 gate 0}
+# Memory roles of the capture registers, as the slice placement names them
+set roles {tcg gate}
+if {[info exists ::env(SLICE_CAPTURE_ROLES)]} {
+  set roles $::env(SLICE_CAPTURE_ROLES)
+}
+set capture_total {}
+set capture_near {}
+foreach role $roles {
+  dict set capture_total $role 0
+  dict set capture_near $role 0
+}
 set misses {}
 while {[gets $report line] >= 0} {
   if {[string match #* $line]} {
@@ -61,7 +70,8 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
-if {$slice_total == 0 || [dict get $capture_total tcg] == 0 || [dict get $capture_total gate] == 0} {
+if {$slice_total == 0 || [llength [lsearch -all -exact [dict values $capture_total] 0]] > 0
+    || [dict size $capture_total] != [llength $roles]} {
   fail "the slice report lists $slice_total slice registers and capture registers $capture_total"
 }
 
@@ -69,12 +79,12 @@ foreach miss [lrange [lsort -dictionary -decreasing -index 0 $misses] 0 9] {
   puts "  [lindex $miss 1] is [lindex $miss 0] away"
 }
 puts "Slice registers within two rows: $slice_near of $slice_total"
-foreach role {tcg gate} {
+foreach role $roles {
   puts "Capture registers of the $role memories within 30 um:\
     [dict get $capture_near $role] of [dict get $capture_total $role]"
 }
 puts [format "FIGURE slice_share_pct %.1f" [expr {100.0 * $slice_near / $slice_total}]]
-foreach role {tcg gate} {
+foreach role $roles {
   puts [format "FIGURE capture_${role}_share_pct %.1f" \
     [expr {100.0 * [dict get $capture_near $role] / [dict get $capture_total $role]}]]
 }

@@ -1,6 +1,7 @@
 # Bit-slice placement
 
-source [file join [file dirname [info script]] bands.tcl]
+# Take the lane geometry of the part that BANDS_SCRIPT names, else this one's
+source [expr {[info exists ::env(BANDS_SCRIPT)] ? $::env(BANDS_SCRIPT) : [file join [file dirname [info script]] bands.tcl]}]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -79,9 +80,10 @@ while {[llength $frontier] > 0} {
 
 # Find the read-capture registers within three gates of each A_DOUT pin
 set capture_of {}
+set role_of {}
 dict for {lane band} $bands {
-  foreach role {tcg gate} {
-    set memory [dict get $band $role]
+  dict for {role memory} [dict get $band memories] {
+    dict set role_of [$memory getName] $role
     foreach iterm [$memory getITerms] {
       if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
@@ -234,7 +236,7 @@ dict for {lane_span stages} $spans {
   lassign $lane_span lane span
   set band [dict get $bands $lane]
   set rows_per_slice [dict get $band rows_per_slice]
-  set tcg_right [lindex [dict get $band tcg_box] 2]
+  set tcg_right [dict get $band west_right]
   set gate_left [lindex [dict get $band gate_box] 0]
   if {$span eq "west"} {
     set span_left [dict get $band left]
@@ -348,7 +350,7 @@ dict for {memory entries} $by_memory {
     set y [expr {$edge - ($row + 1) * $row_height}]
     put_cell $inst [expr {$left + ($start + 1) * $site_width}] $y
     regexp {g_lane\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> lane
-    set role [expr {[string match *512x32* [[$memory getMaster] getName]] ? "tcg" : "gate"}]
+    set role [dict get $role_of [$memory getName]]
     puts $report "capture $lane [$inst getName] $target_x $target_y $role"
   }
 }

@@ -10,17 +10,24 @@ set row_height [$site getHeight]
 # Read the island plan
 set content {}
 set islands {}
+set band_clock {}
 set plan [open $::env(SPARE_PLAN)]
 while {[gets $plan line] >= 0} {
   set fields [regexp -all -inline {\S+} $line]
   switch -- [lindex $fields 0] {
     content { lappend content [lrange $fields 1 2] }
     island { lappend islands [lrange $fields 1 5] }
+    band_clock { dict set band_clock [lindex $fields 1] [lindex $fields 2] }
   }
 }
 close $plan
-if {[llength $content] == 0 || [llength $islands] == 0} {
-  error "$::env(SPARE_PLAN) holds no content or no islands"
+# A plan without islands serves only to lay out the floorplan that the
+# islands are planned on
+if {[llength $content] == 0} {
+  error "$::env(SPARE_PLAN) holds no content"
+}
+if {[llength $islands] == 0} {
+  puts "$::env(SPARE_PLAN) holds no islands yet"
 }
 
 # Find the row pieces and their orientation at each height
@@ -116,12 +123,37 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
   error "clk_core or scan_en has no net"
 }
 
+# Clock the spare flops of each lane band from a clock gate of their own
+# where the plan names one, with its enable tied low and its scan enable on
+# scan_en, so that neither the flops nor the levels under the gate toggle
+# in function. The placer puts the gate and its tie, and the hook before
+# the tree moves the gate to its flops.
+set held_cells {}
+set held_nets {}
+set band_nets {}
+if {[dict size $band_clock] > 0} {
+  set core [$block getCoreArea]
+  set band_height [expr {([$core dy] / $row_height) / 3 * $row_height}]
+  foreach band {0 1 2} {
+    set gate [odb::dbInst_create $block [$db findMaster [dict get $band_clock gate]] spare_clock_gate_$band]
+    set tie [odb::dbInst_create $block [$db findMaster [dict get $band_clock tie]] spare_clock_tie_$band]
+    set enable [odb::dbNet_create $block spare_clock_enable_$band]
+    set gated [odb::dbNet_create $block spare_clock_$band]
+    [$tie findITerm L_LO] connect $enable
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GCLK] connect $gated
+    dict set band_nets $band $gated
+    lappend held_cells [$tie getName]
+    lappend held_nets [$enable getName]
+  }
+}
+
 set list_file [open $::env(SPARE_LIST) w]
 puts $list_file "# Spare cells, written when they were inserted"
 puts $list_file "# island INDEX LEFT BOTTOM RIGHT TOP (um)"
 puts $list_file "# spare INDEX INSTANCE MASTER X Y ORIENT PIN=NET ... (um; scan = stitched later, - = open)"
-set held_cells {}
-set held_nets {}
 set spare_count 0
 foreach island $islands {
   lassign $island index left bottom right top
@@ -196,10 +228,15 @@ foreach island $islands {
       $iterm connect [dict get $tie_nets $tie]
     }
 
-    # Clock a flop from the ungated clock, with its scan input on its own
-    # output until the chains are stitched
+    # Clock a flop from the ungated clock or its band's gate, with its scan
+    # input on its own output until the chains are stitched
     if {[$inst findITerm SCD] ne "NULL"} {
-      [$inst findITerm CLK] connect $clock_net
+      if {[dict size $band_nets] > 0} {
+        set band [expr {min(2, ($island_bottom - [$core yMin]) / $band_height)}]
+        [$inst findITerm CLK] connect [dict get $band_nets $band]
+      } else {
+        [$inst findITerm CLK] connect $clock_net
+      }
       [$inst findITerm SCE] connect $scan_enable
       set output [odb::dbNet_create $block "[$inst getName]_q"]
       [$inst findITerm Q] connect $output
@@ -236,6 +273,42 @@ foreach island $islands {
   }
 }
 close $list_file
+
+# Keep routing off the pins that a later ECO connects, on the layers that
+# SPARE_PIN_KEEPOUT names: every pin of the logic cells, and the D and
+# reset pins of the flops. Their tie wires go when an ECO takes a pin off
+# its tie, but another net's wire over a pin can't be moved in metal only.
+set keepouts 0
+if {[info exists ::env(SPARE_PIN_KEEPOUT)]} {
+  set tech [ord::get_db_tech]
+  set margin [expr {round(0.3 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_tie* [$inst getName]]
+        || [string match spare_clock_* [$inst getName]]} {
+      continue
+    }
+    set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      set pin [$mterm getName]
+      if {[$mterm getSigType] in {POWER GROUND} || ($flop && $pin ni {D RESET_B})} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set box [$shape getBox]
+          $transform apply $box
+          foreach layer $::env(SPARE_PIN_KEEPOUT) {
+            odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] - $margin}] \
+              [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+            incr keepouts
+          }
+        }
+      }
+    }
+  }
+  puts "Kept $keepouts pin shapes of the spares clear on $::env(SPARE_PIN_KEEPOUT)"
+}
 
 # Hold the logic and the ties from repair. The flops get the same hold once
 # the clock tree is built, since the tree builder stops on a held sink.

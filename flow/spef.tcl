@@ -15,7 +15,7 @@ write_spef $nominal
 source [file join [file dirname [info script]] scale_spef.tcl]
 file mkdir $::env(SPEF_DIR)
 foreach {corner factor} $::env(SPEF_SCALES) {
-  set spef [file join $::env(SPEF_DIR) maitland_gpe_$corner.spef]
+  set spef [file join $::env(SPEF_DIR) $::env(DESIGN_NAME)_$corner.spef]
   puts "Writing $corner parasitics, capacitance times $factor"
   set nets [scale_spef $nominal $spef $factor]
   puts "Wrote $spef with $nets nets"

@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# Add the spare islands, which go in after the floorplan
+# Add the spare islands, which go in after the floorplan, and the clock
+# gate of each lane band's spare flops where the plan has them
 set spare_area 0.0
+set band_clock_area 0.0
 set island_count 0
 set plan [open $::env(SPARE_PLAN)]
 while {[gets $plan line] >= 0} {
@@ -33,10 +35,14 @@ while {[gets $plan line] >= 0} {
       set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
     island { incr island_count }
+    band_clock {
+      set master [$db findMaster [lindex $fields 2]]
+      set band_clock_area [expr {$band_clock_area + 3.0 * [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    }
   }
 }
 close $plan
-set spare_area [expr {$spare_area * $island_count}]
+set spare_area [expr {$spare_area * $island_count + $band_clock_area}]
 set cell_area [expr {$cell_area + $spare_area}]
 set total_area [expr {$cell_area + $macro_area}]
 

@@ -3,7 +3,8 @@
 set view_dir $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 set view_corner $::env(CORNERS)
-set abstract [file join $view_dir maitland_gpe.lef]
+set design $::env(DESIGN_NAME)
+set abstract [file join $view_dir $design.lef]
 file mkdir $view_dir
 
 # Put the name of this script in place of the writer's own first line, so
@@ -16,7 +17,8 @@ proc mark_view {file prefix suffix} {
     set lines [lrange $lines 1 end]
   }
   set channel [open $file w]
-  puts $channel "${prefix}Written by flow/views.tcl (make views)${suffix}"
+  set target [expr {[info exists ::env(VIEWS_TARGET)] ? $::env(VIEWS_TARGET) : "views"}]
+  puts $channel "${prefix}Written by flow/views.tcl (make $target)${suffix}"
   puts $channel [join $lines \n]
   close $channel
 }
@@ -26,9 +28,9 @@ if {$::env(VIEW) eq "readback"} {
   puts "Reading back [file tail $abstract]"
   read_lef $::env(TECH_LEF)
   read_lef $abstract
-  set master [[ord::get_db] findMaster maitland_gpe]
+  set master [[ord::get_db] findMaster $design]
   if {$master eq "NULL"} {
-    error "the abstract gives no macro maitland_gpe"
+    error "the abstract gives no macro $design"
   }
 
   # Collect the areas as written
@@ -99,12 +101,12 @@ if {$::env(VIEW) eq "abstract"} {
 if {[llength $view_corner] != 1} {
   error "views need a session with one corner, not $view_corner"
 }
-read_spef [file join $view_dir maitland_gpe_$view_corner.spef]
+read_spef [file join $view_dir ${design}_$view_corner.spef]
 
 # Write the mode's constraints as read on the final layout
 if {$::env(VIEW) eq "constraints"} {
   puts "Writing the $mode constraints"
-  set sdc [file join $view_dir maitland_gpe_$mode.sdc]
+  set sdc [file join $view_dir ${design}_$mode.sdc]
   read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
   write_sdc $sdc
   mark_view $sdc "# " ""
@@ -125,6 +127,6 @@ read_sdc $model_sdc
 
 # Write the timing model of the corner
 puts "Writing the $view_corner timing model"
-set model [file join $view_dir maitland_gpe_$view_corner.lib]
-write_timing_model -library_name maitland_gpe_$view_corner $model
+set model [file join $view_dir ${design}_$view_corner.lib]
+write_timing_model -library_name ${design}_$view_corner $model
 mark_view $model "/* " " */"
