@@ -305,6 +305,49 @@ proc capture_target {inst} {
   }
   return [list $memory [expr {$sum / $count}] [$box yMin]]
 }
+# A place costs its shift along the row plus its depth, or where the
+# settings ask for it (CAPTURE_BY_DISTANCE = 1) its straight distance, on
+# the site grid and among the sites that rows and hard blockages leave.
+# Along the 512x64's pin edge, five registers a bit against one pin every
+# 11.24 um then form a column under each pin instead of a wide row.
+set by_distance [expr {[info exists ::env(CAPTURE_BY_DISTANCE)] && $::env(CAPTURE_BY_DISTANCE)}]
+proc capture_cost {shift row} {
+  upvar site_width site_width row_height row_height by_distance by_distance
+  if {$by_distance} {
+    return [expr {hypot($shift * $site_width, $row * $row_height)}]
+  }
+  return [expr {$shift * $site_width + $row * $row_height}]
+}
+
+# Mark the sites of one row that a cell may take
+proc usable_sites {y left sites} {
+  upvar site_width site_width row_height row_height
+  set block [ord::get_db_block]
+  set usable [lrepeat $sites 0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $y} {
+      continue
+    }
+    set first [expr {max(0, ([$box xMin] - $left + $site_width - 1) / $site_width)}]
+    set last [expr {min($sites, ([$box xMax] - $left) / $site_width)}]
+    for {set site $first} {$site < $last} {incr site} {
+      lset usable $site 1
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box yMin] >= $y + $row_height || [$box yMax] <= $y} {
+      continue
+    }
+    set first [expr {max(0, ([$box xMin] - $left) / $site_width)}]
+    set last [expr {min($sites, ([$box xMax] - $left + $site_width - 1) / $site_width)}]
+    for {set site $first} {$site < $last} {incr site} {
+      lset usable $site 0
+    }
+  }
+  return $usable
+}
 set by_memory {}
 foreach inst $captures {
   lassign [capture_target $inst] memory x y
@@ -314,13 +357,20 @@ dict for {memory entries} $by_memory {
   set box [$memory getBBox]
   set core [$block getCoreArea]
   set left [expr {max([$box xMin] - $halo, [$core xMin])}]
+  if {$by_distance} {
+    set left [expr {[$core xMin] + (($left - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+  }
   set right [expr {min([$box xMax] + $halo, [$core xMax])}]
   set sites [expr {($right - $left) / $site_width}]
   set edge [expr {[$core yMin] + ([$box yMin] - [$core yMin]) / $row_height * $row_height}]
   set depth [expr {2 * $capture_reach / $row_height}]
   set free {}
   for {set row 0} {$row < $depth} {incr row} {
-    lappend free [lrepeat $sites 1]
+    if {$by_distance} {
+      lappend free [usable_sites [expr {$edge - ($row + 1) * $row_height}] $left $sites]
+    } else {
+      lappend free [lrepeat $sites 1]
+    }
   }
   foreach entry [lsort -integer -index 1 $entries] {
     lassign $entry inst target_x target_y
@@ -329,14 +379,14 @@ dict for {memory entries} $by_memory {
     set best ""
     for {set row 0} {$row < $depth} {incr row} {
       set line [lindex $free $row]
-      for {set shift 0} {$best eq "" || $shift * $site_width + $row * $row_height < [lindex $best 0]} {incr shift} {
+      for {set shift 0} {$best eq "" || [capture_cost $shift $row] < [lindex $best 0]} {incr shift} {
         if {$shift > $sites} {
           break
         }
         foreach start [list [expr {$goal - $shift}] [expr {$goal + $shift}]] {
           if {$start >= 0 && $start + $width <= $sites
               && [lsearch -exact [lrange $line $start [expr {$start + $width - 1}]] 0] < 0} {
-            set best [list [expr {$shift * $site_width + $row * $row_height}] $row $start]
+            set best [list [capture_cost $shift $row] $row $start]
             break
           }
         }

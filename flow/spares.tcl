@@ -274,40 +274,79 @@ foreach island $islands {
 }
 close $list_file
 
-# Keep routing off the pins that a later ECO connects, on the layers that
-# SPARE_PIN_KEEPOUT names: every pin of the logic cells, and the D and
-# reset pins of the flops. Their tie wires go when an ECO takes a pin off
-# its tie, but another net's wire over a pin can't be moved in metal only.
+# Keep routing off the open outputs of the spare logic, on the layers that
+# SPARE_PIN_KEEPOUT names, so that a later ECO can reach them. Another
+# net's wire over such a pin can't be moved in metal only. Every input is
+# tied, and its tie wire holds an access point that the ECO takes over when
+# it takes the pin off the tie. Keep-outs over the inputs as well left 98
+# NAND4 inputs with no access for their tie at all. One shape of each output
+# is kept clear, the largest whose keep-out stays 0.5 um clear of the cell's
+# inputs, with 0.3 um round it or else none. Over all of the NAND4's output
+# shapes, which wrap round input A, the keep-out again shut A in, and
+# within 0.5 um of an input the ties' wires broke Metal2 spacing to it.
+# Outputs with no such shape are listed.
 set keepouts 0
 if {[info exists ::env(SPARE_PIN_KEEPOUT)]} {
   set tech [ord::get_db_tech]
   set margin [expr {round(0.3 * $dbu)}]
+  set distance [expr {round(0.5 * $dbu)}]
+  set unkept {}
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [string match *_tie* [$inst getName]]
         || [string match spare_clock_* [$inst getName]]} {
       continue
     }
-    set flop [expr {[$inst findITerm SCD] ne "NULL"}]
     set transform [$inst getTransform]
-    foreach mterm [[$inst getMaster] getMTerms] {
-      set pin [$mterm getName]
-      if {[$mterm getSigType] in {POWER GROUND} || ($flop && $pin ni {D RESET_B})} {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-          set box [$shape getBox]
-          $transform apply $box
-          foreach layer $::env(SPARE_PIN_KEEPOUT) {
-            odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] - $margin}] \
-              [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-            incr keepouts
+    set others {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            set box [$shape getBox]
+            $transform apply $box
+            lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           }
         }
       }
     }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      set best ""
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set box [$shape getBox]
+          $transform apply $box
+          foreach bloat [list $margin 0] {
+            set keep [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+              [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+            set clear 1
+            foreach other $others {
+              if {[lindex $keep 0] < [lindex $other 2] + $distance && [lindex $other 0] - $distance < [lindex $keep 2]
+                  && [lindex $keep 1] < [lindex $other 3] + $distance && [lindex $other 1] - $distance < [lindex $keep 3]} {
+                set clear 0
+              }
+            }
+            set score [expr {$bloat + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+            if {$clear && ($best eq "" || $score > [lindex $best 0])} {
+              set best [list $score $keep]
+            }
+          }
+        }
+      }
+      if {$best eq ""} {
+        lappend unkept "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach layer $::env(SPARE_PIN_KEEPOUT) {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lindex $best 1]
+        incr keepouts
+      }
+    }
   }
-  puts "Kept $keepouts pin shapes of the spares clear on $::env(SPARE_PIN_KEEPOUT)"
+  puts "Kept $keepouts output shapes of the spares clear on $::env(SPARE_PIN_KEEPOUT),\
+    [llength $unkept] outputs with no shape clear of their inputs: [lsort -unique [lmap pin $unkept {regsub {^spare_\d+_} $pin {}}]]"
 }
 
 # Hold the logic and the ties from repair. The flops get the same hold once
