@@ -11,6 +11,7 @@ include eco/clip/checks.mk
 include gpe64/gpe64.mk
 include gpe64/bench.mk
 include gpe64/lockstep.mk
+include gpe64/flow.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml

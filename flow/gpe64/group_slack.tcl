@@ -1,0 +1,131 @@
+# Worst setup slack by path group of the 64-law part
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage [file rootname [file tail $::env(GROUP_ODB)]]
+read_db $::env(GROUP_ODB)
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "group slack needs a session with one corner, not $corner"
+}
+
+# Take the parasitics of the stage
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(GROUP_SPEF)]} {
+  read_spef $::env(GROUP_SPEF)
+  set parasitics "extracted ([file tail $::env(GROUP_SPEF)])"
+} elseif {[string match 5_1_* $stage]} {
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc $::env(GROUP_SDC)
+
+# Collect the memories of each lane by role: breakpoint memories A and B
+# and the gate memory
+source [file join [file dirname [info script]] bands.tcl]
+set lane_roles [lane_memories]
+set tcg_memories {}
+set role_memories {}
+dict for {lane roles} $lane_roles {
+  dict for {role inst} $roles {
+    set memory [get_cells [$inst getName]]
+    dict set role_memories $lane $role $memory
+    if {$role eq "tcg_a"} {
+      lappend tcg_memories $memory
+    }
+  }
+}
+set tcg_memory_inputs [get_pins -of_objects $tcg_memories -filter "direction == input && name != A_CLK"]
+
+proc register_inputs {pattern} {
+  set cells [get_cells -quiet -filter "is_sequential == true" $pattern]
+  if {[llength $cells] == 0} {
+    error "no register matches $pattern"
+  }
+  return [get_pins -of_objects $cells -filter "name == D"]
+}
+
+set gate_unit_gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *u_gate_unit.*]
+if {[llength $gate_unit_gates] == 0} {
+  error "no clock gate found in the gate units"
+}
+set group_ends [list \
+  "gate-unit clock-gate enables" [list -to [get_pins -of_objects $gate_unit_gates -filter "name == GATE"]] \
+  "beamformer inputs to memory A address" [list -from [get_ports bf_*] -to $tcg_memory_inputs] \
+  "Hilbert sums" [list -to [register_inputs *u_hilbert.*]] \
+  "TCG multiply" [list -to [register_inputs *u_tcg.product_*]] \
+  "TCG saturation" [list -to [register_inputs *u_tcg.tcg_q*]]]
+foreach lane [lsort [dict keys $role_memories]] {
+  foreach {role title} {tcg_a "memory A" tcg_b "memory B" gate "gate memory"} {
+    set memory [dict get $role_memories $lane $role]
+    lappend group_ends "lane $lane $title reads" [list -from $memory]
+    lappend group_ends "lane $lane $title inputs" [list -to [get_pins -of_objects $memory \
+      -filter "direction == input && name != A_CLK"]]
+  }
+}
+lappend group_ends \
+  "divider" [list -to [register_inputs *u_divider.*]] \
+  "packer" [list -to [register_inputs *u_packer.*]] \
+  "crossings, clk_core to ring_clk" [list -from [get_clocks clk_core] -to [get_clocks ring_clk]] \
+  "crossings, ring_clk to clk_core" [list -from [get_clocks ring_clk] -to [get_clocks clk_core]] \
+  "output ports" [list -to [all_outputs]] \
+  "all paths" {}
+
+# Sum the delay of the hold cells on a path, with the delay cells that a
+# later repair renamed
+proc hold_cell_delay {path} {
+  set total 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$previous ne "" && [llength $cell] > 0 && [get_property $pin direction] eq "output"
+        && ([string match hold* [get_name $cell]] || [string match sg13g2_dlygate* [get_property $cell ref_name]])} {
+      set total [expr {$total + $arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  return $total
+}
+
+# Report the worst path of each group
+puts "Group slack of $stage at the $corner corner, $parasitics, [file tail $::env(GROUP_SDC)]"
+set report [open $::env(GROUP_REPORT) w]
+puts $report "# Worst setup slack by group: $stage, $corner corner, $parasitics, [file tail $::env(GROUP_SDC)]"
+puts $report [format "%-40s %9s  %-s" group "slack ns" "startpoint -> endpoint"]
+foreach {group ends} $group_ends {
+  set paths [find_timing_paths -path_delay max -corner $corner {*}$ends -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no setup path in group $group"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set line [format "%-40s %9.3f  %s -> %s" $group $slack $start $end]
+  if {$group eq "beamformer inputs to memory A address"} {
+    append line [format "  (hold cells %.3f ns)" [hold_cell_delay $path]]
+  }
+  puts $line
+  puts $report $line
+  set key [string map {" " _ "," "" "-" _} $group]
+  puts [format "FIGURE group_%s_%s_ws_ns %.3f" $stage $key $slack]
+}
+close $report
+puts "Wrote $::env(GROUP_REPORT)"
+
+# Show the worst address and memory read paths in full
+if {[info exists ::env(GROUP_DETAIL)] && $::env(GROUP_DETAIL)} {
+  report_checks -path_delay max -corner $corner -from [get_ports bf_*] -to $tcg_memory_inputs \
+    -fields {fanout cap slew} -digits 3
+  dict for {lane roles} $role_memories {
+    dict for {role memory} $roles {
+      report_checks -path_delay max -corner $corner -from $memory -fields {fanout cap slew} -digits 3
+    }
+  }
+}
