@@ -19,6 +19,14 @@ each configuration passed (run 23). The base is the same commit's `signoff/maitl
 its `signoff/maitland_gpe_clip.toml`. Release 1.3, commit `e935fd5`, stays the 130 MHz part without spare cells,
 and release 1.2, commit `ab254f5`, the 120 MHz part.
 
+**Release 1.5 is in progress.** It adds a second product, `maitland_gpe64` (Maitland-GPE-64), release 1.4's
+function with 64 focal laws per lane, nine SRAMs and its own outline at 130 MHz, built from the same sources with
+the parameter `NUM_LAWS` = 64 on a copy with the `CLIP` patches applied (`make gpe64-copy`). The specification,
+interface and design review (rows X1 to X5) describe it, and its RTL, testbench, reference model, lockstep
+against release 1.4 and layout flow have landed. With 32 laws the sources synthesize to release 1.4's netlist
+byte for byte, and every `CLIP` patch applies without fuzz (`make check-clip-patches`). The derivative is not yet
+signed off: see *Status*.
+
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.4 | `29d5c77` | release 1.3 with `CLIP` bits in `STATUS`, as a metal-only ECO on a base with 42 spare-cell islands | SIGNOFF PASS for the base and the ECO, release runs passed (run 23) |
@@ -115,7 +123,18 @@ ECO's netlist proved equal to the patched RTL; the lockstep of the base RTL besi
 the ECO, with pins equal to release 1.3's abstract; the review rows W1 to W5; the sign-offs in the working
 checkout (runs 21 and 22); and the sign-off of a clean checkout with both release runs (run 23).
 
-Open:
+Open for release 1.5 (`maitland_gpe64`), at commit `44d2a9d`:
+
+- The derivative's first layout routes with no router or antenna violation, and after the timing ECO its
+  functional setup and hold slacks are +0.279 and +0.086 ns on the flow's own timing. It has not been through
+  sign-off. The early sign-off fails its `constrained` check with 82 unconstrained endpoints, the scan inputs that
+  follow a spare flip-flop whose band clock gate is stopped, and its own clock report finds 5 clock buffer inputs
+  at 201 to 227 ps in shift mode against 200 ps.
+- Its global route keeps no track at the gate memories' west ends in lanes 0 and 1 and only 2 and 0 tracks round
+  two islands, and Metal2 is kept free over 245 of 833 open spare outputs only.
+- The derivative's own checks, its `make signoff` and its release run are not yet in place.
+
+Open for release 1.4:
 
 - The spare cells draw 0.98 mW, 0.48 mW in the flip-flops and 0.50 mW in their clock levels, almost three times
   the 0.35 mW priced from the power table, so the base draws 20.81 mW against 19.75 mW for release 1.3. A clock
@@ -158,7 +177,11 @@ flow through global placement with the flow's own checks, the equivalence check 
 early sign-off of the placed design, the lockstep simulation against release 1.2 (`make check-lockstep`, which
 needs the checkout's history back to commit `ab254f5`), and the CLIP change's checks on its patched copy
 (`make clip-ci`: the patched model, the patched testbench with coverage and mutants, the meeting case and the
-lockstep of the base RTL beside the patched RTL). CI took 13 min 20 s on commit `088c9ee`.
+lockstep of the base RTL beside the patched RTL), that every `CLIP` patch applies without fuzz, and the
+derivative's checks on its copy (`make gpe64-ci`: the model at both law counts, the testbench with coverage and
+mutants through `signoff run signoff/maitland_gpe64.toml --only lock,design,bench,coverage,mutants`, and the
+meeting case; `make gpe64-lockstep`: its RTL beside release 1.4's patched RTL over laws 0 to 31). CI took
+15 min 34 s on commit `44d2a9d`.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS with its views and own checks
 (`make own-checks`) and `signoff run signoff/maitland_gpe.toml`, then the CLIP ECO on the base's routed database
@@ -183,9 +206,10 @@ lists, with every tool-specific command in `tools/`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model, Hilbert coefficient design, case generator |
-| `tests/cases/` | model-generated vectors; `tests/reset_x/`, `tests/scan_shift/`, `tests/lockstep/` own simulations; `tests/faults/` planted faults |
+| `tests/cases/` | model-generated vectors; `tests/reset_x/`, `tests/scan_shift/`, `tests/lockstep/`, `tests/lockstep64/` own simulations; `tests/faults/` planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's constraints |
-| `flow/` | floorplan, spare islands, grid, scan, bit-slice placement, clock tree, decap, routing, timing ECO and view scripts |
+| `flow/` | floorplan, spare islands, grid, scan, bit-slice placement, clock tree, decap, routing, timing ECO and view scripts; `flow/gpe64/` the derivative's settings and floorplan |
+| `gpe64/` | make rules and testbench configuration of `maitland_gpe64`, the 64-law derivative |
 | `eco/clip/` | the CLIP change: RTL, testbench, model and case patches, the metal-only ECO stage and its make rules |
 | `views/` | hand-off LEF, Liberty for both corners and SDC for both modes of the ECO's layout, as `make clip-views` writes them |
 | `signoff/` | sign-off configurations of the base and the ECO, locked limits, own checks |
