@@ -37,6 +37,7 @@ $(CHECKS_DIR)/layout/%.def: FORCE
 
 # Reset from an unknown state, on the RTL and on a netlist
 RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_X_BENCH ?= tests/reset_x/reset_x_tb.sv
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_NAME ?= synth
 FINAL_NETLIST ?= $(FINAL)/6_final.v
@@ -44,7 +45,7 @@ FINAL_NETLIST ?= $(FINAL)/6_final.v
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
 check-reset-x-rtl:
-	@$(call SIMULATION_FILES,$(CHECKS_DIR)/reset_x/rtl.f,$(RTL_SOURCES),tests/reset_x/reset_x_tb.sv)
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/reset_x/rtl.f,$(RTL_SOURCES),$(RESET_X_BENCH))
 	@for seed in $(RESET_X_SEEDS); do \
 	  echo "Reset from X on the RTL, seed $$seed"; \
 	  $(call SIMULATE,$(CHECKS_DIR)/reset_x/rtl.f,reset_x_tb,$$seed,$(CHECKS_DIR)/reset_x/rtl_$$seed.log,RESET-X PASS) \
@@ -53,7 +54,7 @@ check-reset-x-rtl:
 
 check-reset-x-netlist:
 	@test -f $(RESET_X_NETLIST) || { echo "RESET-X FAIL no netlist at $(RESET_X_NETLIST)"; exit 1; }
-	@$(call SIMULATION_FILES,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME).f,$(RESET_X_NETLIST),tests/reset_x/reset_x_tb.sv)
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME).f,$(RESET_X_NETLIST),$(RESET_X_BENCH))
 	@for seed in $(RESET_X_SEEDS); do \
 	  echo "Reset from X on $(RESET_X_NETLIST), seed $$seed"; \
 	  $(call SIMULATE,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME).f,reset_x_tb,$$seed,$(CHECKS_DIR)/reset_x/$(RESET_X_NAME)_$$seed.log,RESET-X PASS) \
@@ -69,6 +70,7 @@ SCAN_ODB ?= $(FINAL)/6_final.odb
 SCAN_CHAIN_REPORT ?= $(RESULTS)/scan_chains.txt
 SCAN_NETLIST ?=
 SCAN_CHAIN_COUNT := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
+SCAN_BENCH ?= tests/scan_shift/scan_shift_tb.sv
 SCAN_SIMULATED = $(or $(SCAN_NETLIST),$(CHECKS_DIR)/scan/maitland_gpe.v)
 
 check-scan:
@@ -76,7 +78,7 @@ check-scan:
 	@$(if $(SCAN_NETLIST),true,test -f $(SCAN_ODB) || { echo "SCAN-SHIFT FAIL no database at $(SCAN_ODB)"; exit 1; })
 	@$(if $(SCAN_NETLIST),true,$(call ROUTER_RUN,LAYOUT_ODB=$(SCAN_ODB) LAYOUT_NETLIST=$(SCAN_SIMULATED),$(CHECK_SCRIPTS)/write_layout.tcl,$(CHECKS_DIR)/scan/write_netlist.log,wrote))
 	@tclsh $(CHECK_SCRIPTS)/scan_chains.tcl $(SCAN_CHAIN_REPORT) $(SCAN_CHAIN_COUNT) $(CHECKS_DIR)/scan/scan_chains.svh
-	@$(call SIMULATION_FILES,$(CHECKS_DIR)/scan/scan.f,$(SCAN_SIMULATED),tests/scan_shift/scan_shift_tb.sv,$(CHECKS_DIR)/scan)
+	@$(call SIMULATION_FILES,$(CHECKS_DIR)/scan/scan.f,$(SCAN_SIMULATED),$(SCAN_BENCH),$(CHECKS_DIR)/scan)
 	@$(call SIMULATE,$(CHECKS_DIR)/scan/scan.f,scan_shift_tb,1,$(CHECKS_DIR)/scan/scan_shift.log,SCAN-SHIFT PASS)
 
 # Clock tree report at the slow and the fast corner in each mode, each in a
@@ -85,6 +87,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_MODES ?= func shift
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
+CLOCK_CONSTRAINTS ?= constraints
 FAST_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
 CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -92,8 +95,8 @@ CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@for mode in $(CLOCK_MODES); do \
-	  $(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=slow CLOCK_LIBERTY="$(SLOW_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_SLOW),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/$${mode}_slow.log,CLOCK-REPORT PASS) || exit 1; \
-	  $(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=fast CLOCK_LIBERTY="$(FAST_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_FAST),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/$${mode}_fast.log,CLOCK-REPORT PASS) || exit 1; \
+	  $(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_SDC=$(CLOCK_CONSTRAINTS)/$$mode.sdc CLOCK_CORNER=slow CLOCK_LIBERTY="$(SLOW_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_SLOW),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/$${mode}_slow.log,CLOCK-REPORT PASS) || exit 1; \
+	  $(call ROUTER_RUN,$(CLOCK_SETTINGS) CLOCK_SDC=$(CLOCK_CONSTRAINTS)/$$mode.sdc CLOCK_CORNER=fast CLOCK_LIBERTY="$(FAST_LIBERTY)" CLOCK_SPEF=$(CLOCK_SPEF_FAST),$(CHECK_SCRIPTS)/clock_report.tcl,$(CHECKS_DIR)/clocks/$${mode}_fast.log,CLOCK-REPORT PASS) || exit 1; \
 	done
 
 # March C- over every word of the six memories through the register ring,
