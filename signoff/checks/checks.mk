@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
 
 .PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final check-pin-positions \
-	check-spares check-spare-distance
+	check-spares check-spare-distance check-spare-reach
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
 	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
@@ -27,6 +27,7 @@ check-topmetal2:
 FLOORPLAN_DEF ?= $(CHECKS_DIR)/layout/2_floorplan.def
 FINAL_DEF ?= $(FINAL)/6_final.def
 UTILIZATION_TARGET := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET *= *//p' flow/config.mk)
+UTILIZATION_START_BOUNDS ?= -target $(UTILIZATION_TARGET)
 UTILIZATION_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
 UTILIZATION_LEF_OPTIONS := $(addprefix -lef ,$(UTILIZATION_LEFS))
@@ -34,7 +35,7 @@ UTILIZATION_LEF_OPTIONS := $(addprefix -lef ,$(UTILIZATION_LEFS))
 check-utilization: $(FLOORPLAN_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call LOGGED,tclsh $(CHECK_SCRIPTS)/utilization.tcl -name start -def $(FLOORPLAN_DEF) \
-	  -target $(UTILIZATION_TARGET) $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_start.log)
+	  $(UTILIZATION_START_BOUNDS) $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_start.log)
 	@$(call LOGGED,tclsh $(CHECK_SCRIPTS)/utilization.tcl -name final -def $(FINAL_DEF) \
 	  $(UTILIZATION_LEF_OPTIONS),$(CHECKS_DIR)/utilization_final.log)
 
@@ -50,9 +51,11 @@ check-clock-gating:
 
 # Clock tree of the final layout on the hand-off parasitics of each corner,
 # in both modes
+HANDOFF_DESIGN ?= maitland_gpe
+
 check-clocks-final:
 	@$(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(CHECKS_DIR)/final CLOCK_ODB=$(FINAL)/6_final.odb \
-	  CLOCK_SPEF_SLOW=$(HANDOFF)/maitland_gpe_slow.spef CLOCK_SPEF_FAST=$(HANDOFF)/maitland_gpe_fast.spef
+	  CLOCK_SPEF_SLOW=$(HANDOFF)/$(HANDOFF_DESIGN)_slow.spef CLOCK_SPEF_FAST=$(HANDOFF)/$(HANDOFF_DESIGN)_fast.spef
 
 # Pins of the hand-off abstract where release 1.3 put them. Its abstract is
 # read from the release commit, so a checkout without that history fails.
@@ -69,13 +72,22 @@ check-pin-positions:
 	  --reference-name "$(PIN_RELEASE_NAME) ($(PIN_RELEASE))" $(PIN_ABSTRACT),$(CHECKS_DIR)/pin_positions.log)
 
 # Spare cells of the final layout against the list written when they were
-# inserted: master, place, hold and every connection
+# inserted: master, place, hold and every connection. SPARES_BAND_GATES
+# gives the number of lane bands whose spare flops hang from a clock gate
+# of their own, with its enable tied low.
 SPARES_ODB ?= $(FINAL)/6_final.odb
 SPARES_LIST ?= $(RESULTS)/spares.txt
+SPARES_BAND_GATES ?=
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call ROUTER_RUN,SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST),$(CHECK_SCRIPTS)/spares.tcl,$(CHECKS_DIR)/spares.log,SPARES PASS)
+	@$(call ROUTER_RUN,SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_BAND_GATES=$(SPARES_BAND_GATES),$(CHECK_SCRIPTS)/spares.tcl,$(CHECKS_DIR)/spares.log,SPARES PASS)
+
+# Every input and output pin of every spare reachable by the router on the
+# final layout: a clear Via1 on the pin and a clear Metal2 way up to Metal3
+check-spare-reach:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call ROUTER_RUN,SPARE_REACH_ODB=$(SPARES_ODB) SPARE_REACH_LIST=$(SPARES_LIST),$(CHECK_SCRIPTS)/spare_reach.tcl,$(CHECKS_DIR)/spare_reach.log,SPARE-REACH PASS)
 
 # Worst distance from a placement site of the final layout to a spare island
 check-spare-distance:

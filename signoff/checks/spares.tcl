@@ -14,6 +14,12 @@ read_db $::env(SPARES_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Lane bands whose spare flops hang from a clock gate of their own, or none
+set band_gates [expr {[info exists ::env(SPARES_BAND_GATES)] ? $::env(SPARES_BAND_GATES) : ""}]
+if {$band_gates ne "" && ![string is integer -strict $band_gates]} {
+  fail "SPARES_BAND_GATES is $band_gates, not a number of lane bands"
+}
+
 # Follow a net back through buffers and inverters to a port, and fail on
 # any other cell on the way, a clock gate above all
 proc port_behind {net} {
@@ -33,6 +39,24 @@ proc port_behind {net} {
     set net [[$driver findITerm A] getNet]
   }
   return nothing
+}
+
+# Follow a net back through buffers and inverters to the first net that
+# another cell or a port drives
+proc root_net {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 
 # Read the list
@@ -67,6 +91,7 @@ puts "Comparing [dict size $expected] spare cells in $islands islands with $::en
 # Compare master, place, hold and every connection of each spare
 set problems {}
 set tie_loads {}
+set band_flops {}
 dict for {name entry} $expected {
   set connections [lassign $entry master x y orient]
   set inst [$block findInst $name]
@@ -116,6 +141,16 @@ dict for {name entry} $expected {
         }
       }
       default {
+        if {$band_gates ne "" && $pin eq "CLK"} {
+          set root [root_net $net]
+          if {$root eq "NULL" || [$root getName] ne $net_name} {
+            lappend problems "$name/$pin is clocked from [expr {$root eq "NULL" ? "nothing" : [$root getName]}]\
+              through buffers, not from $net_name"
+          } else {
+            dict lappend band_flops $net_name $inst
+          }
+          continue
+        }
         if {$net eq "NULL" || [$net getName] ne $net_name} {
           lappend problems "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $net_name"
         } elseif {![$iterm isOutputSignal]} {
@@ -146,9 +181,109 @@ dict for {net_name loads} $tie_loads {
   }
 }
 
+# Each band's spare flops hang from one clock gate at the root of their own
+# levels: its clock from the port clk_core through buffers, its scan enable
+# from scan_en, its enable tied low by a held tie cell of its own, and no
+# other register below it
+set band_cells {}
+if {$band_gates ne ""} {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band_height [expr {([$core dy] / $row_height) / $band_gates * $row_height}]
+  set bands_served {}
+  dict for {net_name flops} $band_flops {
+    set net [$block findNet $net_name]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![regexp {^sg13g2_s?lgcp_} [[$gate getMaster] getName]]} {
+      lappend problems "$net_name is not driven by a clock gate"
+      continue
+    }
+    set gate_name [$gate getName]
+    dict set band_cells $gate_name 1
+    foreach {pin port} {CLK clk_core SCE scan_en} {
+      set source [port_behind [[$gate findITerm $pin] getNet]]
+      if {$source ne $port} {
+        lappend problems "band clock gate $gate_name/$pin is driven from $source, not from the port $port through buffers"
+      }
+    }
+    set enable [[$gate findITerm GATE] getNet]
+    set tie ""
+    if {$enable ne "NULL"} {
+      foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie [$iterm getInst]
+        }
+      }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
+      lappend problems "the enable of band clock gate $gate_name is not tied low"
+    } else {
+      dict set band_cells [$tie getName] 1
+      if {[llength [$enable getITerms]] != 2 || [llength [$enable getBTerms]] != 0} {
+        lappend problems "the tie of band clock gate $gate_name drives [expr {[llength [$enable getITerms]] - 1}] pins, not its enable alone"
+      }
+      if {![$tie isDoNotTouch]} {
+        lappend problems "the tie [$tie getName] of band clock gate $gate_name is not held from repair (dont_touch)"
+      }
+    }
+
+    # Walk the levels under the gate to their registers
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach level_net $nets {
+        foreach iterm [$level_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set cell [$iterm getInst]
+          if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            lappend next [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+          } else {
+            lappend sinks [$cell getName]
+          }
+        }
+      }
+      set nets $next
+    }
+    set flop_names [lsort [lmap flop $flops {$flop getName}]]
+    if {[lsort $sinks] ne $flop_names} {
+      set strangers {}
+      foreach sink $sinks {
+        if {$sink ni $flop_names} {
+          lappend strangers $sink
+        }
+      }
+      lappend problems "band clock gate $gate_name clocks [llength $sinks] cells, its list's flops are [llength $flop_names]\
+        ([join [lrange $strangers 0 2] {, }] not among them)"
+    }
+    set bands {}
+    foreach flop $flops {
+      dict set bands [expr {min($band_gates - 1, ([lindex [$flop getLocation] 1] - [$core yMin]) / $band_height)}] 1
+    }
+    if {[dict size $bands] != 1} {
+      lappend problems "band clock gate $gate_name clocks spare flops of lane bands [join [dict keys $bands] {, }]"
+    } elseif {[dict exists $bands_served [dict keys $bands]]} {
+      lappend problems "lane band [dict keys $bands] has more than one spare clock gate"
+    } else {
+      dict set bands_served [dict keys $bands] $gate_name
+    }
+  }
+  if {[dict size $bands_served] != $band_gates} {
+    lappend problems "[dict size $bands_served] lane bands have a spare clock gate, not $band_gates"
+  }
+}
+
 # No spare that the list does not name
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![dict exists $expected [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $expected [$inst getName]]
+      && ![dict exists $band_cells [$inst getName]]} {
     lappend problems "[$inst getName] is a spare that the list does not name"
   }
 }
@@ -159,4 +294,9 @@ if {[llength $problems] > 0} {
   }
   fail "[llength $problems] differences from the insertion list, the first: [lindex $problems 0]"
 }
-puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held, tied and clocked from clk_core"
+if {$band_gates ne ""} {
+  puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held and tied, their flops clocked\
+    from clk_core through $band_gates band clock gates with their enables tied low"
+} else {
+  puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held, tied and clocked from clk_core"
+}

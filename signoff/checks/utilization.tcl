@@ -21,6 +21,8 @@ set def_path ""
 set lef_paths {}
 set target ""
 set tolerance 0.5
+set minimum ""
+set maximum ""
 foreach {option value} $argv {
   switch -- $option {
     -name { set name $value }
@@ -28,11 +30,14 @@ foreach {option value} $argv {
     -lef { lappend lef_paths $value }
     -target { set target $value }
     -tolerance { set tolerance $value }
+    -minimum { set minimum $value }
+    -maximum { set maximum $value }
     default { fail "unknown option $option" }
   }
 }
 if {$name eq "" || $def_path eq "" || [llength $lef_paths] == 0} {
-  fail "usage: tclsh utilization.tcl -name NAME -def DEF -lef LEF ... \[-target PERCENT -tolerance PERCENT\]"
+  fail "usage: tclsh utilization.tcl -name NAME -def DEF -lef LEF ... \[-target PERCENT -tolerance PERCENT\]\
+    \[-minimum PERCENT -maximum PERCENT\]"
 }
 
 # Take the size and class of every cell and site from the LEF files
@@ -181,4 +186,21 @@ puts [format "FIGURE core_area_%s_um2 %.1f" $name $core_area]
 if {$target ne "" && $utilization > $target + $tolerance} {
   fail [format "%s utilization is %.2f%%, above %s%% + %s" $name $utilization $target $tolerance]
 }
-puts "UTILIZATION PASS"
+
+# Hold it within a window where one is given, for an outline sized from
+# its own netlist
+if {$minimum ne "" && $utilization < $minimum} {
+  fail [format "%s utilization is %.2f%%, below %s%%" $name $utilization $minimum]
+}
+if {$maximum ne "" && $utilization > $maximum} {
+  fail [format "%s utilization is %.2f%%, above %s%%" $name $utilization $maximum]
+}
+set held {}
+if {$target ne ""} {
+  lappend held "at most $target% + $tolerance"
+}
+if {$minimum ne "" || $maximum ne ""} {
+  lappend held "within [expr {$minimum eq "" ? "0" : $minimum}]% to [expr {$maximum eq "" ? "100" : $maximum}]%"
+}
+puts [format "UTILIZATION PASS %s utilization %.2f%%%s" $name $utilization \
+  [expr {[llength $held] > 0 ? ", [join $held { and }]" : ""}]]
