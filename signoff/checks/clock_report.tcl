@@ -257,9 +257,10 @@ if {[llength $memories] == 0} {
 }
 set largest 0.0
 foreach memory [lsort [lmap cell $memories {get_full_name $cell}]] {
-  if {![regexp {^g_lane\\?\[(\d+)\\?\].*u_(\w+)_memory} $memory -> lane role]} {
+  if {![regexp {^g_lane\\?\[(\d+)\\?\].*u_(\w+)_memory(_\w+)?} $memory -> lane role suffix]} {
     fail "memory $memory belongs to no lane"
   }
+  append role $suffix
   if {![dict exists $lane_arrivals $lane]} {
     fail "lane $lane has no clk_core flops"
   }

@@ -91,7 +91,7 @@ set vias1 [via_pads Metal1 Metal2]
 set vias2 [via_pads Metal2 Metal3]
 
 # Mark the neighbourhood of every spare in buckets of 5 um, wide enough for
-# the escape to Metal3 above and below the cell
+# a way up to Metal3 on any of the ten tracks above or below a pin
 set bucket [expr {5 * $dbu}]
 set reach [expr {round(4.2 * $dbu)}]
 set margin [expr {$reach + 2 * $dbu}]
@@ -167,12 +167,23 @@ foreach net [$block getNets] {
   }
 }
 
-# Pins and obstructions of cells and macros, the spares' own among them
+# Tell whether a box touches a marked bucket
+proc near {box} {
+  for {set bx [expr {[$box xMin] / $::bucket}]} {$bx <= [$box xMax] / $::bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $::bucket}]} {$by <= [$box yMax] / $::bucket} {incr by} {
+      if {[dict exists $::interest "$bx,$by"]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Pins and obstructions of cells and macros, the spares' own among them.
+# The block's own routing obstructions are left out, since an ECO lifts
+# any that the flow left over the spares before it routes.
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![dict exists $interest "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"]
-      && ![dict exists $interest "[expr {[$box xMax] / $bucket}],[expr {[$box yMax] / $bucket}]"]
-      && [[$inst getMaster] getType] ne "BLOCK"} {
+  if {![near [$inst getBBox]]} {
     continue
   }
   set transform [$inst getTransform]
