@@ -12,6 +12,7 @@ include gpe64/gpe64.mk
 include gpe64/bench.mk
 include gpe64/lockstep.mk
 include gpe64/flow.mk
+include gpe64/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/maitland_gpe.toml
