@@ -7,7 +7,6 @@ GPE64_LOGS ?= $(LAYOUT_DIR)/logs/ihp-sg13g2/$(GPE64_TOP)/base
 GPE64_FINAL ?= $(LAYOUT_DIR)/results/ihp-sg13g2/$(GPE64_TOP)/eco
 GPE64_HANDOFF ?= $(LAYOUT_DIR)/handoff_gpe64
 GPE64_CHECKS := build/checks_gpe64
-GPE64_MEMORIES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 GPE64_FINAL_FILES := $(addprefix $(GPE64_FINAL)/6_final.,gds def v odb spef) \
 	$(addprefix $(GPE64_HANDOFF)/$(GPE64_TOP)_,slow.spef fast.spef)
 
@@ -73,10 +72,11 @@ gpe64-pin-plan:
 GPE64_MARCH := $(GPE64_CHECKS)/march
 GPE64_MARCH_MEMORIES := 9
 
+gpe64-memory-march: MEMORIES = $(GPE64_MEMORIES)
 gpe64-memory-march:
 	@test -f $(GPE64_COPY)/configured || { echo "BENCH FAIL no derivative copy in $(GPE64_COPY); run make gpe64-copy"; exit 1; }
-	@$(call SIMULATION_FILES,$(GPE64_MARCH)/rtl.f,$(GPE64_RTL) $(MEMORY_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	  tests/memory_march/word_coverage.sv,$(GPE64_COPY)/tb/gpe_tb_pkg.sv $(GPE64_COPY)/tb/maitland_gpe_tb.sv,$(GPE64_COPY)/tb)
+	@$(call SIMULATION_FILES,$(GPE64_MARCH)/rtl.f,$(GPE64_RTL) tests/memory_march/word_coverage.sv, \
+	  $(GPE64_COPY)/tb/gpe_tb_pkg.sv $(GPE64_COPY)/tb/maitland_gpe_tb.sv,$(GPE64_COPY)/tb)
 	@$(call SIMULATE,$(GPE64_MARCH)/rtl.f,maitland_gpe_tb,1,$(GPE64_MARCH)/memory_march.log,BENCH PASS,+test=memory_march +period_ns=$(CORE_PERIOD_NS))
 	@$(PYTHON_EXE) tests/memory_march/word_coverage.py $(GPE64_MARCH)/memory_march.log --memories $(GPE64_MARCH_MEMORIES)
 
