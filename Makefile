@@ -72,8 +72,9 @@ early: $(RESULTS)/3_3_place_gp.def
 test: model-test ci-signoff ci-place equivalence early check-lockstep clip-ci check-clip-patches gpe64-ci gpe64-lockstep
 
 # Every level from a clean checkout to GDS, the sign-off command and the own
-# checks: the base of release 1.4, then its CLIP ECO
+# checks: the base of release 1.4, then its CLIP ECO, then maitland_gpe64
 signoff: $(BASE_FINAL)/6_final.gds views $(RESULTS)/3_3_place_gp.def
 	$(MAKE) own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) clip-signoff
+	$(MAKE) gpe64-signoff
