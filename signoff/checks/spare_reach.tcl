@@ -38,6 +38,14 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 
+# Judge as well the cells that serve the spares without being listed, such
+# as the clock gate of each lane band's spare flops and its tie
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getName] ni $spare_names} {
+    lappend spare_names [$inst getName]
+  }
+}
+
 # Layers, spacings and tracks of the first three metals
 foreach name {Metal1 Metal2 Metal3} {
   set layer [$tech findLayer $name]
