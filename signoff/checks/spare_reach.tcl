@@ -99,9 +99,9 @@ set vias1 [via_pads Metal1 Metal2]
 set vias2 [via_pads Metal2 Metal3]
 
 # Mark the neighbourhood of every spare in buckets of 5 um, wide enough for
-# a way up to Metal3 on any of the ten tracks above or below a pin
+# a way out of the pin's row, one row height above or below it
 set bucket [expr {5 * $dbu}]
-set reach [expr {round(4.2 * $dbu)}]
+set reach [[[lindex [$block getRows] 0] getSite] getHeight]
 set margin [expr {$reach + 2 * $dbu}]
 set spares {}
 set interest {}
@@ -234,7 +234,7 @@ proc blocked {layer x0 y0 x1 y1 own} {
       }
       foreach item [dict get $::shapes "$layer,$bx,$by"] {
         lassign $item sx0 sy0 sx1 sy1 owner
-        if {$owner ne $own && $sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+        if {$owner ni $own && $sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
           return $owner
         }
       }
@@ -274,10 +274,11 @@ proc tracks_within {values low high} {
   return [lrange $values $first $last]
 }
 
-# Find a way from a Metal1 pin up to Metal3: a Via1 whose cut lies on the
-# pin, on a Metal2 track or at the middle of a piece of the pin, with both
-# pads clear of other nets and of the cell's other pins, then a Metal2 stub
-# to a clear Via2 on a Metal3 track
+# Find a way out from a Metal1 pin: a Via1 whose cut lies on the pin, on a
+# Metal2 track or at the middle of a piece of the pin, with both pads clear
+# of other nets and of the cell's other pins, then a clear Metal2 stub out
+# of the row or to a clear Via2 on a Metal3 track within it. Beyond that the
+# global route check's margin round the islands holds the room.
 proc access_point {rects own} {
   set xs {}
   set ys {}
@@ -318,6 +319,13 @@ proc access_point {rects own} {
 }
 
 proc escape {x y own} {
+  foreach {low high} [list $y [expr {$y + $::reach}] [expr {$y - $::reach}] $y] {
+    set blocker [blocked Metal2 [expr {$x - $::wire_half}] $low [expr {$x + $::wire_half}] $high $own]
+    if {$blocker eq ""} {
+      return "Metal2 to [expr {($low == $y ? $high : $low) / double($::dbu)}] um"
+    }
+    set ::last_blocker "Metal2 of $blocker"
+  }
   set targets [tracks_within $::tracks_y(Metal3) [expr {$y - $::reach}] [expr {$y + $::reach}]]
   foreach target [lsort -command {apply {{a b} {upvar y y; expr {abs($a - $y) - abs($b - $y)}}}} $targets] {
     set low [expr {min($y, $target)}]
@@ -347,19 +355,32 @@ proc escape {x y own} {
 }
 
 # Judge every signal pin of every spare, inputs and outputs, connected or
-# open. Shapes of the pin's own net never block it.
+# open. Shapes of the pin's own net never block it, and neither do those of
+# the ties on the cell's inputs: an ECO that uses the cell takes its inputs
+# off their ties and routes those nets again.
 set pins 0
 set unreachable {}
 set covered 0
 foreach inst $spares {
   set transform [$inst getTransform]
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend ties [$net getName]
+        }
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     incr pins
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    set own [expr {[$iterm getNet] eq "NULL" ? $pin : [[$iterm getNet] getName]}]
+    set own [concat [list [expr {[$iterm getNet] eq "NULL" ? $pin : [[$iterm getNet] getName]}]] $ties]
     set rects {}
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach geometry [$mpin getGeometry] {
@@ -401,5 +422,5 @@ if {[llength $unreachable] > 0} {
   }
   fail "[llength $unreachable] of $pins spare pins cannot be reached from Metal2, the first: [lindex $unreachable 0]"
 }
-puts "SPARE-REACH PASS every one of $pins pins of [llength $spares] spare cells has a clear Via1 and a Metal2 way to\
-  a clear Via2; $covered pins lie partly under other nets' Metal2"
+puts "SPARE-REACH PASS every one of $pins pins of [llength $spares] spare cells has a clear Via1 and a clear Metal2 way\
+  out of its row or up to Metal3; $covered pins lie partly under other nets' Metal2"
