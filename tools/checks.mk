@@ -90,7 +90,8 @@ CLOCK_SPEF_FAST ?=
 CLOCK_CONSTRAINTS ?= constraints
 FAST_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
-CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+CLOCK_STOPPED ?=
+CLOCK_SETTINGS = CLOCK_ODB=$(CLOCK_ODB) CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl CLOCK_STOPPED="$(CLOCK_STOPPED)"
 
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)/clocks
