@@ -54,6 +54,26 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Flip-flops whose clock this mode stops on purpose, from CLOCK_STOPPED
+# items of the form MODE:PATTERN
+set stopped_patterns {}
+if {[info exists ::env(CLOCK_STOPPED)]} {
+  foreach item $::env(CLOCK_STOPPED) {
+    lassign [split $item :] item_mode pattern
+    if {$item_mode eq $mode} {
+      lappend stopped_patterns $pattern
+    }
+  }
+}
+proc stopped {name} {
+  foreach pattern $::stopped_patterns {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Skew and insertion delay over the flops of each clock
 set lane_arrivals {}
 set clocked {}
@@ -65,7 +85,7 @@ foreach clock {clk_core ring_clk} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set instance [get_property $pin instance]
-    if {[string match RM_* [get_property $instance ref_name]]} {
+    if {[string match RM_* [get_property $instance ref_name]] || [stopped [get_full_name $instance]]} {
       continue
     }
     set value [arrival $pin]
@@ -87,13 +107,30 @@ foreach clock {clk_core ring_clk} {
   puts [format "FIGURE %s_%s_insertion_max_ns %.3f" $clock $corner $latest]
 }
 
-# Every flop must be on one of the two clocks
+# Every flop must be on one of the two clocks, but those stopped in this
+# mode, which must have none
+set stopped_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set instance [get_property $pin instance]
-  if {![string match RM_* [get_property $instance ref_name]]
-      && ![dict exists $clocked [get_full_name $instance]]} {
+  set name [get_full_name $instance]
+  if {[string match RM_* [get_property $instance ref_name]]} {
+    continue
+  }
+  if {[stopped $name]} {
+    if {[dict exists $clocked $name]} {
+      fail "[get_full_name $pin] is clocked in $mode mode, where its clock must be stopped"
+    }
+    incr stopped_flops
+  } elseif {![dict exists $clocked $name]} {
     fail "no clock arrival at [get_full_name $pin]"
   }
+}
+if {[llength $stopped_patterns] > 0} {
+  if {$stopped_flops == 0} {
+    fail "no flop matches the stopped clocks of $mode mode ([join $stopped_patterns {, }])"
+  }
+  puts "Flops with their clock stopped in $mode mode: $stopped_flops ([join $stopped_patterns {, }])"
+  puts [format "FIGURE clock_stopped_flops_%s %d" $mode $stopped_flops]
 }
 
 # Latest arrival at a clk_core flop against release 1.2
