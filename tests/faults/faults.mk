@@ -51,3 +51,31 @@ eco-rerouted-net-cut:
 
 eco-routing-blocked:
 	@$(call ECO_DAMAGE,eco_routing_blocked.tcl,$(FAULT_FINAL)/6_final.odb)
+
+# Damaged layouts of maitland_gpe64
+FAULT_GPE64_PLACED := build/flow/results/ihp-sg13g2/maitland_gpe64/base
+FAULT_GPE64_FINAL := build/flow/results/ihp-sg13g2/maitland_gpe64/eco
+
+.PHONY: gpe64-fewer-rows gpe64-weak-clock-buffer gpe64-weak-final-clock-buffer gpe64-bypassed-clock-gate \
+	gpe64-moved-spare gpe64-untied-band-gate gpe64-covered-spare
+
+gpe64-fewer-rows:
+	@$(call DAMAGE,fewer_rows.tcl,$(FAULT_GPE64_PLACED)/2_floorplan.odb)
+
+gpe64-weak-clock-buffer:
+	@$(call DAMAGE,weak_clock_buffer.tcl,$(FAULT_GPE64_PLACED)/4_cts.odb)
+
+gpe64-weak-final-clock-buffer:
+	@$(call DAMAGE,weak_clock_buffer.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
+
+gpe64-bypassed-clock-gate:
+	@$(call DAMAGE,bypassed_clock_gate.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
+
+gpe64-moved-spare:
+	@$(call DAMAGE,move_spare.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
+
+gpe64-untied-band-gate:
+	@$(call DAMAGE,untie_band_gate.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
+
+gpe64-covered-spare:
+	@$(call DAMAGE,cover_spare.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
