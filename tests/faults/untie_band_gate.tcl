@@ -13,6 +13,7 @@ if {[llength $names] == 0} {
 }
 set gate [$block findInst [lindex $names 0]]
 set enable [$gate findITerm GATE]
+[$enable getNet] setDoNotTouch false
 $enable disconnect
 $enable connect [$block findNet scan_en]
 
