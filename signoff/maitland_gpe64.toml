@@ -187,7 +187,7 @@ needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb", "build
 name = "gpe64_global_route_island_crowded"
 build = "python3 tests/faults/crowd_island.py build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt --spares build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt --island 20"
 command = "make gpe64-check-global-route -o $PWD/build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb"
-says = "round the islands"
+says = "at the island 20 ("
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb", "build/flow/logs/ihp-sg13g2/maitland_gpe64/base/5_1_grt.log", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_segments.txt", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt", "build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt"]
 
 [[fault]]
