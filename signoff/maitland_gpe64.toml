@@ -181,11 +181,11 @@ name = "gpe64_global_route_over_capacity"
 build = "cp tools/excerpts/global_route_run07.log build/flow/logs/ihp-sg13g2/maitland_gpe64/base/5_1_grt.log"
 command = "make gpe64-check-global-route -o $PWD/build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb"
 says = "GLOBAL-ROUTE FAIL 1 gcell edges over capacity"
-needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_segments.txt", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt", "build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt"]
+needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb", "build/flow/logs/ihp-sg13g2/maitland_gpe64/base/5_1_grt.log", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_segments.txt", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt", "build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt"]
 
 [[fault]]
 name = "gpe64_global_route_island_crowded"
-build = "python3 tests/faults/crowd_island.py build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt --spares build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt --island 20"
+build = "python3 tests/faults/crowd_island.py build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt --spares build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt --island 20 --over"
 command = "make gpe64-check-global-route -o $PWD/build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb"
 says = "at the island 20 ("
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/base/5_1_grt.odb", "build/flow/logs/ihp-sg13g2/maitland_gpe64/base/5_1_grt.log", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_segments.txt", "build/flow/reports/ihp-sg13g2/maitland_gpe64/base/global_route_geometry.txt", "build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt"]

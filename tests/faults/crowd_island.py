@@ -11,6 +11,7 @@ def main():
     parser.add_argument("--spares", required=True, help="list of spare cells with the island boxes")
     parser.add_argument("--island", required=True)
     parser.add_argument("--height-um", type=float, default=7.2)
+    parser.add_argument("--over", action="store_true", help="block the island's own rows instead of a strip above it")
     arguments = parser.parse_args()
 
     with open(arguments.spares) as source:
@@ -27,13 +28,16 @@ def main():
         print(f"{arguments.geometry_path} gives no units or no layer across")
         sys.exit(1)
 
-    # Take every track across a strip just above the island
+    # Take every track across a strip just above the island, or across the
+    # island itself
     left, bottom, right, top = (round(float(value) * units) for value in box)
     height = round(arguments.height_um * units)
+    low, high = (bottom, top) if arguments.over else (top, top + height)
     with open(arguments.geometry_path, "a") as target:
         for layer in layers:
-            target.write(f"blockage {layer} {left} {top} {right} {top + height}\n")
-    print(f"blocked {', '.join(layers)} for {arguments.height_um} um above island {arguments.island}")
+            target.write(f"blockage {layer} {left} {low} {right} {high}\n")
+    where = "over" if arguments.over else f"for {arguments.height_um} um above"
+    print(f"blocked {', '.join(layers)} {where} island {arguments.island}")
 
 
 if __name__ == "__main__":
