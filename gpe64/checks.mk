@@ -1,11 +1,7 @@
 # Own checks and sign-off of maitland_gpe64
 
+# The layout's folders are those of the derivative's flow
 GPE64_SIGNOFF_CONFIG := signoff/maitland_gpe64.toml
-GPE64_RESULTS ?= $(LAYOUT_DIR)/results/ihp-sg13g2/$(GPE64_TOP)/base
-GPE64_REPORTS ?= $(LAYOUT_DIR)/reports/ihp-sg13g2/$(GPE64_TOP)/base
-GPE64_LOGS ?= $(LAYOUT_DIR)/logs/ihp-sg13g2/$(GPE64_TOP)/base
-GPE64_FINAL ?= $(LAYOUT_DIR)/results/ihp-sg13g2/$(GPE64_TOP)/eco
-GPE64_HANDOFF ?= $(LAYOUT_DIR)/handoff_gpe64
 GPE64_CHECKS := build/checks_gpe64
 GPE64_FINAL_FILES := $(addprefix $(GPE64_FINAL)/6_final.,gds def v odb spef) \
 	$(addprefix $(GPE64_HANDOFF)/$(GPE64_TOP)_,slow.spef fast.spef)
@@ -28,10 +24,9 @@ GPE64_SCAN_BENCH := $(GPE64_BENCHES)/scan_shift_tb.sv
 GPE64_ON_LAYOUT = $(MAKE) --no-print-directory RESULTS=$(GPE64_RESULTS) REPORTS=$(GPE64_REPORTS) LOGS=$(GPE64_LOGS) \
 	FINAL=$(GPE64_FINAL) HANDOFF=$(GPE64_HANDOFF) HANDOFF_DESIGN=$(GPE64_TOP) CHECKS_DIR=$(GPE64_CHECKS) \
 	RTL_SOURCES="$(GPE64_RTL)" MEMORIES="$(GPE64_MEMORIES)" CLOCK_CONSTRAINTS=$(GPE64_COPY)/constraints \
-	RESET_X_BENCH=$(GPE64_RESET_X_BENCH) \
-	SCAN_BENCH=$(GPE64_SCAN_BENCH) UTILIZATION_START_BOUNDS="$(GPE64_UTILIZATION_BOUNDS)" \
-	CLOCK_GATING_UNGATED=signoff/checks/ungated_gpe64.txt SPARES_BAND_GATES=3 CLOCK_STOPPED="$(GPE64_STOPPED_CLOCKS)" \
-	$(addprefix -o ,$(GPE64_FINAL_FILES))
+	RESET_X_BENCH=$(GPE64_RESET_X_BENCH) SCAN_BENCH=$(GPE64_SCAN_BENCH) \
+	UTILIZATION_START_BOUNDS="$(GPE64_UTILIZATION_BOUNDS)" CLOCK_GATING_UNGATED=signoff/checks/ungated_gpe64.txt \
+	SPARES_BAND_GATES=3 CLOCK_STOPPED="$(GPE64_STOPPED_CLOCKS)" $(addprefix -o ,$(GPE64_FINAL_FILES))
 
 GPE64_BASE_CHECKS := check-reset-x-rtl check-reset-x-final check-scan check-clocks check-clocks-final \
 	check-topmetal2 check-utilization check-clock-gating check-spares check-spare-distance check-spare-reach
