@@ -87,10 +87,12 @@ GPE64_OWN_CHECKS := gpe64-check-reset-x-rtl gpe64-check-reset-x-final gpe64-chec
 	gpe64-memory-march check-lockstep-gpe64 gpe64-check-spares gpe64-check-spare-distance gpe64-check-spare-reach
 
 # The layout rules' own files are marked old, so that a check never starts
-# the flow; a check whose layout is missing fails
+# the flow; a check whose layout is missing fails. The placed DEF is written
+# from its database first.
 GPE64_CHECKED_FILES := $(GPE64_RESULTS)/3_place.def $(GPE64_RESULTS)/5_1_grt.odb $(GPE64_FINAL)/6_final.def
 
 own-checks-gpe64: gpe64-copy
+	$(MAKE) --no-print-directory $(GPE64_RESULTS)/3_place.def -o $(GPE64_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory $(GPE64_OWN_CHECKS) $(addprefix -o ,$(GPE64_CHECKED_FILES))
 
 # The views, every own check, then the sign-off command
