@@ -123,7 +123,8 @@ check-global-route:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call LOGGED,$(PYTHON_EXE) tools/global_route_check.py $(GLOBAL_ROUTE_LOG) --segments $(GLOBAL_ROUTE_SEGMENTS) \
 	  --geometry $(GLOBAL_ROUTE_GEOMETRY) --database $(GLOBAL_ROUTE_DATABASE) \
-	  $(if $(GLOBAL_ROUTE_ISLANDS),--islands $(GLOBAL_ROUTE_ISLANDS)),$(CHECKS_DIR)/global_route.log)
+	  $(if $(GLOBAL_ROUTE_ISLANDS),--islands $(GLOBAL_ROUTE_ISLANDS)) \
+	  $(if $(GLOBAL_ROUTE_LIST_WITHIN),--list-within $(GLOBAL_ROUTE_LIST_WITHIN)),$(CHECKS_DIR)/global_route.log)
 
 # Lockstep of the RTL against release 1.2, taken from its commit. LOCKSTEP_RTL
 # names the design under test, as source files or folders of them.

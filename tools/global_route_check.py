@@ -388,8 +388,9 @@ def margins(path, lines, start, arguments, table):
               f" {int(total[index])}) at ({x:.1f}, {y:.1f}) um, {tight} edges within {MARGIN} track")
         if area == "die":
             tight_edges[direction] = tight
-            for row, column in zip(*numpy.nonzero((margin < MARGIN + 1) & counted)):
-                print(f"    within {MARGIN} track, edge {direction} at ({x_of[row, column] / geometry['units']:.1f},"
+            within = arguments.list_within
+            for row, column in zip(*numpy.nonzero((margin < within + 1) & counted)):
+                print(f"    within {within} track, edge {direction} at ({x_of[row, column] / geometry['units']:.1f},"
                       f" {y_of[row, column] / geometry['units']:.1f}) um: margin {int(margin[row, column])}"
                       f" ({int(used[row, column])} of {int(total[row, column])})")
         if area not in worst or smallest < worst[area][0]:
@@ -417,6 +418,8 @@ def main():
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--database", default="5_1_grt.odb")
     parser.add_argument("--islands", help="list of spare cells with the island boxes")
+    parser.add_argument("--list-within", type=int, default=MARGIN,
+                        help="list the die's edges with at most this many tracks to spare")
     arguments = parser.parse_args()
     path = arguments.log
     problems = []
