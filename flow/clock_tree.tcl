@@ -295,8 +295,8 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# The spare flops' own gates are left as they are, since their flops never
-# clock in function and meet no other register
+# The spare flops' own gates are left as they are. Their flops clock in
+# shift alone, and hold repair covers the scan paths to and from them.
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match spare_clock_gate_* [$inst getName]]} {

@@ -176,7 +176,8 @@ def main():
     tight = [] if arguments.tight_edges == "none" else read_tight_edges(arguments.tight_edges)
     band_clock = []
     if arguments.band_clock_gate:
-        band_clock = [("gate", arguments.band_clock_gate), ("tie", "sg13g2_tielo")]
+        band_clock = [("gate", arguments.band_clock_gate), ("flop", "sg13g2_sdfrbpq_1"), ("tie", "sg13g2_tielo"),
+                      ("tiehi", "sg13g2_tiehi")]
         for _, master in band_clock:
             if master not in macros:
                 fail(f"{master} is in no LEF file")
@@ -460,7 +461,8 @@ def main():
         target.write("# content ROLE MASTER: the cells of every island, the ties last\n")
         target.write("# island INDEX LEFT BOTTOM RIGHT TOP: its box in um\n")
         if band_clock:
-            target.write("# band_clock ROLE MASTER: the clock gate of each lane band's spare flops, and its tie\n")
+            target.write("# band_clock ROLE MASTER: the clock gate of each lane band's spare flops, the flop that\n"
+                         "# holds its enable and that flop's ties\n")
         target.write(f"# Figures: island of {len(cells)} cells and {island_area:.1f} um2, {count} islands"
                      f" ({count * island_area:.0f} um2, {100 * count * island_area / cell_area:.2f}% of"
                      f" {cell_area:.0f} um2 of cells), mean pitch {pitch:.0f} um, worst distance from a sampled"

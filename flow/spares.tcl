@@ -139,14 +139,37 @@ if {[dict size $band_clock] > 0} {
     set tie [odb::dbInst_create $block [$db findMaster [dict get $band_clock tie]] spare_clock_tie_$band]
     set enable [odb::dbNet_create $block spare_clock_enable_$band]
     set gated [odb::dbNet_create $block spare_clock_$band]
-    [$tie findITerm L_LO] connect $enable
     [$gate findITerm GATE] connect $enable
     [$gate findITerm SCE] connect $scan_enable
     [$gate findITerm CLK] connect $clock_net
     [$gate findITerm GCLK] connect $gated
     dict set band_nets $band $gated
     lappend held_cells [$tie getName]
-    lappend held_nets [$enable getName]
+
+    # Hold the enable low from a flop on the ungated clock whose data is
+    # tied low, where the plan names one. The timer takes a gate whose
+    # enable is tied low as stopped whatever its scan enable, so its flops
+    # would go unclocked in shift as well. An ECO moves the flop's data to
+    # its high tie.
+    if {[dict exists $band_clock flop]} {
+      set flop [odb::dbInst_create $block [$db findMaster [dict get $band_clock flop]] spare_clock_hold_$band]
+      set high [odb::dbInst_create $block [$db findMaster [dict get $band_clock tiehi]] spare_clock_high_$band]
+      set low_net [odb::dbNet_create $block spare_clock_low_$band]
+      set high_net [odb::dbNet_create $block spare_clock_reset_$band]
+      [$tie findITerm L_LO] connect $low_net
+      [$flop findITerm D] connect $low_net
+      [$high findITerm L_HI] connect $high_net
+      [$flop findITerm RESET_B] connect $high_net
+      [$flop findITerm CLK] connect $clock_net
+      [$flop findITerm SCE] connect $scan_enable
+      [$flop findITerm Q] connect $enable
+      [$flop findITerm SCD] connect $enable
+      lappend held_cells [$high getName]
+      lappend held_nets [$low_net getName] [$high_net getName]
+    } else {
+      [$tie findITerm L_LO] connect $enable
+      lappend held_nets [$enable getName]
+    }
   }
 }
 
