@@ -87,7 +87,7 @@ $(GPE64_RESULTS)/4_cts.odb: $(GPE64_RESULTS)/3_place.odb \
 		$(addprefix $(PROJECT_DIR)/flow/,clock_leaves.tcl clock_tree.tcl clock_report.tcl)
 	$(GPE64_LAYOUT) do-4_1_cts do-4_cts
 
-$(GPE64_RESULTS)/5_1_grt.odb: $(GPE64_RESULTS)/4_cts.odb $(GPE64_FLOW)/global_route.tcl \
+$(GPE64_RESULTS)/5_1_grt.odb: $(GPE64_RESULTS)/4_cts.odb $(addprefix $(GPE64_FLOW)/,global_route.tcl spare_keepouts.tcl) \
 		$(addprefix $(PROJECT_DIR)/flow/,global_route.tcl reroute.tcl global_route_reports.tcl)
 	$(GPE64_LAYOUT) do-5_1_grt
 

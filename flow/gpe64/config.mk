@@ -57,13 +57,11 @@ export MACRO_PLACE_HALO = 0 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Spare-cell islands of this part's own plan, each band's spare flops behind
-# a clock gate that the plan names, and no routing on Metal2 over the
-# spares' open outputs. Signals route from Metal2 up, so Metal1 over them
-# stays free too.
+# a clock gate that the plan names, whose enable a flop of its own holds
+# low. The keep-outs over the spares' pins go in before global routing.
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_PLAN = $(GPE64_FLOW_DIR)/spare_islands.txt
 export SPARE_LIST = $(RESULTS_DIR)/spares.txt
-export SPARE_PIN_KEEPOUT = Metal2
 
 # Scan flops go in before the grid is drawn
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl

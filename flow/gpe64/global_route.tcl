@@ -13,3 +13,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-Metal5 0
+
+# Keep a way into every spare pin
+source [file join [file dirname [info script]] spare_keepouts.tcl]
