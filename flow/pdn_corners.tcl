@@ -11,13 +11,14 @@ set dbu [$block getDefUnits]
 # filled the tracks left beside it. The window holds the memory's halo, the
 # blocked corner of the channel and three more tile rows, where few cells
 # draw from the rails, which stay fed from the stacks on either side.
-set reach [expr {round(57.6 * $dbu)}]
-set below [expr {round(43.2 * $dbu)}]
-set above [expr {round(7.2 * $dbu)}]
+# RAIL_STACK_WINDOW gives a part's own reach west and east of the corner
+# and below and above the memory, in um.
+set window_um [expr {[info exists ::env(RAIL_STACK_WINDOW)] ? $::env(RAIL_STACK_WINDOW) : {57.6 57.6 43.2 7.2}}]
+lassign [lmap value $window_um {expr {round($value * $dbu)}}] west east below above
 set windows {}
 dict for {lane band} [lane_bands] {
   lassign [dict get $band gate_box] left bottom right top
-  lappend windows [list [expr {$left - $reach}] [expr {$bottom - $below}] [expr {$left + $reach}] [expr {$top + $above}]]
+  lappend windows [list [expr {$left - $west}] [expr {$bottom - $below}] [expr {$left + $east}] [expr {$top + $above}]]
 }
 
 # Keep the memories' own stacks

@@ -68,6 +68,14 @@ export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_corners.tcl
 
+# Take the rail stacks out from 137 um west to 230 um east of each gate
+# memory's west corner, and from the band's foot to the memory's top. The
+# gate unit and the gate memory's staging registers sit there, with the
+# ring's memory data climbing past the memory's west end, and the global
+# route ended with no track to spare on every tile edge that a stack took
+# four tracks from. The rails stay fed from the stacks on either side.
+export RAIL_STACK_WINDOW = 136.8 230.4 230.4 7.2
+
 # Placement
 # The gate memory's staging registers stay under its pin edge, because the
 # 512x64 answers 6.42 ns after its clock at the slow corner and leaves about

@@ -14,20 +14,24 @@ set halo [expr {round(10.08 * $dbu)}]
 set halo_rows [expr {($halo + $row_height - 1) / $row_height}]
 set capture_rows 6
 
-# Channels and halos: 20 um of routing channel west of memory A, blocked
-# for cells, as in the 32-law part. The gate memory's staging registers are
-# held at its pins, and their outputs, its write data and the ring's reads
-# crowd its west end. Global routing ended up to two tracks over there with
-# 50 um blocked on its inner side and the corner below it blocked, one
-# with 65 um, and at most one with 79 um and the corner open, where the
-# registers of its first five bits then sit at their pins instead of 40 um
-# down. The ring's data of the three memories of a lane cross the strip
-# upward beside memory B's east end, where a halo of 10 um ended two tracks
-# over, so that side keeps 50 um. The channel east of the gate memory is
-# 58 um, since with 50 um it ended a track over beside the lane 0 memory.
+# Channels and halos: 20 um of routing channel west of memory A, blocked for
+# cells, as in the 32-law part. The gate memory's staging registers are held
+# at its pins, and their outputs, its write data and the ring's reads crowd
+# its west end. Global routing ended up to two tracks over there with 50 um
+# blocked on its inner side and the corner below it blocked, one with 65 um,
+# and at most one with 79 um and the corner open, where the registers of its
+# first five bits then sit at their pins instead of 40 um down. With the
+# rail stacks out of that corner, the gate unit's nets from under the memory
+# to its cells in the gap still filled Metal2 in every column of a 79 um
+# halo where they cross the memory's south edge, and one column ended a
+# track over, so the halo is 101 um. The ring's data of the three memories
+# of a lane cross the strip upward beside memory B's east end, where a halo
+# of 10 um ended two tracks over, so that side keeps 50 um. The channel east
+# of the gate memory is 58 um, since with 50 um it ended a track over beside
+# the lane 0 memory.
 set west_channel [expr {round(20.16 * $dbu)}]
 set east_channel [expr {round(57.6 * $dbu)}]
-set gate_halo [expr {round(79.2 * $dbu)}]
+set gate_halo [expr {round(100.8 * $dbu)}]
 set b_halo [expr {round(50.4 * $dbu)}]
 
 set route_tile [expr {round(7.2 * $dbu)}]
@@ -153,6 +157,14 @@ foreach lane {0 1 2} {
   odb::dbBlockage_create $block [$box_b xMax] [$box_b yMin] [expr {[$box_b xMax] + $b_halo}] [$box_b yMax]
   set box [$gate getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $gate_halo}] [$box yMin] [$box xMin] [$box yMax]
+
+  # Keep cells out of four tiles on either side of the gate memory's south
+  # west corner and four tile rows under it. The routes north of the cells
+  # and repair buffers there climbed the tile column beside the memory,
+  # whose last Metal2 track the memory's obstruction takes, and filled it
+  # with two tiles blocked.
+  odb::dbBlockage_create $block [expr {[$box xMin] - 4 * $route_tile}] [expr {[$box yMin] - 4 * $route_tile}] \
+    [expr {[$box xMin] + 4 * $route_tile}] [$box yMin]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] $top
 }
 
