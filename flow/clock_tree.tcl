@@ -354,80 +354,68 @@ if {[llength $delay_buffers] > 0} {
 # Its beamformer address path then needs about 1 ns of hold cells at the
 # slow corner for 0.3 ns of hold at the fast one, so take the memory clock
 # off the chain where it is at least TCG_CLOCK_ADVANCE earlier. The port
-# skew check allows a memory on a port path 500 ps from the mean. Where
-# MEMORY_CLOCK_ADVANCE gives an advance for each role of the lane geometry
-# in BANDS_SCRIPT, each breakpoint memory takes its role's.
-set advances {}
-if {[info exists ::env(MEMORY_CLOCK_ADVANCE)]} {
-  source $::env(BANDS_SCRIPT)
-  dict for {lane roles} [lane_memories] {
-    dict for {role inst} $roles {
-      if {[dict exists $::env(MEMORY_CLOCK_ADVANCE) $role]} {
-        dict set advances [string map {\\ ""} [$inst getName]] [list $role [dict get $::env(MEMORY_CLOCK_ADVANCE) $role]]
+# skew check allows a memory on a port path 500 ps from the mean.
+# A part whose MEMORY_CLOCK_SCRIPT sets each memory's clock offset takes
+# that script in place of the advance.
+if {[info exists ::env(MEMORY_CLOCK_SCRIPT)]} {
+  source $::env(MEMORY_CLOCK_SCRIPT)
+} else {
+  set advance $::env(TCG_CLOCK_ADVANCE)
+  set memory_buffers {}
+  estimate_parasitics -placement
+  foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_512x32*"] {
+    set memory_inst [$block findInst [get_full_name $memory]]
+    set clock_pin [$memory_inst findITerm A_CLK]
+    set arrival [get_property [get_pins [get_full_name $memory]/A_CLK] arrival_max_rise]
+    set net [$clock_pin getNet]
+    set chain {}
+    while {1} {
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$driver eq "" || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [$inst findITerm A]
+      lappend chain $inst
+      set net [$input getNet]
+      if {$arrival - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise] >= $advance} {
+        break
       }
     }
-  }
-}
-set memory_buffers {}
-estimate_parasitics -placement
-foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_512x32*"] {
-  set advance $::env(TCG_CLOCK_ADVANCE)
-  set key [string map {\\ ""} [get_full_name $memory]]
-  if {[dict exists $advances $key]} {
-    lassign [dict get $advances $key] role advance
-    puts [format "%s is breakpoint memory %s, advanced by up to %.3f ns" [get_full_name $memory] $role $advance]
-  }
-  set memory_inst [$block findInst [get_full_name $memory]]
-  set clock_pin [$memory_inst findITerm A_CLK]
-  set arrival [get_property [get_pins [get_full_name $memory]/A_CLK] arrival_max_rise]
-  set net [$clock_pin getNet]
-  set chain {}
-  while {1} {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || [llength [$net getITerms]] != 2} {
-      break
+    if {[llength $chain] == 0} {
+      continue
     }
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-      break
+    set gain [expr {$arrival - [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]}]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    foreach inst $chain {
+      odb::dbInst_destroy $inst
     }
-    set input [$inst findITerm A]
-    lappend chain $inst
-    set net [$input getNet]
-    if {$arrival - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise] >= $advance} {
-      break
-    }
-  }
-  if {[llength $chain] == 0} {
-    continue
-  }
-  set gain [expr {$arrival - [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]}]
-  $clock_pin disconnect
-  $clock_pin connect $net
-  foreach inst $chain {
-    odb::dbInst_destroy $inst
-  }
-  puts [format "%s clocked %.3f ns earlier, %d chain buffers removed" [get_full_name $memory] $gain [llength $chain]]
+    puts [format "%s clocked %.3f ns earlier, %d chain buffers removed" [get_full_name $memory] $gain [llength $chain]]
 
-  # Give the clock pin a buffer beside it where the net above the chain
-  # lies far from the memory. With the spare flops' levels in the tree, the
-  # lane 0 memory hung on a net in lane 1 and its pin saw 188 ps.
-  estimate_parasitics -placement
-  set pin [get_pins [get_full_name $memory]/A_CLK]
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $::leaf_aim} {
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set name clock_tcg_memory_[llength $memory_buffers]_
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location \
-      [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) - 4.0}]] -buffer_name $name -net_name $name]
-    lappend memory_buffers [$buffer getName]
-    puts [format "%s clock pin saw %.3f ns: buffered beside it" [get_full_name $memory] $slew]
+    # Give the clock pin a buffer beside it where the net above the chain
+    # lies far from the memory. With the spare flops' levels in the tree, the
+    # lane 0 memory hung on a net in lane 1 and its pin saw 188 ps.
+    estimate_parasitics -placement
+    set pin [get_pins [get_full_name $memory]/A_CLK]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::leaf_aim} {
+      lassign [$clock_pin getAvgXY] found pin_x pin_y
+      set name clock_tcg_memory_[llength $memory_buffers]_
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location \
+        [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) - 4.0}]] -buffer_name $name -net_name $name]
+      lappend memory_buffers [$buffer getName]
+      puts [format "%s clock pin saw %.3f ns: buffered beside it" [get_full_name $memory] $slew]
+    }
   }
+  if {[llength $memory_buffers] > 0} {
+    set_dont_touch [get_cells $memory_buffers]
+  }
+  detailed_placement
 }
-if {[llength $memory_buffers] > 0} {
-  set_dont_touch [get_cells $memory_buffers]
-}
-detailed_placement
 
 # Read the constraints again, so that the port budgets count from the
 # mean arrival of the built tree

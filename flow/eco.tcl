@@ -80,6 +80,71 @@ proc buffer_slow_clock_sinks {limit} {
   puts "Buffered $count slow clock pins"
 }
 
+# Size up each buffer of the clock tree whose loads see more than the limit
+# on the extracted wires, and give a clock gate whose loads do a buffer of
+# its own. The placement estimate leaves out the detours round the
+# memories, so a leaf level that met its aim when the tree was built can
+# miss the limit once routed.
+proc size_slow_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set nets [get_nets -of_objects [get_ports {clk_core ring_clk}]]
+  set seen {}
+  set sized 0
+  set buffered 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set worst 0.0
+      set driver ""
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+          set driver [get_cells -of_objects $pin]
+          continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name] || [regexp {^(sg13g2_(s?df|dl)|RM_)} [get_property $cell ref_name]]} {
+          continue
+        }
+        dict set seen $name 1
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set output_net [get_nets -quiet -of_objects $output]
+          if {[llength $output_net] > 0} {
+            lappend next $output_net
+          }
+        }
+      }
+      if {$worst <= $limit || $driver eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $driver]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind strength] && $strength < 16} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster sg13g2_${kind}_[expr {2 * $strength}]]
+        $inst setDoNotTouch $held
+        puts [format "Clock net %s sees %.3f ns: %s sized up from %s" [get_full_name $net] $worst [$inst getName] $master]
+        incr sized
+      } elseif {[string match sg13g2_*lgcp_* $master]} {
+        lassign [$inst getLocation] x y
+        set dbu [$block getDefUnits]
+        insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_gate_buffer_$buffered -net_name clock_gate_net_$buffered
+        puts [format "Clock net %s sees %.3f ns: buffered at its gate" [get_full_name $net] $worst]
+        incr buffered
+      } else {
+        puts [format "Clock net %s sees %.3f ns and its driver %s can't be sized up" [get_full_name $net] $worst $master]
+      }
+    }
+    set nets $next
+  }
+  puts "Clock tree drivers sized up: $sized, clock gates buffered: $buffered"
+}
+
 # Run one round of repairs on extracted wires, route what it changed and
 # extract again. Buffers that a round adds get their wires only when it is
 # routed, so the next round finds the loads that these wires bring. Returns
@@ -93,6 +158,12 @@ proc eco_round {round} {
   global_route -start_incremental
   if {$round == 1} {
     buffer_slow_clock_sinks $::env(ECO_CLOCK_SLEW)
+  }
+  if {[info exists ::env(ECO_CLOCK_TREE_SLEW)]} {
+    size_slow_clock_drivers $::env(ECO_CLOCK_TREE_SLEW)
+  }
+  if {[info exists ::env(ECO_MEMORY_CLOCK_SCRIPT)]} {
+    hold_memory_offsets $round
   }
   repair_design_helper
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -147,6 +218,12 @@ proc eco_round {round} {
     read_routed_parasitics eco_round_$round
   }
   return [dict size $touched]
+}
+
+# Take the procedure that holds each memory's clock offset, where a part
+# sets the offsets
+if {[info exists ::env(ECO_MEMORY_CLOCK_SCRIPT)]} {
+  source $::env(ECO_MEMORY_CLOCK_SCRIPT)
 }
 
 # Read the constraints against the extracted wires, then repair in rounds

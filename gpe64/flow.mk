@@ -88,7 +88,8 @@ $(GPE64_RESULTS)/3_place.odb: $(GPE64_RESULTS)/3_3_place_gp.odb
 	$(GPE64_LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(GPE64_RESULTS)/4_cts.odb: $(GPE64_RESULTS)/3_place.odb \
-		$(addprefix $(PROJECT_DIR)/flow/,clock_leaves.tcl clock_tree.tcl clock_report.tcl)
+		$(addprefix $(PROJECT_DIR)/flow/,clock_leaves.tcl clock_tree.tcl clock_report.tcl) \
+		$(addprefix $(GPE64_FLOW)/,memory_clocks.tcl layout.sdc)
 	$(GPE64_LAYOUT) do-4_1_cts do-4_cts
 
 $(GPE64_RESULTS)/5_1_grt.odb: $(GPE64_RESULTS)/4_cts.odb $(addprefix $(GPE64_FLOW)/,global_route.tcl spare_keepouts.tcl) \
@@ -113,7 +114,7 @@ $(GPE64_RESULTS)/%.def: $(GPE64_RESULTS)/%.odb
 
 # Timing ECO on the routed layout, then the final database and GDS of the
 # variant eco
-$(GPE64_FINAL)/6_final.gds: $(GPE64_RESULTS)/6_final.odb \
+$(GPE64_FINAL)/6_final.gds: $(GPE64_RESULTS)/6_final.odb $(GPE64_FLOW)/memory_clocks_eco.tcl \
 		$(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl)
 	$(call GPE64_RUN,$(PROJECT_DIR)/flow/eco.tcl,eco,ECO_ODB=$(GPE64_RESULTS)/6_final.odb ECO_RESULTS=$(GPE64_FINAL) \
 		SPEF_SCALES="$(SPEF_SCALES)")

@@ -108,11 +108,18 @@ export CLOCK_LEAF_SLEW = 0.115
 export CLOCK_INNER_SLEW = 0.115
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
-# Clock advance of each breakpoint memory, in ns at the slow corner, taken
-# from the tree's balancing chain in front of it
-export TCG_CLOCK_ADVANCE = 0.25
-export MEMORY_CLOCK_ADVANCE = tcg_a 0.25 tcg_b 0.25
-export LAYOUT_SDC_FILE = $(SDC_FILE)
+# Clock offset of each memory from the mean register arrival, in ns at the
+# slow corner. Each memory's read data is registered at once, and its
+# inputs have slack to spare, so every one is clocked early. Memory A faces
+# the beamformer port and stays well inside the port skew limit of 500 ps.
+export MEMORY_CLOCK_SCRIPT = $(GPE64_FLOW_DIR)/memory_clocks.tcl
+export MEMORY_CLOCK_OFFSET = tcg_a -0.35 tcg_b -0.35 gate -0.30
+export MEMORY_CLOCK_TOLERANCE = 0.04
+export MEMORY_CLOCK_SPAN = 200
+
+# The clock tree, repair and timing ECO read the layout constraints with
+# test_mode held at 0
+export LAYOUT_SDC_FILE = $(GPE64_FLOW_DIR)/layout.sdc
 
 # Timing repair at both corners, with the margins of maitland_gpe
 export HOLD_SLACK_MARGIN = 0.1
@@ -133,3 +140,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Timing ECO
 export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_SLEW = 0.145
+# Size up clock tree buffers whose loads see more than this on the routed
+# wires, 15 ps inside the limit of 200 ps
+export ECO_CLOCK_TREE_SLEW = 0.185
+# Bring each memory's clock offset back on the extracted wires, with delay
+# buffers of about 160 ps, which a small buffer in front of the memory's
+# own clock buffer gave on the routed layout
+export ECO_MEMORY_CLOCK_SCRIPT = $(GPE64_FLOW_DIR)/memory_clocks_eco.tcl
+export MEMORY_CLOCK_STEP = 0.16

@@ -116,6 +116,31 @@ foreach {group ends} $group_ends {
   set key [string map {" " _ "," "" "-" _} $group]
   puts [format "FIGURE group_%s_%s_ws_ns %.3f" $stage $key $slack]
 }
+
+# Report each memory's clock offset from the mean late arrival at the
+# clk_core registers, once the tree is built
+if {$::clock_tree_built} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    if {![string match RM_* [get_property [get_property $pin instance] ref_name]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  puts $report [format "\n# Memory clock offsets from the mean clk_core register arrival of %.3f ns" $mean]
+  foreach lane [lsort [dict keys $role_memories]] {
+    foreach {role title} {tcg_a "memory A" tcg_b "memory B" gate "gate memory"} {
+      set pin [get_pins "[get_full_name [dict get $role_memories $lane $role]]/A_CLK"]
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set line [format "lane %d %-32s %+9.3f" $lane "$title clock offset" $offset]
+      puts $line
+      puts $report $line
+      puts [format "FIGURE memory_clock_offset_%s_lane%d_%s_ns %+.3f" $stage $lane $role $offset]
+    }
+  }
+}
 close $report
 puts "Wrote $::env(GROUP_REPORT)"
 
