@@ -238,3 +238,14 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 997,878 in cells, 20.81 and 20.86 mW
      - run-23-release-1.4.rst
+   * - 24
+     - maitland_gpe64, first full pass: synthesis, layout to views, own checks and sign-off in the working
+       checkout (``8acbcca``); SIGNOFF FAIL on ``constrained`` (stopped spare clocks), ``faults`` (own checks
+       failing on the clean layout) and ``record`` (no row yet)
+     - +0.330
+     - 0
+     - +0.099
+     - 0 and 0 tracks at two gate memories' west ends, 2 and 0 round two islands
+     - 0
+     - 3,460,765 die, 20.58 mW
+     - run-24-derivative-first-pass.rst
