@@ -520,9 +520,10 @@ the cell ceiling.
        islands each (run 21). A clock gate inside each island stops only the flip-flops, so with more islands
        and the 512x64 reads the estimate is about 21.7 mW before repair against 21.8 mW.
      - serious
-     - One clock gate per lane band at the root of the spare flip-flops' clock levels, with its enable tied low
-       and its scan enable on ``scan_en``, so the levels stop too. The budget is 21.06 mW with 0.74 mW kept for
-       repair.
+     - One clock gate per lane band at the root of the spare flip-flops' clock levels, with its enable held low
+       and its scan enable on ``scan_en``, so the levels stop too. The enable is held low by a flip-flop whose
+       ``D`` is tied low, since timing takes a gate with a tied enable as stopped in shift as well (run 24). The
+       budget is 21.06 mW with 0.74 mW kept for repair.
      - ``power_mw`` at the sign-off of ``maitland_gpe64`` (at most 21.8 mW), and the spare-cell row of its
        power table by unit near zero
    * - X4

@@ -1064,17 +1064,25 @@ Spare cells of the derivative
 The islands have the content, spacing rule and routing margin of section *Spare cells*, and are planned again on
 the derivative's floorplan. Two rules change after release 1.4's results.
 
-The spare flip-flops of each lane band hang from one clock gate at the root of their own clock levels. Its enable
-is tied low and its scan enable is ``scan_en``, so in function neither the flip-flops nor their clock levels
-toggle, while in shift they move with their chains. In release 1.4 the spares drew 0.48 mW in the flip-flops and
-0.50 mW in their clock levels (run 21), and a gate inside each island would have stopped only the first part,
-because each level spans about four islands. The spare flip-flops are now behind a clock gate and leave the list
-of ungated flip-flops. An ECO that uses a spare flip-flop ties its band's gate enable high, which clocks all
-spare flip-flops of that band again, and its power figure includes them.
+The spare flip-flops of each lane band hang from one clock gate at the root of their own clock levels, with
+``scan_en`` on its scan enable. Its enable comes from a flip-flop of its own on the ungated ``clk_core`` tree,
+whose ``D`` is tied low and ``RESET_B`` high, so the enable is low from the first clock edge on. In function
+neither the spare flip-flops nor their clock levels toggle, and in shift they move with their chains. In release
+1.4 the spares drew 0.48 mW in the flip-flops and 0.50 mW in their clock levels (run 21), and a gate inside each
+island would have stopped only the first part, because each level spans about four islands.
 
-No wire of the base is routed on Metal1 or Metal2 over a spare's pins, so that an ECO can reach each input and
-output. In release 1.4 some spare outputs lay under the base's Metal2 wires and could not be used. The spare
-check fails on any spare whose pins the router cannot reach.
+A flip-flop holds the enable rather than a tie cell, because static timing takes a clock gate whose enable is a
+constant 0 as stopped whatever its scan enable. With a tie, the spare flip-flops were unclocked in shift as well,
+and the scan inputs behind them went unconstrained (run 24). Timing now clocks the spare flip-flops in both modes,
+so the scan paths to and from them are timed and repaired for hold. The three enable flip-flops draw about 17 uW
+together and are listed among the ungated flip-flops. An ECO that uses a spare flip-flop moves the ``D`` of its
+band's enable flip-flop to the high tie beside it, which clocks every spare flip-flop of that band from the next
+edge on, and its power figure then includes them.
+
+Every open spare output keeps a via to Metal2 and a via to Metal3 stacked on it, under routing keep-outs the size
+of their pads, and each tie output keeps a short way up to Metal3. Tied inputs keep a via place free for their
+own tie, which an ECO routes again when it uses the cell. In release 1.4 some spare outputs lay under the base's
+Metal2 wires and could not be used. The spare check fails on any spare whose pins the router cannot reach.
 
 Power budget
 ~~~~~~~~~~~~
