@@ -69,7 +69,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early check-lockstep clip-ci check-clip-patches gpe64-ci gpe64-lockstep
+test: model-test ci-signoff ci-place equivalence early check-lockstep clip-ci check-clip-patches gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
 
 # Every level from a clean checkout to GDS, the sign-off command and the own
 # checks: the base of release 1.4, then its CLIP ECO, then maitland_gpe64
