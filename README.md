@@ -22,10 +22,12 @@ and release 1.2, commit `ab254f5`, the 120 MHz part.
 **Release 1.5 is in progress.** It adds a second product, `maitland_gpe64` (Maitland-GPE-64), release 1.4's
 function with 64 focal laws per lane, nine SRAMs and its own outline at 130 MHz, built from the same sources with
 the parameter `NUM_LAWS` = 64 on a copy with the `CLIP` patches applied (`make gpe64-copy`). The specification,
-interface and design review (rows X1 to X5) describe it, and its RTL, testbench, reference model, lockstep
-against release 1.4 and layout flow have landed. With 32 laws the sources synthesize to release 1.4's netlist
-byte for byte, and every `CLIP` patch applies without fuzz (`make check-clip-patches`). The derivative is not yet
-signed off: see *Status*.
+interface and design review (rows X1 to X5) describe it. With 32 laws the sources synthesize to release 1.4's
+netlist byte for byte, the base's final DEF rebuilt with the shared flow scripts equals run 21's (MD5
+`c803a44f01d1cccf933499baadedd1bc`), and every `CLIP` patch applies without fuzz (`make check-clip-patches`).
+The derivative's first full pass (run 24) passed 28 sign-off checks, with setup +0.330 ns, hold +0.099 ns and
+20.58 mW, and failed `constrained`, `faults` and `record`; the fixes since then are not yet signed off. See
+*Status*.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
@@ -123,16 +125,23 @@ ECO's netlist proved equal to the patched RTL; the lockstep of the base RTL besi
 the ECO, with pins equal to release 1.3's abstract; the review rows W1 to W5; the sign-offs in the working
 checkout (runs 21 and 22); and the sign-off of a clean checkout with both release runs (run 23).
 
-Open for release 1.5 (`maitland_gpe64`), at commit `44d2a9d`:
+Open for release 1.5 (`maitland_gpe64`):
 
-- The derivative's first layout routes with no router or antenna violation, and after the timing ECO its
-  functional setup and hold slacks are +0.279 and +0.086 ns on the flow's own timing. It has not been through
-  sign-off. The early sign-off fails its `constrained` check with 82 unconstrained endpoints, the scan inputs that
-  follow a spare flip-flop whose band clock gate is stopped, and its own clock report finds 5 clock buffer inputs
-  at 201 to 227 ps in shift mode against 200 ps.
-- Its global route keeps no track at the gate memories' west ends in lanes 0 and 1 and only 2 and 0 tracks round
-  two islands, and Metal2 is kept free over 245 of 833 open spare outputs only.
-- The derivative's own checks, its `make signoff` and its release run are not yet in place.
+- Closed so far: the sources with `NUM_LAWS`; the 64-law bench with its new directed cases, each seen to fail on
+  a planted fault, coverage and mutants (12 of 12 runs, lines 99.57%, branches 99.16%, 29 of 30 mutants); the
+  lockstep against release 1.4's patched RTL over laws 0 to 31 (5 scenarios); equivalence of the synthesized
+  netlist with the RTL; the flow through global placement in CI (38,337 cells after synthesis, start utilization
+  53.82% in the floorplan report on the die of 2,630.88 x 1,315.44 um); and the early sign-off of the placed
+  design, which passes since each band clock gate's enable is held low by a flip-flop rather than a tie.
+- Run 24, the first full pass, failed `constrained` (stopped spare clocks, since fixed), `faults` (four own checks
+  failing on the clean layout) and `record` (no row yet). Its own checks found 5 clock buffer inputs over 200 ps,
+  no track to spare at two gate memories' west ends and 23 unreachable spare pins.
+- The layout since run 24 reaches every spare pin and keeps each memory's clock offset within 0.1 ns of its aim,
+  but one clock buffer input is still at 207 ps and the lane 1 gate memory's west end keeps no track to spare.
+  It has not been through a whole sign-off, and neither `make signoff` from a clean checkout nor the release runs
+  of the three configurations have been run.
+- Two mutants survive in the derivative's bench (the sideband clock gate held open, and a record field loaded in
+  every state), which by reading the RTL change no port; no test kills them.
 
 Open for release 1.4:
 
@@ -180,8 +189,9 @@ needs the checkout's history back to commit `ab254f5`), and the CLIP change's ch
 lockstep of the base RTL beside the patched RTL), that every `CLIP` patch applies without fuzz, and the
 derivative's checks on its copy (`make gpe64-ci`: the model at both law counts, the testbench with coverage and
 mutants through `signoff run signoff/maitland_gpe64.toml --only lock,design,bench,coverage,mutants`, and the
-meeting case; `make gpe64-lockstep`: its RTL beside release 1.4's patched RTL over laws 0 to 31). CI took
-15 min 34 s on commit `44d2a9d`.
+meeting case; `make gpe64-lockstep`: its RTL beside release 1.4's patched RTL over laws 0 to 31), and its
+synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 20 min
+3 s on commit `7cb20c6`.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS with its views and own checks
 (`make own-checks`) and `signoff run signoff/maitland_gpe.toml`, then the CLIP ECO on the base's routed database
