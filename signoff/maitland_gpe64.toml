@@ -219,10 +219,10 @@ says = "SPARES FAIL"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/eco/6_final.odb", "build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt"]
 
 [[fault]]
-name = "gpe64_band_clock_gate_enable_untied"
-build = "make -f tests/faults/faults.mk gpe64-untied-band-gate"
+name = "gpe64_band_clock_hold_flop_data_high"
+build = "make -f tests/faults/faults.mk gpe64-band-hold-data-high"
 command = "make gpe64-check-spares"
-says = "is not tied low"
+says = "/D of band clock gate spare_clock_gate_0 is not tied low"
 needs = ["build/flow/results/ihp-sg13g2/maitland_gpe64/eco/6_final.odb", "build/flow/results/ihp-sg13g2/maitland_gpe64/base/spares.txt"]
 
 [[fault]]

@@ -74,7 +74,7 @@ check-pin-positions:
 # Spare cells of the final layout against the list written when they were
 # inserted: master, place, hold and every connection. SPARES_BAND_GATES
 # gives the number of lane bands whose spare flops hang from a clock gate
-# of their own, with its enable tied low.
+# of their own, with its enable held low by a flop whose D is tied low.
 SPARES_ODB ?= $(FINAL)/6_final.odb
 SPARES_LIST ?= $(RESULTS)/spares.txt
 SPARES_BAND_GATES ?=

@@ -59,6 +59,50 @@ proc root_net {net} {
   return $net
 }
 
+# Follow a net back through buffers to the pin that drives it, or none
+proc buffered_driver {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Collect the input pins that a net reaches through buffers
+proc buffered_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach level_net $nets {
+      if {$level_net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$level_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+          lappend next [[$cell findITerm X] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
 # Read the list
 set expected {}
 set islands 0
@@ -183,8 +227,10 @@ dict for {net_name loads} $tie_loads {
 
 # Each band's spare flops hang from one clock gate at the root of their own
 # levels: its clock from the port clk_core through buffers, its scan enable
-# from scan_en, its enable tied low by a held tie cell of its own, and no
-# other register below it
+# from scan_en, no other register below it, and its enable held low by a
+# flop on the ungated clock whose D is tied low and RESET_B high. A gate
+# whose enable is tied low would be taken by the timer as stopped in shift
+# as well.
 set band_cells {}
 if {$band_gates ne ""} {
   set core [$block getCoreArea]
@@ -211,24 +257,59 @@ if {$band_gates ne ""} {
         lappend problems "band clock gate $gate_name/$pin is driven from $source, not from the port $port through buffers"
       }
     }
-    set enable [[$gate findITerm GATE] getNet]
-    set tie ""
-    if {$enable ne "NULL"} {
-      foreach iterm [$enable getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set tie [$iterm getInst]
+
+    # Enable held low by a flop on the ungated clock
+    set hold [buffered_driver [[$gate findITerm GATE] getNet]]
+    if {$hold eq "" || [[$hold getMTerm] getName] ne "Q" || ![regexp {^sg13g2_sdfrbpq_} [[[$hold getInst] getMaster] getName]]} {
+      lappend problems "the enable of band clock gate $gate_name is not held low by a flop\
+        ([expr {$hold eq "" ? "no driver" : "driven by [[$hold getInst] getName]/[[$hold getMTerm] getName]"}])"
+    } else {
+      set hold [$hold getInst]
+      set hold_name [$hold getName]
+      dict set band_cells $hold_name 1
+      if {![$hold isDoNotTouch]} {
+        lappend problems "the hold flop $hold_name of band clock gate $gate_name is not held from repair (dont_touch)"
+      }
+      foreach {pin port} {CLK clk_core SCE scan_en} {
+        set source [port_behind [[$hold findITerm $pin] getNet]]
+        if {$source ne $port} {
+          lappend problems "hold flop $hold_name/$pin is driven from $source, not from the port $port through buffers"
         }
       }
-    }
-    if {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
-      lappend problems "the enable of band clock gate $gate_name is not tied low"
-    } else {
-      dict set band_cells [$tie getName] 1
-      if {[llength [$enable getITerms]] != 2 || [llength [$enable getBTerms]] != 0} {
-        lappend problems "the tie of band clock gate $gate_name drives [expr {[llength [$enable getITerms]] - 1}] pins, not its enable alone"
+      if {[[$hold findITerm SCD] getNet] eq "NULL"} {
+        lappend problems "hold flop $hold_name/SCD is on no net"
       }
-      if {![$tie isDoNotTouch]} {
-        lappend problems "the tie [$tie getName] of band clock gate $gate_name is not held from repair (dont_touch)"
+
+      # Its Q drives the gate's enable and scan inputs alone
+      foreach load [buffered_loads [[$hold findITerm Q] getNet]] {
+        set load_pin [[$load getMTerm] getName]
+        if {!(([$load getInst] eq $gate && $load_pin eq "GATE") || $load_pin eq "SCD")} {
+          lappend problems "hold flop $hold_name/Q also drives [[$load getInst] getName]/$load_pin"
+        }
+      }
+
+      # D on a tie-low and RESET_B on a tie-high, each held, each on its own
+      foreach {pin master level} {D sg13g2_tielo low RESET_B sg13g2_tiehi high} {
+        set net [[$hold findITerm $pin] getNet]
+        set tie ""
+        if {$net ne "NULL"} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set tie [$iterm getInst]
+            }
+          }
+        }
+        if {$tie eq "" || [[$tie getMaster] getName] ne $master} {
+          lappend problems "hold flop $hold_name/$pin of band clock gate $gate_name is not tied $level"
+          continue
+        }
+        dict set band_cells [$tie getName] 1
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+          lappend problems "the tie [$tie getName] of hold flop $hold_name/$pin drives [expr {[llength [$net getITerms]] - 1}] pins, not $pin alone"
+        }
+        if {![$tie isDoNotTouch] || ![$net isDoNotTouch]} {
+          lappend problems "the tie [$tie getName] of hold flop $hold_name/$pin or its net is not held from repair (dont_touch)"
+        }
       }
     }
 
@@ -296,7 +377,7 @@ if {[llength $problems] > 0} {
 }
 if {$band_gates ne ""} {
   puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held and tied, their flops clocked\
-    from clk_core through $band_gates band clock gates with their enables tied low"
+    from clk_core through $band_gates band clock gates whose enables are held low by flops with their D tied low"
 } else {
   puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held, tied and clocked from clk_core"
 }

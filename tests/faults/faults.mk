@@ -57,7 +57,7 @@ FAULT_GPE64_PLACED := build/flow/results/ihp-sg13g2/maitland_gpe64/base
 FAULT_GPE64_FINAL := build/flow/results/ihp-sg13g2/maitland_gpe64/eco
 
 .PHONY: gpe64-fewer-rows gpe64-weak-clock-buffer gpe64-weak-final-clock-buffer gpe64-bypassed-clock-gate \
-	gpe64-moved-spare gpe64-untied-band-gate gpe64-covered-spare
+	gpe64-moved-spare gpe64-band-hold-data-high gpe64-covered-spare
 
 gpe64-fewer-rows:
 	@$(call DAMAGE,fewer_rows.tcl,$(FAULT_GPE64_PLACED)/2_floorplan.odb)
@@ -74,8 +74,8 @@ gpe64-bypassed-clock-gate:
 gpe64-moved-spare:
 	@$(call DAMAGE,move_spare.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
 
-gpe64-untied-band-gate:
-	@$(call DAMAGE,untie_band_gate.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
+gpe64-band-hold-data-high:
+	@$(call DAMAGE,band_hold_data_high.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
 
 gpe64-covered-spare:
 	@$(call DAMAGE,cover_spare.tcl,$(FAULT_GPE64_FINAL)/6_final.odb)
