@@ -9,10 +9,6 @@ GPE64_FINAL_FILES := $(addprefix $(GPE64_FINAL)/6_final.,gds def v odb spef) \
 # Start utilization held inside the window that the outline was sized for
 GPE64_UTILIZATION_BOUNDS := -minimum 53.5 -maximum 54.0
 
-# The spare flops' band clock gates have their enables tied low, so their
-# clocks stop in function and run in shift only
-GPE64_STOPPED_CLOCKS := func:spare_*_flop_*
-
 # The copy's reset and shift testbenches with the top renamed and the law
 # port widened, for the checks that simulate the derivative
 GPE64_BENCHES := $(GPE64_CHECKS)/benches
@@ -26,7 +22,7 @@ GPE64_ON_LAYOUT = $(MAKE) --no-print-directory RESULTS=$(GPE64_RESULTS) REPORTS=
 	RTL_SOURCES="$(GPE64_RTL)" MEMORIES="$(GPE64_MEMORIES)" CLOCK_CONSTRAINTS=$(GPE64_COPY)/constraints \
 	RESET_X_BENCH=$(GPE64_RESET_X_BENCH) SCAN_BENCH=$(GPE64_SCAN_BENCH) \
 	UTILIZATION_START_BOUNDS="$(GPE64_UTILIZATION_BOUNDS)" CLOCK_GATING_UNGATED=signoff/checks/ungated_gpe64.txt \
-	SPARES_BAND_GATES=3 CLOCK_STOPPED="$(GPE64_STOPPED_CLOCKS)" $(addprefix -o ,$(GPE64_FINAL_FILES))
+	SPARES_BAND_GATES=3 $(addprefix -o ,$(GPE64_FINAL_FILES))
 
 GPE64_BASE_CHECKS := check-reset-x-rtl check-reset-x-final check-scan check-clocks check-clocks-final \
 	check-topmetal2 check-utilization check-clock-gating check-spares check-spare-distance check-spare-reach
