@@ -976,54 +976,62 @@ Memory clocks
 A memory's clock offset is the late arrival at its clock pin less the mean late arrival at the ``clk_core``
 registers, the memories left out, at the slow corner. A negative offset is an early clock. In release 1.4 the
 TCG memories sat within 0.18 ns of the mean, against 0.46 to 0.65 ns early in release 1.3, and their reads lost
-0.32 ns (run 21). In the derivative the clock script therefore sets each breakpoint memory's offset on purpose,
-as follows:
+0.32 ns (run 21). In the derivative the clock script therefore sets each memory's offset on purpose. A held
+buffer beside the memory's clock pin is fed from a tap higher in the tree, with repeaters every 200 um, and the
+timing ECO trims the offset again on the extracted wires with delay buffers of about 160 ps.
 
-* Memory A ends the port path of the breakpoint-0 read. Its clock leaves the tree's balancing chain at the first
-  point that is at least 0.25 ns earlier at the placement estimate, as the TCG memory's did in release 1.3. Its
-  address path then needs fewer hold cells, and its read path gains the same time. The port skew check bounds
-  the offset, since a memory on a port path may lie at most 500 ps from the mean.
-* Memory B ends no port path, because its addresses come from registers. Its clock is taken early by the same
-  rule, which gives the read into its capture rank the same time and its address inputs fewer hold cells.
-* The gate memory is balanced with the lane's registers, as in ``maitland_gpe``.
+.. list-table::
+   :header-rows: 1
 
-The clock report prints the offset of each memory after the tree is built and on the final layout, and the slack
-table by group reads memory A, memory B and the gate memory of each lane. The offsets of a layout are recorded
-with its run.
+   * - Memory
+     - Aim (ns)
+     - Reason
+   * - memory A
+     - -0.35
+     - It ends the port path of the breakpoint-0 read, so its read path gains the time and its address inputs
+       need fewer hold cells. A memory on a port path may lie at most 500 ps from the mean.
+   * - memory B
+     - -0.35
+     - Its addresses come from registers. The read into its capture rank gains the same time.
+   * - gate memory
+     - -0.30
+     - The 512x64 answers about 1.3 ns later than the 256x64, and the early clock gives its staging registers
+       the time.
+
+The group slack report prints the offset of each memory after the tree is built and on the final layout, beside
+the slack of memory A, memory B and the gate memory of each lane. The offsets of a layout are recorded with its
+run. After the tree they lie within 40 ps of their aims. On the final layout the ECO's coarse steps leave them
+within about 0.08 ns (run 25).
 
 Outline and bands
 ~~~~~~~~~~~~~~~~~
 
 The die is a rectangle twice as wide as it is tall. It is sized once, at the derivative's RTL freeze, so that the
 synthesized standard cells with their spare islands and the nine macros fill 53.75% of the core, and it is fixed
-from then on. The floorplan check holds the start utilization between 53.5% and 54.0%. Until that netlist
-exists, the figures below are estimates from release 1.4's cells and the plan's additions, and the sized die
-replaces them.
+from then on. The floorplan check holds the start utilization between 53.5% and 54.0%. The plan's estimate was
+1,806,200 um2 of cells and macros, a core of 3,360,400 um2 and a die of about 2,625 x 1,313 um.
 
-.. list-table:: Outline at the estimate
+``make gpe64-die-size`` reads the synthesized netlist (38,337 cells with the macros, each flip-flop counted at the
+size of its scan twin) and the island plan, and rounds the core to whole rows and sites with ``maitland_gpe``'s
+core offsets (10.08 um left and right, 11.34 um top and bottom). On the netlist of commit ``6802ccb`` with 49
+islands it gave the die below, which ``flow/gpe64/config.mk`` keeps.
+
+.. list-table:: Outline of maitland_gpe64
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells of release 1.4's base, 42 spare islands included (run 21)
-     - 860,100 um2
-   * - law bit, memory B's capture rank, ``CLIP``, added memory hold cells, about 50 islands with their clock
-       gates (estimate)
-     - 17,500 um2
-   * - nine macros
-     - 928,600 um2
-   * - total
-     - 1,806,200 um2
-   * - core at 53.75%
-     - 3,360,400 um2
-   * - die, with the core offsets of ``maitland_gpe`` (10.08 um left and right, 11.34 um top and bottom)
-     - 2,625.2 x 1,312.6 um, 3,446,000 um2
-   * - rows
-     - 341 of 3.78 um, about 113 per band
+   * - die
+     - 2,630.88 x 1,315.44 um, 3,460,765 um2
+   * - core
+     - 2,610.72 x 1,292.76 um, 342 rows of 5,439 sites
+   * - start utilization at sizing
+     - 53.80%
+   * - start utilization of the layout (floorplan report, 50 islands and the band cells)
+     - 53.82%
 
-The die area limit of 3,523,000 um2 lies 2.2% above this estimate. Once the die is fixed, 0.25% of the core is
-about 8,400 um2, so a later netlist can grow or shrink by about that much, about 1% of its cell area, before it
-leaves the window.
+The die area limit of 3,523,000 um2 lies 1.8% above the sized die. At this core, 0.25% of it is about 8,400 um2,
+so a later netlist can grow or shrink by about that much, about 1% of its cell area, before it leaves the window.
 
 The three lanes are horizontal bands, lane 0 to the south, as in ``maitland_gpe``. The north strip of each band
 holds, from west to east, memory A above the TCG stage and nearest the beamformer pins, memory B, the Hilbert and
@@ -1052,10 +1060,12 @@ row sets the band's height and the capture channel is equally deep under each.
      - 93
      - 351.54
 
-A band of about 113 rows leaves about 20 rows for the capture channels, where memory B's capture rank, the
+A band of 114 rows leaves about 20 rows for the capture channels, where memory B's capture rank, the
 staging registers and the hold cells of the memory inputs are placed. Along the width, the three macros of a band
-take 1,617.8 um of the core's estimated 2,605.1 um. This leaves about 987 um for the channels at the core's west
-and east edges, the space between the two breakpoint memories and the Hilbert and envelope logic. The pins
+take 1,617.8 um of the core's 2,610.7 um. This leaves about 993 um for the channels at the core's west and east
+edges, the space between the two breakpoint memories and the Hilbert and envelope logic. In the layout memory A
+sits at x = 30.24 um, memory B at 497.76 um and the gate memory at 1,771.2 um, each at the top of its band, and
+27 or 28 rows of channel lie under them. The pins
 follow the rules of *Maitland-GPE interface*, section *Maitland-GPE-64*.
 
 Spare cells of the derivative
