@@ -510,4 +510,6 @@ bits LSB to the south. The record stream leaves on the east edge beside the pack
 resets are on the north edge with ``clk_core`` at the middle, and the test pins on the south edge. The west edge
 carries 75 signal pins, three law bits more than ``maitland_gpe``, and the east edge 204, for 319 in all. Pin
 positions depend on the die, which is sized at the derivative's RTL freeze, so they are listed in a table
-generated from its final layout.
+generated from its final layout (``make gpe64-pin-table``, run 25).
+
+.. include:: pin_order_gpe64.rst

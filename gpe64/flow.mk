@@ -25,7 +25,7 @@ GPE64_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 GPE64_RUN = $(GPE64_LAYOUT) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 GPE64_FINAL_RUN = $(call GPE64_RUN,$(1),$(2),FLOW_VARIANT=eco $(3))
 
-.PHONY: gpe64-die-size gpe64-spare-plan gpe64-tight-edges gpe64-floorplan gpe64-place gpe64-cts gpe64-grt \
+.PHONY: gpe64-pin-table gpe64-die-size gpe64-spare-plan gpe64-tight-edges gpe64-floorplan gpe64-place gpe64-cts gpe64-grt \
 	gpe64-route gpe64-eco gpe64-views gpe64-ci-place gpe64-early gpe64-check-flow gpe64-check-floorplan \
 	gpe64-slice-figure gpe64-routed-slice-figure gpe64-group-slack-place gpe64-group-slack-cts \
 	gpe64-group-slack-grt gpe64-group-slack-final gpe64-picture gpe64-routed-picture gpe64-check-global-route \
@@ -223,3 +223,9 @@ gpe64-views: $(GPE64_FINAL)/6_final.gds $(GPE64_FINAL)/6_final.v $(GPE64_SPEF) \
 # functional constraints give
 gpe64-spare-power: $(GPE64_FINAL)/6_final.spef $(GPE64_FLOW)/spare_power.tcl
 	$(call GPE64_FINAL_RUN,$(GPE64_FLOW)/spare_power.tcl,spare_power,CORNERS= SPARE_POWER_SPEF=$<)
+
+# Pin order along each edge for the integration notes
+GPE64_PIN_TABLE := $(PROJECT_DIR)/doc/pin_order_gpe64.rst
+gpe64-pin-table: $(GPE64_FINAL)/6_final.def $(PROJECT_DIR)/flow/pin_table.py
+	$(PYTHON) $(PROJECT_DIR)/flow/pin_table.py --def $(GPE64_FINAL)/6_final.def --output $(GPE64_PIN_TABLE) \
+		--target gpe64-pin-table
