@@ -249,3 +249,13 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 3,460,765 die, 20.58 mW
      - run-24-derivative-first-pass.rst
+   * - 25
+     - maitland_gpe64 closed: layout to views, own checks and sign-off with ``--record`` in the working checkout
+       (``2c281ef``); SIGNOFF PASS, every own check passed
+     - +0.404
+     - 0
+     - +0.100
+     - none over the reserve, west ends 1, 2 and 2 tracks, islands 4
+     - 0
+     - 3,460,765 die, 21.14 mW
+     - run-25-derivative-closure.rst

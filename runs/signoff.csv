@@ -14,6 +14,21 @@ maitland_gpe,setup_slack_ns,0.236284
 maitland_gpe,synth_cells,37620
 maitland_gpe,timed_endpoints,55107
 maitland_gpe,wire_length_um,3.92927e+06
+maitland_gpe64,bench_latency_cycles,16
+maitland_gpe64,bench_throughput_msps,390.02
+maitland_gpe64,cell_area_um2,1.05212e+06
+maitland_gpe64,core_area_um2,3.37503e+06
+maitland_gpe64,die_area_um2,3.46076e+06
+maitland_gpe64,excepted_endpoints,320
+maitland_gpe64,exceptions,8
+maitland_gpe64,hold_slack_ns,0.100386
+maitland_gpe64,max_delays_ns,7.692
+maitland_gpe64,period_ns,7.692
+maitland_gpe64,power_mw,21.1421
+maitland_gpe64,setup_slack_ns,0.403742
+maitland_gpe64,synth_cells,38328
+maitland_gpe64,timed_endpoints,56828
+maitland_gpe64,wire_length_um,5.3845e+06
 maitland_gpe_clip,bench_latency_cycles,16
 maitland_gpe_clip,bench_throughput_msps,390.02
 maitland_gpe_clip,cell_area_um2,997878
