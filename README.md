@@ -25,9 +25,12 @@ the parameter `NUM_LAWS` = 64 on a copy with the `CLIP` patches applied (`make g
 interface and design review (rows X1 to X5) describe it. With 32 laws the sources synthesize to release 1.4's
 netlist byte for byte, the base's final DEF rebuilt with the shared flow scripts equals run 21's (MD5
 `c803a44f01d1cccf933499baadedd1bc`), and every `CLIP` patch applies without fuzz (`make check-clip-patches`).
-The derivative's first full pass (run 24) passed 28 sign-off checks, with setup +0.330 ns, hold +0.099 ns and
-20.58 mW, and failed `constrained`, `faults` and `record`; the fixes since then are not yet signed off. See
-*Status*.
+The derivative ended in SIGNOFF PASS in the working checkout at commit `2c281ef` with every own check passing
+(run 25): setup +0.404 ns, hold +0.100 ns, 21.14 mW against 21.8 mW, die 2,630.88 x 1,315.44 um, start
+utilization 53.66%. `make signoff` from a clean checkout for the three configurations and their release runs are
+still to be run, so release 1.5 has no commit yet. See *Status*.
+
+![Routed layout of maitland_gpe64](doc/layout_gpe64_routed.png)
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
@@ -127,21 +130,24 @@ checkout (runs 21 and 22); and the sign-off of a clean checkout with both releas
 
 Open for release 1.5 (`maitland_gpe64`):
 
-- Closed so far: the sources with `NUM_LAWS`; the 64-law bench with its new directed cases, each seen to fail on
-  a planted fault, coverage and mutants (12 of 12 runs, lines 99.57%, branches 99.16%, 29 of 30 mutants); the
+- Closed: the sources with `NUM_LAWS`; the 64-law bench with its new directed cases, each seen to fail on a
+  planted fault, coverage and mutants (12 of 12 runs, lines 99.57%, branches 99.16%, 29 of 30 mutants); the
   lockstep against release 1.4's patched RTL over laws 0 to 31 (5 scenarios); equivalence of the synthesized
-  netlist with the RTL; the flow through global placement in CI (38,337 cells after synthesis, start utilization
-  53.82% in the floorplan report on the die of 2,630.88 x 1,315.44 um); and the early sign-off of the placed
-  design, which passes since each band clock gate's enable is held low by a flip-flop rather than a tie.
-- Run 24, the first full pass, failed `constrained` (stopped spare clocks, since fixed), `faults` (four own checks
-  failing on the clean layout) and `record` (no row yet). Its own checks found 5 clock buffer inputs over 200 ps,
-  no track to spare at two gate memories' west ends and 23 unreachable spare pins.
-- The layout since run 24 reaches every spare pin and keeps each memory's clock offset within 0.1 ns of its aim,
-  but one clock buffer input is still at 207 ps and the lane 1 gate memory's west end keeps no track to spare.
-  It has not been through a whole sign-off, and neither `make signoff` from a clean checkout nor the release runs
-  of the three configurations have been run.
+  netlist with the RTL; the flow through global placement and the early sign-off in CI; and the layout, its own
+  checks and `signoff run signoff/maitland_gpe64.toml` with SIGNOFF PASS in the working checkout (run 25, figures
+  recorded in `runs/signoff.csv`). The first full pass (run 24) failed `constrained` because a band clock gate
+  with a tied enable stops its spare flip-flops in shift too; each enable is now held low by a flip-flop.
+- Not yet run: `make signoff` from a clean checkout for `maitland_gpe`, `maitland_gpe_clip` and `maitland_gpe64`
+  (the base's final DEF was rebuilt equal to run 21's in the working checkout), and the three release runs.
+- Thin margins in run 25: one clock buffer input at 185 ps against 200 ps on a net that runs round a gate memory;
+  lane 0's gate memory west end keeps exactly the one track the rule asks; the memories' clock offsets on the
+  final layout lie up to 0.08 ns from their aims, since the timing ECO trims them in 0.16 ns steps; the spare
+  islands take 2.1% of the cell area against the plan's 1.5%.
 - Two mutants survive in the derivative's bench (the sideband clock gate held open, and a record field loaded in
   every state), which by reading the RTL change no port; no test kills them.
+- The gate macro of the derivative is named by the copy step (`gpe64/gpe64.mk`), since choosing it by the
+  parameter would rename the 32-law part's macro instances; `rtl/` built at `NUM_LAWS` = 64 without the copy is
+  therefore not the derivative.
 
 Open for release 1.4:
 
@@ -190,12 +196,14 @@ lockstep of the base RTL beside the patched RTL), that every `CLIP` patch applie
 derivative's checks on its copy (`make gpe64-ci`: the model at both law counts, the testbench with coverage and
 mutants through `signoff run signoff/maitland_gpe64.toml --only lock,design,bench,coverage,mutants`, and the
 meeting case; `make gpe64-lockstep`: its RTL beside release 1.4's patched RTL over laws 0 to 31), and its
-synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 20 min
-3 s on commit `7cb20c6`.
+synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 23 min
+29 s on commit `9ce2f89`.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS with its views and own checks
 (`make own-checks`) and `signoff run signoff/maitland_gpe.toml`, then the CLIP ECO on the base's routed database
-with its views and own checks (`make own-checks-clip`) and `signoff run signoff/maitland_gpe_clip.toml`. Run it
+with its views and own checks (`make own-checks-clip`) and `signoff run signoff/maitland_gpe_clip.toml`, then
+the derivative from its copy to GDS with its views and own checks (`make own-checks-gpe64`) and `signoff run
+signoff/maitland_gpe64.toml` (`make gpe64-signoff`). Run it
 with `HOME` set: with `HOME` unset, the layout extractor of the sign-off command's LVS check crashed at start-up
 (run 10). The `lock` check is judged only where the sign-off command finds the locked limits beside the checkout.
 `make clip-views` writes GDS, LEF, Liberty and SPEF for the slow and fast corners, netlist and SDC of the ECO's
