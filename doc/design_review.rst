@@ -503,7 +503,7 @@ the cell ceiling.
        40.0 and 1.0 (samples 0 to 9 of ``cmp_rf`` and ``cmp_env`` against the model), a sweep through
        breakpoints 7 and 8, and a ring write to law 63's last breakpoint meeting its prefetch.
        ``make check-lockstep-gpe64`` over laws 0 to 31. The slack table by group for memory A, memory B and the
-       gate memory of each lane
+       gate memory of each lane (run 25: memory A reads +0.401 to +0.517 ns on the final layout)
    * - X2
      - Writing ``CLIP`` into ``rtl/`` and ``tb/`` edits lines that the ``eco/clip`` patches change, so the copy
        fails to patch, and with it the ECO's bench, equivalence, lockstep and sign-off. Clock gates inside the
@@ -513,8 +513,9 @@ the cell ceiling.
        with the ``CLIP`` patches applied. The 32-law base's synthesis and flow, islands included, are
        unchanged.
      - ``make check-clip-patches`` in CI (every patch applies without fuzz). The base's final DEF against run
-       21's MD5 (``c803a44f01d1cccf933499baadedd1bc``). ``make signoff`` with SIGNOFF PASS for the base, the
-       ``CLIP`` ECO and ``maitland_gpe64``
+       21's MD5 (``c803a44f01d1cccf933499baadedd1bc``), equal when rebuilt in the working checkout. ``make
+       signoff`` with SIGNOFF PASS for the base, the ``CLIP`` ECO and ``maitland_gpe64`` (not yet run from a
+       clean checkout)
    * - X3
      - Release 1.4's spares draw 0.48 mW in the flip-flops and 0.50 mW in clock levels that span about four
        islands each (run 21). A clock gate inside each island stops only the flip-flops, so with more islands
@@ -524,8 +525,8 @@ the cell ceiling.
        and its scan enable on ``scan_en``, so the levels stop too. The enable is held low by a flip-flop whose
        ``D`` is tied low, since timing takes a gate with a tied enable as stopped in shift as well (run 24). The
        budget is 21.06 mW with 0.74 mW kept for repair.
-     - ``power_mw`` at the sign-off of ``maitland_gpe64`` (at most 21.8 mW), and the spare-cell row of its
-       power table by unit near zero
+     - ``power_mw`` at the sign-off of ``maitland_gpe64`` (at most 21.8 mW; 21.14 mW in run 25), and the
+       spare cells' power near zero (0.034 mW in run 25, ``make gpe64-spare-power``)
    * - X4
      - A 2,616 x 1,308 um die gives 54.01% start utilization, and about 50 islands with their gates 54.14%, over
        the floorplan check's 54.0%.
@@ -533,6 +534,7 @@ the cell ceiling.
      - The die is sized at the derivative's RTL freeze from its synthesized netlist and island plan for 53.75%,
        about 3,446,000 um2 at the plan's estimate, under the 3,523,000 um2 limit.
      - the floorplan check of ``maitland_gpe64`` (53.5% to 54.0%) and ``die_area_um2``, from the first landing
+       (run 25: 53.66% in the own check, 3,460,765 um2)
    * - X5
      - At 64 laws the testbench's malformed writes to ``0x1200`` and ``0x2100`` become law 32's breakpoint 0
        and bank 1's first gate word, so no unmapped address inside a lane's regions is tested, and a decode fault
