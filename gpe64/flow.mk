@@ -29,7 +29,7 @@ GPE64_FINAL_RUN = $(call GPE64_RUN,$(1),$(2),FLOW_VARIANT=eco $(3))
 	gpe64-route gpe64-eco gpe64-views gpe64-ci-place gpe64-early gpe64-check-flow gpe64-check-floorplan \
 	gpe64-slice-figure gpe64-routed-slice-figure gpe64-group-slack-place gpe64-group-slack-cts \
 	gpe64-group-slack-grt gpe64-group-slack-final gpe64-picture gpe64-routed-picture gpe64-check-global-route \
-	gpe64-timing-grt gpe64-timing-final gpe64-spef gpe64-spare-power
+	gpe64-timing-grt gpe64-timing-final gpe64-spef gpe64-spare-power gpe64-power-table
 
 gpe64-floorplan: $(GPE64_RESULTS)/2_floorplan.odb
 gpe64-place: $(GPE64_RESULTS)/3_place.odb
@@ -223,6 +223,14 @@ gpe64-views: $(GPE64_FINAL)/6_final.gds $(GPE64_FINAL)/6_final.v $(GPE64_SPEF) \
 # functional constraints give
 gpe64-spare-power: $(GPE64_FINAL)/6_final.spef $(GPE64_FLOW)/spare_power.tcl
 	$(call GPE64_FINAL_RUN,$(GPE64_FLOW)/spare_power.tcl,spare_power,CORNERS= SPARE_POWER_SPEF=$<)
+
+# Power by clock gate, group and unit from the derivative's last sign-off run
+GPE64_POWER_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/maitland_gpe64
+GPE64_POWER_TABLE_DIR ?= $(PROJECT_DIR)/build/power_table_gpe64
+GPE64_POWER_SOURCE ?= the sign-off run in $(GPE64_POWER_SIGNOFF)
+gpe64-power-table:
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/power_table.py --signoff $(GPE64_POWER_SIGNOFF) --layout $(GPE64_FINAL)/6_final.v \
+		--output $(GPE64_POWER_TABLE_DIR) --source "$(GPE64_POWER_SOURCE)"
 
 # Pin order along each edge for the integration notes
 GPE64_PIN_TABLE := $(PROJECT_DIR)/doc/pin_order_gpe64.rst
