@@ -70,7 +70,8 @@ puts "Antenna areas of [dict size $areas] signal pins"
 # since they were worked out from that area.
 set input [open $::env(ABSTRACT_RAW)]
 set output [open $::env(ABSTRACT_LEF).tmp w]
-puts $output "# Written by flow/views.tcl and flow/antenna_lef.tcl (make views)"
+set target [expr {[info exists ::env(VIEWS_TARGET)] ? $::env(VIEWS_TARGET) : "views"}]
+puts $output "# Written by flow/views.tcl and flow/antenna_lef.tcl (make $target)"
 set pin ""
 set written {}
 set agreed 0

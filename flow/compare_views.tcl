@@ -117,10 +117,11 @@ if {$side eq "table"} {
 
 # Time the one corner of this session
 set view_corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
 if {[llength $view_corner] != 1} {
   error "the check needs a session with one corner, not $view_corner"
 }
-set liberty [file join $::env(COMPARE_LIBERTY_DIR) maitland_gpe_$view_corner.lib]
+set liberty [file join $::env(COMPARE_LIBERTY_DIR) ${design}_$view_corner.lib]
 if {![file exists $liberty]} {
   error "no timing model $liberty"
 }
@@ -130,15 +131,15 @@ if {$side eq "layout"} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/6_final.odb
-  read_spef [file join $::env(COMPARE_SPEF_DIR) maitland_gpe_$view_corner.spef]
+  read_spef [file join $::env(COMPARE_SPEF_DIR) ${design}_$view_corner.spef]
 } elseif {$side eq "model"} {
 
   # Wrap the model alone, with its own ports
   define_corners $view_corner
   read_liberty -corner $view_corner $liberty
-  set cell [sta::find_liberty_cell maitland_gpe]
+  set cell [sta::find_liberty_cell $design]
   if {$cell eq "NULL" || $cell eq ""} {
-    error "$liberty has no cell maitland_gpe"
+    error "$liberty has no cell $design"
   }
   set ports [dict create]
   set iterator [$cell liberty_port_iterator]
@@ -170,7 +171,7 @@ if {$side eq "layout"} {
   foreach name [dict keys $ports] {
     lappend connections ".$name\($name\)"
   }
-  puts $channel "  maitland_gpe u_block ([join $connections {, }]);"
+  puts $channel "  $design u_block ([join $connections {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $wrapper

@@ -29,7 +29,8 @@ GPE64_FINAL_RUN = $(call GPE64_RUN,$(1),$(2),FLOW_VARIANT=eco $(3))
 	gpe64-route gpe64-eco gpe64-views gpe64-ci-place gpe64-early gpe64-check-flow gpe64-check-floorplan \
 	gpe64-slice-figure gpe64-routed-slice-figure gpe64-group-slack-place gpe64-group-slack-cts \
 	gpe64-group-slack-grt gpe64-group-slack-final gpe64-picture gpe64-routed-picture gpe64-check-global-route \
-	gpe64-timing-grt gpe64-timing-final gpe64-spef gpe64-spare-power gpe64-power-table
+	gpe64-timing-grt gpe64-timing-final gpe64-spef gpe64-spare-power gpe64-power-table \
+	gpe64-update-views gpe64-compare-views
 
 gpe64-floorplan: $(GPE64_RESULTS)/2_floorplan.odb
 gpe64-place: $(GPE64_RESULTS)/3_place.odb
@@ -210,7 +211,7 @@ gpe64-views: $(GPE64_FINAL)/6_final.gds $(GPE64_FINAL)/6_final.v $(GPE64_SPEF) \
 	$(call GPE64_VIEWS,liberty,func,fast)
 	$(call GPE64_VIEWS,abstract,func,slow)
 	$(call GPE64_FINAL_RUN,$(PROJECT_DIR)/flow/antenna_lef.tcl,views_antenna,ABSTRACT_RAW=$(GPE64_ABSTRACT_RAW) \
-		ABSTRACT_LEF=$(GPE64_HANDOFF)/maitland_gpe64.lef)
+		ABSTRACT_LEF=$(GPE64_HANDOFF)/maitland_gpe64.lef VIEWS_TARGET=gpe64-views)
 	$(call GPE64_VIEWS,readback,func,slow)
 	$(call GPE64_VIEWS,constraints,func,slow)
 	$(call GPE64_VIEWS,constraints,shift,slow)
@@ -223,6 +224,30 @@ gpe64-views: $(GPE64_FINAL)/6_final.gds $(GPE64_FINAL)/6_final.v $(GPE64_SPEF) \
 # functional constraints give
 gpe64-spare-power: $(GPE64_FINAL)/6_final.spef $(GPE64_FLOW)/spare_power.tcl
 	$(call GPE64_FINAL_RUN,$(GPE64_FLOW)/spare_power.tcl,spare_power,CORNERS= SPARE_POWER_SPEF=$<)
+
+# Copy the views that the repository keeps into views/gpe64/, after they have
+# been rebuilt from a changed layout, so that sign-off compares against them
+GPE64_VIEW_FILES := maitland_gpe64.lef maitland_gpe64_slow.lib maitland_gpe64_fast.lib maitland_gpe64_func.sdc \
+	maitland_gpe64_shift.sdc
+GPE64_COMMITTED_VIEWS ?= $(PROJECT_DIR)/views/gpe64
+gpe64-update-views:
+	@for file in $(GPE64_VIEW_FILES); do test -s $(GPE64_HANDOFF)/$$file || { echo "missing $(GPE64_HANDOFF)/$$file"; exit 1; }; done
+	mkdir -p $(GPE64_COMMITTED_VIEWS)
+	cp $(addprefix $(GPE64_HANDOFF)/,$(GPE64_VIEW_FILES)) $(GPE64_COMMITTED_VIEWS)/
+
+# Time a few port paths on the final layout and on each corner's timing model
+# alone, and compare them, with the tolerance of the base's compare-views
+GPE64_COMPARE_DIR ?= $(PROJECT_DIR)/build/compare_views_gpe64
+GPE64_COMPARE = $(call GPE64_FINAL_RUN,$(PROJECT_DIR)/flow/compare_views.tcl,compare_views_$(1)_$(2),COMPARE_SIDE=$(1) \
+	CORNERS=$(2) COMPARE_DIR=$(GPE64_COMPARE_DIR) COMPARE_LIBERTY_DIR=$(GPE64_HANDOFF) COMPARE_SPEF_DIR=$(GPE64_HANDOFF))
+gpe64-compare-views: $(GPE64_FINAL)/6_final.gds $(GPE64_SPEF) $(PROJECT_DIR)/flow/compare_views.tcl
+	rm -rf $(GPE64_COMPARE_DIR)
+	$(call GPE64_COMPARE,layout,slow)
+	$(call GPE64_COMPARE,model,slow)
+	$(call GPE64_COMPARE,layout,fast)
+	$(call GPE64_COMPARE,model,fast)
+	COMPARE_SIDE=table COMPARE_DIR=$(GPE64_COMPARE_DIR) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+		$(TCLSH) $(PROJECT_DIR)/flow/compare_views.tcl
 
 # Power by clock gate, group and unit from the derivative's last sign-off run
 GPE64_POWER_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/maitland_gpe64
