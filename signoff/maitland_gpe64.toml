@@ -48,6 +48,27 @@ scheme = "qualified"
 from = ["u_request_fifo.g_entry[*].word", "u_response_fifo.g_entry[*].word"]
 reason = "FIFO words, read only after the synchronized write pointer has passed them"
 
+# The hand-off views of maitland_gpe64 that the repository keeps
+[[rebuilt]]
+committed = "views/gpe64/maitland_gpe64.lef"
+built = "build/flow/handoff_gpe64/maitland_gpe64.lef"
+
+[[rebuilt]]
+committed = "views/gpe64/maitland_gpe64_slow.lib"
+built = "build/flow/handoff_gpe64/maitland_gpe64_slow.lib"
+
+[[rebuilt]]
+committed = "views/gpe64/maitland_gpe64_fast.lib"
+built = "build/flow/handoff_gpe64/maitland_gpe64_fast.lib"
+
+[[rebuilt]]
+committed = "views/gpe64/maitland_gpe64_func.sdc"
+built = "build/flow/handoff_gpe64/maitland_gpe64_func.sdc"
+
+[[rebuilt]]
+committed = "views/gpe64/maitland_gpe64_shift.sdc"
+built = "build/flow/handoff_gpe64/maitland_gpe64_shift.sdc"
+
 [[retimed]]
 registers = ["u_packer.g_entry[*].word", "g_lane[*].u_lane.u_gate_unit.slot_found"]
 reason = "synthesis simplified their next state across the register boundary, which the register-by-register proof cannot follow; the equivalence checker proves the synthesized netlist equal to the RTL"
