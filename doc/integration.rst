@@ -704,3 +704,67 @@ made:
    and ``clock_tree``, and prove the new netlist equal to the patched RTL.
 
 A change that needs more flip-flops than the islands near its loads hold, or a new clock, needs a new base.
+
+Maitland-GPE-64
+---------------
+
+``maitland_gpe64`` (release 1.5) is release 1.4's function with 64 focal laws per lane, built from the same
+sources with nine SRAMs. Its register map, its ``bf_law`` of 6 bits per lane and its pin order are given in
+*Maitland-GPE interface*, section *Maitland-GPE-64*, and its function in *Maitland-GPE specification*, section
+*Maitland-GPE-64*. This section gives what differs for the chip. Every figure comes from the clean-checkout
+sign-off of release 1.5 (run 26), which gave the same layout as run 25.
+
+Placement. The block is a rectangle of 2,630.88 x 1,315.44 um (3,460,765 um2) with core offsets of 10.08 um on
+the west and east and 11.34 um on the south and north. Place it in R0. The edges hold the same interfaces on the
+same layers as ``maitland_gpe``: 75 beamformer pins on the west edge (three more, for the sixth ``bf_law`` bit of
+each lane), 204 compressor and record pins on the east edge, 22 ring, clock and reset pins on the north edge and
+18 scan pins on the south edge, 319 signal pins in all. Signals use Metal1 to Metal5 inside the block, the supply
+straps TopMetal1, and TopMetal2 is left to the chip.
+
+Latency and timing. The latency is 16 ``clk_core`` cycles in every lane, as in release 1.4, and the clocks,
+port budgets, drive and load are those of *Timing at the ports* at 130 MHz. The block's registers see the clock
+later than release 1.4's, so balance the chip's clock to these mean arrivals:
+
+.. list-table:: Clock arrival at the registers of maitland_gpe64, functional mode (run 26)
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, slow
+     - Mean arrival, typical
+     - Mean arrival, fast
+   * - ``clk_core``
+     - 1.750 ns
+     - 1.118 ns
+     - 0.758 ns
+   * - ``ring_clk``
+     - 1.193 ns
+     - 0.755 ns
+     - 0.513 ns
+
+The largest port skew is 0.272 ns and the latest register clock arrival on the final layout is 2.137 ns at the
+slow corner. Each memory's clock pin is set early on purpose, by about 0.35 ns for the breakpoint memories and
+0.30 ns for the gate memory (*Maitland-GPE specification*, section *Maitland-GPE-64*), inside the block; this does
+not change the port timing.
+
+Power. The TopMetal1 straps are 6.0 um wide at a pitch of 37.8 um, 69 VSS straps with centres from 19.53 to
+2,589.93 um and 69 VDD straps from 38.43 to 2,608.83 um, x from the block's west edge, running from 10.71 um to
+1,304.73 um in y (VDD from 11.12 to 1,304.32 um). Land your TopMetal2 grid on them as for ``maitland_gpe``, under
+the same TM2.bR spacing. The workload draws 21.14 mW at the typical corner (clock tree 5.70, registers 10.71,
+logic 3.62, memories 1.12 mW, leakage 0.020 mW) against the budget of 21.8 mW, and the static drop is 0.127% on VDD
+(1.53 mV) and 0.136% on VSS (1.63 mV) with ideal supplies at the straps.
+
+Test. The block has eight chains of 1,167 flip-flops each (9,336, spare flip-flops included), stitched as in
+``maitland_gpe``, with chain 7 starting on the 547 ``ring_clk`` flip-flops and the lockup latch, so a full load
+takes 1,167 shift cycles (46.7 us at 25 MHz). The nine SRAMs are tested through the ring with the March C- of
+*Test*, at the addresses of the 64-law map: per lane memory A and memory B (512 words of 32 bits each) and the
+gate memory (512 words of 64 bits). ``make gpe64-memory-march`` runs it on the derivative's RTL.
+
+Spare cells. The layout holds 50 islands of spare cells, with every placement site within 146.4 um of an island.
+The spare flip-flops sit behind one clock gate per lane band whose enable is held low by a flip-flop, so they
+draw almost nothing (0.034 mW at the typical corner, ``make gpe64-spare-power``). Metal1 and Metal2 are kept free
+over every spare's pins, so that a later change in the metal layers can reach every one of them.
+
+Views. ``make gpe64-views`` writes the views of *Views* under the name ``maitland_gpe64`` into
+``build/flow/handoff_gpe64/``, and copies of the LEF, Liberty and SDC views are committed in ``views/gpe64/``.
+``make gpe64-compare-views`` times port paths on the final layout and on each Liberty model alone, and they agree
+within 10 ps.
