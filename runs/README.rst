@@ -259,3 +259,14 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 3,460,765 die, 21.14 mW
      - run-25-derivative-closure.rst
+   * - 26
+     - release 1.5 from a clean checkout of ``a150b14``: ``make signoff`` (base, ECO and maitland_gpe64, every own
+       check, SIGNOFF PASS for all three; every final DEF equal to runs 21, 22 and 25) and the release run of
+       each configuration
+     - +0.236 (base), +0.240 (ECO), +0.404 (maitland_gpe64)
+     - 0
+     - +0.092, +0.094, +0.100
+     - none over the reserve; west ends 2, 2 and 4 (base), 2, 2 and 6 (ECO), 1, 2 and 2 (maitland_gpe64) tracks
+     - 0
+     - 20.81, 20.86 and 21.14 mW
+     - run-26-release-1.5.rst
