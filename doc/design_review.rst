@@ -513,9 +513,9 @@ the cell ceiling.
        with the ``CLIP`` patches applied. The 32-law base's synthesis and flow, islands included, are
        unchanged.
      - ``make check-clip-patches`` in CI (every patch applies without fuzz). The base's final DEF against run
-       21's MD5 (``c803a44f01d1cccf933499baadedd1bc``), equal when rebuilt in the working checkout. ``make
-       signoff`` with SIGNOFF PASS for the base, the ``CLIP`` ECO and ``maitland_gpe64`` (not yet run from a
-       clean checkout)
+       21's MD5 (``c803a44f01d1cccf933499baadedd1bc``), equal when rebuilt in the working checkout and from a
+       clean checkout (run 26). ``make signoff`` from a clean checkout with SIGNOFF PASS for the base, the
+       ``CLIP`` ECO and ``maitland_gpe64``, and the release run of each (run 26)
    * - X3
      - Release 1.4's spares draw 0.48 mW in the flip-flops and 0.50 mW in clock levels that span about four
        islands each (run 21). A clock gate inside each island stops only the flip-flops, so with more islands

@@ -7,33 +7,37 @@ parabolic interpolation. Envelope, TCG-scaled RF and gate flags leave for the A-
 64-bit record per gate and sweep. Configuration uses an 8-bit register ring on its own clock. The block is
 hardened flat as `maitland_gpe` on IHP SG13G2 with six SRAMs, at 130 MHz in releases 1.3 and 1.4 and at
 120 MHz in release 1.2. Release 1.4 adds a `CLIP` status bit per lane as a change in the metal layers alone, on a
-layout that holds islands of spare cells.
+layout that holds islands of spare cells. Release 1.5 adds a second product from the same sources,
+`maitland_gpe64` (Maitland-GPE-64): release 1.4's function with 64 focal laws per lane, nine SRAMs and its own
+outline at 130 MHz.
 
 ![Routed layout](doc/layout_routed.png)
 
 ## Releases
 
-**Release 1.4 is commit `29d5c77`, the 130 MHz part with the `CLIP` status bits.** A clean checkout of it ended
-`make signoff` in SIGNOFF PASS for the base and for the ECO, with every own check passing, and the release run of
-each configuration passed (run 23). The base is the same commit's `signoff/maitland_gpe.toml`, and the ECO
-its `signoff/maitland_gpe_clip.toml`. Release 1.3, commit `e935fd5`, stays the 130 MHz part without spare cells,
-and release 1.2, commit `ab254f5`, the 120 MHz part.
+**Release 1.5 is commit `a150b14`: `maitland_gpe` (release 1.4's 32-law base and its `CLIP` ECO, unchanged)
+and `maitland_gpe64`, both signed off from this commit.** A clean checkout of it ended `make signoff` in SIGNOFF
+PASS for `maitland_gpe`, `maitland_gpe_clip` and `maitland_gpe64`, with every own check passing and the base's
+final DEF equal to run 21's byte for byte, and the release run of each of the three configurations passed
+(run 26). The configurations are `signoff/maitland_gpe.toml` (the base), `signoff/maitland_gpe_clip.toml` (the
+base with the `CLIP` ECO, the 32-law product) and `signoff/maitland_gpe64.toml` (the 64-law product).
 
-**Release 1.5 is in progress.** It adds a second product, `maitland_gpe64` (Maitland-GPE-64), release 1.4's
-function with 64 focal laws per lane, nine SRAMs and its own outline at 130 MHz, built from the same sources with
-the parameter `NUM_LAWS` = 64 on a copy with the `CLIP` patches applied (`make gpe64-copy`). The specification,
-interface and design review (rows X1 to X5) describe it. With 32 laws the sources synthesize to release 1.4's
-netlist byte for byte, the base's final DEF rebuilt with the shared flow scripts equals run 21's (MD5
-`c803a44f01d1cccf933499baadedd1bc`), and every `CLIP` patch applies without fuzz (`make check-clip-patches`).
-The derivative ended in SIGNOFF PASS in the working checkout at commit `2c281ef` with every own check passing
-(run 25): setup +0.404 ns, hold +0.100 ns, 21.14 mW against 21.8 mW, die 2,630.88 x 1,315.44 um, start
-utilization 53.66%. `make signoff` from a clean checkout for the three configurations and their release runs are
-still to be run, so release 1.5 has no commit yet. See *Status*.
+`maitland_gpe64` is built from the same sources with the parameter `NUM_LAWS` = 64 on a copy with the `CLIP`
+patches applied (`make gpe64-copy`). With 32 laws the sources synthesize to release 1.4's netlist byte for byte,
+and every `CLIP` patch applies without fuzz (`make check-clip-patches`). The specification, interface,
+integration notes (section *Maitland-GPE-64*) and design review (rows X1 to X5) describe it. Its sign-off gives
+setup +0.404 ns, hold +0.100 ns, 21.14 mW against 21.8 mW, a die of 2,630.88 x 1,315.44 um and a start
+utilization of 53.66% (run 26, equal to run 25 in the working checkout).
+
+Release 1.4, commit `29d5c77` (run 23), stays the 32-law release without the derivative; release 1.5's
+`maitland_gpe` is its layout and views byte for byte. Release 1.3, commit `e935fd5`, is the 130 MHz part without
+spare cells, and release 1.2, commit `ab254f5`, the 120 MHz part.
 
 ![Routed layout of maitland_gpe64](doc/layout_gpe64_routed.png)
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
+| 1.5 | `a150b14` | release 1.4's `maitland_gpe` unchanged, and `maitland_gpe64` with 64 laws per lane, nine SRAMs, 50 spare-cell islands, 130 MHz | SIGNOFF PASS for the base, the ECO and `maitland_gpe64`, release runs passed (run 26) |
 | 1.4 | `29d5c77` | release 1.3 with `CLIP` bits in `STATUS`, as a metal-only ECO on a base with 42 spare-cell islands | SIGNOFF PASS for the base and the ECO, release runs passed (run 23) |
 | 1.3 | `e935fd5` | release 1.2's function at 130 MHz (`clk_core` 7.692 ns), latency 16 cycles, interface unchanged | SIGNOFF PASS, release run passed (run 20) |
 | 1.2 | `ab254f5` | release 1.1's function with 531 flip-flops fewer, a clock tree built for power and routing margin at the gate memories, 120 MHz | SIGNOFF PASS, release run passed (run 17) |
@@ -42,7 +46,16 @@ still to be run, so release 1.5 has no commit yet. See *Status*.
 
 Each release is rebuilt from its own commit. Check it out beside the locked limits of its time (for example
 `git worktree add ../maitland-gpe-1.2 ab254f5`), link `build/` to an empty folder and run `make signoff` with
-`HOME` set. Release 1.4's `make signoff` builds the base from the RTL and signs it off
+`HOME` set. Release 1.5's `make signoff` builds and signs off the three configurations in turn, each part from
+its own sources:
+
+| Part | Sources | Final layout | Views | Own checks | Sign-off |
+|---|---|---|---|---|---|
+| `maitland_gpe` base | `rtl/`, `NUM_LAWS` = 32 | `make eco` | `make views` | `make own-checks` | `signoff run signoff/maitland_gpe.toml` |
+| `maitland_gpe` with `CLIP` | the base's routed database and the patches in `eco/clip/` (`build/clip/`) | `make clip-eco` | `make clip-views` (kept in `views/`) | `make own-checks-clip` | `make clip-signoff` |
+| `maitland_gpe64` | `make gpe64-copy`: `rtl/` with the `CLIP` patches, `NUM_LAWS` = 64 (`build/gpe64/`) | `make gpe64-eco` | `make gpe64-views` (kept in `views/gpe64/`) | `make own-checks-gpe64` | `make gpe64-signoff` |
+
+Release 1.4's `make signoff` builds the base from the RTL and signs it off
 (`signoff/maitland_gpe.toml`), then applies the CLIP ECO to the base's routed database and signs the ECO off
 (`signoff/maitland_gpe_clip.toml`), as release 1.1's commit rebuilds release 1.0 and applies the first-peak ECO to
 it. `make eco` builds the base's final layout alone and `make clip-eco` the ECO's. Release 1.3's commit
@@ -80,12 +93,32 @@ compares every output on every cycle, except the `CLIP` bits of `STATUS` read da
 checks against the reference model (`make check-lockstep-clip`); `make check-lockstep` still runs release 1.2's
 RTL beside the base.
 
+`maitland_gpe64` against release 1.4's ECO, both from the sign-off command at the slow corner unless named; run
+26's record holds the full table, with slack by group and power by group and unit.
+
+| Figure | Release 1.4 ECO (run 22, equal in run 26) | `maitland_gpe64` (run 26) |
+|---|---|---|
+| setup, hold (ns) | +0.240, +0.094 | +0.404, +0.100 |
+| smallest group: memory reads (ns) | TCG memory +0.241 | memory A +0.401, gate memory +0.493, memory B +0.612 |
+| workload power, typical (mW) | 20.86 of 21.3: clock 5.30, registers 11.13, logic 3.56, memories 0.87 | 21.14 of 21.8: clock 5.70, registers 10.71, logic 3.62, memories 1.12 |
+| spare cells' power (mW) | 1.00 | 0.05 |
+| cells after synthesis, placed | 37,620, 50,652 | 38,328, 54,585 |
+| spares | 42 islands, 1,134 cells, 144.8 um | 50 islands, 1,350 cells and 12 band cells, 146.4 um |
+| die (um), start utilization | 2,298.24 x 1,149.12, 53.73% | 2,630.88 x 1,315.44, 53.66% |
+| clock buffers, latest arrival (ns) | 1,815, 2.068 | 1,923, 2.137 |
+| worst clock slew, buffers and registers (ps) | 178, 136 | 185, 144 |
+| port skew (ns) | 0.236 | 0.272 |
+| global route margin: die, west ends, islands (tracks) | 0; 2, 2, 6; 5 | 0; 1, 2, 2; 4 |
+| static drop | 0.063% | 0.136% |
+
 ## Targets
 
 Timing figures are from the sign-off command on the extracted layout, with 5% OCV and the specification's
 uncertainty; power and drop are at its typical corner. The release 1.4 columns hold the figures of run 23, a clean
 checkout of commit `29d5c77`, which equal those of runs 21 and 22 in the working checkout; the release 1.3 column
-those of run 20 on commit `e935fd5`.
+those of run 20 on commit `e935fd5`. Release 1.5's clean checkout (run 26, commit `a150b14`) rebuilt both layouts
+of `maitland_gpe` byte for byte, and its sign-offs gave the same figures, so these columns are release 1.5's
+`maitland_gpe` as well.
 
 | Target | Specification | 1.4 base (run 23) | 1.4 ECO (run 23) | Release 1.3 (run 20) | Status |
 |---|---|---|---|---|---|
@@ -109,7 +142,34 @@ those of run 20 on commit `e935fd5`.
 | Memory test | through the ring | March C- over the six memories at 7.692 ns, no mismatch | the same on the patched RTL | the same | met |
 | Cells | about 31,000 planned, ceiling 62,000 | 37,620 after synthesis | 37,620 and 61 spares used | 37,620 | within the ceiling, 21% over the plan |
 
-The own checks (`make own-checks` for the base, `make own-checks-clip` for the ECO) measure the scan, clock
+Targets of `maitland_gpe64`, from the locked limits of the derivative and the specification's section
+*Maitland-GPE-64*; figures of run 26, a clean checkout of commit `a150b14`, equal to run 25's.
+
+| Target | Specification | `maitland_gpe64` (run 26) | Status |
+|---|---|---|---|
+| Throughput | 390 Msample/s | 390.02 Msample/s | met |
+| Latency, envelope and flags | at most 18 cycles, equal in all lanes | 16 cycles in every lane | met |
+| Workload power | at most 21.8 mW | 21.14 mW | met |
+| Setup, slow corner, 250 ps | slack >= 0 at 7.692 ns | +0.404 ns | met |
+| Hold, slow and fast corner, 50 ps | slack >= 0 | +0.100 ns | met |
+| Port budgets and port skew | beamformer 3.3 ns, compressor 3.8 ns, ring 16 ns | met in both modes; port skew 0.272 ns | met |
+| Clock slew | 200 ps on every clock pin, 150 ps at registers and memories | 185 ps and 144 ps | met, 15 ps to spare at one buffer |
+| Memory clock offsets | A and B about -0.35 ns, gate memory about -0.30 ns, each reported | A -0.422, -0.425, -0.335; B -0.288, -0.405, -0.326; gate -0.294, -0.226, -0.328 ns | set and reported, up to 0.08 ns from the aim |
+| Outline | twice as wide as tall, 53.75% start utilization (check 53.5% to 54.0%), at most 3,523,000 um2 | 2,630.88 x 1,315.44 um, 3,460,765 um2; 53.66% | met |
+| Cells | at most 76,000 | 38,328 after synthesis, 54,585 placed | met |
+| Global routing | no gcell edge over the reserve; one track at the gate memories' west ends; three round each island | none over; 1, 2 and 2 at the west ends; 4 round the islands | met, lane 0 at exactly one track |
+| Spare cells | islands as release 1.4's; spare clocks stopped; every spare pin reachable | 50 islands, every site within 146.4 um, 2.1% of the cell area; 0.05 mW; 0 of 4,136 pins blocked | met, area 0.6 points over the plan |
+| Bit slices within two rows | at least 95% after detailed placement and after routing | 100.0% of 2,148 at both | met |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | met |
+| Static IR drop | within 3% per rail | 0.136% | met |
+| DRC, LVS, antennas | none | none (main and extra rules) | met |
+| Scan | 8 chains | 8 chains of 1,167 flip-flops (9,336), flushed | met |
+| Clock gating | throughout | 97.3% of 9,336 flip-flops | met |
+| Memory test | through the ring | March C- over the nine memories, every word, no mismatch | met |
+| Lockstep | every output equal to release 1.4's over laws 0 to 31 | 5 scenarios, every output on every cycle | met |
+
+The own checks (`make own-checks` for the base, `make own-checks-clip` for the ECO, `make own-checks-gpe64` for
+the derivative) measure the scan, clock
 gating, clock slew, slice, memory test, global route, pin, lockstep, spare-cell and utilization figures.
 
 ## Status
@@ -128,26 +188,38 @@ ECO's netlist proved equal to the patched RTL; the lockstep of the base RTL besi
 the ECO, with pins equal to release 1.3's abstract; the review rows W1 to W5; the sign-offs in the working
 checkout (runs 21 and 22); and the sign-off of a clean checkout with both release runs (run 23).
 
-Open for release 1.5 (`maitland_gpe64`):
+Closed for release 1.5 (`maitland_gpe64`): the specification, interface and integration sections of the
+derivative and the review rows X1 to X5; the sources with `NUM_LAWS` alone, the 32-law netlist byte-identical
+to release 1.4's and the base's final DEF equal to run 21's; the copy with every `CLIP` patch applied without
+fuzz, checked in CI; the model and the 64-law bench with its new directed cases, each seen to fail on a planted
+fault, coverage and mutants (12 of 12 runs, lines 99.57%, branches 99.16%, 29 of 30 mutants); the lockstep
+against release 1.4's patched RTL over laws 0 to 31 (5 scenarios, 3 planted faults caught); the floorplan from
+the data flow with the die sized at the RTL freeze; the memories' clock offsets set and reported; the spare
+islands with one clock gate per lane band and every spare pin reachable; the layout, its views (kept in
+`views/gpe64/`) and every own check; the slack table by group; and `make signoff` from a clean checkout with
+SIGNOFF PASS for all three configurations and the three release runs (run 26). The first full pass (run 24)
+failed `constrained` because a band clock gate with a tied enable stops its spare flip-flops in shift too; each
+enable is now held low by a flip-flop (run 25).
 
-- Closed: the sources with `NUM_LAWS`; the 64-law bench with its new directed cases, each seen to fail on a
-  planted fault, coverage and mutants (12 of 12 runs, lines 99.57%, branches 99.16%, 29 of 30 mutants); the
-  lockstep against release 1.4's patched RTL over laws 0 to 31 (5 scenarios); equivalence of the synthesized
-  netlist with the RTL; the flow through global placement and the early sign-off in CI; and the layout, its own
-  checks and `signoff run signoff/maitland_gpe64.toml` with SIGNOFF PASS in the working checkout (run 25, figures
-  recorded in `runs/signoff.csv`). The first full pass (run 24) failed `constrained` because a band clock gate
-  with a tied enable stops its spare flip-flops in shift too; each enable is now held low by a flip-flop.
-- Not yet run: `make signoff` from a clean checkout for `maitland_gpe`, `maitland_gpe_clip` and `maitland_gpe64`
-  (the base's final DEF was rebuilt equal to run 21's in the working checkout), and the three release runs.
-- Thin margins in run 25: one clock buffer input at 185 ps against 200 ps on a net that runs round a gate memory;
-  lane 0's gate memory west end keeps exactly the one track the rule asks; the memories' clock offsets on the
-  final layout lie up to 0.08 ns from their aims, since the timing ECO trims them in 0.16 ns steps; the spare
-  islands take 2.1% of the cell area against the plan's 1.5%.
+Open after release 1.5:
+
+- Thin margins of `maitland_gpe64`: one clock buffer input at 185 ps against 200 ps on a net that runs round a
+  gate memory; lane 0's gate memory west end keeps exactly the one track the rule asks; the memories' clock
+  offsets on the final layout lie up to 0.08 ns from their aims, since the timing ECO trims them in 0.16 ns
+  steps; the spare islands take 2.1% of the cell area against the plan's 1.5%.
 - Two mutants survive in the derivative's bench (the sideband clock gate held open, and a record field loaded in
-  every state), which by reading the RTL change no port; no test kills them.
+  every state), which by reading the RTL change no port; no test kills them, and no proof that they are
+  equivalent was made.
 - The gate macro of the derivative is named by the copy step (`gpe64/gpe64.mk`), since choosing it by the
   parameter would rename the 32-law part's macro instances; `rtl/` built at `NUM_LAWS` = 64 without the copy is
   therefore not the derivative.
+- The derivative's tree, repair and timing ECO read a layout SDC that holds `test_mode` at 0, because with it
+  free the reset bypass, timed at the functional period, stopped repair short of the functional paths. Sign-off
+  times the committed SDC of both modes and passes.
+- Some compare points of sign-off's equivalence check rest on 20,000 random cycles rather than a proof, on all
+  three configurations (527 of 28,346 on the base, 527 of 28,355 on the ECO and 524 of 29,501 on the derivative,
+  run 26). Density rules are checked in neither run of sign-off, and the release runs leave out the extra DRC
+  rules, which `make signoff` runs.
 
 Open for release 1.4:
 
@@ -196,8 +268,8 @@ lockstep of the base RTL beside the patched RTL), that every `CLIP` patch applie
 derivative's checks on its copy (`make gpe64-ci`: the model at both law counts, the testbench with coverage and
 mutants through `signoff run signoff/maitland_gpe64.toml --only lock,design,bench,coverage,mutants`, and the
 meeting case; `make gpe64-lockstep`: its RTL beside release 1.4's patched RTL over laws 0 to 31), and its
-synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 23 min
-29 s on commit `9ce2f89`.
+synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 20 min
+22 s on commit `a150b14`, release 1.5's.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS with its views and own checks
 (`make own-checks`) and `signoff run signoff/maitland_gpe.toml`, then the CLIP ECO on the base's routed database
@@ -208,7 +280,10 @@ with `HOME` set: with `HOME` unset, the layout extractor of the sign-off command
 (run 10). The `lock` check is judged only where the sign-off command finds the locked limits beside the checkout.
 `make clip-views` writes GDS, LEF, Liberty and SPEF for the slow and fast corners, netlist and SDC of the ECO's
 layout into `build/flow/handoff_clip/`, and `make clip-update-views` copies the committed ones into `views/`.
-`make views` writes the base's into `build/flow/handoff/`. The pin check (`make check-pin-positions`) reads
+`make views` writes the base's into `build/flow/handoff/`. `make gpe64-views` writes the derivative's into
+`build/flow/handoff_gpe64/`, `make gpe64-update-views` copies its LEF, Liberty and SDC views into `views/gpe64/`,
+and `make gpe64-compare-views` times port paths on its layout and on each timing model. `make gpe64-power-table`
+writes its power by clock gate, group and unit from its last sign-off run. The pin check (`make check-pin-positions`) reads
 release 1.3's abstract from commit `e935fd5`.
 
 You need the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts with OpenROAD and KLayout, Verilator,
@@ -229,7 +304,7 @@ lists, with every tool-specific command in `tools/`.
 | `flow/` | floorplan, spare islands, grid, scan, bit-slice placement, clock tree, decap, routing, timing ECO and view scripts; `flow/gpe64/` the derivative's settings and floorplan |
 | `gpe64/` | make rules and testbench configuration of `maitland_gpe64`, the 64-law derivative |
 | `eco/clip/` | the CLIP change: RTL, testbench, model and case patches, the metal-only ECO stage and its make rules |
-| `views/` | hand-off LEF, Liberty for both corners and SDC for both modes of the ECO's layout, as `make clip-views` writes them |
-| `signoff/` | sign-off configurations of the base and the ECO, locked limits, own checks |
+| `views/` | hand-off LEF, Liberty for both corners and SDC for both modes of the ECO's layout, as `make clip-views` writes them; `views/gpe64/` the same of `maitland_gpe64` |
+| `signoff/` | sign-off configurations of the base, the ECO and `maitland_gpe64`, locked limits, own checks |
 | `tools/` | tool-specific scripts and make include |
 | `runs/` | run table and records |
