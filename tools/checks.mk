@@ -126,11 +126,11 @@ check-global-route:
 	  $(if $(GLOBAL_ROUTE_ISLANDS),--islands $(GLOBAL_ROUTE_ISLANDS)) \
 	  $(if $(GLOBAL_ROUTE_LIST_WITHIN),--list-within $(GLOBAL_ROUTE_LIST_WITHIN)),$(CHECKS_DIR)/global_route.log)
 
-# Lockstep of the RTL against release 1.2, taken from its commit. LOCKSTEP_RTL
+# Lockstep of the RTL against release 1.4 with its CLIP change, taken from its commit. LOCKSTEP_RTL
 # names the design under test, as source files or folders of them.
 LOCKSTEP_RTL ?= $(RTL_SOURCES)
-LOCKSTEP_COMMIT ?= ab254f5
-LOCKSTEP_SCENARIOS ?= config workload random sweeps resets directed
+LOCKSTEP_COMMIT ?= 29d5c77
+LOCKSTEP_SCENARIOS ?= config workload random sweeps resets directed clip
 LOCKSTEP_SEED ?= 1
 LOCKSTEP_DIR = $(CHECKS_DIR)/lockstep
 LOCKSTEP_SOURCES = $(foreach item,$(LOCKSTEP_RTL),$(if $(wildcard $(item)/*.sv),$(sort $(wildcard $(item)/*.sv)),$(item)))
@@ -144,7 +144,7 @@ check-lockstep:
 	@sh tests/lockstep/reference_rtl.sh $(LOCKSTEP_COMMIT) $(LOCKSTEP_DIR)/reference
 	@$(call SIMULATION_FILES,$(LOCKSTEP_DIR)/lockstep.f,$(LOCKSTEP_SOURCES) $$(cat $(LOCKSTEP_DIR)/reference/files.txt),tests/lockstep/lockstep_tb.sv)
 	@for scenario in $(LOCKSTEP_SCENARIOS); do \
-	  echo "Lockstep against release 1.2, scenario $$scenario, seed $(LOCKSTEP_SEED)"; \
+	  echo "Lockstep against release 1.4, scenario $$scenario, seed $(LOCKSTEP_SEED)"; \
 	  start=$$(date +%s); \
 	  $(call SIMULATE,$(LOCKSTEP_DIR)/lockstep.f,lockstep_tb,$(LOCKSTEP_SEED),$(LOCKSTEP_DIR)/$$scenario.log,LOCKSTEP PASS,+scenario=$$scenario) \
 	    || { echo "LOCKSTEP FAIL scenario $$scenario, see $(LOCKSTEP_DIR)/$$scenario.log"; exit 1; }; \

@@ -1,4 +1,4 @@
-# Tool commands of the ECOs
+# Tool commands of the copies of the sources
 
 # Synthesize a patched copy of the sources with the project's script, from the
 # copy's own folder, into its synth/ folder: $(call SYNTHESIZE_COPY,FOLDER).
