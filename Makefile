@@ -5,9 +5,6 @@
 include flow/flow.mk
 include tools/checks.mk
 include signoff/checks/checks.mk
-include eco/clip/patched.mk
-include eco/clip/clip.mk
-include eco/clip/checks.mk
 include gpe64/gpe64.mk
 include gpe64/bench.mk
 include gpe64/lockstep.mk
@@ -69,12 +66,11 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early check-lockstep clip-ci check-clip-patches gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
+test: model-test ci-signoff ci-place equivalence early check-lockstep check-clip-meeting gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
 
 # Every level from a clean checkout to GDS, the sign-off command and the own
-# checks: the base of release 1.4, then its CLIP ECO, then maitland_gpe64
+# checks: maitland_gpe, then maitland_gpe64
 signoff: $(BASE_FINAL)/6_final.gds views $(RESULTS)/3_3_place_gp.def
 	$(MAKE) own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) clip-signoff
 	$(MAKE) gpe64-signoff

@@ -65,7 +65,7 @@
    "+test=long_sweep +seed=1",
    "+test=stall,short_sweeps +seed=1",
    "+test=ring +seed=1",
-   "+test=bank_swap +seed=1",
+   "+test=bank_swap,clip +seed=1",
    "+test=resets +seed=1",
    "+test=resets +seed=2",
    "+test=random +seed=3",

@@ -1,7 +1,8 @@
 # Maitland-GPE-64, the 64-law derivative
 
-# The derivative is built from a copy of the sources with every patch of the
-# CLIP change applied, its top renamed and 64 laws set as every default
+# The derivative is built from a copy of the sources, which hold the CLIP
+# change since release 1.6, with its top renamed and 64 laws set as every
+# default
 GPE64_COPY := build/gpe64
 GPE64_TOP := maitland_gpe64
 # The gate memory wrapper names its macro in the copy. A macro chosen by
@@ -9,22 +10,23 @@ GPE64_TOP := maitland_gpe64
 # instances, so the copy takes the 512x64 macro in place of the 256x64.
 GPE64_GATE_MACRO_32 := RM_IHPSG13_1P_256x64_c2_bm_bist
 GPE64_GATE_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+GPE64_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/cells/*.v model/*.py tests/cases/* tests/reset_x/*.sv \
+	tests/scan_shift/*.sv tests/lockstep/* constraints/*.sdc))
 GPE64_RTL := $(sort $(patsubst $(GPE64_COPY)/rtl/maitland_gpe.sv,$(GPE64_COPY)/rtl/$(GPE64_TOP).sv, \
-	$(patsubst $(CLIP_COPY)/%,$(GPE64_COPY)/%,$(CLIP_RTL))))
+	$(patsubst rtl/%,$(GPE64_COPY)/rtl/%,$(RTL_SOURCES))))
 
-.PHONY: gpe64-copy check-clip-patches
+include tools/eco.mk
+
+.PHONY: gpe64-copy
 
 gpe64-copy: $(GPE64_COPY)/configured
 
-# Copy, patch and configure
-$(GPE64_COPY)/configured: $(CLIP_PATCHES) $(CLIP_SOURCES) gpe64/gpe64.mk
+# Copy and configure
+$(GPE64_COPY)/configured: $(GPE64_SOURCES) gpe64/gpe64.mk
 	rm -rf $(addprefix $(GPE64_COPY)/,rtl tb model tests constraints) $@
 	mkdir -p $(GPE64_COPY)
 	cp -r rtl tb model tests constraints $(GPE64_COPY)/
-	@for patch in $(CLIP_PATCHES); do \
-	  echo "Applying $$patch"; \
-	  patch -d $(GPE64_COPY) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	rm -f $(GPE64_COPY)/tb/pending
 	mv $(GPE64_COPY)/rtl/maitland_gpe.sv $(GPE64_COPY)/rtl/$(GPE64_TOP).sv
 	sed -i 's/\<maitland_gpe\>/$(GPE64_TOP)/g' $(GPE64_COPY)/rtl/$(GPE64_TOP).sv $(GPE64_COPY)/tb/*.sv
 	sed -i 's/\(parameter int NUM_LAWS = \)32\>/\164/' $(GPE64_COPY)/rtl/*.sv $(GPE64_COPY)/tb/*.sv
@@ -38,19 +40,6 @@ $(GPE64_COPY)/configured: $(CLIP_PATCHES) $(CLIP_SOURCES) gpe64/gpe64.mk
 	@! grep -n 'parameter int NUM_LAWS = 32\>' $(GPE64_COPY)/rtl/*.sv $(GPE64_COPY)/tb/*.sv || \
 	  { echo "a default of 32 laws is left in the copy"; exit 1; }
 	touch $@
-
-# Apply every patch of the CLIP change to a fresh copy without fuzz
-CLIP_PATCH_CHECK := build/clip_patch_check
-check-clip-patches:
-	@rm -rf $(CLIP_PATCH_CHECK) && mkdir -p $(CLIP_PATCH_CHECK)
-	@cp -r rtl tb model tests constraints $(CLIP_PATCH_CHECK)/
-	@for patch in $(CLIP_PATCHES); do \
-	  patch -d $(CLIP_PATCH_CHECK) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch > $(CLIP_PATCH_CHECK)/patch.log 2>&1 || \
-	    { cat $(CLIP_PATCH_CHECK)/patch.log; echo "CLIP-PATCHES FAIL $$patch does not apply without fuzz"; exit 1; }; \
-	  ! grep -n 'fuzz' $(CLIP_PATCH_CHECK)/patch.log || { echo "CLIP-PATCHES FAIL $$patch applied with fuzz"; exit 1; }; \
-	  echo "$$patch applies without fuzz"; \
-	done
-	@echo "CLIP-PATCHES PASS $(words $(CLIP_PATCHES)) patches"
 
 # Synthesis of the copy
 # Synthesis leaves an unchanged netlist with its old time, so the netlist is

@@ -60,6 +60,11 @@ def tcg_output(sample, acc):
     return sat16((sample * gain + 128) >> 8)
 
 
+def full_scale(y):
+    """A TCG output that sets the lane's CLIP status bit."""
+    return y in (-32768, 32767)
+
+
 # Hilbert filter and envelope
 
 def quadrature(y):
@@ -382,6 +387,12 @@ class Status:
     orphan: int = 0
     lost: int = 0
     lost_count: int = 0
+    clip: int = 0
+
+    @property
+    def word(self):
+        """STATUS as a read returns it: SHORT, ORPHAN, LOST and CLIP, four bits apart."""
+        return self.short | self.orphan << 4 | self.lost << 8 | self.clip << 12
 
 
 @dataclass
@@ -544,6 +555,8 @@ def run(config, stimulus, swaps=(), enables=None, ready=None):
             process_sweep(config, sweep)
             if sweep.short:
                 status.short |= 1 << sweep.lane
+            if any(full_scale(y) for y in sweep.rf):
+                status.clip |= 1 << sweep.lane
 
     # Gather compressor outputs
     outputs = []

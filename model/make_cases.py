@@ -115,13 +115,16 @@ class Case:
             for records in result.records:
                 for record in records:
                     print(f"{record:016x}", file=handle)
+        with open(f"{path}.sts", "w") as handle:
+            print(HEADER, file=handle)
+            print(f"{result.status.word:04x}", file=handle)
 
         sweeps = sum(len(lane) for lane in result.sweeps)
         records = sum(len(lane) for lane in result.records)
         interpolated = sum(model.unpack_record(r)["interp"] for lane in result.records for r in lane)
         cut = sum(model.unpack_record(r)["cut"] for lane in result.records for r in lane)
         print(f"{self.name}: {length} cycles, {len(self.writes)} writes, {sweeps} sweeps, "
-              f"{records} records ({interpolated} interpolated, {cut} cut)")
+              f"{records} records ({interpolated} interpolated, {cut} cut), STATUS {result.status.word:04x}")
         return result
 
     def check(self, result):
@@ -488,12 +491,46 @@ def first_peak_echoes(directory):
     return result
 
 
+# Case clip_levels
+
+def clip_levels(directory):
+    case = Case("clip_levels")
+    rng = random.Random(606)
+    for lane in range(model.NUM_LANES):
+        case.spacing(lane, 16)
+        case.law(lane, 2, flat_law(1.0))
+        case.law(lane, 3, flat_law(2.0))
+        for law in (2, 3):
+            case.gates(lane, law, [
+                GateSetup(start=0, width=50, threshold=2000000, crossing=1),
+                GateSetup(start=4, width=40, threshold=0),
+                GateSetup(start=30, width=20, threshold=100000),
+                GateSetup(start=10, width=30, threshold=1000, crossing=1),
+            ])
+
+    # Lane 0 stays one step inside full scale, lane 1 reaches it at unity gain, lane 2 by saturation
+    levels = [
+        [(2, [32766, -32767]), (3, [16383, -16383])],
+        [(2, [32766, -32767]), (2, [32767, -32768])],
+        [(3, [16383, -16383]), (3, [-20000])],
+    ]
+    for lane, sweeps in enumerate(levels):
+        case.idle(lane, lane)
+        for law, values in sweeps:
+            samples = noise(rng, 60, 200)
+            for index, value in enumerate(values):
+                samples[20 + 10 * index] = value
+            case.sweep(lane, law, samples)
+            case.idle(lane, 2)
+    return case.finish(directory)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the directed test cases.")
     parser.add_argument("--directory", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args()
     Path(arguments.directory).mkdir(parents=True, exist_ok=True)
-    builds = (r1_law_switch, r2_saturation, r3_r4_peaks, reanchor, first_peak_echoes)
+    builds = (r1_law_switch, r2_saturation, r3_r4_peaks, reanchor, first_peak_echoes, clip_levels)
     for build in builds:
         build(arguments.directory)
 

@@ -27,6 +27,7 @@ module gpe_core_bridge #(
   input  logic [NUM_LANES-1:0]      orphan_pulse,
   input  logic [NUM_LANES-1:0]      short_pulse,
   input  logic [NUM_LANES-1:0]      lost_pulse,
+  input  logic [NUM_LANES-1:0]      clip_pulse,
 
   output logic [NUM_LANES-1:0]      tcg_req,
   output logic                      tcg_write,
@@ -262,6 +263,19 @@ module gpe_core_bridge #(
     end
   end
 
+  // Hold the clipping flags
+  // They sit on the free-running clock, since each next state holds itself
+  // and a set wins over its clear.
+  logic [NUM_LANES-1:0] status_clip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_clip <= '0;
+    end else begin
+      status_clip <= clip_pulse | (status_clip & ~({NUM_LANES{write_status}} & exec_data[NUM_LANES+11:12]));
+    end
+  end
+
   // Count lost records
   logic [15:0] lost_count;
   logic [16:0] lost_sum;
@@ -311,6 +325,7 @@ module gpe_core_bridge #(
         register_value[NUM_LANES-1:0] = status_short;
         register_value[NUM_LANES+3:4] = status_orphan;
         register_value[NUM_LANES+7:8] = status_lost;
+        register_value[NUM_LANES+11:12] = status_clip;
       end
       ADDRESS_LOST_COUNT:  register_value = lost_count;
       default: begin

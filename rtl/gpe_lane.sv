@@ -34,6 +34,7 @@ module gpe_lane #(
   output logic        swap_pending,
   output logic        orphan_pulse,
   output logic        short_pulse,
+  output logic        clip_pulse,
   output logic        lost_pulse,
 
   input  logic        tcg_req,
@@ -96,6 +97,10 @@ module gpe_lane #(
   // Run the pipeline while enabled or draining
   // The Hilbert delay line carries the valid bits of every later stage.
   assign pipeline_enable = lane_enable | input_busy | tcg_busy | hilbert_busy;
+
+  // Flag a full-scale TCG output
+  // Only +32767 and -32768 have bit 15 unlike bit 14 and bits 14:0 all equal.
+  assign clip_pulse = tcg_valid & (tcg[15] ^ tcg[14]) & ((&tcg[14:0]) | ~(|tcg[14:0]));
 
   gpe_lane_input u_input (
     .clk             (clk),

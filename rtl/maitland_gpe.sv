@@ -158,6 +158,7 @@ module maitland_gpe #(
   logic [NUM_LANES-1:0]    swap_pending;
   logic [NUM_LANES-1:0]    orphan_pulse;
   logic [NUM_LANES-1:0]    short_pulse;
+  logic [NUM_LANES-1:0]    clip_pulse;
   logic [NUM_LANES-1:0]    lost_pulse;
 
   logic [NUM_LANES-1:0]    tcg_req;
@@ -196,6 +197,7 @@ module maitland_gpe #(
     .swap_pending   (swap_pending),
     .orphan_pulse   (orphan_pulse),
     .short_pulse    (short_pulse),
+    .clip_pulse     (clip_pulse),
     .lost_pulse     (lost_pulse),
     .tcg_req        (tcg_req),
     .tcg_write      (tcg_write),
@@ -246,6 +248,7 @@ module maitland_gpe #(
       .swap_pending (swap_pending[i]),
       .orphan_pulse (orphan_pulse[i]),
       .short_pulse  (short_pulse[i]),
+      .clip_pulse   (clip_pulse[i]),
       .lost_pulse   (lost_pulse[i]),
       .tcg_req      (tcg_req[i]),
       .tcg_write    (tcg_write),

@@ -92,7 +92,7 @@ max = 18
 figure = "die_area_um2"
 max = 2640954
 
-# Workload power 5% below release 1.1's 22.46 mW, at 130 MHz from release 1.3
+# Workload power at 130 MHz with CLIP: release 1.4's 20.86 mW less the stopped spare clocks, with one lane band's spares kept for an ECO
 [[goal]]
 figure = "power_mw"
-max = 21.3
+max = 20.4

@@ -234,3 +234,59 @@ patch = "tests/faults/memory_coupling.patch"
 command = "make check-memory-march"
 says = "BENCH FAIL"
 release = true
+
+# Faults of the CLIP status bits, each planted in the RTL
+
+[[fault]]
+name = "clip_positive_only"
+patch = "tests/faults/clip_positive_only.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"
+
+[[fault]]
+name = "clip_negative_only"
+patch = "tests/faults/clip_negative_only.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"
+
+[[fault]]
+name = "clip_one_step_inside"
+patch = "tests/faults/clip_one_step_inside.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"
+
+[[fault]]
+name = "clip_one_step_inside_in_vectors"
+patch = "tests/faults/clip_one_step_inside.patch"
+fails = "bench:run/test=vectors"
+
+[[fault]]
+name = "clip_from_input"
+patch = "tests/faults/clip_from_input.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"
+
+[[fault]]
+name = "clip_clear_every_lane"
+patch = "tests/faults/clip_clear_every_lane.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"
+
+[[fault]]
+name = "clip_held_output"
+patch = "tests/faults/clip_held_output.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"
+
+[[fault]]
+name = "clip_kept_through_reset"
+patch = "tests/faults/clip_kept_through_reset.patch"
+fails = "bench:run/test=resets,seed=1"
+
+# Only the probe testbench sees an event meet its clearing write
+[[fault]]
+name = "clip_clear_wins"
+patch = "tests/faults/clip_clear_wins.patch"
+command = "make check-clip-meeting"
+says = "clear of its CLIP bit at edge"
+
+# A change outside the CLIP bits, which the lockstep against release 1.4 shows
+[[fault]]
+name = "clip_onto_lost_bits"
+patch = "tests/faults/clip_onto_lost_bits.patch"
+command = "make check-lockstep LOCKSTEP_SCENARIOS=clip"
+says = "port ring_out_data"

@@ -3,6 +3,11 @@
   localparam int KIND_TCG = 1;
   localparam int KIND_GATE = 2;
 
+  localparam int CLIP_NONE = 0;
+  localparam int CLIP_SURE = 1;
+  localparam int CLIP_MAYBE = 2;
+  localparam int CLIP_EDGES = 4;
+
   // Memory contents as written through the ring
   logic [63:0] tcg_value [LANES][512];
   bit tcg_known [LANES][512];
@@ -37,6 +42,7 @@
     realtime t_high;
     bit uncertain;
     bit opened;
+    bit [3:0] clip_met;
   } register_write_t;
 
   register_write_t register_writes [$];
@@ -48,6 +54,12 @@
   bit status_orphan [LANES];
   bit status_lost [LANES];
   bit orphan_loose [LANES];
+
+  // CLIP bits, which may be either value where an event met a clearing write
+  bit status_clip [LANES];
+  bit clip_loose [LANES];
+  longint clip_events [LANES];
+  longint clip_accept_edge [LANES];
   longint lost_records = 0;
 
   // Lanes
@@ -72,6 +84,7 @@
   int entry_index [LANES][64];
   longint entry_stamp [LANES][64];
   bit entry_tentative [LANES][64];
+  int entry_clip [LANES][64];
 
   // Lanes that take samples while LANE_ENABLE clears them. Their outputs are held until the test resolves the
   // edge at which each lane stopped, because that edge is known only from the outputs themselves.
@@ -126,6 +139,10 @@
       status_orphan[l] = 1'b0;
       status_lost[l] = 1'b0;
       orphan_loose[l] = 1'b0;
+      status_clip[l] = 1'b0;
+      clip_loose[l] = 1'b0;
+      clip_events[l] = 0;
+      clip_accept_edge[l] = -1;
       lane_in_sweep[l] = 1'b0;
       lane_sweep[l] = null;
       lane_count[l] = 0;
@@ -140,6 +157,7 @@
         entry_index[l][i] = 0;
         entry_stamp[l][i] = -1;
         entry_tentative[l][i] = 1'b0;
+        entry_clip[l][i] = CLIP_NONE;
       end
       for (int w = 0; w < 512; w++) begin
         tcg_value[l][w] = '0;
@@ -258,6 +276,9 @@
       write = register_writes[i];
       if (!write.uncertain && write.t_high < $realtime) begin
         apply_register(write.address, write.data);
+        if (write.address == 'h03) begin
+          clear_clip(write.data, write.clip_met);
+        end
       end else begin
         register_writes[kept] = write;
         kept++;
@@ -321,6 +342,69 @@
       default: begin
       end
     endcase
+  endfunction
+
+  // Clear CLIP bits at a write of STATUS. A bit whose event fell in the write's window may hold either value.
+  function automatic void clear_clip(logic [15:0] data, bit [3:0] met);
+    for (int l = 0; l < LANES; l++) begin
+      if (data[12 + l]) begin
+        if (met[l]) begin
+          clip_loose[l] = 1'b1;
+        end else begin
+          status_clip[l] = 1'b0;
+          clip_loose[l] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Full scale of the TCG output in every live reading of a sample, in some, or in none
+  function automatic int clip_kind(gpe_sweep s, int n, bit tentative);
+    bit any;
+    bit all;
+    int y;
+    any = 1'b0;
+    all = 1'b1;
+    for (int h = 0; h < s.variants(); h++) begin
+      if (s.alive(h)) begin
+        y = s.rf(h, n);
+        any |= y == 32767 || y == -32768;
+        all &= y == 32767 || y == -32768;
+      end
+    end
+    if (!any) begin
+      return CLIP_NONE;
+    end
+    return (all && !tentative) ? CLIP_SURE : CLIP_MAYBE;
+  endfunction
+
+  // Set CLIP from the registered TCG output, four edges after the sample was accepted
+  function automatic void clip_step();
+    longint stamp;
+    int slot;
+    stamp = core_edge - CLIP_EDGES;
+    if (stamp < 0) begin
+      return;
+    end
+    slot = int'(stamp % 64);
+    for (int l = 0; l < LANES; l++) begin
+      if (entry_stamp[l][slot] != stamp || entry_clip[l][slot] == CLIP_NONE) begin
+        continue;
+      end
+      foreach (register_writes[i]) begin
+        if (register_writes[i].address == 'h03 && register_writes[i].data[12 + l]
+            && (register_writes[i].uncertain || register_writes[i].t_low <= $realtime)) begin
+          register_writes[i].clip_met[l] = 1'b1;
+        end
+      end
+      if (entry_clip[l][slot] == CLIP_SURE) begin
+        status_clip[l] = 1'b1;
+        clip_loose[l] = 1'b0;
+        clip_events[l]++;
+      end else if (!status_clip[l]) begin
+        clip_loose[l] = 1'b1;
+      end
+    end
   endfunction
 
   // Bank swap arrival window
@@ -520,6 +604,7 @@
     entry_stamp[l][slot] = core_edge;
     entry_sweep[l][slot] = null;
     entry_tentative[l][slot] = probe_lane[l] && register_loose('h01);
+    entry_clip[l][slot] = CLIP_NONE;
     if (register_loose('h01) && accepted && !probe_lane[l]) begin
       bench_error($sformatf("lane %0d takes a sample while LANE_ENABLE is being written", l));
     end
@@ -557,6 +642,10 @@
     s.add_sample($signed(value[15:0]));
     entry_sweep[l][slot] = s;
     entry_index[l][slot] = n;
+    entry_clip[l][slot] = clip_kind(s, n, entry_tentative[l][slot]);
+    if (entry_clip[l][slot] == CLIP_SURE) begin
+      clip_accept_edge[l] = core_edge;
+    end
   endfunction
 
   // Compressor outputs of the sample accepted 17 edges ago
@@ -872,6 +961,8 @@
       status_orphan[l] = 1'b0;
       status_lost[l] = 1'b0;
       orphan_loose[l] = 1'b0;
+      status_clip[l] = 1'b0;
+      clip_loose[l] = 1'b0;
       sos_edges[l].clear();
     end
     capture_list.delete();
@@ -913,6 +1004,7 @@
       vector_step();
     end
     commit_registers();
+    clip_step();
     capture_setups();
     for (int l = 0; l < LANES && clocks_running; l++) begin
       accepted = core_rst_n && bf_drive[l].valid && bf_ready[l] === 1'b1;

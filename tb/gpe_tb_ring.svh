@@ -45,6 +45,10 @@
   longint memory_reads_checked = 0;
   int memory_mismatches = 0;
 
+  // Latest read answer with data, for tests that judge a value themselves
+  int answer_address = -1;
+  logic [63:0] answer_value = '0;
+
   // Sticky fetch status bits: oldest unreported event, latest event, and whether a reset left them open
   realtime sticky_first [8];
   realtime sticky_last [8];
@@ -131,8 +135,12 @@
           value[l] = status_short[l];
           value[4 + l] = status_orphan[l];
           value[8 + l] = status_lost[l];
+          value[12 + l] = status_clip[l];
           if (orphan_loose[l]) begin
             mask[4 + l] = 1'b0;
+          end
+          if (clip_loose[l]) begin
+            mask[12 + l] = 1'b0;
           end
         end
       end
@@ -151,7 +159,14 @@
       if (register_writes[i].address == address) begin
         case (address)
           'h01: value = register_writes[i].data & ((1 << LANES) - 1);
-          'h03: value &= ~register_writes[i].data;
+          'h03: begin
+            value &= ~register_writes[i].data;
+            for (int l = 0; l < LANES; l++) begin
+              if (register_writes[i].clip_met[l]) begin
+                mask[12 + l] = 1'b0;
+              end
+            end
+          end
           'h04: value = '0;
           'h08, 'h09, 'h0A: value = register_writes[i].data;
           default: begin
@@ -246,6 +261,7 @@
         register_write.t_high = $realtime + 2 * RING_PERIOD + 16 * period_ns;
         register_write.uncertain = uncertain;
         register_write.opened = 1'b0;
+        register_write.clip_met = '0;
         register_writes.push_back(register_write);
       end else begin
         memory_write.kind = target == TARGET_TCG ? KIND_TCG : KIND_GATE;
@@ -351,6 +367,10 @@
     ring_read_t read;
     while (pending_reads.size() > 0) begin
       read = pending_reads[0];
+      if (!aborted) begin
+        answer_address = read.address;
+        answer_value = value;
+      end
       if (aborted ? (read.may_abort || read.may_vanish) : (!read.must_abort && read_fits(read, value))) begin
         void'(pending_reads.pop_front());
         check_count++;

@@ -133,7 +133,7 @@
   endtask
 
   task automatic clear_status();
-    void'(ring_post(RING_WRITE, REG_STATUS, 64'h0FFF, 1, 0.0));
+    void'(ring_post(RING_WRITE, REG_STATUS, 64'h7FFF, 1, 0.0));
     void'(ring_post(RING_WRITE, REG_LOST_COUNT, 64'h0, 1, 0.0));
     ring_fence();
     void'(post_register_check(REG_STATUS));

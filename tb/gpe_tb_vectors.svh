@@ -76,6 +76,9 @@
     string stimulus [$];
     string outputs [$];
     string records [$];
+    string status [$];
+    logic [15:0] status_expected;
+    logic [15:0] status_value;
     int address;
     logic [63:0] data;
     int valid [LANES];
@@ -91,7 +94,8 @@
     int position [LANES];
 
     if (!read_lines({directory, "/", name, ".cfg"}, lines) || !read_lines({directory, "/", name, ".stim"}, stimulus)
-        || !read_lines({directory, "/", name, ".out"}, outputs) || !read_lines({directory, "/", name, ".rec"}, records)) begin
+        || !read_lines({directory, "/", name, ".out"}, outputs) || !read_lines({directory, "/", name, ".rec"}, records)
+        || !read_lines({directory, "/", name, ".sts"}, status) || status.size() != 1) begin
       report_error($sformatf("vector case %s is incomplete in %s", name, directory));
       return;
     end
@@ -189,6 +193,17 @@
         report_error($sformatf("vector case %s: lane %0d gave %0d records, the case expects %0d", name, l,
                                vector_records[l].count(), position[l]));
       end
+    end
+
+    // STATUS after the case, as the model gives it
+    if ($sscanf(status[0], "%h", status_expected) != 1) begin
+      report_error($sformatf("vector case %s: unreadable status line '%s'", name, status[0]));
+      return;
+    end
+    read_status(status_value);
+    check_count++;
+    if (status_value !== status_expected) begin
+      report_error($sformatf("vector case %s: STATUS reads %h, the case expects %h", name, status_value, status_expected));
     end
   endtask
 

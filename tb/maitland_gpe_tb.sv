@@ -77,6 +77,7 @@ module maitland_gpe_tb #(
   `include "gpe_tb_traffic.svh"
   `include "gpe_tb_tests.svh"
   `include "gpe_tb_vectors.svh"
+  `include "gpe_tb_clip.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -96,6 +97,8 @@ module maitland_gpe_tb #(
       "memory_march":      test_memory_march();
       "first_peak":        test_first_peak();
       "first_peak_random": test_first_peak_random();
+      "clip":              test_clip();
+      "clip_meeting":      test_clip_meeting();
       default:             report_error($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -8,11 +8,11 @@ PYTHON_EXE ?= python3
 LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
 
 .PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final check-pin-positions \
-	check-spares check-spare-distance check-spare-reach
+	check-spares check-spare-distance check-spare-reach check-clip-meeting
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
 	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
-	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance
+	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-clip-meeting
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -94,3 +94,13 @@ check-spare-distance:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call LOGGED,$(PYTHON_EXE) $(CHECK_SCRIPTS)/spare_distance.py $(FINAL_DEF) --spares $(SPARES_LIST) \
 	  $(addprefix --lef ,$(UTILIZATION_LEFS)),$(CHECKS_DIR)/spare_distance.log)
+
+# Judge a CLIP event in the cycle of its clearing write on the RTL. The ports
+# do not fix that cycle, so the probe testbench takes it from the core
+# bridge's STATUS write.
+CLIP_MEETING_DIR = $(CHECKS_DIR)/clip_meeting
+CLIP_PROBE_BENCH = tb/gpe_tb_pkg.sv tb/maitland_gpe_tb.sv tb/maitland_gpe_probe_tb.sv
+
+check-clip-meeting:
+	@$(call SIMULATION_FILES,$(CLIP_MEETING_DIR)/rtl.f,$(RTL_SOURCES),$(CLIP_PROBE_BENCH),tb)
+	@$(call SIMULATE,$(CLIP_MEETING_DIR)/rtl.f,maitland_gpe_probe_tb,1,$(CLIP_MEETING_DIR)/clip_meeting.log,BENCH PASS,+test=clip_meeting +period_ns=$(CORE_PERIOD_NS))

@@ -30,28 +30,6 @@ bypassed-clock-gate:
 moved-spare:
 	@$(call DAMAGE,move_spare.tcl,$(FAULT_FINAL)/6_final.odb)
 
-# Damaged layouts of the CLIP ECO
-FAULT_CLIP := build/flow/results/ihp-sg13g2/maitland_gpe/clip
-ECO_DAMAGE = mkdir -p $(FAULT_LOGS) && \
-	$(call ROUTER_RUN,FAULT_ODB=$(2) FAULT_NETS=$(FAULT_CLIP)/rerouted_nets.txt,tests/faults/$(1),$(FAULT_LOGS)/$(basename $(1)).log,damaged)
-
-.PHONY: eco-clock-wire-removed eco-fill-moved eco-rerouted-net-stub eco-rerouted-net-cut eco-routing-blocked
-
-eco-clock-wire-removed:
-	@$(call ECO_DAMAGE,eco_clock_wire_removed.tcl,$(FAULT_CLIP)/6_final.odb)
-
-eco-fill-moved:
-	@$(call ECO_DAMAGE,eco_fill_moved.tcl,$(FAULT_CLIP)/6_final.odb)
-
-eco-rerouted-net-stub:
-	@$(call ECO_DAMAGE,eco_rerouted_net_stub.tcl,$(FAULT_CLIP)/6_final.odb)
-
-eco-rerouted-net-cut:
-	@$(call ECO_DAMAGE,eco_rerouted_net_cut.tcl,$(FAULT_CLIP)/6_final.odb)
-
-eco-routing-blocked:
-	@$(call ECO_DAMAGE,eco_routing_blocked.tcl,$(FAULT_FINAL)/6_final.odb)
-
 # Damaged layouts of maitland_gpe64
 FAULT_GPE64_PLACED := build/flow/results/ihp-sg13g2/maitland_gpe64/base
 FAULT_GPE64_FINAL := build/flow/results/ihp-sg13g2/maitland_gpe64/eco

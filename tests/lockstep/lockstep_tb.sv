@@ -1,4 +1,4 @@
-// Lockstep against release 1.2
+// Lockstep against release 1.4 with its CLIP change
 
 `timescale 1ns/1ps
 
@@ -40,7 +40,7 @@ module lockstep_tb;
   logic [7:0]          design_ring_out_data;
   logic [7:0]          design_scan_out;
 
-  // Outputs of release 1.2
+  // Outputs of release 1.4
   logic [LANES-1:0]    reference_bf_ready;
   logic [LANES-1:0]    reference_cmp_valid;
   logic [LANES-1:0]    reference_cmp_sos;
@@ -160,18 +160,18 @@ module lockstep_tb;
       differ = 1'b1;
     end
     if (differ) begin
-      $display("LOCKSTEP FAIL %s: %s cycle %0d at %0.3f us, port %s: design %0d'h%0h, release 1.2 %0d'h%0h",
+      $display("LOCKSTEP FAIL %s: %s cycle %0d at %0.3f us, port %s: design %0d'h%0h, release 1.4 %0d'h%0h",
                scenario, clock_name, cycle, now_us(), port, width, design_value, width, reference_value);
       $fatal(1, "lockstep mismatch on %s", port);
     end
   endfunction
 
   // Directed sweeps
-  // Every output sample of a directed sweep is planned, and release 1.2's envelope must follow the plan, so
+  // Every output sample of a directed sweep is planned, and release 1.4's envelope must follow the plan, so
   // that every window lands where it is meant to. A sweep with a check key also has its gate flags and its
   // four records checked against the specification, as the testbench computes them. Answer 0 of a check is
   // the sweep with the gate setup from before a ring write, answer 1 the one with the setup after it. Gate
-  // flags and records marked model_only are left out of the comparison with release 1.2.
+  // flags and records marked model_only are left out of the comparison with release 1.4.
   typedef struct {
     longint     envelope;
     int         key;
@@ -324,8 +324,59 @@ module lockstep_tb;
     compared_core++;
   end
 
+  // CLIP bits of STATUS read data
+  // Both designs have them, so every bit of a STATUS answer is compared like any other ring byte. The answers
+  // are counted, so that the clip scenario can show that every lane's bit was read both set and clear. Each
+  // response that the design's core bridge pushes is marked as a STATUS read or not, and a fetch answer with data
+  // takes the oldest mark. A reset of either side empties the response FIFO, and the marks with it.
+  bit status_marks [$];
+  bit answer_status = 1'b0;
+  int out_position = 0;
+  logic [7:0] out_head [2];
+  longint status_answers = 0;
+  longint clip_answers = 0;
+  logic [LANES-1:0] clip_lanes_set = '0;
+  logic [LANES-1:0] clip_lanes_clear = '0;
+
+  always @(posedge clk_core) begin
+    if (u_design.u_core_bridge.response_push === 1'b1) begin
+      status_marks.push_back(u_design.u_core_bridge.register_read_done === 1'b1
+                             && u_design.u_core_bridge.register_address === 5'h03);
+    end
+  end
+
+  always @(negedge core_rst_n or negedge ring_rst_n) begin
+    status_marks.delete();
+  end
+
   always @(posedge ring_clk) begin
     ring_cycles++;
+    if (reference_ring_out_valid === 1'b1) begin
+      if (out_position < 2) begin
+        out_head[out_position] = reference_ring_out_data;
+      end
+      if (out_position == 4 && out_head[0] == STATION && out_head[1] == 8'h39) begin
+        answer_status = 1'b0;
+        if (reference_ring_out_data[2:0] == 3'd1) begin
+          if (status_marks.size() == 0) begin
+            $display("LOCKSTEP FAIL %s: ring_clk cycle %0d at %0.3f us, a fetch answers data that the design's core bridge never pushed",
+                     scenario, ring_cycles, now_us());
+            $fatal(1, "fetch answer without a response");
+          end
+          answer_status = status_marks.pop_front();
+          status_answers += answer_status;
+        end
+      end
+      if (out_position == 6 && answer_status) begin
+        clip_answers += design_ring_out_data[6:4] != 3'd0;
+        clip_lanes_set |= design_ring_out_data[4 +: LANES];
+        clip_lanes_clear |= ~design_ring_out_data[4 +: LANES];
+      end
+      out_position++;
+    end else begin
+      out_position = 0;
+      answer_status = 1'b0;
+    end
     compare("ring_out_valid", 1, 128'(design_ring_out_valid), 128'(reference_ring_out_valid), "ring_clk", ring_cycles);
     compare("ring_out_data", 8, 128'(design_ring_out_data), 128'(reference_ring_out_data), "ring_clk", ring_cycles);
     compared_ring++;
@@ -441,7 +492,7 @@ module lockstep_tb;
     return item;
   endfunction
 
-  // An item stays on the link until release 1.2 takes it; an idle cycle lasts one cycle
+  // An item stays on the link until release 1.4 takes it; an idle cycle lasts one cycle
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
       bf_taken[l] = bf_current[l].valid && reference_bf_ready[l] === 1'b1;
@@ -728,7 +779,7 @@ module lockstep_tb;
     end
   endtask
 
-  // Read release 1.2's fetch answers: the dropped frames they report (bit 3) and the last read status
+  // Read release 1.4's fetch answers: the dropped frames they report (bit 3) and the last read status
   int drops_reported = 0;
   int fetch_answers = 0;
   logic [7:0] fetch_status = '0;
@@ -816,7 +867,7 @@ module lockstep_tb;
     end
   endtask
 
-  // Count the sweeps of each law that release 1.2 accepts, and require a sweep on every written law in
+  // Count the sweeps of each law that release 1.4 accepts, and require a sweep on every written law in
   // every lane
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
@@ -986,7 +1037,7 @@ module lockstep_tb;
     cmp_rec_ready = ready_state;
   end
 
-  // What the stimulus reached, from release 1.2's outputs
+  // What the stimulus reached, from release 1.4's outputs
   longint records_found = 0;
   longint records_interpolated = 0;
   longint records_cut = 0;
@@ -1365,6 +1416,65 @@ module lockstep_tb;
       recover_core();
     end
     drain();
+  endtask
+
+  // Scenario: full-scale samples with reads and clears of STATUS, over every law
+  // Law first_laws[0] is rewritten at unity gain, before the background writes of the other laws take the
+  // ring, so that its sweeps carry their samples to the TCG output unchanged. Traffic echoes reach past full
+  // scale and are clipped at the input, and directed sweeps put +32767, -32768, +32766 and -32767 into every
+  // lane between the reads.
+  longint clip_cycles = 250000;
+
+  task automatic scenario_clip();
+    int levels [4] = '{32767, -32768, 32766, -32767};
+    int samples [$];
+    configure_laws();
+    ring_lock.get(1);
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 16; b++) begin
+        write_tcg(l, first_laws[0], b, 32'h0100_0000, 1'b1);
+      end
+    end
+    ring_lock.put(1);
+    enable_lanes(4'b0111);
+    progress($sformatf("traffic laws written, law %0d at unity gain", first_laws[0]));
+    traffic_min = 48;
+    traffic_max = 500;
+    gap_percent = 30;
+    gap_max = 20;
+    amplitude_max = 40000;
+    run_traffic();
+    for (int block = 0; compared_core < clip_cycles; block++) begin
+      case (random_range(0, 7))
+        0, 1: ring_read('h03);
+        2: ring_write('h03, 64'h7FFF);
+        3: ring_write('h03, 64'(1 << (12 + random_range(0, LANES - 1))));
+        4: ring_write('h03, 64'h0FFF);
+        5: ring_write('h03, 64'(random32()));
+        6: ring_random_read();
+        default: begin
+          int l;
+          l = random_range(0, LANES - 1);
+          make_samples(random_range(48, 120), 300, samples);
+          samples[random_range(0, samples.size() - 1)] = levels[random_range(0, 3)];
+          push_sweep(l, first_laws[0], samples);
+        end
+      endcase
+      ring_read('h03);
+      ring_fetch();
+      ring_fetch();
+      ring_idle(random_range(20, 150));
+      if (block % 200 == 199) begin
+        progress($sformatf("%0d sweeps, %0d STATUS answers, %0d with a CLIP bit set in the design", sweeps_pushed,
+                           status_answers, clip_answers));
+      end
+    end
+    drain();
+    if (clip_lanes_set != '1 || clip_lanes_clear != '1) begin
+      $display("LOCKSTEP FAIL clip: %0d STATUS answers showed CLIP set in lanes %b and clear in lanes %b, not both in every lane",
+               status_answers, clip_lanes_set, clip_lanes_clear);
+      $fatal(1, "CLIP bits not exercised");
+    end
   endtask
 
   // Envelope of a sweep at unity gain, from the specification's filter, for the directed cases
@@ -1819,7 +1929,7 @@ module lockstep_tb;
   // Case last_word: gate 3, whose word the gate unit reads last of the four, in peak mode with start 0 and the
   // largest envelope of its window on sample 0. The sweeps before it leave gate 3 on a later window or unused,
   // and leave a larger stale peak, so that a compare that misses the staging word of gate 3 on sample 0 reports
-  // another peak. Every sweep is checked against the specification as well as against release 1.2.
+  // another peak. Every sweep is checked against the specification as well as against release 1.4.
   localparam int LAST_WORD_LAW = 28;
   localparam int LATER_WINDOW_LAW = 29;
   localparam int UNUSED_GATES_LAW = 30;
@@ -2064,7 +2174,7 @@ module lockstep_tb;
     short_of_cases = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       for (int g = 0; g < 4; g++) begin
-        progress($sformatf("meeting: lane %0d gate %0d, %0d trials, %0d meetings in the design and %0d in release 1.2, answers old %0d new %0d",
+        progress($sformatf("meeting: lane %0d gate %0d, %0d trials, %0d meetings in the design and %0d in release 1.4, answers old %0d new %0d",
                            l, g, MEETING_DELAY_LAST - MEETING_DELAY_FIRST + 1, design_meetings[l][g],
                            reference_meetings[l][g], meeting_answers[l][g][0], meeting_answers[l][g][1]));
         short_of_cases |= design_meetings[l][g] == 0 || meeting_answers[l][g][0] == 0 || meeting_answers[l][g][1] == 0;
@@ -2116,7 +2226,7 @@ module lockstep_tb;
     end
     meeting_trace = $test$plusargs("meeting_trace");
     case (scenario)
-      "workload", "random": every_law = 1'b1;
+      "workload", "random", "clip": every_law = 1'b1;
       "config": first_laws = '{1, 6, 12, 19, 24, 28};
       "sweeps": first_laws = '{2, 7, 13, 20, 25, 29};
       "resets": first_laws = '{4, 10, 15, 22, 26, 27};
@@ -2148,6 +2258,7 @@ module lockstep_tb;
       "random": scenario_random();
       "sweeps": scenario_sweeps();
       "resets": scenario_resets();
+      "clip": scenario_clip();
       "directed", "enable_edges", "last_word", "meeting": scenario_directed(scenario);
       default: begin
         $display("LOCKSTEP FAIL unknown scenario %s", scenario);
@@ -2163,6 +2274,8 @@ module lockstep_tb;
     end
     progress($sformatf("samples in open windows of gates 0 to 3: %0d, %0d, %0d, %0d", window_samples[0],
                        window_samples[1], window_samples[2], window_samples[3]));
+    progress($sformatf("%0d STATUS answers, %0d of them with a CLIP bit set in the design",
+                       status_answers, clip_answers));
     if (samples_taken == 0 || records_taken == 0 || frames_sent == 0) begin
       $display("LOCKSTEP FAIL %s: the scenario moved no samples, records or frames", scenario);
       $fatal(1, "empty scenario");

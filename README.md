@@ -15,6 +15,14 @@ outline at 130 MHz.
 
 ## Releases
 
+**Release 1.6 is in progress.** The `CLIP` change of release 1.4 is folded into `rtl/`, `tb/`, `model/` and
+`tests/cases/`, so `maitland_gpe` synthesizes with `CLIP` in its gates, and its new layout of the frozen outline
+is not yet signed off. The `CLIP` ECO stage, its configuration and `eco/clip/` have left the tree, so release
+1.4's base and ECO are rebuilt from release 1.5's commit `a150b14` (`make signoff` there). The lockstep simulation
+now compares the RTL with release 1.4's RTL and its `CLIP` patch, read from commit `29d5c77`. `maitland_gpe64` is
+built from a copy of the sources with no patch, and its synthesized netlist is unchanged. Every figure below
+comes from release 1.5 until this section says otherwise.
+
 **Release 1.5 is commit `a150b14`: `maitland_gpe` (release 1.4's 32-law base and its `CLIP` ECO, unchanged)
 and `maitland_gpe64`, both signed off from this commit.** A clean checkout of it ended `make signoff` in SIGNOFF
 PASS for `maitland_gpe`, `maitland_gpe_clip` and `maitland_gpe64`, with every own check passing and the base's
