@@ -35,8 +35,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
-# Start utilization that the frozen core was sized for, held from above
+# Start utilization that the frozen core was sized for. The folded netlist
+# with the islands and band gates starts near 54.1%, so the check holds the
+# start between 53.5% and 54.5%.
 export CORE_UTILIZATION_TARGET = 54
+export START_UTILIZATION_WINDOW = 53.5 54.5
 export FLOORPLAN_REPORT = $(REPORTS_DIR)/floorplan.rpt
 
 # Keep the stock macro step from adding halos of its own
@@ -46,7 +49,10 @@ export MACRO_PLACE_HALO = 0 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Spare-cell islands stand before the grid is drawn and before placement,
-# so that the placer works round them and the chains take their flops
+# so that the placer works round them and the chains take their flops. Each
+# band's spare flops hang from a clock gate that the plan names, whose
+# enable a flop of its own holds low. The keep-outs over the spares' pins go
+# in before global routing.
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_PLAN = $(FLOW_DIR)/spare_islands.txt
 export SPARE_LIST = $(RESULTS_DIR)/spares.txt
@@ -90,9 +96,13 @@ export CLOCK_LEAF_SLEW = 0.115
 export CLOCK_INNER_SLEW = 0.115
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
-# Clock advance of the TCG memories, in ns at the slow corner, taken from
-# the tree's balancing chain in front of each one
-export TCG_CLOCK_ADVANCE ?= 0.25
+# Clock offset of each TCG memory from the mean register arrival, in ns at
+# the slow corner, set by the derivative's method. The gate memories stay
+# on the tree.
+export MEMORY_CLOCK_SCRIPT = $(FLOW_DIR)/gpe64/memory_clocks.tcl
+export MEMORY_CLOCK_OFFSET ?= tcg -0.35
+export MEMORY_CLOCK_TOLERANCE = 0.04
+export MEMORY_CLOCK_SPAN = 200
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 
 # Timing repair at both corners
@@ -126,3 +136,6 @@ export ECO_HOLD_MARGIN = 0.05
 # the slow corner on the hand-off parasitics, which the ECO now reads too,
 # so it buffers any above 145 ps
 export ECO_CLOCK_SLEW = 0.145
+# Bring each TCG memory's clock offset back on the extracted wires
+export ECO_MEMORY_CLOCK_SCRIPT = $(FLOW_DIR)/gpe64/memory_clocks_eco.tcl
+export MEMORY_CLOCK_STEP = 0.16

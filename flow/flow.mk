@@ -54,10 +54,12 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(PROJECT_DIR)/flow/,clock_leaves.tcl clock_tree.tcl clock_report.tcl)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(PROJECT_DIR)/flow/,clock_leaves.tcl clock_tree.tcl clock_report.tcl \
+		gpe64/memory_clocks.tcl)
 	$(LAYOUT) do-4_1_cts do-4_cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl reroute.tcl global_route_reports.tcl)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl reroute.tcl global_route_reports.tcl \
+		gpe64/spare_keepouts.tcl)
 	$(LAYOUT) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(addprefix $(PROJECT_DIR)/flow/,detail_route.tcl decap.tcl)
@@ -135,7 +137,8 @@ BASE_FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/eco
 FINAL_VARIANT ?= eco
 FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)
 FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=$(FINAL_VARIANT) $(3))
-$(BASE_FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl)
+$(BASE_FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl \
+		gpe64/memory_clocks_eco.tcl)
 	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(BASE_FINAL) SPEF_SCALES="$(SPEF_SCALES)")
 	cp $(BASE_FINAL)/6_1_fill.sdc $(BASE_FINAL)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds

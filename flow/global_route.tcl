@@ -10,3 +10,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0
+
+# Keep a way into every spare pin, as in maitland_gpe64
+source [file join [file dirname [info script]] gpe64 spare_keepouts.tcl]

@@ -6,7 +6,8 @@
 # held buffer of its own beside it, so that neither repair nor the timing
 # ECO moves its clock. A late memory takes its clock from a net higher in
 # the tree, and an early one gets delay buffers in front of its own.
-source $::env(BANDS_SCRIPT)
+# Take the lane geometry of the part that BANDS_SCRIPT names, else maitland_gpe's
+source [expr {[info exists ::env(BANDS_SCRIPT)] ? $::env(BANDS_SCRIPT) : [file join [file dirname [info script]] .. bands.tcl]}]
 set offsets $::env(MEMORY_CLOCK_OFFSET)
 set ::memory_tolerance $::env(MEMORY_CLOCK_TOLERANCE)
 set block [ord::get_db_block]

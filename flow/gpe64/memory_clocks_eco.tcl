@@ -10,7 +10,8 @@
 # that nothing else in the tree changes. Later rounds only report, since
 # a step of about 0.16 ns swung the pins back and forth from round to
 # round.
-source $::env(BANDS_SCRIPT)
+# Take the lane geometry of the part that BANDS_SCRIPT names, else maitland_gpe's
+source [expr {[info exists ::env(BANDS_SCRIPT)] ? $::env(BANDS_SCRIPT) : [file join [file dirname [info script]] .. bands.tcl]}]
 
 proc memory_clock_mean {} {
   set sum 0.0

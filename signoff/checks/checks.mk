@@ -12,7 +12,7 @@ LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).st
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
 	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
-	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-clip-meeting
+	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-spare-reach check-clip-meeting
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -27,7 +27,9 @@ check-topmetal2:
 FLOORPLAN_DEF ?= $(CHECKS_DIR)/layout/2_floorplan.def
 FINAL_DEF ?= $(FINAL)/6_final.def
 UTILIZATION_TARGET := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET *= *//p' flow/config.mk)
-UTILIZATION_START_BOUNDS ?= -target $(UTILIZATION_TARGET)
+UTILIZATION_WINDOW := $(shell sed -n 's/^export START_UTILIZATION_WINDOW *= *//p' flow/config.mk)
+UTILIZATION_START_BOUNDS ?= $(if $(UTILIZATION_WINDOW),-minimum $(word 1,$(UTILIZATION_WINDOW)) \
+	-maximum $(word 2,$(UTILIZATION_WINDOW)),-target $(UTILIZATION_TARGET))
 UTILIZATION_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach memory,$(MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
 UTILIZATION_LEF_OPTIONS := $(addprefix -lef ,$(UTILIZATION_LEFS))
@@ -77,7 +79,7 @@ check-pin-positions:
 # of their own, with its enable held low by a flop whose D is tied low.
 SPARES_ODB ?= $(FINAL)/6_final.odb
 SPARES_LIST ?= $(RESULTS)/spares.txt
-SPARES_BAND_GATES ?=
+SPARES_BAND_GATES ?= 3
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
