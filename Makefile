@@ -5,6 +5,7 @@
 include flow/flow.mk
 include tools/checks.mk
 include signoff/checks/checks.mk
+include tests/clip_meeting/clip_meeting.mk
 include gpe64/gpe64.mk
 include gpe64/bench.mk
 include gpe64/lockstep.mk
@@ -66,7 +67,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence early check-lockstep check-clip-meeting gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
+test: model-test ci-signoff ci-place equivalence check-clip-meeting-strobe check-clip-meeting-netlist early check-lockstep check-clip-meeting gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
 
 # Every level from a clean checkout to GDS, the sign-off command and the own
 # checks: maitland_gpe, then maitland_gpe64

@@ -290,3 +290,26 @@ name = "clip_onto_lost_bits"
 patch = "tests/faults/clip_onto_lost_bits.patch"
 command = "make check-lockstep LOCKSTEP_SCENARIOS=clip"
 says = "port ring_out_data"
+
+# The meeting case on the synthesized netlist, where the probe rebuilds the
+# STATUS write from the bridge's registers
+[[fault]]
+name = "clip_clear_wins_in_netlist"
+patch = "tests/faults/clip_clear_wins.patch"
+build = "make synth THREADS=4"
+command = "make check-clip-meeting-netlist"
+says = "clear of its CLIP bit at edge"
+needs = ["build/synth/maitland_gpe.v"]
+
+[[fault]]
+name = "clip_probe_register_renamed"
+build = "sed -i 's/u_core_bridge[.]exec_word[[]3[]]/u_core_bridge.exec_word_3/' build/synth/maitland_gpe.v"
+command = "make check-clip-meeting-netlist"
+says = "CLIP-MEETING FAIL 0 flip-flops of u_core_bridge.exec_word[3]"
+needs = ["build/synth/maitland_gpe.v"]
+
+[[fault]]
+name = "status_write_strobed_by_reads"
+patch = "tests/clip_meeting/status_write_on_reads.patch"
+command = "make check-clip-meeting-strobe"
+says = "rebuilt STATUS write strobe"

@@ -12,7 +12,8 @@ LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).st
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
 	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
-	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-spare-reach check-clip-meeting
+	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-spare-reach check-clip-meeting \
+	check-clip-meeting-final
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -59,10 +60,10 @@ check-clocks-final:
 	@$(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(CHECKS_DIR)/final CLOCK_ODB=$(FINAL)/6_final.odb \
 	  CLOCK_SPEF_SLOW=$(HANDOFF)/$(HANDOFF_DESIGN)_slow.spef CLOCK_SPEF_FAST=$(HANDOFF)/$(HANDOFF_DESIGN)_fast.spef
 
-# Pins of the hand-off abstract where release 1.3 put them. Its abstract is
+# Pins of the hand-off abstract where release 1.4 put them. Its abstract is
 # read from the release commit, so a checkout without that history fails.
-PIN_RELEASE := e935fd5
-PIN_RELEASE_NAME := release 1.3
+PIN_RELEASE := 29d5c77
+PIN_RELEASE_NAME := release 1.4
 PIN_RELEASE_ABSTRACT := views/maitland_gpe.lef
 PIN_ABSTRACT ?= $(HANDOFF)/maitland_gpe.lef
 

@@ -59,7 +59,8 @@ proc root_net {net} {
   return $net
 }
 
-# Follow a net back through buffers to the pin that drives it, or none
+# Follow a net back through buffers and hold delay cells to the pin that
+# drives it, or none. Hold repair may pad a band gate's enable.
 proc buffered_driver {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -68,7 +69,7 @@ proc buffered_driver {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       return $driver
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -76,7 +77,8 @@ proc buffered_driver {net} {
   return ""
 }
 
-# Collect the input pins that a net reaches through buffers
+# Collect the input pins that a net reaches through buffers and hold delay
+# cells
 proc buffered_loads {net} {
   set loads {}
   set nets [list $net]
@@ -91,7 +93,7 @@ proc buffered_loads {net} {
           continue
         }
         set cell [$iterm getInst]
-        if {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
           lappend next [[$cell findITerm X] getNet]
         } else {
           lappend loads $iterm
