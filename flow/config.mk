@@ -136,6 +136,10 @@ export ECO_HOLD_MARGIN = 0.05
 # the slow corner on the hand-off parasitics, which the ECO now reads too,
 # so it buffers any above 145 ps
 export ECO_CLOCK_SLEW = 0.145
+# Route again the nets that cover these spare pins, round a keep-out over
+# each pin. An island's tie net ran over another cell's input there, and
+# the spare reach check found no way into it.
+export ECO_SPARE_PINS = spare_27_a22oi_1/A2
 # Bring each TCG memory's clock offset back on the extracted wires
 export ECO_MEMORY_CLOCK_SCRIPT = $(FLOW_DIR)/gpe64/memory_clocks_eco.tcl
 export MEMORY_CLOCK_STEP = 0.16

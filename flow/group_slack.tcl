@@ -67,6 +67,39 @@ set group_ends [list \
   "output ports" [list -to [all_outputs]] \
   "all paths" {}]
 
+# Split the groups of the lanes by lane
+proc lane_of {object} {
+  if {![regexp {g_lane\[(\d+)\]} [string map {\\ ""} [get_full_name $object]] -> lane]} {
+    error "[get_full_name $object] belongs to no lane"
+  }
+  return $lane
+}
+proc split_by_lane {objects} {
+  set split {}
+  foreach object $objects {
+    dict lappend split [lane_of $object] $object
+  }
+  return $split
+}
+set lane_memory {}
+foreach memory [concat $tcg_memories $gate_memories] {
+  set role [expr {[string match *u_tcg_memory* [get_full_name $memory]] ? "TCG" : "gate"}]
+  dict set lane_memory [lane_of $memory] $role $memory
+}
+set lane_gates [split_by_lane [get_pins -of_objects $gate_unit_gates -filter "name == GATE"]]
+set lane_hilbert [split_by_lane [register_inputs *u_hilbert.*]]
+foreach lane {0 1 2} {
+  set tcg [dict get $lane_memory $lane TCG]
+  set gate [dict get $lane_memory $lane gate]
+  lappend group_ends \
+    "lane $lane TCG memory reads" [list -from $tcg] \
+    "lane $lane gate memory reads" [list -from $gate] \
+    "lane $lane Hilbert sums" [list -to [dict get $lane_hilbert $lane]] \
+    "lane $lane gate-unit enables" [list -to [dict get $lane_gates $lane]] \
+    "lane $lane beamformer address" [list -from [get_ports bf_*] \
+      -to [get_pins -of_objects $tcg -filter "direction == input && name != A_CLK"]]
+}
+
 # Sum the delay of the hold cells on a path, with the delay cells that a
 # later repair renamed
 proc hold_cell_delay {path} {
@@ -107,6 +140,31 @@ foreach {group ends} $group_ends {
   puts $report $line
   set key [string map {" " _ "," "" "-" _} $group]
   puts [format "FIGURE group_%s_%s_ws_ns %.3f" $stage $key $slack]
+}
+
+# Report each memory's clock offset from the mean late arrival at the
+# clk_core registers, once the tree is built
+if {$::clock_tree_built} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    if {![string match RM_* [get_property [get_property $pin instance] ref_name]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  puts $report [format "\n# Memory clock offsets from the mean clk_core register arrival of %.3f ns" $mean]
+  foreach lane {0 1 2} {
+    foreach role {TCG gate} {
+      set pin [get_pins "[get_full_name [dict get $lane_memory $lane $role]]/A_CLK"]
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set line [format "lane %d %-32s %+9.3f" $lane "$role memory clock offset" $offset]
+      puts $line
+      puts $report $line
+      puts [format "FIGURE memory_clock_offset_%s_lane%d_%s_ns %+.3f" $stage $lane [string tolower $role] $offset]
+    }
+  }
 }
 close $report
 puts "Wrote $::env(GROUP_REPORT)"
