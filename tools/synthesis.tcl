@@ -1,6 +1,6 @@
 # Maitland-GPE synthesis
 
-lassign $argv out_dir threads top memories
+lassign $argv out_dir threads top memories builds
 if {$out_dir eq ""} {
     set out_dir build/synth
 }
@@ -68,8 +68,18 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_timing_derate -late 1.10 -cell_delay
 
 # Build
+# At high effort the synthesizer also builds at medium and keeps whichever
+# its estimate rates better (FLOW-047). With builds "high" a dump of the
+# mapped stage keeps it to the high-effort build alone, since dumps leave
+# the further builds out. On the 32-law RTL with CLIP the medium build rated
+# 0.2% better by the estimate, yet held 1,110 more cells and drew 0.34 mW
+# more after layout than the high-effort one.
 puts "synthesis: mapping on $threads threads"
-synthesize -effort high -stages $out_dir/stages
+if {$builds eq "high"} {
+    synthesize -effort high -stages $out_dir/stages -dump map=$out_dir/mapped.tsv
+} else {
+    synthesize -effort high -stages $out_dir/stages
+}
 
 # Write the netlist
 set netlist_file $out_dir/$top.v

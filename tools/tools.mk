@@ -35,10 +35,14 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 # Synthesis
 # The script runs from the project root and writes the netlist, its stages and
 # its reports into SYNTH_DIR. The exit status is kept across the tee.
+# maitland_gpe keeps the high-effort build alone; the copies keep the better
+# of both builds, as they always did.
 SYNTH_DIR := build/synth
+SYNTH_BUILDS := high
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTHESIZE = mkdir -p $(SYNTH_DIR) && \
-	{ $(SYNTHESIS_EXE) tools/synthesis.tcl $(SYNTH_DIR) $(THREADS) $(DESIGN_TOP) "$(MEMORIES)" 2>&1; echo $$? > $(SYNTH_DIR)/synthesis.status; } | \
+	{ $(SYNTHESIS_EXE) tools/synthesis.tcl $(SYNTH_DIR) $(THREADS) $(DESIGN_TOP) "$(MEMORIES)" $(SYNTH_BUILDS) 2>&1; \
+	  echo $$? > $(SYNTH_DIR)/synthesis.status; } | \
 	tee $(SYNTH_DIR)/synthesis.log && \
 	exit $$(cat $(SYNTH_DIR)/synthesis.status)
 
