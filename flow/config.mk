@@ -54,6 +54,12 @@ export REMOVE_ABC_BUFFERS = 1
 # enable a flop of its own holds low. The keep-outs over the spares' pins go
 # in before global routing.
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+# Two clock gates in each band, west and east, since the bands hold 34, 22
+# and 28 spare flops, and an ECO that turned on band 0 whole went 0.07 mW
+# over the power limit in the trial. Each gate's high tie stands beside it,
+# so that an ECO ties the gate's enable high in metal.
+export SPARE_BAND_PARTS = 2
+export SPARE_BAND_TIE_BESIDE_GATE = 1
 export SPARE_PLAN = $(FLOW_DIR)/spare_islands.txt
 export SPARE_LIST = $(RESULTS_DIR)/spares.txt
 
@@ -137,9 +143,13 @@ export ECO_HOLD_MARGIN = 0.05
 # so it buffers any above 145 ps
 export ECO_CLOCK_SLEW = 0.145
 # Route again the nets that cover these spare pins, round a keep-out over
-# each pin. An island's tie net ran over another cell's input there, and
-# the spare reach check found no way into it.
-export ECO_SPARE_PINS = spare_27_a22oi_1/A2
+# each pin. A signal net ran over a spare flop's output, and the spare
+# reach check found no way into it.
+export ECO_SPARE_PINS = spare_23_flop_0/Q
+# Size up clock tree buffers whose loads see more than this on the routed
+# wires, 15 ps inside the limit of 200 ps, as in maitland_gpe64. One level
+# buffer's input read 192 ps on the first routed layout of release 1.6.
+export ECO_CLOCK_TREE_SLEW = 0.185
 # Bring each TCG memory's clock offset back on the extracted wires
 export ECO_MEMORY_CLOCK_SCRIPT = $(FLOW_DIR)/gpe64/memory_clocks_eco.tcl
 export MEMORY_CLOCK_STEP = 0.16

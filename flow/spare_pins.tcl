@@ -1,9 +1,9 @@
 # Spare pins cleared in the timing ECO
 
 # Route again, round a Metal2 keep-out over the pin, every net whose wire
-# covers a spare pin that ECO_SPARE_PINS names. The detailed router runs a
-# tie net of an island over the inputs of the island's other cells, and the
-# spare reach check found one such input that no via could reach.
+# covers a spare pin that ECO_SPARE_PINS names, since the spare reach check
+# found such pins that no via could reach. The router counts the pin's own
+# wires against the keep-out as shorts, which go with the keep-out.
 set block [ord::get_db_block]
 set metal2 [[ord::get_db_tech] findLayer Metal2]
 set space [$metal2 getSpacing]
@@ -71,6 +71,11 @@ if {[dict size $covering] > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc_spare_pins.rpt] -verbose 1
+
+  # Mend the antennas that the new routes make
+  if {[repair_antennas]} {
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc_spare_pins_antennas.rpt] -verbose 1
+  }
 }
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout

@@ -81,10 +81,12 @@ check-pin-positions:
 SPARES_ODB ?= $(FINAL)/6_final.odb
 SPARES_LIST ?= $(RESULTS)/spares.txt
 SPARES_BAND_GATES ?= 3
+SPARES_BAND_PARTS ?= $(shell sed -n 's/^export SPARE_BAND_PARTS *= *//p' flow/config.mk)
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call ROUTER_RUN,SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_BAND_GATES=$(SPARES_BAND_GATES),$(CHECK_SCRIPTS)/spares.tcl,$(CHECKS_DIR)/spares.log,SPARES PASS)
+	@$(call ROUTER_RUN,SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_BAND_GATES=$(SPARES_BAND_GATES) \
+	  SPARES_BAND_PARTS=$(SPARES_BAND_PARTS),$(CHECK_SCRIPTS)/spares.tcl,$(CHECKS_DIR)/spares.log,SPARES PASS)
 
 # Every input and output pin of every spare reachable by the router on the
 # final layout: a clear Via1 on the pin and a clear Metal2 way up to Metal3
