@@ -54,11 +54,8 @@ export REMOVE_ABC_BUFFERS = 1
 # enable a flop of its own holds low. The keep-outs over the spares' pins go
 # in before global routing.
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
-# Two clock gates in each band, west and east, since the bands hold 34, 22
-# and 28 spare flops, and an ECO that turned on band 0 whole went 0.07 mW
-# over the power limit in the trial. Each gate's high tie stands beside it,
-# so that an ECO ties the gate's enable high in metal.
-export SPARE_BAND_PARTS = 2
+# Each band gate's high tie stands beside it, so that an ECO ties the
+# gate's enable high in a few microns of metal
 export SPARE_BAND_TIE_BESIDE_GATE = 1
 export SPARE_PLAN = $(FLOW_DIR)/spare_islands.txt
 export SPARE_LIST = $(RESULTS_DIR)/spares.txt

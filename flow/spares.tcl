@@ -127,57 +127,51 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
 # where the plan names one, with its enable tied low and its scan enable on
 # scan_en, so that neither the flops nor the levels under the gate toggle
 # in function. The placer puts the gate and its tie, and the hook before
-# the tree moves the gate to its flops. SPARE_BAND_PARTS splits each band's
-# flops between that many gates, west to east, so that an ECO that uses one
-# spare flop clocks fewer of them.
+# the tree moves the gate to its flops.
 set held_cells {}
 set held_nets {}
 set band_nets {}
-set band_parts [expr {[info exists ::env(SPARE_BAND_PARTS)] ? $::env(SPARE_BAND_PARTS) : 1}]
 if {[dict size $band_clock] > 0} {
   set core [$block getCoreArea]
   set band_height [expr {([$core dy] / $row_height) / 3 * $row_height}]
   foreach band {0 1 2} {
-    for {set part 0} {$part < $band_parts} {incr part} {
-      set band_name [expr {$band_parts == 1 ? $band : "${band}_$part"}]
-      set gate [odb::dbInst_create $block [$db findMaster [dict get $band_clock gate]] spare_clock_gate_$band_name]
-      set tie [odb::dbInst_create $block [$db findMaster [dict get $band_clock tie]] spare_clock_tie_$band_name]
-      set enable [odb::dbNet_create $block spare_clock_enable_$band_name]
-      set gated [odb::dbNet_create $block spare_clock_$band_name]
-      [$gate findITerm GATE] connect $enable
-      [$gate findITerm SCE] connect $scan_enable
-      [$gate findITerm CLK] connect $clock_net
-      [$gate findITerm GCLK] connect $gated
-      dict set band_nets $band $part $gated
-      lappend held_cells [$tie getName]
+    set gate [odb::dbInst_create $block [$db findMaster [dict get $band_clock gate]] spare_clock_gate_$band]
+    set tie [odb::dbInst_create $block [$db findMaster [dict get $band_clock tie]] spare_clock_tie_$band]
+    set enable [odb::dbNet_create $block spare_clock_enable_$band]
+    set gated [odb::dbNet_create $block spare_clock_$band]
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GCLK] connect $gated
+    dict set band_nets $band $gated
+    lappend held_cells [$tie getName]
 
-      # Hold the enable low from a flop on the ungated clock whose data is
-      # tied low, where the plan names one. The timer takes a gate whose
-      # enable is tied low as stopped whatever its scan enable, so its flops
-      # would go unclocked in shift as well. An ECO ties the gate's enable
-      # to the flop's high tie, which SPARE_BAND_TIE_BESIDE_GATE has the
-      # tree hook place beside the gate. Moving the flop's data to that tie
-      # instead leaves the gate shut at the first edge after power-up, and
-      # the changed netlist can't be proved equal to its RTL.
-      if {[dict exists $band_clock flop]} {
-        set flop [odb::dbInst_create $block [$db findMaster [dict get $band_clock flop]] spare_clock_hold_$band_name]
-        set high [odb::dbInst_create $block [$db findMaster [dict get $band_clock tiehi]] spare_clock_high_$band_name]
-        set low_net [odb::dbNet_create $block spare_clock_low_$band_name]
-        set high_net [odb::dbNet_create $block spare_clock_reset_$band_name]
-        [$tie findITerm L_LO] connect $low_net
-        [$flop findITerm D] connect $low_net
-        [$high findITerm L_HI] connect $high_net
-        [$flop findITerm RESET_B] connect $high_net
-        [$flop findITerm CLK] connect $clock_net
-        [$flop findITerm SCE] connect $scan_enable
-        [$flop findITerm Q] connect $enable
-        [$flop findITerm SCD] connect $enable
-        lappend held_cells [$high getName]
-        lappend held_nets [$low_net getName] [$high_net getName]
-      } else {
-        [$tie findITerm L_LO] connect $enable
-        lappend held_nets [$enable getName]
-      }
+    # Hold the enable low from a flop on the ungated clock whose data is
+    # tied low, where the plan names one. The timer takes a gate whose
+    # enable is tied low as stopped whatever its scan enable, so its flops
+    # would go unclocked in shift as well. An ECO ties the gate's enable
+    # to the flop's high tie, which SPARE_BAND_TIE_BESIDE_GATE has the tree
+    # hook place beside the gate. Moving the flop's data to that tie
+    # instead leaves the gate shut at the first edge after power-up, and the
+    # changed netlist can't be proved equal to its RTL.
+    if {[dict exists $band_clock flop]} {
+      set flop [odb::dbInst_create $block [$db findMaster [dict get $band_clock flop]] spare_clock_hold_$band]
+      set high [odb::dbInst_create $block [$db findMaster [dict get $band_clock tiehi]] spare_clock_high_$band]
+      set low_net [odb::dbNet_create $block spare_clock_low_$band]
+      set high_net [odb::dbNet_create $block spare_clock_reset_$band]
+      [$tie findITerm L_LO] connect $low_net
+      [$flop findITerm D] connect $low_net
+      [$high findITerm L_HI] connect $high_net
+      [$flop findITerm RESET_B] connect $high_net
+      [$flop findITerm CLK] connect $clock_net
+      [$flop findITerm SCE] connect $scan_enable
+      [$flop findITerm Q] connect $enable
+      [$flop findITerm SCD] connect $enable
+      lappend held_cells [$high getName]
+      lappend held_nets [$low_net getName] [$high_net getName]
+    } else {
+      [$tie findITerm L_LO] connect $enable
+      lappend held_nets [$enable getName]
     }
   }
 }
@@ -265,8 +259,7 @@ foreach island $islands {
     if {[$inst findITerm SCD] ne "NULL"} {
       if {[dict size $band_nets] > 0} {
         set band [expr {min(2, ($island_bottom - [$core yMin]) / $band_height)}]
-        set part [expr {min($band_parts - 1, ($island_left - [$core xMin]) * $band_parts / [$core dx])}]
-        [$inst findITerm CLK] connect [dict get $band_nets $band $part]
+        [$inst findITerm CLK] connect [dict get $band_nets $band]
       } else {
         [$inst findITerm CLK] connect $clock_net
       }

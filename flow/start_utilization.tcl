@@ -25,7 +25,6 @@ foreach inst [$block getInsts] {
 # gate of each lane band's spare flops where the plan has them
 set spare_area 0.0
 set band_clock_area 0.0
-set band_parts [expr {[info exists ::env(SPARE_BAND_PARTS)] ? $::env(SPARE_BAND_PARTS) : 1}]
 set island_count 0
 set plan [open $::env(SPARE_PLAN)]
 while {[gets $plan line] >= 0} {
@@ -38,7 +37,7 @@ while {[gets $plan line] >= 0} {
     island { incr island_count }
     band_clock {
       set master [$db findMaster [lindex $fields 2]]
-      set band_clock_area [expr {$band_clock_area + 3.0 * $band_parts * [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+      set band_clock_area [expr {$band_clock_area + 3.0 * [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     }
   }
 }

@@ -22,7 +22,7 @@ GPE64_ON_LAYOUT = $(MAKE) --no-print-directory RESULTS=$(GPE64_RESULTS) REPORTS=
 	RTL_SOURCES="$(GPE64_RTL)" MEMORIES="$(GPE64_MEMORIES)" CLOCK_CONSTRAINTS=$(GPE64_COPY)/constraints \
 	RESET_X_BENCH=$(GPE64_RESET_X_BENCH) SCAN_BENCH=$(GPE64_SCAN_BENCH) \
 	UTILIZATION_START_BOUNDS="$(GPE64_UTILIZATION_BOUNDS)" CLOCK_GATING_UNGATED=signoff/checks/ungated_gpe64.txt \
-	SPARES_BAND_GATES=3 SPARES_BAND_PARTS=1 $(addprefix -o ,$(GPE64_FINAL_FILES))
+	SPARES_BAND_GATES=3 $(addprefix -o ,$(GPE64_FINAL_FILES))
 
 GPE64_BASE_CHECKS := check-reset-x-rtl check-reset-x-final check-scan check-clocks check-clocks-final \
 	check-topmetal2 check-utilization check-clock-gating check-spares check-spare-distance check-spare-reach

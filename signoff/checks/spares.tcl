@@ -16,10 +16,6 @@ set dbu [$block getDefUnits]
 
 # Lane bands whose spare flops hang from a clock gate of their own, or none
 set band_gates [expr {[info exists ::env(SPARES_BAND_GATES)] ? $::env(SPARES_BAND_GATES) : ""}]
-set band_parts [expr {[info exists ::env(SPARES_BAND_PARTS)] && $::env(SPARES_BAND_PARTS) ne "" ? $::env(SPARES_BAND_PARTS) : 1}]
-if {![string is integer -strict $band_parts] || $band_parts < 1} {
-  fail "SPARES_BAND_PARTS is $band_parts, not a number of clock gates in each lane band"
-}
 if {$band_gates ne "" && ![string is integer -strict $band_gates]} {
   fail "SPARES_BAND_GATES is $band_gates, not a number of lane bands"
 }
@@ -356,17 +352,14 @@ if {$band_gates ne ""} {
     }
     if {[dict size $bands] != 1} {
       lappend problems "band clock gate $gate_name clocks spare flops of lane bands [join [dict keys $bands] {, }]"
+    } elseif {[dict exists $bands_served [dict keys $bands]]} {
+      lappend problems "lane band [dict keys $bands] has more than one spare clock gate"
     } else {
-      dict lappend bands_served [dict keys $bands] $gate_name
+      dict set bands_served [dict keys $bands] $gate_name
     }
   }
   if {[dict size $bands_served] != $band_gates} {
     lappend problems "[dict size $bands_served] lane bands have a spare clock gate, not $band_gates"
-  }
-  dict for {band gates} $bands_served {
-    if {[llength $gates] != $band_parts} {
-      lappend problems "lane band $band has [llength $gates] spare clock gates ([join $gates {, }]), not $band_parts"
-    }
   }
 }
 
@@ -386,8 +379,7 @@ if {[llength $problems] > 0} {
 }
 if {$band_gates ne ""} {
   puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held and tied, their flops clocked\
-    from clk_core through [expr {$band_gates * $band_parts}] clock gates in $band_gates lane bands whose enables are held low by flops\
-    with their D tied low"
+    from clk_core through $band_gates band clock gates whose enables are held low by flops with their D tied low"
 } else {
   puts "SPARES PASS [dict size $expected] spare cells in $islands islands as inserted, held, tied and clocked from clk_core"
 }
