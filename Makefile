@@ -6,6 +6,8 @@ include flow/flow.mk
 include tools/checks.mk
 include signoff/checks/checks.mk
 include tests/clip_meeting/clip_meeting.mk
+include tests/mutants/mutants.mk
+include tools/mutants.mk
 include gpe64/gpe64.mk
 include gpe64/bench.mk
 include gpe64/lockstep.mk

@@ -67,7 +67,7 @@
    "+test=ring +seed=1",
    "+test=bank_swap,clip +seed=1",
    "+test=resets +seed=1",
-   "+test=resets +seed=2",
+   "+test=resets,held_clock_resets +seed=2",
    "+test=random +seed=3",
    "+test=vectors",
    "+test=first_peak,first_peak_random +seed=4"

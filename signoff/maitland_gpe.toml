@@ -313,3 +313,36 @@ name = "status_write_strobed_by_reads"
 patch = "tests/clip_meeting/status_write_on_reads.patch"
 command = "make check-clip-meeting-strobe"
 says = "rebuilt STATUS write strobe"
+
+# The hand-off views of release 1.6 that the repository keeps
+[[rebuilt]]
+committed = "views/maitland_gpe.lef"
+built = "build/flow/handoff/maitland_gpe.lef"
+
+[[rebuilt]]
+committed = "views/maitland_gpe_slow.lib"
+built = "build/flow/handoff/maitland_gpe_slow.lib"
+
+[[rebuilt]]
+committed = "views/maitland_gpe_fast.lib"
+built = "build/flow/handoff/maitland_gpe_fast.lib"
+
+[[rebuilt]]
+committed = "views/maitland_gpe_func.sdc"
+built = "build/flow/handoff/maitland_gpe_func.sdc"
+
+[[rebuilt]]
+committed = "views/maitland_gpe_shift.sdc"
+built = "build/flow/handoff/maitland_gpe_shift.sdc"
+
+# Survivors of the mutant draw that the held-clock reset test catches
+[[fault]]
+name = "request_pointer_sync_without_reset"
+patch = "tests/faults/mutant_survivor_15.patch"
+fails = "bench:run/test=resets,held_clock_resets,seed=2"
+
+[[fault]]
+name = "filter_flag_without_reset"
+patch = "tests/faults/mutant_survivor_26.patch"
+fails = "bench:run/test=resets,held_clock_resets,seed=2"
+

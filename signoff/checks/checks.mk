@@ -13,7 +13,7 @@ LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).st
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
 	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
 	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-spare-reach check-clip-meeting \
-	check-clip-meeting-final
+	check-clip-meeting-final check-mutants check-mutant-proofs check-mutant-proof-faults
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -81,12 +81,10 @@ check-pin-positions:
 SPARES_ODB ?= $(FINAL)/6_final.odb
 SPARES_LIST ?= $(RESULTS)/spares.txt
 SPARES_BAND_GATES ?= 3
-SPARES_BAND_PARTS ?= $(shell sed -n 's/^export SPARE_BAND_PARTS *= *//p' flow/config.mk)
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call ROUTER_RUN,SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_BAND_GATES=$(SPARES_BAND_GATES) \
-	  SPARES_BAND_PARTS=$(SPARES_BAND_PARTS),$(CHECK_SCRIPTS)/spares.tcl,$(CHECKS_DIR)/spares.log,SPARES PASS)
+	@$(call ROUTER_RUN,SPARES_ODB=$(SPARES_ODB) SPARES_LIST=$(SPARES_LIST) SPARES_BAND_GATES=$(SPARES_BAND_GATES),$(CHECK_SCRIPTS)/spares.tcl,$(CHECKS_DIR)/spares.log,SPARES PASS)
 
 # Every input and output pin of every spare reachable by the router on the
 # final layout: a clear Via1 on the pin and a clear Metal2 way up to Metal3
