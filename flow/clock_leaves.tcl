@@ -198,17 +198,6 @@ proc build_under_gate {gate index} {
   $gate setLocation [expr {round($gate_x * $::dbu)}] [expr {round($gate_y * $::dbu)}]
   $gate setPlacementStatus PLACED
 
-  # Put a band gate's high tie beside it, where the part asks for it, so
-  # that an ECO reaches the tie from the gate's enable in a few microns
-  if {[info exists ::env(SPARE_BAND_TIE_BESIDE_GATE)] && [regexp {^spare_clock_gate_(.+)$} [$gate getName] -> band]} {
-    set tie [[ord::get_db_block] findInst spare_clock_high_$band]
-    if {$tie eq "NULL"} {
-      error "band clock gate [$gate getName] has no high tie spare_clock_high_$band"
-    }
-    $tie setLocation [expr {round($gate_x * $::dbu) + [[$gate getMaster] getWidth]}] [expr {round($gate_y * $::dbu)}]
-    $tie setPlacementStatus PLACED
-  }
-
   # Add levels of buffers from the registers up
   set levels 0
   set aim $::leaf_aim

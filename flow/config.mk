@@ -54,9 +54,6 @@ export REMOVE_ABC_BUFFERS = 1
 # enable a flop of its own holds low. The keep-outs over the spares' pins go
 # in before global routing.
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
-# Each band gate's high tie stands beside it, so that an ECO ties the
-# gate's enable high in a few microns of metal
-export SPARE_BAND_TIE_BESIDE_GATE = 1
 export SPARE_PLAN = $(FLOW_DIR)/spare_islands.txt
 export SPARE_LIST = $(RESULTS_DIR)/spares.txt
 
@@ -139,14 +136,6 @@ export ECO_HOLD_MARGIN = 0.05
 # the slow corner on the hand-off parasitics, which the ECO now reads too,
 # so it buffers any above 145 ps
 export ECO_CLOCK_SLEW = 0.145
-# Route again the nets that cover these spare pins, round a keep-out over
-# each pin. A signal net ran over a spare flop's output, and the spare
-# reach check found no way into it.
-export ECO_SPARE_PINS = spare_23_flop_0/Q
-# Size up clock tree buffers whose loads see more than this on the routed
-# wires, 15 ps inside the limit of 200 ps, as in maitland_gpe64. One level
-# buffer's input read 192 ps on the first routed layout of release 1.6.
-export ECO_CLOCK_TREE_SLEW = 0.185
 # Bring each TCG memory's clock offset back on the extracted wires
 export ECO_MEMORY_CLOCK_SCRIPT = $(FLOW_DIR)/gpe64/memory_clocks_eco.tcl
 export MEMORY_CLOCK_STEP = 0.16

@@ -4,8 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set flow_dir [file dirname [info script]]
-source [file join $flow_dir cut_resistance.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set eco_dir $::env(ECO_RESULTS)
 file mkdir $eco_dir
 
@@ -242,13 +241,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[eco_round $round] == 0} {
     break
   }
-}
-
-# Clear the spare pins that the part names
-if {[info exists ::env(ECO_SPARE_PINS)]} {
-  source [file join $flow_dir spare_pins.tcl]
-  read_routed_parasitics eco_spare_pins
-  report_misses "after clearing the spare pins"
 }
 check_antennas
 

@@ -138,7 +138,7 @@ FINAL_VARIANT ?= eco
 FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)
 FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=$(FINAL_VARIANT) $(3))
 $(BASE_FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl \
-		spare_pins.tcl gpe64/memory_clocks_eco.tcl)
+		gpe64/memory_clocks_eco.tcl)
 	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(BASE_FINAL) SPEF_SCALES="$(SPEF_SCALES)")
 	cp $(BASE_FINAL)/6_1_fill.sdc $(BASE_FINAL)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds

@@ -149,11 +149,10 @@ if {[dict size $band_clock] > 0} {
     # Hold the enable low from a flop on the ungated clock whose data is
     # tied low, where the plan names one. The timer takes a gate whose
     # enable is tied low as stopped whatever its scan enable, so its flops
-    # would go unclocked in shift as well. An ECO ties the gate's enable
-    # to the flop's high tie, which SPARE_BAND_TIE_BESIDE_GATE has the tree
-    # hook place beside the gate. Moving the flop's data to that tie
-    # instead leaves the gate shut at the first edge after power-up, and the
-    # changed netlist can't be proved equal to its RTL.
+    # would go unclocked in shift as well. An ECO ties the gate's enable to
+    # the nearest free tie-high of an island. Moving the flop's data to its
+    # high tie instead leaves the gate shut at the first edge after
+    # power-up, and the changed netlist can't be proved equal to its RTL.
     if {[dict exists $band_clock flop]} {
       set flop [odb::dbInst_create $block [$db findMaster [dict get $band_clock flop]] spare_clock_hold_$band]
       set high [odb::dbInst_create $block [$db findMaster [dict get $band_clock tiehi]] spare_clock_high_$band]
