@@ -7,7 +7,7 @@ covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Ro
 review of the plan, rows S1 to S5 from a second one, rows T1 to T4 from a review of the floorplan change
 that opened routing channels beside the memories and placed decap cells, and rows T5 and T6 from the run that
 put the memories above the routing tile lines. The reviews of the first-peak change of release 1.1 are in their
-own section at the end, and those of releases 1.3, 1.4 and 1.5 follow it.
+own section at the end, and those of releases 1.3, 1.4, 1.5 and 1.6 follow it.
 
 .. list-table::
    :header-rows: 1
@@ -544,3 +544,75 @@ the cell ceiling.
        lockstep translates unmapped addresses too.
      - the unmapped reads of ``make gpe64-bench`` at both settings of ``NUM_LAWS``, seen to fail on a planted
        decode fault. ``make check-lockstep-gpe64``
+
+32-law re-spin of release 1.6
+-----------------------------
+
+The plan for release 1.6, a new full-layer layout of ``maitland_gpe`` with ``CLIP`` folded into its sources, was
+reviewed by reading the requirements, the whole plan, the locked limits and the records of runs 21, 22 and 24 to
+26 with their power tables, and working cases through them (rows Y1 to Y5). All five changed the plan, and the
+power goal was set from these figures before it was locked. The trial ECO of the band gates, run on release 1.6's
+routed layout, found two more faults in the spare-cell scheme (rows Y6 and Y7). Row X2's check that every ``CLIP``
+patch applies without fuzz left the tree with the patches, which release 1.6 folds into the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The derivative's method of setting a memory's clock offset (held tap, repeaters every 200 um, delay
+       buffers of about 160 ps) raised its clock tree from 5.239 to 5.695 mW between runs 24 and 25, and its
+       gate units' clock power by about 0.23 mW for three gate memories, against 0.02 mW in the plan for six
+       memories.
+     - serious
+     - Offsets on the TCG memories only, at -0.35 ns, whose reads kept +0.238 ns in release 1.4. The gate
+       memories (+0.569 ns) stay on the tree, and the offsets are priced at about 0.1 mW.
+     - the slack table by group per lane (``make group-slack``; run 28: TCG memory reads +0.463, +0.470 and +0.488 ns with offsets -0.352, -0.345 and -0.416 ns, gate memory reads at least +0.677 ns) and the power table (clock tree 5.00 mW, the TCG memories' clock buffers 0.13 mW)
+   * - Y2
+     - Turning a band's gate on starts its spare flip-flops and their levels, about 0.33 mW a band (run 21), so a
+       part at 19.8 mW reaches about 20.1 mW with one band on and 20.8 mW with three.
+     - serious
+     - The power limit keeps one band's share above the aim (20.4 mW, aim about 20.0 mW), and a trial ECO that
+       uses spare flip-flops of one band is measured against the limit.
+     - the trial ECO on release 1.6's routed database (run record *Trial ECO of release 1.6*): lane 1's band on draws 20.33 mW under the 20.4 mW limit; row Y7 for the other bands
+   * - Y3
+     - The folded RTL synthesized to 38,730 cells against 37,620, and 1,110 cells at 7.26 um2 with the band cells
+       give about 54.07% in the frozen core, over a 54.0% bound.
+     - serious
+     - The specification finds what synthesis added for ``CLIP`` and gives the start from that netlist. The window
+       for the frozen die is 53.5% to 54.5%.
+     - the specification's section *Release 1.6* (the high-effort build alone, 37,755 cells) and the floorplan check and own utilization check with the window of 53.5% to 54.5% (run 28: 53.98% and 53.79%), in CI from the layout's first landing
+   * - Y4
+     - With ``eco/clip/`` gone, ``check-lockstep`` still compares with release 1.2's RTL, which answers ``STATUS``
+       without bits 14:12, while its random scenarios set gains up to 256 on samples up to 6,000, so ``CLIP`` is
+       set and the check fails in CI.
+     - serious
+     - The lockstep's reference is release 1.4's RTL from commit ``29d5c77`` with its ``rtl.patch`` applied.
+     - ``make check-lockstep`` in CI from the fold's landing, seven scenarios with ``clip``, every output on every cycle; the planted fault ``clip_onto_lost_bits`` fails it (``LOCKSTEP FAIL clip ... port ring_out_data``)
+   * - Y5
+     - The meeting case's probe reads the bridge's ``write_status``, a combinational decode that the flat
+       netlist does not keep, so it cannot elaborate on the netlist.
+     - serious
+     - On a netlist a probe of the project's own rebuilds the strobe from ``executing``, ``exec_target``,
+       ``exec_read`` and ``exec_word``, with no RTL change.
+     - ``make check-clip-meeting`` on the RTL with the locked probe, ``make check-clip-meeting-netlist`` and ``check-clip-meeting-final`` on the synthesized and final netlists, ``make check-clip-meeting-strobe`` (the rebuilt strobe equal to the bridge's on the RTL over five tests); faults ``clip_clear_wins_in_netlist``, ``clip_probe_register_renamed`` and ``status_write_strobed_by_reads``
+   * - Y6
+     - An ECO that moves a band's hold flip-flop ``D`` to the high tie leaves the gate shut at the first
+       ``clk_core`` edge after power-up, since no reset sets that flip-flop, while the RTL's register of the
+       change is clocked from the first edge. The equivalence check of the trial's netlist gave no answer in
+       12 minutes.
+     - serious
+     - An ECO turns a gate on by tying its ``GATE`` pin to the tie-high that the tree hook places beside it.
+     - the trial ECO: the netlist turned on by the hold flip-flop gave no answer in 12 minutes, the one with the gate's enable on a tie-high was proved equal in 15 s
+   * - Y7
+     - The islands put 34, 22 and 28 spare flip-flops into the three bands. With one gate per band, turning band
+       0 on drew 20.473 mW and band 2 20.403 mW in the trial, over the 20.4 mW limit.
+     - serious
+     - Not fixed. Two gates per band, west and east, each clocking 10 to 18 spare flip-flops, raised the part
+       itself by more than they would save, so an ECO that needs spare flip-flops must use lane 1's band.
+     - open: the trial's power with each band on (20.47, 20.33 and 20.40 mW for bands 0, 1 and 2); two gates per band were tried (20.29 to 20.45 mW before any ECO) and set aside

@@ -684,24 +684,44 @@ spare cells of the base draw about 1 mW and the change 0.05 mW, and the static d
 The port skew at the slow corner is 0.236 ns in both modes and the latest clock arrival 2.068 ns, against 0.313
 and 2.196 ns in release 1.3, so balance the chip's clock to the block's mean arrival as before.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new full-layer layout of ``maitland_gpe`` with release 1.4's function, first-peak mode and the
+``CLIP`` status bits included, at 130 MHz. It is a drop-in replacement for release 1.4. The outline, the core
+offsets, the memories' places, the 318 pins and their positions are release 1.4's (``make check-pin-positions``
+reads release 1.4's abstract from commit ``29d5c77``), and the ports, the register map, the latency of 16 cycles,
+the timing budgets at the ports and the clock rates are unchanged. ``CLIP`` behaves as in release 1.4, so clear
+every status bit with ``0x7FFF``. The hand-off views in ``views/`` are release 1.6's.
+
+The spare-cell islands of release 1.4 stay in place, but the spare flip-flops no longer clock in function. Each
+lane band's spare flip-flops hang from a clock gate of their own whose enable a flip-flop holds low, so the part
+draws 20.04 mW in the workload run against 20.86 mW for release 1.4 (run 28). The scan chains hold the spare
+flip-flops and the three hold flip-flops: eight chains of 1,137 flip-flops (9,096), so a full load takes 1,137
+shift cycles (45.5 us at 25 MHz). The TCG memories are clocked about 0.35 to 0.42 ns ahead of the mean register
+arrival at the slow corner, on purpose, and the port skew there is 0.177 ns in functional mode and 0.185 ns in shift mode. Balance the chip's clock to the block's
+mean arrival as before. The static drop is 0.064% on VDD (run 28).
+
 A further change in the metal layers alone
 ------------------------------------------
 
-The base leaves room for another small change of function without new base layers. Make it as the CLIP change was
-made:
+Release 1.6 leaves room for a small change of function without new base layers. Make it as the trial ECO of
+release 1.6 was made (``eco/trial/``):
 
-1. Write the RTL change as a patch in ``eco/NAME/``, with its testbench and model patches, and let make apply them
-   to a copy of the sources, which sign-off then reads through a configuration of its own.
-2. Map the change onto spare cells by hand or from the patched synthesis, nearest its loads. Only a spare's inputs
-   change: take them off their tie cells. A spare flip-flop changes only ``D`` and ``RESET_B`` and keeps its clock,
-   its scan link and its scan enable. Use ``sg13g2_buf_4`` repeaters on nets longer than about 300 um.
-3. The islands left after release 1.4 are listed by the ECO's ``spares_used.txt`` against the base's
-   ``spares.txt``. Some spare outputs lie under the base's Metal2 wires and cannot be reached without moving a
-   held net; the ECO stage skips them.
-4. Route only the changed nets, with every other net held as built, and check the global route's margin round the
+1. Write the RTL change as a patch, and synthesize a patched copy of the sources for the equivalence proof.
+2. Map the change onto spare cells nearest its loads. Only a spare's inputs change: take them off their tie cells.
+   A spare flip-flop changes only ``D`` and ``RESET_B`` and keeps its clock, its scan link and its scan enable.
+   Use ``sg13g2_buf_4`` repeaters on nets longer than about 300 um.
+3. A change that uses a spare flip-flop must turn its band's clock gate on. Move the gate's ``GATE`` pin
+   (``spare_clock_gate_B``) from its enable net to a free input of the nearest island tie-high. Do not move the
+   ``D`` of the band's hold flip-flop to the high tie: the band then misses the first edge after power-up and the
+   new netlist cannot be proved equal to its RTL.
+4. Only lane 1's band fits the power limit when turned on (about 0.29 mW, 20.33 mW in the trial). Lane 0's band
+   costs about 0.43 mW and lane 2's about 0.36 mW, over 20.4 mW.
+5. Route only the changed nets, with every other net held as built, and check the global route's margin round the
    islands. Repair timing with spare buffers and rerouting only.
-5. Sign off with a ``[frozen]`` table that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``
-   and ``clock_tree``, and prove the new netlist equal to the patched RTL.
+6. Prove the new netlist equal to the patched RTL, time both corners in both modes, flush the eight chains and run
+   the clock report.
 
 A change that needs more flip-flops than the islands near its loads hold, or a new clock, needs a new base.
 

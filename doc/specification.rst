@@ -12,7 +12,8 @@ The block is hardened flat as ``maitland_gpe`` on IHP SG13G2 and is timed at the
 Release 1.3 runs ``clk_core`` at 130 MHz, and release 1.2 is the 120 MHz part. Both have the same function, ports
 and latency. The ports, registers, frames and records are tabulated in *Maitland-GPE interface*. This page
 gives the function, the pipeline, the clocks and resets, and the floorplan. Release 1.5 adds a part with 64
-laws per lane, ``maitland_gpe64``, which section *Maitland-GPE-64* describes.
+laws per lane, ``maitland_gpe64``, which section *Maitland-GPE-64* describes. Release 1.6 lays out the 32-law
+part again with ``CLIP`` in its sources (section *Release 1.6*).
 
 Lanes
 -----
@@ -905,6 +906,218 @@ transistor models at 1.2 V (run 09). This is 1.1 times the capacitance that the 
 before detailed routing, because placed as fill after routing they broke Metal1 spacing (M1.b) beside the
 routed pins.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new full-layer layout of ``maitland_gpe`` with release 1.4's function, first-peak mode and the
+``CLIP`` status bits included, in the frozen outline at 130 MHz. The ``CLIP`` change of release 1.4 is part of
+the sources, so it is synthesized with the rest of the design rather than wired from spare cells. The die, the
+core, the memories' places and the pins are those of release 1.4, so the chip takes the new layout in place of
+the old one. The part must draw at most 20.4 mW in the workload run, against 20.86 mW for release 1.4's ECO
+(run 22), with about 20.0 mW as the aim. Every other limit, the 16-cycle latency and 390 Msample/s are
+unchanged. ``maitland_gpe64`` is not changed by this release.
+
+Netlist with CLIP
+~~~~~~~~~~~~~~~~~
+
+``CLIP`` needs about 15 cells a lane for the full-scale detector, three flip-flops and a few cells on the
+``STATUS`` read path. Synthesized as release 1.4's ECO records it, the folded RTL held 38,730 cells against
+37,620 for release 1.4's base, 1,110 more. The difference comes from the synthesis effort, not from ``CLIP``. At
+high effort the synthesizer builds the netlist twice, at high and at medium effort, and keeps the one that its
+timing estimate rates better. For the base RTL the high-effort build stood. For the folded RTL the medium build
+won by 0.2% on the estimate, because the high-effort build missed the clock by 0.08 ns instead of 0.04 ns on a
+TCG memory read, a path that ``CLIP`` does not touch. The medium build maps the whole design into more two-input
+cells, so the extra cells are spread over every unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Build kept
+     - Cells
+     - Standard-cell area (um2)
+   * - release 1.4 base RTL
+     - high
+     - 37,620
+     - 718,952
+   * - release 1.4 base RTL, medium alone
+     - medium
+     - 38,624
+     - 727,611
+   * - folded RTL, both builds compared
+     - medium
+     - 38,730
+     - 728,848
+   * - folded RTL, high alone (release 1.6)
+     - high
+     - 37,755
+     - 720,010
+
+At equal effort the fold adds 135 cells. Of these, 45 feed only the three ``CLIP`` flip-flops, since synthesis
+moves each lane's detector to the core bridge where the flip-flops sit, and about 11 are on the ``STATUS`` read
+path. The rest comes from small changes in the mapping of the bridge and the lanes. The high-effort build drew
+0.34 mW less than the medium one after layout, on the same flow (own trial layouts, sign-off power check), so
+release 1.6 synthesizes ``maitland_gpe`` with the high-effort build alone. The TCG memory read that the estimate
+flags gains its time from the memory's early clock (section *TCG memory clocks*). ``maitland_gpe64`` keeps the
+choice between both builds, so its netlist is unchanged.
+
+Start utilization
+~~~~~~~~~~~~~~~~~
+
+The start utilization is the area of the synthesized cells, with every flip-flop at the size of its scan twin,
+the spare islands and the band cells (section *Spare cells of release 1.6*) and the six SRAMs, over the core of
+2,566,121 um2. The floorplan report counts the netlist as synthesized. The own utilization check reads the
+floorplan after the netlist's buffers are removed, which gives about 0.2 points less. The check holds the start
+between 53.5% and 54.5%, since the die is frozen and 54% is the figure that the core was sized for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Floorplan report
+     - Own check
+   * - release 1.4 base with 42 islands (run 21)
+     - 53.93%
+     - 53.73%
+   * - folded RTL, both builds compared, with islands and band cells
+     - 54.33%
+     - 54.13%
+   * - release 1.6 netlist with islands and band gates
+     - 53.98%
+     - 53.79%
+
+Spare cells of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 42 islands keep release 1.4's plan, content and places (section *Spare cells*). The derivative's two
+corrections are added, and the trial ECO below changed the way an ECO turns a band on.
+
+The spare flip-flops of each lane band hang from one clock gate at the root of their own clock levels
+(``spare_clock_gate_B`` for band B), with its enable held low by a flip-flop whose ``D`` is tied low, as described
+in section *Spare cells of the derivative*. The islands put 34, 22 and 28 spare flip-flops into the bands of
+lanes 0, 1 and 2. The three gates with their flip-flops and ties add 327 um2.
+
+An ECO that uses a spare flip-flop turns its band on by moving the gate's ``GATE`` pin from the enable net to a
+free input of the nearest island tie-high. Moving the ``D`` of the gate's hold flip-flop to its own high tie, as
+release 1.5 planned, also turns the band on, but only from the second ``clk_core`` edge after power-up, because no
+reset sets the hold flip-flop. The RTL's register of the change is clocked from the first edge, so that netlist
+could not be proved equal to its RTL (section *Trial ECO*).
+
+Every spare pin keeps a way up to Metal3. Keep-outs over the open outputs go in before global routing, and the
+spare reach check on the final layout fails on any input or output pin that the router cannot reach. Hold repair
+may put delay cells on a gate's enable, which pass the constant unchanged, and the spare check follows them.
+
+TCG memory clocks
+~~~~~~~~~~~~~~~~~
+
+In release 1.3 each TCG memory hung at the end of a chain of four small buffers of its own, and the clock script
+took three of them out, which clocked the memory about 0.32 ns earlier. On the final layout the memories sat
+0.46 to 0.63 ns before their lanes' mean and the TCG memory reads kept +0.558 ns. In release 1.4's base the tree
+builder gave each TCG memory a single leaf buffer under a branch that it shares with ungated flip-flops of the
+input stages and the core bridge, with the balancing delay above that branch. The script stops at the first net
+with more than one load, so it took the leaf alone (0.14 to 0.16 ns). The pins then saw slews of up to 186 ps on
+the shared branch's net, and the buffer placed beside each pin gave back 0.11 to 0.12 ns, so the memories ended
+within 0.18 ns of their lanes' mean and the reads kept +0.238 ns (run 21). The tree's shape follows the placement,
+which the islands changed, so a private chain in front of a memory is a matter of chance.
+
+Release 1.6 therefore sets each TCG memory's offset on purpose with the derivative's method (section *Memory
+clocks*): a held buffer beside the clock pin, fed from a tap high enough in the tree, with repeaters every 200 um,
+and delay buffers added by the timing ECO on the extracted wires. The aim is -0.35 ns for every TCG memory. The
+memory's read data is registered at once in the capture registers, so the read path gains what the clock gives.
+Its address and write inputs come from the beamformer ports and the TCG registers, and lose what the read
+gains. After the tree, at the placement's estimate, the reads keep +0.451 ns and the beamformer address path
++0.440 ns, so -0.35 ns lies where the two meet. A memory on a port path may lie at most 500 ps from the mean,
+and -0.35 ns keeps about 0.1 ns of that for the ECO's trimming. The gate memories stay on the tree. Their reads
+keep more than +0.67 ns, and in the derivative the taps, repeaters and delay buffers of three memories cost about
+0.23 mW of clock power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Aim (ns)
+     - After the tree (ns)
+     - Final layout (ns)
+   * - lane 0 TCG memory
+     - -0.35
+     - -0.329
+     - -0.352
+   * - lane 1 TCG memory
+     - -0.35
+     - -0.318
+     - -0.345
+   * - lane 2 TCG memory
+     - -0.35
+     - -0.359
+     - -0.416
+   * - gate memories
+     - on the tree
+     - -0.072, +0.070, -0.069
+     - -0.045, +0.067, -0.067
+
+The group slack report (``make group-slack``) gives the offsets beside the slack of each group per lane. On the
+final layout the TCG memory reads keep +0.463 ns, against +0.241 ns in release 1.4's ECO.
+
+Power plan
+~~~~~~~~~~
+
+The plan starts from release 1.4's ECO at 20.86 mW (run 22): clock tree 5.30 mW, registers 11.13 mW, logic
+3.56 mW and memories 0.87 mW, of which the spare cells draw 1.00 mW. Stopping the spare clocks leaves them about
+0.05 mW and gives about 19.91 mW. The three ``CLIP`` flip-flops add about 0.02 mW, and the TCG memories' clock
+offsets about 0.1 mW, so the estimate is about 20.0 mW. The limit of 20.4 mW keeps one band's spares for an ECO
+and a little for repair.
+
+The sign-off's workload run on the final layout gives 20.04 mW (run 28, power table ``make power-table``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4 ECO, run 22 (mW)
+     - Release 1.6, run 28 (mW)
+   * - clock tree (buffers and clock gates)
+     - 5.30
+     - 5.00
+   * - registers
+     - 11.13
+     - 10.72
+   * - logic
+     - 3.56
+     - 3.44
+   * - memories
+     - 0.87
+     - 0.87
+   * - total
+     - 20.86
+     - 20.04
+   * - of which spare cells
+     - 1.00
+     - 0.03
+   * - of which the TCG memories' clock buffers
+     - none
+     - 0.13
+
+Trial ECO
+~~~~~~~~~
+
+A trial ECO checks, on the routed database of release 1.6 and in a scratch build that is not released, that a
+change which needs spare flip-flops can be made in metal alone and still meets the limits. The change adds
+``INPUT_FULL``, a sticky flag of lane 1 at the free register address ``0x05``. It is set at the edge after lane
+1's IN stage register takes a full-scale sample (+32,767 or -32,768), so a saturated beamformer input can be told
+from a TCG clip. Bit 0 reads the flag and a write of 1 to bit 0 clears it, a set in the cycle of the clearing write
+wins, and the flag resets to 0. Only lane 1 reports, so the change needs one spare flip-flop, taken from lane 1's
+band. In the RTL the flag is an ungated register on ``clk_core``, like the ``CLIP`` flags, because the layout
+clocks it through the band gate that the ECO turns on. The change is ``eco/trial/rtl.patch``, and ``make -f
+eco/trial/trial.mk`` runs the stage and its checks. Run record *Trial ECO of release 1.6* gives the results.
+
+The trial found two faults in the band gates. Turned on by the hold flip-flop's ``D``, the band missed the first
+edge after power-up and the changed netlist could not be proved equal to its RTL, so an ECO now ties the gate's
+``GATE`` pin to an island's tie-high. Turned on whole, band 1 draws 0.29 mW, band 2 0.36 mW and band 0 0.43 mW, so
+the layout at 20.04 mW keeps room below 20.4 mW for an ECO in band 1 only. Bands 0 and 2 exceed the limit by up to
+0.07 mW. Two gates per band would halve an ECO's share, but they changed the clock tree so that repair added 200 to
+270 hold buffers and the workload drew 20.29 to 20.45 mW, more than the split saves. The limit of one band's
+share holds for lane 1's band alone.
+
 Maitland-GPE-64
 ---------------
 
@@ -915,9 +1128,9 @@ port names and the rules of the sections above apply to it unless this section s
 ``maitland_gpe`` stays as released, and both parts are signed off from the same commit.
 
 Both parts are built from one set of sources with a single parameter, ``NUM_LAWS`` (32 or 64), whose default of 32
-gives ``maitland_gpe``. The derivative is built from a copy of the sources with the ``CLIP`` patches applied, the
-top module renamed ``maitland_gpe64`` and ``NUM_LAWS`` set to 64 (``make gpe64-copy``), so one ``CLIP`` change
-serves both parts.
+gives ``maitland_gpe``. The derivative is built from a copy of the sources, which hold the ``CLIP`` change from
+release 1.6 on, with the top module renamed ``maitland_gpe64`` and ``NUM_LAWS`` set to 64 (``make gpe64-copy``),
+so one ``CLIP`` change serves both parts.
 
 Laws and memories
 ~~~~~~~~~~~~~~~~~

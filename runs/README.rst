@@ -270,3 +270,23 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - 20.81, 20.86 and 21.14 mW
      - run-26-release-1.5.rst
+   * - 27
+     - release 1.6, the fold of the ``CLIP`` change and a first layout of maitland_gpe in the working checkout,
+       signed off through the ``rtl`` check
+     - +0.405 (timing ECO)
+     - 0
+     - +0.101 (timing ECO)
+     - none over the reserve; west ends 1, 1 and 3 tracks
+     - not run
+     - 20.38 mW, start 54.33%
+     - run-27-release-1.6-first-pass.rst
+   * - 28
+     - release 1.6 closed in the working checkout: the high-effort netlist, the west-end adjustment, the band
+       gates after the trial ECO, every own check, ``signoff run --record``
+     - +0.428
+     - 0
+     - +0.100
+     - none over the reserve; west ends 2, 2 and 4 tracks; 5 round the islands
+     - 0 on the main rules; the faults and one extra deck run again
+     - 20.04 mW, start 53.98%
+     - run-28-release-1.6-closure.rst

@@ -1,19 +1,19 @@
 name,figure,value
 maitland_gpe,bench_latency_cycles,16
 maitland_gpe,bench_throughput_msps,390.02
-maitland_gpe,cell_area_um2,989057
+maitland_gpe,cell_area_um2,993798
 maitland_gpe,core_area_um2,2.56612e+06
 maitland_gpe,die_area_um2,2.64095e+06
 maitland_gpe,excepted_endpoints,318
 maitland_gpe,exceptions,8
-maitland_gpe,hold_slack_ns,0.091741
+maitland_gpe,hold_slack_ns,0.100383
 maitland_gpe,max_delays_ns,7.692
 maitland_gpe,period_ns,7.692
-maitland_gpe,power_mw,20.8099
-maitland_gpe,setup_slack_ns,0.236284
-maitland_gpe,synth_cells,37620
-maitland_gpe,timed_endpoints,55107
-maitland_gpe,wire_length_um,3.92927e+06
+maitland_gpe,power_mw,20.0405
+maitland_gpe,setup_slack_ns,0.428465
+maitland_gpe,synth_cells,37755
+maitland_gpe,timed_endpoints,55305
+maitland_gpe,wire_length_um,3.99974e+06
 maitland_gpe64,bench_latency_cycles,16
 maitland_gpe64,bench_throughput_msps,390.02
 maitland_gpe64,cell_area_um2,1.05212e+06
