@@ -579,7 +579,7 @@ patch applies without fuzz left the tree with the patches, which release 1.6 fol
      - serious
      - The power limit keeps one band's share above the aim (20.4 mW, aim about 20.0 mW), and a trial ECO that
        uses spare flip-flops of one band is measured against the limit.
-     - the trial ECO on release 1.6's routed database (run record *Trial ECO of release 1.6*): lane 1's band on draws 20.33 mW under the 20.4 mW limit; row Y7 for the other bands
+     - the trial ECO on release 1.6's routed database (run record *Trial ECO of release 1.6*): the change in lane 1's band draws 20.335 mW under the 20.4 mW limit; row Y7 for the other bands
    * - Y3
      - The folded RTL synthesized to 38,730 cells against 37,620, and 1,110 cells at 7.26 um2 with the band cells
        give about 54.07% in the frozen core, over a 54.0% bound.
@@ -611,8 +611,9 @@ patch applies without fuzz left the tree with the patches, which release 1.6 fol
      - the trial ECO: the netlist turned on by the hold flip-flop gave no answer in 12 minutes, the one with the gate's enable on a tie-high was proved equal in 15 s
    * - Y7
      - The islands put 34, 22 and 28 spare flip-flops into the three bands. With one gate per band, turning band
-       0 on drew 20.473 mW and band 2 20.403 mW in the trial, over the 20.4 mW limit.
+       0 on drew 20.473 mW and band 2 20.403 mW with the trial's change, over the 20.4 mW limit.
      - serious
      - Not fixed. Two gates per band, west and east, each clocking 10 to 18 spare flip-flops, raised the part
        itself by more than they would save, so an ECO that needs spare flip-flops must use lane 1's band.
-     - open: the trial's power with each band on (20.47, 20.33 and 20.40 mW for bands 0, 1 and 2); two gates per band were tried (20.29 to 20.45 mW before any ECO) and set aside
+     - open: the trial's power with each band turned on alone (20.460, 20.315 and 20.387 mW for bands 0, 1 and
+       2); two gates per band were tried (20.29 to 20.46 mW before any ECO) and set aside

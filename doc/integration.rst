@@ -716,8 +716,8 @@ release 1.6 was made (``eco/trial/``):
    (``spare_clock_gate_B``) from its enable net to a free input of the nearest island tie-high. Do not move the
    ``D`` of the band's hold flip-flop to the high tie: the band then misses the first edge after power-up and the
    new netlist cannot be proved equal to its RTL.
-4. Only lane 1's band fits the power limit when turned on (about 0.29 mW, 20.33 mW in the trial). Lane 0's band
-   costs about 0.43 mW and lane 2's about 0.36 mW, over 20.4 mW.
+4. Lane 1's band turned on costs about 0.28 mW (20.315 mW in the workload, 20.335 mW with the trial's change).
+   Lane 2's band costs about 0.35 mW and leaves 13 uW under 20.4 mW, and lane 0's about 0.42 mW, 0.06 mW over.
 5. Route only the changed nets, with every other net held as built, and check the global route's margin round the
    islands. Repair timing with spare buffers and rerouting only.
 6. Prove the new netlist equal to the patched RTL, time both corners in both modes, flush the eight chains and run

@@ -1112,11 +1112,11 @@ eco/trial/trial.mk`` runs the stage and its checks. Run record *Trial ECO of rel
 
 The trial found two faults in the band gates. Turned on by the hold flip-flop's ``D``, the band missed the first
 edge after power-up and the changed netlist could not be proved equal to its RTL, so an ECO now ties the gate's
-``GATE`` pin to an island's tie-high. Turned on whole, band 1 draws 0.29 mW, band 2 0.36 mW and band 0 0.43 mW, so
-the layout at 20.04 mW keeps room below 20.4 mW for an ECO in band 1 only. Bands 0 and 2 exceed the limit by up to
-0.07 mW. Two gates per band would halve an ECO's share, but they changed the clock tree so that repair added 200 to
-270 hold buffers and the workload drew 20.29 to 20.45 mW, more than the split saves. The limit of one band's
-share holds for lane 1's band alone.
+``GATE`` pin to an island's tie-high. Turned on alone, band 1 draws 0.28 mW, band 2 0.35 mW and band 0 0.42 mW,
+so the layout at 20.04 mW keeps room below 20.4 mW for an ECO in band 1 (0.085 mW left) and hardly in band 2
+(0.013 mW left), and band 0 exceeds the limit by 0.06 mW. Two gates per band would halve an ECO's share, but
+they changed the clock tree so that repair added 200 to 270 hold buffers and the workload drew 20.29 to
+20.46 mW, more than the split saves. The limit of one band's share holds for lane 1's band alone.
 
 Maitland-GPE-64
 ---------------

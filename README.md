@@ -94,7 +94,7 @@ working checkout at commit `1189641`, and the release 1.4 column those of run 23
 | Outline and pins | the frozen die and core, release 1.4's memory places and pins, start utilization 53.5% to 54.5% | 2,298.24 x 1,149.12 um; 318 pins equal to release 1.4's abstract; 53.98% (own check 53.79%) | the same die and pins; 53.93% | met |
 | Global routing | no gcell edge over the reserve; one track at the gate memories' west ends; three round each spare island | none over; 2, 2 and 4 at the west ends; 5 round the islands | none over; 2, 2 and 6; 5 | met |
 | Spare cells | release 1.4's islands; spare clocks stopped; every spare pin reachable | 42 islands, every site within 144.8 um; 0.03 mW; 0 of 3,480 pins blocked | 42 islands; 1.00 mW; 27 outputs unreachable | met |
-| Spare band for an ECO | one band's spares within the power limit | lane 1's band 20.33 mW, lane 2's 20.40 mW, lane 0's 20.47 mW (trial ECO) | | met for lane 1's band only |
+| Spare band for an ECO | one band's spares within the power limit | turned on alone: lane 1's band 20.315 mW, lane 2's 20.387 mW, lane 0's 20.460 mW; the trial's change in lane 1's band 20.335 mW | | met for lanes 1 and 2, lane 0's band 0.06 mW over |
 | Bit slices within two rows | at least 95% after detailed placement and after routing | 100.0% of 2,139 at both | 99.2% after routing | met |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | met |
 | Static IR drop | within 3% per rail | 0.064% | 0.063% | met |
@@ -163,8 +163,9 @@ Closed for release 1.6 (figures of run 28 at commit `1189641`):
 
 Open for release 1.6:
 
-- An ECO that turns on lane 0's or lane 2's spare band draws 20.47 or 20.40 mW in the trial, over the 20.4 mW
-  limit, so only lane 1's band keeps its share for an ECO (design review Y7). Two gates per band, the high tie
+- Lane 0's spare band turned on alone draws 20.460 mW in the trial, 0.06 mW over the 20.4 mW limit, and lane 2's
+  20.387 mW, which leaves 13 uW for an ECO's logic, so only lane 1's band keeps a useful share for an ECO (design
+  review Y7). Two gates per band, the high tie
   beside each gate and a copy of a slow trunk driver in the timing ECO were tried and set aside (run 28). The
   locked testbench's open-items list holds a single row `*`, and sign-off allows one list of open items, so this
   item is listed here and in the design review rather than as a pending row.
