@@ -287,6 +287,6 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0
      - +0.100
      - none over the reserve; west ends 2, 2 and 4 tracks; 5 round the islands
-     - 0 on the main rules; the faults and one extra deck run again
+     - 0 (main and extra rules)
      - 20.04 mW, start 53.98%
      - run-28-release-1.6-closure.rst

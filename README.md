@@ -203,8 +203,8 @@ check-lockstep`, which needs the checkout's history back to commit `29d5c77`), t
 the derivative's checks on its copy (`make gpe64-ci`: the model at both law counts, the testbench with coverage and
 mutants through `signoff run signoff/maitland_gpe64.toml --only lock,design,bench,coverage,mutants`, and the
 meeting case; `make gpe64-lockstep`: its RTL beside release 1.4's patched RTL over laws 0 to 31), and its
-synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 16 min 13 s
-on commit `159e72c` and 26 min 13 s on `662a3d1`, which ran beside a sign-off and layout runs.
+synthesis, flow through global placement with the flow's checks, equivalence and early sign-off. CI took 15 min 42 s
+on commit `9f8ea0c`, beside a sign-off run.
 
 `make signoff` rebuilds everything from a clean checkout: `maitland_gpe` to GDS with its views and own checks
 (`make own-checks`) and `signoff run signoff/maitland_gpe.toml`, then the derivative from its copy to GDS with its
