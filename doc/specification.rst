@@ -979,9 +979,9 @@ between 53.5% and 54.5%, since the die is frozen and 54% is the figure that the 
    * - release 1.4 base with 42 islands (run 21)
      - 53.93%
      - 53.73%
-   * - folded RTL, both builds compared, with islands and band cells
+   * - folded RTL, both builds compared, with islands and band cells (run 27)
      - 54.33%
-     - 54.13%
+     - 54.11%, without the band cells
    * - release 1.6 netlist with islands and band gates
      - 53.98%
      - 53.79%

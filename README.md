@@ -29,7 +29,7 @@ patch, and its netlist and final DEF are run 25's.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.6 | release run pending | `maitland_gpe` laid out anew with `CLIP` in its gates and its spare clocks stopped, 20.04 mW; `maitland_gpe64` unchanged | SIGNOFF PASS in the working checkout except DRC and faults, which ran out of disk and are being run again (run 28) |
+| 1.6 | release run pending | `maitland_gpe` laid out anew with `CLIP` in its gates and its spare clocks stopped, 20.04 mW; `maitland_gpe64` unchanged | every check of sign-off passing in the working checkout (run 28); release run pending |
 | 1.5 | `a150b14` | release 1.4's `maitland_gpe` unchanged, and `maitland_gpe64` with 64 laws per lane, nine SRAMs, 50 spare-cell islands, 130 MHz | SIGNOFF PASS for the base, the ECO and `maitland_gpe64`, release runs passed (run 26) |
 | 1.4 | `29d5c77` | release 1.3 with `CLIP` bits in `STATUS`, as a metal-only ECO on a base with 42 spare-cell islands | SIGNOFF PASS for the base and the ECO, release runs passed (run 23) |
 | 1.3 | `e935fd5` | release 1.2's function at 130 MHz (`clk_core` 7.692 ns), latency 16 cycles, interface unchanged | SIGNOFF PASS, release run passed (run 20) |
@@ -98,7 +98,7 @@ working checkout at commit `1189641`, and the release 1.4 column those of run 23
 | Bit slices within two rows | at least 95% after detailed placement and after routing | 100.0% of 2,139 at both | 99.2% after routing | met |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | met |
 | Static IR drop | within 3% per rail | 0.064% | 0.063% | met |
-| DRC, LVS, antennas | none | none on the main rules and three of four extra decks; the fourth ran out of disk (run 28) | none (main and extra rules) | met |
+| DRC, LVS, antennas | none | none (main and extra rules) | none (main and extra rules) | met |
 | Scan | 8 chains | 8 chains of 1,137 flip-flops (9,096 with 84 spares and 3 hold flip-flops), flushed | 8 chains of 1,136 and 1,137 (9,090) | met |
 | Clock gating | throughout | 97.3% of 9,096 flip-flops | 96.4% of 9,090 | met |
 | Memory test | through the ring | March C- over the six memories at 7.692 ns, no mismatch | the same on the patched RTL | met |
