@@ -290,3 +290,14 @@ and hold is the worst of the slow and fast corners. Figures before routing use e
      - 0 (main and extra rules)
      - 20.04 mW, start 53.98%
      - run-28-release-1.6-closure.rst
+   * - 29
+     - release 1.6 from a clean checkout of ``9f8ea0c``: ``make signoff`` (maitland_gpe and maitland_gpe64, every
+       own check, SIGNOFF PASS for both; final DEFs equal to runs 28 and 25) and the release run of each
+       configuration
+     - +0.428 (maitland_gpe), +0.404 (maitland_gpe64)
+     - 0
+     - +0.100, +0.100
+     - none over the reserve; west ends 2, 2 and 4 (maitland_gpe), 1, 2 and 2 (maitland_gpe64) tracks
+     - 0
+     - 20.04 and 21.14 mW
+     - run-29-release-1.6.rst

@@ -14,8 +14,12 @@ its own outline, and is built from the same sources.
 
 ## Releases
 
-**Release 1.6 is in its release run.** The figures below come from commit `1189641` in the working checkout
-(run 28) unless a row names another run.
+**Release 1.6 is commit `9f8ea0c` (run 29): `maitland_gpe` laid out anew with `CLIP` in its gates, and
+`maitland_gpe64` unchanged, both signed off from this commit.** A clean checkout of it ended `make signoff` in
+SIGNOFF PASS for `maitland_gpe` and `maitland_gpe64`, with every own check passing, `maitland_gpe`'s final DEF equal
+to run 28's and `maitland_gpe64`'s to run 25's byte for byte, and the release run of each configuration passed
+(run 29). The figures below come from run 28 at commit `1189641` in the working checkout, which run 29 repeated
+exactly, unless a row names another run. The documents and run records landed after the release commit.
 
 Release 1.6 folds release 1.4's `CLIP` change into `rtl/`, `tb/`, `model/` and `tests/cases/`, so `tb/` equals the
 locked testbench, and lays out `maitland_gpe` anew in the frozen outline with release 1.4's memory places and
@@ -29,7 +33,7 @@ patch, and its netlist and final DEF are run 25's.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.6 | release run pending | `maitland_gpe` laid out anew with `CLIP` in its gates and its spare clocks stopped, 20.04 mW; `maitland_gpe64` unchanged | every check of sign-off passing in the working checkout (run 28); release run pending |
+| 1.6 | `9f8ea0c` | `maitland_gpe` laid out anew with `CLIP` in its gates and its spare clocks stopped, 20.04 mW; `maitland_gpe64` unchanged | SIGNOFF PASS for `maitland_gpe` and `maitland_gpe64`, release runs passed (run 29) |
 | 1.5 | `a150b14` | release 1.4's `maitland_gpe` unchanged, and `maitland_gpe64` with 64 laws per lane, nine SRAMs, 50 spare-cell islands, 130 MHz | SIGNOFF PASS for the base, the ECO and `maitland_gpe64`, release runs passed (run 26) |
 | 1.4 | `29d5c77` | release 1.3 with `CLIP` bits in `STATUS`, as a metal-only ECO on a base with 42 spare-cell islands | SIGNOFF PASS for the base and the ECO, release runs passed (run 23) |
 | 1.3 | `e935fd5` | release 1.2's function at 130 MHz (`clk_core` 7.692 ns), latency 16 cycles, interface unchanged | SIGNOFF PASS, release run passed (run 20) |
@@ -136,7 +140,7 @@ mutant and utilization figures.
 
 ## Status
 
-Closed for release 1.6 (figures of run 28 at commit `1189641`):
+Closed for release 1.6 (figures of run 28 at commit `1189641`, repeated by run 29 on the release commit `9f8ea0c`):
 
 - The fold: the four `CLIP` patches applied to `rtl/`, `tb/`, `model/` and `tests/cases/` without fuzz, `tb/`
   equal to the locked testbench, the lockstep against release 1.4's patched RTL from commit `29d5c77` with every
@@ -160,6 +164,9 @@ Closed for release 1.6 (figures of run 28 at commit `1189641`):
 - The trial ECO of the band gates on the final routed database, in a scratch variant (`make -f
   eco/trial/trial.mk`, run record *Trial ECO of release 1.6*), with its two findings taken into the design review
   (Y2, Y6, Y7).
+- `make signoff` from a clean checkout of `9f8ea0c` with SIGNOFF PASS for both products and every own check, both
+  final DEFs equal to runs 28 and 25, and the release run of each configuration (run 29, 94 min 26 s for `make
+  signoff`).
 
 Open for release 1.6:
 
