@@ -33,7 +33,7 @@ $(CHECKS_DIR)/layout/%.def: FORCE
 	@$(call ROUTER_RUN,LAYOUT_ODB=$(RESULTS)/$*.odb LAYOUT_DEF=$@,$(CHECK_SCRIPTS)/write_layout.tcl,$(@D)/write_$*.log,wrote)
 
 .PHONY: FORCE check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-final check-scan check-clocks \
-	check-memory-march check-global-route
+	check-memory-march check-global-route check-reset-timing
 
 # Reset from an unknown state, on the RTL and on a netlist
 RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -63,6 +63,45 @@ check-reset-x-netlist:
 
 check-reset-x-final:
 	@$(MAKE) --no-print-directory check-reset-x-netlist RESET_X_NETLIST=$(FINAL_NETLIST) RESET_X_NAME=final
+
+# Reset crossings on the routed netlist with the layout's delays
+# Each case sweeps a port reset across one clock edge. The cells' and the
+# memories' timing checks act, with negative limits, and a failed check puts
+# X on its register. Poppy runs the timed views of the memories, so FUNCTIONAL
+# stays undefined. A case passes on its testbench verdict and on its violation
+# report, which tools/reset_timing_report.py reads.
+RESET_TIMING_NETLIST ?= $(FINAL_NETLIST)
+RESET_TIMING_SDF ?= $(LAYOUT_DIR)/sdf/maitland_gpe_slow.sdf
+RESET_TIMING_DIR ?= $(CHECKS_DIR)/reset_timing
+RESET_TIMING_CASES ?= lanes memory gate_memory fetch
+RESET_TIMING_SWEEP ?= +offset_first_ns=-0.5 +offset_last_ns=8 +offset_step_ns=0.025
+RESET_TIMING_FILES = printf '%s\n' +incdir+$(RESET_TIMING_DIR) $(RESET_TIMING_NETLIST) \
+	$(foreach memory,$(MEMORIES),$(MEMORY_MODELS)/$(memory).v) $(MEMORY_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	'-v $(CELL_MODELS)/sg13g2_stdcell.v' $(CELL_MODELS)/sg13g2_udp.v tests/reset_timing/reset_timing_tb.sv
+RESET_TIMING_SIMULATE = $(SIMULATOR_EXE) sim -f $(RESET_TIMING_DIR)/reset_timing.f --top reset_timing_tb --threads 1 \
+	--seed 1 -sdf max:reset_timing_tb.dut=$(RESET_TIMING_DIR)/timed.sdf -sdf_mtm max +neg_tchk -tchk_xgen \
+	--violations warn -tchk_report $(RESET_TIMING_DIR)/$(1).violations +case=$(1) $(RESET_TIMING_SWEEP)
+
+check-reset-timing:
+	@test -f $(RESET_TIMING_NETLIST) || { echo "RESET-TIMING FAIL no netlist at $(RESET_TIMING_NETLIST)"; exit 1; }
+	@test -f $(RESET_TIMING_SDF) || { echo "RESET-TIMING FAIL no delays at $(RESET_TIMING_SDF)"; exit 1; }
+	@rm -rf $(RESET_TIMING_DIR) && mkdir -p $(RESET_TIMING_DIR)
+	@echo "Taking the excluded timing checks out of $(RESET_TIMING_SDF)"
+	@$(PYTHON_EXE) tests/reset_timing/sdf_exclude.py $(RESET_TIMING_SDF) tests/reset_timing/exclusions.txt \
+	  --output $(RESET_TIMING_DIR)/timed.sdf || { echo "RESET-TIMING FAIL exclusions"; exit 1; }
+	@$(PYTHON_EXE) tests/reset_timing/netlist_probes.py $(RESET_TIMING_NETLIST) --sdf $(RESET_TIMING_DIR)/timed.sdf \
+	  --output $(RESET_TIMING_DIR)/reset_timing_probes.svh || { echo "RESET-TIMING FAIL probes"; exit 1; }
+	@$(RESET_TIMING_FILES) > $(RESET_TIMING_DIR)/reset_timing.f
+	@for case in $(RESET_TIMING_CASES); do \
+	  echo "Reset timing case $$case on $(RESET_TIMING_NETLIST)"; \
+	  { $(call RESET_TIMING_SIMULATE,$$case) > $(RESET_TIMING_DIR)/$$case.log 2>&1; \
+	    echo $$? > $(RESET_TIMING_DIR)/$$case.log.status; } & \
+	done; wait
+	@{ $(PYTHON_EXE) tools/reset_timing_report.py --exclusions tests/reset_timing/exclusions.txt \
+	  --groups tests/reset_timing/reset_groups.txt \
+	  $(foreach case,$(RESET_TIMING_CASES),--case $(case) $(RESET_TIMING_DIR)/$(case).log $(RESET_TIMING_DIR)/$(case).violations); \
+	  echo $$? > $(RESET_TIMING_DIR)/verdict.status; } | tee $(RESET_TIMING_DIR)/verdict.log; \
+	  test "$$(cat $(RESET_TIMING_DIR)/verdict.status)" = 0
 
 # Scan shift through every chain of a stitched netlist. The netlist is
 # written from the layout database unless SCAN_NETLIST names one.
@@ -133,15 +172,20 @@ LOCKSTEP_COMMIT ?= 29d5c77
 LOCKSTEP_SCENARIOS ?= config workload random sweeps resets directed clip
 LOCKSTEP_SEED ?= 1
 LOCKSTEP_DIR = $(CHECKS_DIR)/lockstep
+# Repairs of later releases, applied to release 1.4's RTL too, since the design
+# differs from it by them. check-lockstep-repairs leaves each out in turn and
+# expects its scenario to show the difference.
+LOCKSTEP_REPAIRS ?= tests/lockstep/repairs/bank_swap_enable.patch tests/lockstep/repairs/crossing_resets.patch
+LOCKSTEP_REPAIR_SCENARIOS ?= bank_swap_enable:random crossing_resets:resets
 LOCKSTEP_SOURCES = $(foreach item,$(LOCKSTEP_RTL),$(if $(wildcard $(item)/*.sv),$(sort $(wildcard $(item)/*.sv)),$(item)))
 
-.PHONY: check-lockstep
+.PHONY: check-lockstep check-lockstep-repairs
 
 check-lockstep:
 	@for source in $(LOCKSTEP_SOURCES); do \
 	  test -f $$source || { echo "LOCKSTEP FAIL no design source $$source"; exit 1; }; \
 	done
-	@sh tests/lockstep/reference_rtl.sh $(LOCKSTEP_COMMIT) $(LOCKSTEP_DIR)/reference
+	@sh tests/lockstep/reference_rtl.sh $(LOCKSTEP_COMMIT) $(LOCKSTEP_DIR)/reference $(LOCKSTEP_REPAIRS)
 	@$(call SIMULATION_FILES,$(LOCKSTEP_DIR)/lockstep.f,$(LOCKSTEP_SOURCES) $$(cat $(LOCKSTEP_DIR)/reference/files.txt),tests/lockstep/lockstep_tb.sv)
 	@for scenario in $(LOCKSTEP_SCENARIOS); do \
 	  echo "Lockstep against release 1.4, scenario $$scenario, seed $(LOCKSTEP_SEED)"; \
@@ -150,3 +194,25 @@ check-lockstep:
 	    || { echo "LOCKSTEP FAIL scenario $$scenario, see $(LOCKSTEP_DIR)/$$scenario.log"; exit 1; }; \
 	  echo "Scenario $$scenario passed in $$(( $$(date +%s) - start )) s"; \
 	done
+
+# Show each repair as the difference from release 1.4: without it in the
+# reference, its scenario must differ at a port
+check-lockstep-repairs:
+	@for pair in $(LOCKSTEP_REPAIR_SCENARIOS); do \
+	  repair=$${pair%%:*}; scenario=$${pair#*:}; \
+	  folder=$(LOCKSTEP_DIR)_without_$$repair; \
+	  others=$$(for item in $(LOCKSTEP_REPAIRS); do case $$item in */$$repair.patch) ;; *) echo $$item;; esac; done); \
+	  test "$$(echo $$others | wc -w)" -lt "$(words $(LOCKSTEP_REPAIRS))" || \
+	    { echo "LOCKSTEP-REPAIRS FAIL no repair $$repair in LOCKSTEP_REPAIRS"; exit 1; }; \
+	  sh tests/lockstep/reference_rtl.sh $(LOCKSTEP_COMMIT) $$folder/reference $$others || exit 1; \
+	  $(call SIMULATION_FILES,$$folder/lockstep.f,$(LOCKSTEP_SOURCES) $$(cat $$folder/reference/files.txt),tests/lockstep/lockstep_tb.sv); \
+	  echo "Lockstep against release 1.4 without the repair $$repair, scenario $$scenario"; \
+	  if $(call SIMULATE,$$folder/lockstep.f,lockstep_tb,$(LOCKSTEP_SEED),$$folder/$$scenario.log,LOCKSTEP PASS,+scenario=$$scenario) >/dev/null; then \
+	    echo "LOCKSTEP-REPAIRS FAIL scenario $$scenario meets no change of the repair $$repair"; exit 1; \
+	  fi; \
+	  difference=$$(grep -m1 '^LOCKSTEP FAIL .* port ' $$folder/$$scenario.log); \
+	  test -n "$$difference" || \
+	    { echo "LOCKSTEP-REPAIRS FAIL scenario $$scenario without $$repair ended without a port difference, see $$folder/$$scenario.log"; exit 1; }; \
+	  echo "Repair $$repair: $${difference#LOCKSTEP FAIL }"; \
+	done
+	@echo "LOCKSTEP-REPAIRS PASS each repair is the difference that its scenario shows"

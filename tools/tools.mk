@@ -35,8 +35,8 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 # Synthesis
 # The script runs from the project root and writes the netlist, its stages and
 # its reports into SYNTH_DIR. The exit status is kept across the tee.
-# maitland_gpe keeps the high-effort build alone; the copies keep the better
-# of both builds, as they always did.
+# maitland_gpe and the derivative's copy keep the high-effort build alone;
+# the trial ECO's copy keeps the better of both builds.
 SYNTH_DIR := build/synth
 SYNTH_BUILDS := high
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
