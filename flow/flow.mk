@@ -28,7 +28,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN = $(LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
 .PHONY: floorplan place cts grt route ci-place picture slice-figure timing timing-cts timing-grt \
-	timing-detail-route timing-final worst-paths group-slack group-slack-place group-slack-cts group-slack-final routed-picture island-picture routed-slice-figure eco spef views compare-views \
+	timing-detail-route timing-final worst-paths group-slack group-slack-place group-slack-cts group-slack-final routed-picture island-picture routed-slice-figure eco spef sdf views compare-views \
 	update-views pin-table check-floorplan check-flow check-chains-final power-table tight-edges spare-plan
 
 floorplan: $(RESULTS)/2_floorplan.def
@@ -137,9 +137,17 @@ BASE_FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/eco
 FINAL_VARIANT ?= eco
 FINAL := $(LAYOUT_DIR)/results/ihp-sg13g2/maitland_gpe/$(FINAL_VARIANT)
 FINAL_RUN = $(call RUN,$(1),$(2),FLOW_VARIANT=$(FINAL_VARIANT) $(3))
+# Clear the spare pins that the timing ECO left blocked, where the reach
+# check finds any: $(call SPARE_REACH_ECO,RESULTS,SPARE LIST,LAYOUT COMMAND)
+SPARE_REACH_ECO = $(MAKE) --no-print-directory check-spare-reach SPARES_ODB=$(1)/6_1_fill.odb SPARES_LIST=$(2) \
+	CHECKS_DIR=$(1)/reach > /dev/null || \
+	$(3) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare_reach_eco.tcl RUN_LOG_NAME_STEM=spare_reach_eco \
+	ECO_ODB=$(1)/6_1_fill.odb SPARE_REACH_LOG=$(1)/reach/spare_reach.log
+
 $(BASE_FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl \
-		gpe64/memory_clocks_eco.tcl)
+		gpe64/memory_clocks_eco.tcl spare_reach_eco.tcl)
 	$(call RUN,eco.tcl,eco,ECO_ODB=$(RESULTS)/6_final.odb ECO_RESULTS=$(BASE_FINAL) SPEF_SCALES="$(SPEF_SCALES)")
+	$(call SPARE_REACH_ECO,$(BASE_FINAL),$(RESULTS)/spares.txt,$(LAYOUT))
 	cp $(BASE_FINAL)/6_1_fill.sdc $(BASE_FINAL)/6_final.sdc
 	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -201,6 +209,20 @@ $(HANDOFF_SPEF) &: $(FINAL)/6_final.gds $(addprefix $(PROJECT_DIR)/flow/,spef.tc
 	$(call FINAL_RUN,spef.tcl,views_spef,SPEF_DIR=$(HANDOFF) SPEF_RULES=$(SPEF_RULES) SPEF_SCALES="$(SPEF_SCALES)")
 
 spef: $(HANDOFF_SPEF)
+
+# Delays of the final layout at one corner, for the timed simulation of the
+# reset crossings. The database and parasitics can be named, so that another
+# checkout's layout is written into this build folder.
+SDF_CORNER ?= slow
+SDF_ODB ?= $(FINAL)/6_final.odb
+SDF_SPEF ?= $(HANDOFF)/maitland_gpe_$(SDF_CORNER).spef
+SDF_FILE ?= $(LAYOUT_DIR)/sdf/maitland_gpe_$(SDF_CORNER).sdf
+sdf:
+	@test -f $(SDF_ODB) || { echo "no database at $(SDF_ODB)"; exit 1; }
+	@test -f $(SDF_SPEF) || { echo "no parasitics at $(SDF_SPEF)"; exit 1; }
+	$(call FINAL_RUN,sdf.tcl,sdf_$(SDF_CORNER),SDF_ODB=$(abspath $(SDF_ODB)) SDF_SPEF=$(abspath $(SDF_SPEF)) \
+		SDF_FILE=$(abspath $(SDF_FILE)) SDF_SDC=$(PROJECT_DIR)/constraints/func.sdc CORNERS=$(SDF_CORNER))
+	@test -s $(SDF_FILE)
 
 # Each timing model is written in a session of its own, with its corner's
 # parasitics. The abstract is read back into the router before it is kept.

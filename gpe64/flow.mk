@@ -116,9 +116,10 @@ $(GPE64_RESULTS)/%.def: $(GPE64_RESULTS)/%.odb
 # Timing ECO on the routed layout, then the final database and GDS of the
 # variant eco
 $(GPE64_FINAL)/6_final.gds: $(GPE64_RESULTS)/6_final.odb $(GPE64_FLOW)/memory_clocks_eco.tcl \
-		$(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl)
+		$(addprefix $(PROJECT_DIR)/flow/,eco.tcl cut_resistance.tcl scale_spef.tcl spare_reach_eco.tcl)
 	$(call GPE64_RUN,$(PROJECT_DIR)/flow/eco.tcl,eco,ECO_ODB=$(GPE64_RESULTS)/6_final.odb ECO_RESULTS=$(GPE64_FINAL) \
 		SPEF_SCALES="$(SPEF_SCALES)")
+	$(call SPARE_REACH_ECO,$(GPE64_FINAL),$(GPE64_RESULTS)/spares.txt,$(GPE64_LAYOUT))
 	cp $(GPE64_FINAL)/6_1_fill.sdc $(GPE64_FINAL)/6_final.sdc
 	$(GPE64_LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -55,7 +55,7 @@ gpe64-synth: $(GPE64_NETLIST)
 $(GPE64_NETLIST): DESIGN_TOP = $(GPE64_TOP)
 $(GPE64_NETLIST): MEMORIES = $(GPE64_MEMORIES)
 $(GPE64_NETLIST): $(GPE64_COPY)/configured tools/synthesis.tcl tools/tools.mk tools/eco.mk
-	$(call SYNTHESIZE_COPY,$(GPE64_COPY))
+	$(call SYNTHESIZE_COPY,$(GPE64_COPY),$(SYNTH_BUILDS))
 	touch $@
 
 # Prove the copy's synthesized netlist equal to its RTL
