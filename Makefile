@@ -69,7 +69,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 # Checks that run on every landing
-test: model-test ci-signoff ci-place equivalence check-clip-meeting-strobe check-clip-meeting-netlist early check-lockstep check-clip-meeting gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
+test: model-test ci-signoff ci-place equivalence check-clip-meeting-strobe check-clip-meeting-netlist early check-lockstep check-lockstep-repairs check-clip-meeting gpe64-ci gpe64-lockstep gpe64-ci-place gpe64-equivalence gpe64-early
 
 # Every level from a clean checkout to GDS, the sign-off command and the own
 # checks: maitland_gpe, then maitland_gpe64

@@ -65,7 +65,7 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Resets
 # Both resets take their budget from clk_core, the faster clock, because each
-# one also clears the crossing logic of the other domain. A budget of 16 ns of
+# one also feeds a synchronizer of the other domain. A budget of 16 ns of
 # ring_clk would leave that path no room inside the crossing bound below.
 set core_budget [expr {0.4 * $core_period}]
 set resets [get_ports {core_rst_n ring_rst_n}]

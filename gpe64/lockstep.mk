@@ -20,7 +20,7 @@ check-lockstep-gpe64:
 	@for source in $(GPE64_RTL); do \
 	  test -f $$source || { echo "LOCKSTEP FAIL no derivative source $$source"; exit 1; }; \
 	done
-	@sh tests/lockstep64/reference_rtl.sh $(GPE64_LOCKSTEP_COMMIT) $(GPE64_LOCKSTEP_DIR)/reference
+	@sh tests/lockstep64/reference_rtl.sh $(GPE64_LOCKSTEP_COMMIT) $(GPE64_LOCKSTEP_DIR)/reference $(LOCKSTEP_REPAIRS)
 	@$(call SIMULATION_FILES,$(GPE64_LOCKSTEP_DIR)/lockstep.f,$(GPE64_RTL) $(GPE64_LOCKSTEP_MODELS) \
 	  $$(cat $(GPE64_LOCKSTEP_DIR)/reference/files.txt),tests/lockstep64/lockstep64_tb.sv)
 	@for scenario in $(GPE64_LOCKSTEP_SCENARIOS); do \

@@ -57,7 +57,9 @@ module gpe_async_fifo #(
 
     assign entry_load = write_enable & (write_binary[1:0] == entry[1:0]);
 
-    gpe_clock_gate u_entry_gate (
+    gpe_clock_gate #(
+      .OPEN_IN_RESET (1'b0)
+    ) u_entry_gate (
       .clk       (write_clk),
       .rst_n     (write_rst_n),
       .enable    (entry_load),
@@ -65,12 +67,12 @@ module gpe_async_fifo #(
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        word <= '0;
-      end else begin
-        word <= write_data;
-      end
+    // Keep the words through a reset, with their gate shut. The read side
+    // goes on reading for up to two of its edges after a reset of the write
+    // side, until its own crossing reset follows, so a cleared or rewritten
+    // word would be read as data.
+    always_ff @(posedge entry_clk) begin
+      word <= write_data;
     end
 
     assign storage[entry] = word;

@@ -81,22 +81,16 @@ module gpe_core_bridge #(
     .gated_clk (exec_clk)
   );
 
-  // Keep the request fields on the core reset alone. A ring reset then clears only the valid bit, and a
-  // memory access that it cuts short never sees cleared address or data.
-  always_ff @(posedge exec_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      exec_read <= 1'b0;
-      exec_target <= '0;
-      exec_lane <= '0;
-      exec_word <= '0;
-      exec_data <= '0;
-    end else begin
-      exec_read <= request_data[WORD_BITS+68];
-      exec_target <= request_data[WORD_BITS+67:WORD_BITS+66];
-      exec_lane <= request_data[WORD_BITS+65:WORD_BITS+64];
-      exec_word <= request_data[WORD_BITS+63:64];
-      exec_data <= request_data[63:0];
-    end
+  // The request fields keep their values through both resets, and only the
+  // valid bit below is cleared. An access that a reset cuts short therefore
+  // keeps its address, data, lane and direction, and a read never turns into
+  // a write.
+  always_ff @(posedge exec_clk) begin
+    exec_read <= request_data[WORD_BITS+68];
+    exec_target <= request_data[WORD_BITS+67:WORD_BITS+66];
+    exec_lane <= request_data[WORD_BITS+65:WORD_BITS+64];
+    exec_word <= request_data[WORD_BITS+63:64];
+    exec_data <= request_data[63:0];
   end
 
   always_ff @(posedge clk or negedge crossing_rst_n) begin

@@ -143,6 +143,8 @@ module gpe_lane_input #(
   // Swap the bank at the target count
   // A swap armed in the cycle of a start already applies to that start, so a
   // lane whose start coincides with the command does not miss the target.
+  // Enabling the lane clears its pending swap, so a start in the cycle of the
+  // enable does not take it.
   assign next_tag = tag_q + 2'd1;
   assign next_count = (enable_rise ? 8'd0 : count_q) + 8'd1;
 
@@ -150,7 +152,7 @@ module gpe_lane_input #(
     if (swap_arm) begin
       swap_now = sweep_start & (next_count == swap_target);
     end else begin
-      swap_now = sweep_start & swap_pending_q & (next_count == swap_target_q);
+      swap_now = sweep_start & swap_pending_q & ~enable_rise & (next_count == swap_target_q);
     end
   end
 
@@ -203,6 +205,8 @@ module gpe_lane_input #(
       swap_pending_q <= 1'b0;
     end else if (swap_arm) begin
       swap_pending_q <= 1'b1;
+    end else if (enable_rise) begin
+      swap_pending_q <= 1'b0;
     end
   end
 

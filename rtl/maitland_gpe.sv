@@ -45,15 +45,13 @@ module maitland_gpe #(
   // Synchronize resets
   logic core_reset_n;
   logic ring_reset_n;
-  logic either_rst_n;
   logic crossing_core_rst_n;
   logic crossing_ring_rst_n;
-
-  assign either_rst_n = core_rst_n & ring_rst_n;
 
   gpe_reset_sync u_core_reset_sync (
     .clk         (clk_core),
     .async_rst_n (core_rst_n),
+    .sync_in     (1'b1),
     .test_mode   (test_mode),
     .sync_rst_n  (core_reset_n)
   );
@@ -61,21 +59,27 @@ module maitland_gpe #(
   gpe_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
+    .sync_in     (1'b1),
     .test_mode   (test_mode),
     .sync_rst_n  (ring_reset_n)
   );
 
-  // Either reset empties both FIFOs on both sides at the same instant
+  // Either reset empties both FIFOs on both sides. Each reset clears the
+  // crossing logic of its own domain at once, and that of the other domain
+  // through two flip-flops on the other domain's clock, so that no register
+  // or memory strobe there changes between its edges.
   gpe_reset_sync u_crossing_core_reset_sync (
     .clk         (clk_core),
-    .async_rst_n (either_rst_n),
+    .async_rst_n (core_rst_n),
+    .sync_in     (ring_rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (crossing_core_rst_n)
   );
 
   gpe_reset_sync u_crossing_ring_reset_sync (
     .clk         (ring_clk),
-    .async_rst_n (either_rst_n),
+    .async_rst_n (ring_rst_n),
+    .sync_in     (core_rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (crossing_ring_rst_n)
   );

@@ -35,7 +35,7 @@ reason = "lockup latch between the ring_clk and clk_core parts of scan chain 7"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted at once in every domain that it clears and released there through a two-flop synchronizer"
+reason = "each reset is asserted at once in its own domain and released there through a two-flop synchronizer, and reaches the crossing logic of the other domain only through a two-flop synchronizer on that domain's clock, which asserts and releases it there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -346,3 +346,9 @@ name = "filter_flag_without_reset"
 patch = "tests/faults/mutant_survivor_26.patch"
 fails = "bench:run/test=resets,held_clock_resets,seed=2"
 
+
+# Enabling a lane must clear its pending bank swap
+[[fault]]
+name = "swap_kept_on_enable"
+patch = "tests/faults/swap_kept_on_enable.patch"
+fails = "bench:run/test=bank_swap,clip,seed=1"

@@ -35,7 +35,7 @@ reason = "lockup latch between the ring_clk and clk_core parts of scan chain 7"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted at once in every domain that it clears and released there through a two-flop synchronizer"
+reason = "each reset is asserted at once in its own domain and released there through a two-flop synchronizer, and reaches the crossing logic of the other domain only through a two-flop synchronizer on that domain's clock, which asserts and releases it there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -275,3 +275,9 @@ build = "make gpe64-copy"
 command = "make gpe64-memory-march"
 says = "BENCH FAIL"
 release = true
+
+# Enabling a lane must clear its pending bank swap
+[[fault]]
+name = "gpe64_swap_kept_on_enable"
+patch = "tests/faults/gpe64_swap_kept_on_enable.patch"
+fails = "bench:run/test=bank_swap,clip,laws,seed=1"

@@ -7,13 +7,14 @@ PYTHON_EXE ?= python3
 # Run a command with its output in a log: $(call LOGGED,COMMAND,LOG)
 LOGGED = { $(1) 2>&1; echo $$? > $(2).status; } | tee $(2); test "$$(cat $(2).status)" = 0
 
-.PHONY: own-checks check-topmetal2 check-utilization check-clock-gating check-clocks-final check-pin-positions \
+.PHONY: own-checks check-reset-timing-final check-topmetal2 check-utilization check-clock-gating check-clocks-final check-pin-positions \
 	check-spares check-spare-distance check-spare-reach check-clip-meeting
 
 own-checks: check-reset-x check-reset-x-final check-scan check-clocks check-clocks-final check-topmetal2 \
 	check-utilization check-clock-gating check-memory-march check-global-route slice-figure routed-slice-figure \
 	check-chains-final check-pin-positions check-lockstep check-spares check-spare-distance check-spare-reach check-clip-meeting \
-	check-clip-meeting-final check-mutants check-mutant-proofs check-mutant-proof-faults
+	check-clip-meeting-final check-mutants check-mutant-proofs check-mutant-proof-faults check-lockstep-repairs \
+	check-reset-timing-final
 
 # No TopMetal2 in the GDS, and TM2.bR wherever it appears
 FINAL_GDS ?= $(FINAL)/6_final.gds
@@ -107,3 +108,12 @@ CLIP_PROBE_BENCH = tb/gpe_tb_pkg.sv tb/maitland_gpe_tb.sv tb/maitland_gpe_probe_
 check-clip-meeting:
 	@$(call SIMULATION_FILES,$(CLIP_MEETING_DIR)/rtl.f,$(RTL_SOURCES),$(CLIP_PROBE_BENCH),tb)
 	@$(call SIMULATE,$(CLIP_MEETING_DIR)/rtl.f,maitland_gpe_probe_tb,1,$(CLIP_MEETING_DIR)/clip_meeting.log,BENCH PASS,+test=clip_meeting +period_ns=$(CORE_PERIOD_NS))
+
+# The reset crossings in a simulation of the final netlist with the layout's
+# delays, at each corner
+check-reset-timing-final:
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory sdf SDF_CORNER=$$corner || exit 1; \
+	  $(MAKE) --no-print-directory check-reset-timing RESET_TIMING_SDF=$(LAYOUT_DIR)/sdf/maitland_gpe_$$corner.sdf \
+	    RESET_TIMING_DIR=$(CHECKS_DIR)/reset_timing_$$corner || exit 1; \
+	done

@@ -338,19 +338,36 @@ module lockstep_tb;
   logic [LANES-1:0] clip_lanes_set = '0;
   logic [LANES-1:0] clip_lanes_clear = '0;
 
+  // Follow the response FIFO's entries. Its ring side empties it, and a push
+  // while that side is in reset is lost with the core side's reset that
+  // follows within two clk_core cycles.
   always @(posedge clk_core) begin
-    if (u_design.u_core_bridge.response_push === 1'b1) begin
+    if (u_design.u_core_bridge.response_push === 1'b1 && u_design.crossing_ring_rst_n === 1'b1) begin
       status_marks.push_back(u_design.u_core_bridge.register_read_done === 1'b1
                              && u_design.u_core_bridge.register_address === 5'h03);
     end
   end
 
-  always @(negedge core_rst_n or negedge ring_rst_n) begin
+  always @(negedge u_design.crossing_ring_rst_n) begin
     status_marks.delete();
   end
 
+  // Take a response's mark when the station pops it, since the status byte
+  // leaves a cycle later, when a reset may already have emptied the marks
+  bit popped = 1'b0;
+  bit popped_status = 1'b0;
+
   always @(posedge ring_clk) begin
     ring_cycles++;
+    if (u_design.response_pop === 1'b1) begin
+      if (status_marks.size() == 0) begin
+        $display("LOCKSTEP FAIL %s: ring_clk cycle %0d at %0.3f us, the station pops data that the design's core bridge never pushed",
+                 scenario, ring_cycles, now_us());
+        $fatal(1, "pop without a response");
+      end
+      popped = 1'b1;
+      popped_status = status_marks.pop_front();
+    end
     if (reference_ring_out_valid === 1'b1) begin
       if (out_position < 2) begin
         out_head[out_position] = reference_ring_out_data;
@@ -358,12 +375,13 @@ module lockstep_tb;
       if (out_position == 4 && out_head[0] == STATION && out_head[1] == 8'h39) begin
         answer_status = 1'b0;
         if (reference_ring_out_data[2:0] == 3'd1) begin
-          if (status_marks.size() == 0) begin
+          if (!popped) begin
             $display("LOCKSTEP FAIL %s: ring_clk cycle %0d at %0.3f us, a fetch answers data that the design's core bridge never pushed",
                      scenario, ring_cycles, now_us());
             $fatal(1, "fetch answer without a response");
           end
-          answer_status = status_marks.pop_front();
+          answer_status = popped_status;
+          popped = 1'b0;
           status_answers += answer_status;
         end
       end

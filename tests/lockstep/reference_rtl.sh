@@ -1,9 +1,10 @@
 #!/bin/sh
 # Release 1.4 RTL with its CLIP change for the lockstep simulation
 
-# Take the release's commit and the output folder
+# Take the release's commit, the output folder and the repairs to apply
 commit=$1
 folder=$2
+shift 2
 
 fail() {
   echo "LOCKSTEP FAIL $*"
@@ -28,6 +29,14 @@ patch -d "$folder/tree" -p1 --forward --fuzz=0 --no-backup-if-mismatch <"$folder
   >"$folder/patch.log" 2>&1 || fail "the CLIP patch of $commit does not apply to its RTL: $(tail -1 "$folder/patch.log")"
 grep -q status_clip "$folder/tree/rtl/gpe_core_bridge.sv" || fail "no CLIP bits in the patched release 1.4 RTL"
 
+# Apply the later releases' repairs without fuzz
+repairs=""
+for repair in "$@"; do
+  patch -d "$folder/tree" -p1 --forward --fuzz=0 --no-backup-if-mismatch <"$repair" >>"$folder/patch.log" 2>&1 ||
+    fail "the repair $repair does not apply to the release 1.4 RTL: $(tail -1 "$folder/patch.log")"
+  repairs="$repairs $(basename "$repair" .patch)"
+done
+
 # Prefix every module name, where it is declared and where it is instantiated,
 # and list the renamed files in files.txt
 modules=$(sed -n 's/^module[[:space:]]\{1,\}\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$folder"/tree/rtl/*.sv)
@@ -42,4 +51,4 @@ for source in "$folder"/tree/rtl/*.sv; do
   sed $rename "$source" >"$target" || fail "can't rename the modules of $source"
   echo "$target" >>"$folder/files.txt"
 done
-echo "Release 1.4 RTL from $commit with the CLIP change: $(echo $modules | wc -w) modules renamed ref_ in $folder"
+echo "Release 1.4 RTL from $commit with the CLIP change and the repairs${repairs:- (none)}: $(echo $modules | wc -w) modules renamed ref_ in $folder"
