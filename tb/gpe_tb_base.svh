@@ -234,29 +234,47 @@
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_BOUNDED = 2;
+  localparam int READY_PATTERN = 3;
 
   int ready_mode = READY_HIGH;
   int ready_run = 0;
   bit ready_state = 1'b1;
+  localparam int STALL_LIMIT = MIN_SWEEP - 27;
+  int ready_low_cycles = STALL_LIMIT;
+  int ready_high_cycles = MIN_SWEEP;
 
-  // Bounded stalls keep within the guarantee: low for at most 48 cycles, high for at least 12 between
+  // Bounded stalls keep to the rule of the records: low for 1 to M - 27 cycles at a time, high for at least M
+  // between two stalls. The pattern repeats fixed low and high runs, starting from the state and run that a test
+  // sets. Held high, the run is set so that bounded stalls resume after a full high run.
   always @(negedge clk_core) begin
     case (ready_mode)
       READY_HIGH: begin
         ready_state = 1'b1;
+        ready_run = MIN_SWEEP - 1;
       end
       READY_LOW: begin
         ready_state = 1'b0;
+      end
+      READY_PATTERN: begin
+        if (ready_run > 0) begin
+          ready_run--;
+        end else if (ready_state) begin
+          ready_state = 1'b0;
+          ready_run = ready_low_cycles - 1;
+        end else begin
+          ready_state = 1'b1;
+          ready_run = ready_high_cycles - 1;
+        end
       end
       default: begin
         if (ready_run > 0) begin
           ready_run--;
         end else if (ready_state) begin
           ready_state = 1'b0;
-          ready_run = rand_range(1, MIN_SWEEP) - 1;
+          ready_run = rand_range(1, STALL_LIMIT) - 1;
         end else begin
           ready_state = 1'b1;
-          ready_run = rand_range(4 * LANES, 4 * LANES + 40) - 1;
+          ready_run = rand_range(MIN_SWEEP, MIN_SWEEP + 40) - 1;
         end
       end
     endcase

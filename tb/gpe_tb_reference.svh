@@ -303,7 +303,11 @@
     case (address)
       'h01: begin
         for (int l = 0; l < LANES; l++) begin
+          // Enable a lane with count 0 and no pending swap
           if (data[l] && !reg_lane_enable[l]) begin
+            if (swap_window && swap_mask[l]) begin
+              bench_error($sformatf("lane %0d enabled while a bank swap that selects it is on its way", l));
+            end
             lane_count[l] = 0;
             swap_pending[l] = 1'b0;
             swap_loose[l] = 1'b0;

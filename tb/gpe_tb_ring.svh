@@ -129,6 +129,16 @@
             mask[4 + l] = 1'b0;
           end
         end
+        // A lane enable on its way may already have cleared a pending swap
+        foreach (register_writes[i]) begin
+          if (register_writes[i].address == 'h01) begin
+            for (int l = 0; l < LANES; l++) begin
+              if (register_writes[i].data[l] && !reg_lane_enable[l]) begin
+                mask[4 + l] = 1'b0;
+              end
+            end
+          end
+        end
       end
       'h03: begin
         for (int l = 0; l < LANES; l++) begin

@@ -885,6 +885,154 @@
     settle_records();
     bank_agreement = 1'b0;
     check_quiet_registers();
+
+    progress("both resets, then the swaps that enabling a lane clears");
+    settle_all();
+    power_up();
+    test_enable_clears_swap();
+    settle_all();
+    power_up();
+    test_reenable_clears_swap();
+  endtask
+
+  // Bank swap and lane enable
+
+  localparam int SWAP_LAW = 0;
+
+  // A law, and gate words of banks 0 and 1 whose windows differ, so that the flags and records of a sweep tell
+  // its bank
+  task automatic swap_enable_setup(int length);
+    logic [63:0] words [4];
+    progress("configuring a law whose gate banks differ");
+    for (int l = 0; l < LANES; l++) begin
+      set_spacing(l, rand_range(16, 40));
+      write_random_law(l, SWAP_LAW, 'h0080, 'h0300, 60);
+      for (int bank = 0; bank < 2; bank++) begin
+        words[0] = gpe_words::gate(rand_range(0, 8) + 24 * bank, length / 2, random_threshold(), 1'b1, 1'b0);
+        for (int g = 1; g < 4; g++) begin
+          words[g] = gpe_words::gate(length / 8 * g + 20 * bank, length / 4 + 16 * bank, random_threshold(),
+                                     rand_chance(40), 1'b0);
+        end
+        write_gates(l, bank, SWAP_LAW, words);
+      end
+    end
+    ring_fence();
+  endtask
+
+  // Check the bank of every logged record of a lane: bank 0 before the given sweep count and bank 1 from it,
+  // or bank 0 throughout for a count of 0
+  function automatic void expect_record_banks(string what, int l, int swap_count);
+    record_t r;
+    int records;
+    int wrong;
+    bit planned;
+    records = 0;
+    wrong = 0;
+    foreach (record_log[i]) begin
+      r = record_log[i];
+      if (r.lane != l) begin
+        continue;
+      end
+      records++;
+      planned = swap_count > 0 && r.sweep >= swap_count;
+      if (r.bank != planned) begin
+        wrong++;
+        if (wrong <= 4) begin
+          report_error($sformatf("%s: lane %0d sweep %0d gate %0d record carries bank %0d, expected bank %0d", what, l,
+                                 r.sweep, r.gate, r.bank, planned));
+        end
+      end
+    end
+    check_count++;
+    if (records == 0) begin
+      report_error($sformatf("%s: lane %0d delivered no record", what, l));
+    end else if (wrong == 0) begin
+      progress($sformatf("%s: lane %0d, %0d records on the planned banks", what, l, records));
+    end
+  endfunction
+
+  // Start-up order: a swap armed while every lane is disabled at count 0, then the enable that clears it. The
+  // first sweep, count 1, would otherwise meet the pending target.
+  task automatic test_enable_clears_swap();
+    localparam int LENGTH = 300;
+    int all;
+    all = (1 << LANES) - 1;
+    swap_enable_setup(LENGTH);
+    record_log.delete();
+    record_logging = 1'b1;
+    progress("bank swap of every lane while all are disabled at sweep count 0");
+    ring_write(REG_BANK_SWAP, 64'(all));
+    ring_fence();
+    expect_register("swap armed before the enable", REG_BANK_SWAP, 16'(all << 4));
+    progress("every lane enabled by one write");
+    enable_lanes(all);
+    expect_register("after the enable", REG_BANK_SWAP, 16'h0000);
+    for (int f = 0; f < 3; f++) begin
+      for (int l = 0; l < LANES; l++) begin
+        push_echo_sweep(l, SWAP_LAW, LENGTH, 12000);
+        push_idle(l, rand_range(0, 6));
+      end
+    end
+    align_lanes();
+    bf_wait_empty();
+    settle_records();
+    for (int l = 0; l < LANES; l++) begin
+      expect_record_banks("start-up order", l, 0);
+    end
+    expect_register("after three sweeps", REG_BANK_SWAP, 16'h0000);
+    record_logging = 1'b0;
+    check_quiet_registers();
+  endtask
+
+  // Lane 0 turned off and on while a swap of lanes 0 and 1 waits for count 7. Enabling lane 0 clears its count
+  // and its pending swap, and lane 1 swaps as planned.
+  task automatic test_reenable_clears_swap();
+    localparam int LENGTH = 100;
+    swap_enable_setup(LENGTH);
+    progress("lane 1 alone for five sweeps, then lanes 0 and 1 for one");
+    enable_lanes('b010);
+    for (int i = 0; i < 5; i++) begin
+      push_echo_sweep(1, SWAP_LAW, LENGTH, 12000);
+      push_idle(1, rand_range(0, 6));
+    end
+    bf_wait_empty();
+    enable_lanes('b011);
+    push_echo_sweep(0, SWAP_LAW, LENGTH, 12000);
+    push_idle(1, 2);
+    push_echo_sweep(1, SWAP_LAW, LENGTH, 12000);
+    bf_wait_empty();
+    settle_records();
+    expect_register("lane 0 enabled later", REG_SWEEP_COUNT + 0, 16'd1);
+    expect_register("lane 1 enabled first", REG_SWEEP_COUNT + 1, 16'd6);
+
+    progress("bank swap of lanes 0 and 1, S = 6, then lane 0 off and on again");
+    ring_write(REG_BANK_SWAP, 64'b011);
+    ring_fence();
+    expect_register("swap armed for count 7", REG_BANK_SWAP, 16'h0030);
+    enable_lanes('b010);
+    enable_lanes('b011);
+    expect_register("lane 0 enabled again", REG_BANK_SWAP, 16'h0020);
+
+    record_log.delete();
+    record_logging = 1'b1;
+    for (int f = 0; f < 9; f++) begin
+      for (int l = 0; l < 2; l++) begin
+        push_idle(l, rand_range(0, 3));
+        push_echo_sweep(l, SWAP_LAW, LENGTH, 12000);
+      end
+      align_lanes();
+      push_idle(0, 2);
+      push_idle(1, 2);
+    end
+    bf_wait_empty();
+    settle_records();
+    expect_record_banks("lane 0 enabled again", 0, 0);
+    expect_record_banks("lane 1 kept its swap", 1, 7);
+    expect_register("after nine sweeps", REG_BANK_SWAP, 16'h0002);
+    expect_register("after nine sweeps", REG_SWEEP_COUNT + 0, 16'd9);
+    expect_register("after nine sweeps", REG_SWEEP_COUNT + 1, 16'd15);
+    record_logging = 1'b0;
+    check_quiet_registers();
   endtask
 
   // Time of the next falling edge of the ring clock
@@ -1043,6 +1191,127 @@
     progress($sformatf("%0d read answers with data, %0d ABORTED", answers_data, answers_aborted));
   endtask
 
+  // Back-to-back sweeps of exactly M samples in every lane, with the longest stalls that the rule allows as
+  // often as it allows them. Each segment starts the lanes at its own skews and the stalls at its own phase to
+  // the sweeps.
+  task automatic stall_worst_case();
+    localparam int SEGMENTS = 6;
+    localparam int SWEEPS = 120;
+    localparam int PERIOD = STALL_LIMIT + MIN_SWEEP;
+    int skews [SEGMENTS][LANES] = '{'{0, 0, 0}, '{0, 1, 2}, '{0, 16, 32}, '{3, 0, 1}, '{47, 0, 20}, '{9, 30, 0}};
+    int phase;
+    progress($sformatf("worst case: back-to-back sweeps of %0d samples in every lane, cmp_rec_ready low %0d and high %0d",
+                       MIN_SWEEP, STALL_LIMIT, MIN_SWEEP));
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      phase = segment * PERIOD / SEGMENTS + rand_range(0, 7);
+      bf_wait_empty();
+      @(negedge clk_core);
+      for (int l = 0; l < LANES; l++) begin
+        push_idle(l, skews[segment][l]);
+        for (int i = 0; i < SWEEPS; i++) begin
+          push_echo_sweep(l, (i + l) % 2, MIN_SWEEP, 12000);
+        end
+      end
+
+      // Enter the pattern a chosen number of cycles into its period
+      ready_low_cycles = STALL_LIMIT;
+      ready_high_cycles = MIN_SWEEP;
+      ready_state = phase < MIN_SWEEP;
+      ready_run = ready_state ? phase : phase - MIN_SWEEP;
+      ready_mode = READY_PATTERN;
+      bf_wait_empty();
+      repeat (4 * MIN_SWEEP) begin
+        @(posedge clk_core);
+      end
+      ready_mode = READY_HIGH;
+      settle_records();
+      progress($sformatf("worst case: %0d sweeps per lane at skews %0d, %0d and %0d, stalls at phase %0d, %0d records checked",
+                         SWEEPS, skews[segment][0], skews[segment][1], skews[segment][2], phase, records_checked));
+    end
+    expect_register("after the worst case", REG_LOST_COUNT, 16'h0000);
+    check_quiet_registers();
+  endtask
+
+  // Stalls at the edge of the rule, each one just after a sweep of lane 0 ends with three divisions to come.
+  // Lanes 1 and 2 end their sweeps 19 and 20 cycles later, with divisions on every other sweep, so that their
+  // records reach the FIFO first. A stall of M cycles makes lane 0 drop a sweep here.
+  task automatic stall_edge_case();
+    localparam int LOW = STALL_LIMIT;
+    localparam int LAW = 6;
+    localparam int SWEEPS = 44;
+    localparam int FIRST_DELAY = 8;
+    logic [63:0] divided [4];
+    logic [63:0] crossing [4];
+    int samples [$];
+    gpe_sweep last;
+    int starts;
+    int stalls;
+    real envelope;
+    progress("edge case: gates with divisions on lane 0, lanes 1 and 2 ending 19 and 20 cycles later");
+    for (int g = 0; g < 4; g++) begin
+      divided[g] = gpe_words::gate(0, MIN_SWEEP, 1, 1'b0, 1'b0);
+      crossing[g] = gpe_words::gate(0, MIN_SWEEP, 1, 1'b1, 1'b0);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      set_spacing(l, 16);
+      write_flat_law(l, LAW, 'h0100);
+      write_flat_law(l, LAW + 1, 'h0100);
+      write_gates(l, 0, LAW, divided);
+      write_gates(l, 0, LAW + 1, crossing);
+    end
+    ring_fence();
+    for (int n = 0; n < MIN_SWEEP; n++) begin
+      envelope = 8000.0 * $exp(-((n - 24.0) / 6.0) * ((n - 24.0) / 6.0));
+      samples.push_back(int'(envelope * $cos(2.0 * 3.14159265 * 0.2 * n)));
+    end
+
+    // Queue back-to-back sweeps with the skews
+    bf_wait_empty();
+    settle_records();
+    @(negedge clk_core);
+    push_idle(1, 19);
+    push_idle(2, 20);
+    for (int k = 0; k < SWEEPS; k++) begin
+      push_sweep(0, LAW, samples);
+      push_sweep(1, LAW + k % 2, samples);
+      push_sweep(2, LAW + k % 2, samples);
+    end
+
+    // Stall after every other sweep of lane 0, one cycle later each time
+    last = lane_sweep[0];
+    starts = 0;
+    stalls = 0;
+    while (starts < SWEEPS && bf_pending(0) > 0) begin
+      @(posedge clk_core);
+      #1ns;
+      if (lane_sweep[0] == last) begin
+        continue;
+      end
+      last = lane_sweep[0];
+      starts++;
+      if (starts < 5 || starts % 2 == 0) begin
+        continue;
+      end
+      repeat (FIRST_DELAY + stalls) begin
+        @(posedge clk_core);
+      end
+      #1ns;
+      ready_mode = READY_LOW;
+      repeat (LOW) begin
+        @(negedge clk_core);
+      end
+      #1ns;
+      ready_mode = READY_HIGH;
+      stalls++;
+    end
+    bf_wait_empty();
+    settle_records();
+    progress($sformatf("edge case: %0d stalls of %0d cycles, %0d records checked", stalls, LOW,
+                       records_checked));
+    expect_register("after the edge case", REG_LOST_COUNT, 16'h0000);
+    check_quiet_registers();
+  endtask
+
   // Records held by cmp_rec_ready: bounded stalls lose nothing, a long stall overflows
   task automatic test_stall();
     int laws [LANES];
@@ -1059,6 +1328,8 @@
     ready_mode = READY_HIGH;
     settle_records();
     check_quiet_registers();
+    stall_worst_case();
+    stall_edge_case();
 
     progress("cmp_rec_ready held low until records overflow");
     losses_allowed = 1'b1;
@@ -1997,20 +2268,24 @@
 
   // Resets while clk_core is held low
 
-  // One reset with clk_core held low from a chosen edge after a start of sweep until after the release, and a
-  // read whose frame ends near the restart. Without a clock edge in the reset, only the reset itself clears the
-  // pipeline and the crossing's pointer synchronizers. In test_mode, where a tester holds the clocks and drives
-  // the resets directly, no edge reaches the core until the clock starts again.
+  // One reset from a chosen edge after a start of sweep, and a read whose frame ends near the clock's restart.
+  // Without a clock edge in the reset, only the reset itself clears the pipeline and the crossing's pointer
+  // synchronizers. clk_core is held only through a core reset alone and through both resets held and released
+  // together. A ring reset alone reaches the core's crossing logic through clk_core, so the interface requires
+  // clk_core to run through it, and its trials keep the clock running. In test_mode, where a tester holds the
+  // clocks and drives the resets directly, no edge reaches the core until the clock starts again.
   task automatic held_clock_trial(int trial, bit tester);
     int samples [$];
     int depth;
     int kind;
+    bit hold;
     longint base;
     longint stop_edge;
     realtime aim;
     realtime restart;
     depth = trial % 18;
     kind = tester ? 2 * (trial % 2) : trial % 3;
+    hold = kind != 1;
     bf_wait_empty();
     settle_records();
     if (reg_lane_enable == 0) begin
@@ -2024,7 +2299,7 @@
     end
     ring_sync();
 
-    // Hold the clock with the start of sweep depth edges past its acceptance
+    // Reach depth edges past the start of sweep, and hold the clock there unless a ring reset comes alone
     @(posedge clk_core);
     #1ns;
     base = core_edge;
@@ -2039,7 +2314,7 @@
       @(posedge clk_core);
     end
     #1ns;
-    core_clock_held = 1'b1;
+    core_clock_held = hold;
     #(real'(rand_range(20, 60)) * 1ns);
     pulse_resets(kind != 1, kind != 0, 160.0);
 
@@ -2062,11 +2337,12 @@
 
   task automatic test_held_clock_resets();
     setup_standard(1, 60);
-    progress("resets with clk_core held low, a start of sweep at each depth of the pipeline and a read at the restart");
+    progress({"core resets alone and both resets together with clk_core held low, ring resets alone with it running, ",
+              "a start of sweep at each depth of the pipeline and a read at the restart"});
     for (int trial = 0; trial < 18; trial++) begin
       held_clock_trial(trial, 1'b0);
     end
-    progress("the same in test_mode, each with a core reset");
+    progress("the same in test_mode, each with a core reset and clk_core held low");
     for (int trial = 0; trial < 18; trial++) begin
       held_clock_trial(trial, 1'b1);
     end

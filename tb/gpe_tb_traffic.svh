@@ -118,6 +118,22 @@
     return ring_post(RING_SYNC, 0, '0, 1, 0.0);
   endfunction
 
+  // Read a register and compare it with the value that a test plans. The read frame takes two idle cycles, so
+  // that the monitor has taken it before the fetches start.
+  task automatic expect_register(string what, int address, logic [15:0] planned);
+    answer_address = -1;
+    void'(ring_post(RING_READ, address, '0, 2, 0.0));
+    ring_wait_done(ring_post(RING_SYNC, 0, '0, 1, 0.0));
+    check_count++;
+    if (answer_address != address) begin
+      report_error($sformatf("%s: a read of register %02h got no answer", what, address));
+    end else if (answer_value[15:0] !== planned) begin
+      report_error($sformatf("%s: register %02h reads %04h, expected %04h", what, address, answer_value[15:0], planned));
+    end else begin
+      progress($sformatf("%s: register %02h reads %04h as planned", what, address, planned));
+    end
+  endtask
+
   task automatic check_quiet_registers();
     int last;
     settle_records();

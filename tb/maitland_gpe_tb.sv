@@ -88,6 +88,8 @@ module maitland_gpe_tb #(
       "short_sweeps":      test_short_sweeps();
       "ring":              test_ring();
       "bank_swap":         test_bank_swap();
+      "enable_clears_swap": test_enable_clears_swap();
+      "reenable_clears_swap": test_reenable_clears_swap();
       "resets":            test_resets();
       "stall":             test_stall();
       "random":            test_random();
