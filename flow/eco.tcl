@@ -80,6 +80,60 @@ proc buffer_slow_clock_sinks {limit} {
   puts "Buffered $count slow clock pins"
 }
 
+# Drive the slow loads of a clock net from a buffer at the point of the
+# net's route farthest from its driver and from them. A wire that runs round
+# a memory, whose Metal5 holds the grid's straps, can be several times the
+# distance between its ends, and a buffer on the straight line between them
+# lands beside one end.
+proc split_clock_wire {net driver limit} {
+  set block [ord::get_db_block]
+  set slow {}
+  set held {}
+  set ends {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+      lappend slow $pin
+      set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[$load isDoNotTouch]} {
+        $load setDoNotTouch 0
+        lappend held $load
+      }
+      lappend ends [$load getLocation]
+    }
+  }
+  lappend ends [$driver getLocation]
+  set best -1
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [[$block findNet [get_full_name $net]] getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    foreach x [list [$shape xMin] [$shape xMax]] y [list [$shape yMin] [$shape yMax]] {
+      set nearest ""
+      foreach end $ends {
+        lassign $end ex ey
+        set distance [expr {abs($x - $ex) + abs($y - $ey)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $best} {
+        set best $nearest
+        set point [list $x $y]
+      }
+    }
+  }
+  set dbu [$block getDefUnits]
+  lassign $point x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $slow -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]] -buffer_name clock_split_buffer -net_name clock_split_net
+  foreach load $held {
+    $load setDoNotTouch 1
+  }
+}
+
 # Size up each buffer of the clock tree whose loads see more than the limit
 # on the extracted wires, and give a clock gate whose loads do a buffer of
 # its own. The placement estimate leaves out the detours round the
@@ -97,6 +151,7 @@ proc size_slow_clock_drivers {limit} {
     foreach net $nets {
       set worst 0.0
       set driver ""
+      set net_limit $limit
       foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin direction] eq "output"} {
           set driver [get_cells -of_objects $pin]
@@ -105,7 +160,13 @@ proc size_slow_clock_drivers {limit} {
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $cell]
-        if {[dict exists $seen $name] || [regexp {^(sg13g2_(s?df|dl)|RM_)} [get_property $cell ref_name]]} {
+        if {[regexp {^(sg13g2_(s?df|dl)|RM_)} [get_property $cell ref_name]]} {
+          if {[info exists ::env(ECO_CLOCK_LEAF_SLEW)]} {
+            set net_limit $::env(ECO_CLOCK_LEAF_SLEW)
+          }
+          continue
+        }
+        if {[dict exists $seen $name]} {
           continue
         }
         dict set seen $name 1
@@ -116,7 +177,7 @@ proc size_slow_clock_drivers {limit} {
           }
         }
       }
-      if {$worst <= $limit || $driver eq ""} {
+      if {$worst <= $net_limit || $driver eq ""} {
         continue
       }
       set inst [$block findInst [get_full_name $driver]]
@@ -135,6 +196,11 @@ proc size_slow_clock_drivers {limit} {
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name clock_gate_buffer_$buffered -net_name clock_gate_net_$buffered
         puts [format "Clock net %s sees %.3f ns: buffered at its gate" [get_full_name $net] $worst]
+        incr buffered
+      } elseif {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)] && $worst > $::env(ECO_CLOCK_SPLIT_SLEW)} {
+        split_clock_wire $net $inst $net_limit
+        puts [format "Clock net %s sees %.3f ns and its driver %s can't be sized up: split" [get_full_name $net] $worst \
+          $master]
         incr buffered
       } else {
         puts [format "Clock net %s sees %.3f ns and its driver %s can't be sized up" [get_full_name $net] $worst $master]

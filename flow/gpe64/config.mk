@@ -143,6 +143,15 @@ export ECO_CLOCK_SLEW = 0.145
 # Size up clock tree buffers whose loads see more than this on the routed
 # wires, 15 ps inside the limit of 200 ps
 export ECO_CLOCK_TREE_SLEW = 0.185
+# Hold a driver of register or memory clock pins to 5 ps inside their limit
+# of 150 ps. The leaves under a clock gate are not on the tree builder's
+# nets, so the sink buffers of ECO_CLOCK_SLEW miss them.
+export ECO_CLOCK_LEAF_SLEW = 0.145
+# Split a clock wire whose driver is at full size and whose loads see more
+# than 200 ps at a buffer on its route half way round. The tap of lane 1's
+# tcg_b memory lies north of the lane's memories, and its wire runs round
+# their west end, 0.95 mm for 0.33 mm between its ends (218 ps).
+export ECO_CLOCK_SPLIT_SLEW = 0.2
 # Bring each memory's clock offset back on the extracted wires, with delay
 # buffers of about 160 ps, which a small buffer in front of the memory's
 # own clock buffer gave on the routed layout

@@ -56,14 +56,44 @@ proc nets_above {net} {
   return $found
 }
 
-# The nearest net above with the same edge, or ""
+# The nearest net above with the same edge, or "". The clock port's own
+# net is never taken. Its driver was sized for the root alone, and a tap
+# there stays where the last one stood, so the port gains a long stub.
 proc same_edge_above {net} {
   foreach entry [nets_above $net] {
-    if {![lindex $entry 2]} {
+    set driven 0
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {![lindex $entry 2] && $driven} {
       return $entry
     }
   }
   return ""
+}
+
+# Take out the delay buffer whose input is a pin, joining its input net to
+# its load, and return the load's input pin
+proc remove_delay {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [file dirname $pin]]
+  set above [[$inst findITerm A] getNet]
+  set net [[$inst findITerm X] getNet]
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  $load disconnect
+  [$inst findITerm A] disconnect
+  $load connect $above
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set ::memory_buffers [lsearch -all -inline -not -exact $::memory_buffers [file dirname $pin]]
+  return "[[$load getInst] getName]/[[$load getMTerm] getName]"
 }
 
 # Insert a buffer in front of a pin, at a place
@@ -179,6 +209,11 @@ proc fine_tune {name} {
     set offset [expr {[pin_arrival $name/A_CLK] - [mean_register_arrival]}]
     if {$offset > $target + $tolerance} {
       set raised [raise_tap $tap $repeaters]
+      if {$raised eq "" && $delays > 0} {
+        set input [remove_delay $input]
+        incr delays -1
+        continue
+      }
       if {$raised eq ""} {
         break
       }
