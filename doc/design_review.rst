@@ -7,7 +7,8 @@ covers it. Runs of the testbench are named by their plusargs (``test=NAME``). Ro
 review of the plan, rows S1 to S5 from a second one, rows T1 to T4 from a review of the floorplan change
 that opened routing channels beside the memories and placed decap cells, and rows T5 and T6 from the run that
 put the memories above the routing tile lines. The reviews of the first-peak change of release 1.1 are in their
-own section at the end, and those of releases 1.3, 1.4, 1.5 and 1.6 follow it.
+own section at the end, and those of releases 1.3, 1.4, 1.5 and 1.6 follow it. The last section holds the
+faults found in the documents and the RTL of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -617,3 +618,77 @@ patch applies without fuzz left the tree with the patches, which release 1.6 fol
        itself by more than they would save, so an ECO that needs spare flip-flops must use lane 1's band.
      - open: the trial's power with each band turned on alone (20.460, 20.315 and 20.387 mW for bands 0, 1 and
        2); two gates per band were tried (20.29 to 20.46 mW before any ECO) and set aside
+
+Documents and resets of release 1.6
+-----------------------------------
+
+Three statements of the documents, the integration notes' clock arrival table and two faults of the RTL that
+both parts share were found false against release 1.6's design (rows Z1 to Z6). The RTL is mended in both parts,
+and the documents state the design as it is now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The stated stall rule (low for at most ``M`` cycles, high for at least 4 x ``NUM_LANES``) allows
+       ``cmp_rec_ready`` low for 48 cycles and high for 12 while three lanes run back-to-back sweeps of 48
+       samples. The lanes make 12 records every 48 cycles and the stream passes at most 12 every 60, so records
+       are lost. A single stall of 48 cycles also loses a sweep where a lane's sweep with three divisions ends
+       just before it and the other lanes fill the FIFO first.
+     - serious
+     - A rule derived from the packer's FIFO and the lanes' slots allows stalls of at most 21 cycles, at least
+       ``M`` cycles apart (specification, section *Records*).
+     - ``test=stall`` (run 30)
+   * - Z2
+     - The ring station forms a frame's end from the registered ``ring_in_valid``, so a request is written one
+       ``ring_clk`` cycle later than the specification stated, and a ``LANE_ENABLE`` write that disables a
+       running lane stops its samples one ``ring_clk`` cycle later than the stated round trip gives.
+     - minor
+     - The specification gives the edge on which a request is written. The request FIFO's depth still holds,
+       because every request is written at the same point of its frame and an entry's round trip counts from the
+       write.
+     - the derivation in the specification's section *Register ring*, and ``test=ring`` as for row R7
+   * - Z3
+     - The interface promised a ring access to a memory within 4 cycles without the specification's condition.
+       A lane running back-to-back sweeps of 4 samples fills every gate memory cycle with staging reads, and a
+       ring read of that memory, with every request behind it, waits until the sweeps stop.
+     - minor
+     - The interface gives the bound with its condition (``S`` >= 4, sweeps of at least 5 samples) and the
+       outcome without it.
+     - not covered by a test
+   * - Z4
+     - The integration notes gave release 1.0's clock arrival (run 09) as the block's, while the tree was built
+       again for releases 1.2, 1.3, 1.4 and 1.6, and release 1.6's latest register arrival is 1.985 ns at the
+       slow corner (run 28). A chip balanced by hand to the table's 1.918 ns misses by the difference on every
+       port path.
+     - serious
+     - The table gives the released layout's mean arrival at the slow and fast corners and its port skew in both
+       modes, from the clock report of its final layout. The section of release 1.6 points to it, and
+       ``maitland_gpe64`` has a table of its own.
+     - ``make check-clocks-final`` and ``make gpe64-check-clocks-final`` on the released layouts (run 30)
+   * - Z5
+     - Enabling a lane did not clear its pending bank swap, against the specification's section *Bank swap*. A
+       lane disabled with a swap pending and enabled again changed bank when its new sweep count reached the old
+       target.
+     - serious
+     - Enabling a lane clears its pending swap, and a sweep that starts in the cycle of the enable takes no
+       pending swap.
+     - ``test=bank_swap`` with the swaps that enabling a lane clears, the planted fault ``swap_kept_on_enable``, and
+       ``make check-lockstep-repairs`` (run 30)
+   * - Z6
+     - Each reset cleared the other domain's crossing logic at once. A ring reset could end a memory strobe of
+       the core between two ``clk_core`` edges, inside the memory's setup or hold window. A core reset cleared
+       the request fields with it, so the memory could see a read cut in its memory cycle as a write.
+     - serious
+     - Each reset clears its own domain at once and the other domain's crossing logic through two flip-flops on
+       that domain's clock, and the request fields and the FIFOs' words have no reset. The other domain's clock
+       must run while one reset is held alone, and a core reset can leave undefined the one word that a ring
+       write was writing (specification, section *Resets*). This replaces the fix of row R6.
+     - ``test=resets`` and ``test=held_clock_resets``, and ``make check-reset-timing-final``, which fails all four of
+       its cases on release 1.6's layout at both corners and passes on release 1.7's (run 30)

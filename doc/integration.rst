@@ -182,8 +182,8 @@ with zero delay outside, so any outside delay of 0 ns or more meets it.
 
 The data ports keep the same budgets in both releases, because they are the neighbouring blocks' clock-to-output
 and wire delays, which do not shrink with this block's clock. The resets and the test ports in functional mode
-get 40% of the ``clk_core`` period. Both resets take their budget from ``clk_core``, because each also clears the
-crossing logic on the ``clk_core`` side. In shift mode every port has 16 ns (40% of 40 ns) each way, on
+get 40% of the ``clk_core`` period. Both resets take their budget from ``clk_core``, the faster clock, because
+each also feeds a synchronizer of the other domain. In shift mode every port has 16 ns (40% of 40 ns) each way, on
 ``ring_clk`` for the ring ports and ``scan_in[7]`` and on ``clk_core`` for all others.
 
 Every port, the clock ports included, is timed with an ``sg13g2_buf_4`` driving it and a load of 20 fF. Drive
@@ -193,33 +193,51 @@ a short wire. A longer wire needs a buffer near the pin.
 The block's clock tree delays the clock from the port to the registers. The Liberty models refer every arc to
 the clock port and include this delay. If you budget by hand, reach the block's clock port earlier than your own
 registers by the mean arrival below, so that both sides see the same edge. The registers on port paths lie close
-to that mean, and the port skew is the largest distance of one of them from it.
+to that mean, and the port skew is the largest distance of one of them from it. The memories are left out of
+both figures. The table gives them for the released layout at the corners of its Liberty models, as the clock
+report of its final layout prints them (``make check-clocks-final``).
 
-.. list-table:: Clock arrival at the block's registers, functional mode (run 09)
+.. list-table:: Clock arrival at the block's registers (final layout of run 30)
    :header-rows: 1
 
    * - Clock
+     - Mode
      - Mean arrival, slow
-     - Mean arrival, typical
      - Mean arrival, fast
-     - Port skew
-     - Limit
+     - Port skew, slow
+     - Port skew, fast
+     - Port skew limit
    * - ``clk_core``
-     - 1.918 ns
-     - 1.230 ns
-     - 0.837 ns
-     - 0.149 ns
+     - functional
+     - 1.899 ns
+     - 0.818 ns
+     - 0.238 ns
+     - 0.099 ns
      - 0.5 ns
    * - ``ring_clk``
-     - 1.037 ns
-     - 0.653 ns
-     - 0.433 ns
-     - 0.048 ns
+     - functional
+     - 1.161 ns
+     - 0.506 ns
+     - 0.059 ns
+     - 0.035 ns
+     - 1.2 ns
+   * - ``clk_core``
+     - shift
+     - 1.899 ns
+     - 0.818 ns
+     - 0.262 ns
+     - 0.106 ns
+     - 1.2 ns
+   * - ``ring_clk``
+     - shift
+     - 1.161 ns
+     - 0.506 ns
+     - 0.103 ns
+     - 0.045 ns
      - 1.2 ns
 
-In shift mode the largest port skew is 0.163 ns on ``clk_core`` against a limit of 1.2 ns (run 09). The TCG
-memory ends the path from ``bf_law``, and the clock pins of all six memories lie within 0.207 ns of their lane's
-register mean at the slow corner on the final layout (run 09).
+The TCG memories end the paths from ``bf_law`` and are clocked early on purpose (section *Release 1.6*). Their
+clocks are part of the Liberty models' arcs.
 
 Start-up
 --------
@@ -240,9 +258,11 @@ them at any time.
 5. Load the next scan's gate setups into the shadow bank while the scan runs, and write ``BANK_SWAP`` with the
    lane mask. Every selected lane changes bank on the same firing.
 
-After a core reset alone you must repeat steps 3 and 4, except that the memories keep their contents. After a
-ring reset alone the lanes keep running, and only a pending ring request is lost. The outcome of each reset is
-given in *Maitland-GPE specification*, section *Resets*.
+Outside start-up a reset needs no edge of its own clock, but keep the other domain's clock running while one
+reset is held alone (``clk_core`` during a ring reset alone, ``ring_clk`` during a core reset alone). After a
+core reset alone you must repeat steps 3 and 4, except that the memories keep their contents, but for a word that
+a ring write was writing when the reset came. After a ring reset alone the lanes keep running, and only a pending
+ring request is lost. The outcome of each reset is given in *Maitland-GPE specification*, section *Resets*.
 
 Power
 -----
@@ -682,7 +702,7 @@ clock nets among them, keeps its wiring as built (run 22). The new paths keep at
 by more than 5 ps at the slow corner, by 18.5 ps at most. The workload draws 20.86 mW at 130 MHz, of which the
 spare cells of the base draw about 1 mW and the change 0.05 mW, and the static drop is 0.063% on VDD (run 22).
 The port skew at the slow corner is 0.236 ns in both modes and the latest clock arrival 2.068 ns, against 0.313
-and 2.196 ns in release 1.3, so balance the chip's clock to the block's mean arrival as before.
+and 2.196 ns in release 1.3.
 
 Release 1.6
 -----------
@@ -692,15 +712,15 @@ Release 1.6 is a new full-layer layout of ``maitland_gpe`` with release 1.4's fu
 offsets, the memories' places, the 318 pins and their positions are release 1.4's (``make check-pin-positions``
 reads release 1.4's abstract from commit ``29d5c77``), and the ports, the register map, the latency of 16 cycles,
 the timing budgets at the ports and the clock rates are unchanged. ``CLIP`` behaves as in release 1.4, so clear
-every status bit with ``0x7FFF``. The hand-off views in ``views/`` are release 1.6's.
+every status bit with ``0x7FFF``.
 
 The spare-cell islands of release 1.4 stay in place, but the spare flip-flops no longer clock in function. Each
 lane band's spare flip-flops hang from a clock gate of their own whose enable a flip-flop holds low, so the part
 draws 20.04 mW in the workload run against 20.86 mW for release 1.4 (run 28). The scan chains hold the spare
 flip-flops and the three hold flip-flops: eight chains of 1,137 flip-flops (9,096), so a full load takes 1,137
 shift cycles (45.5 us at 25 MHz). The TCG memories are clocked about 0.35 to 0.42 ns ahead of the mean register
-arrival at the slow corner, on purpose, and the port skew there is 0.177 ns in functional mode and 0.185 ns in shift mode. Balance the chip's clock to the block's
-mean arrival as before. The static drop is 0.064% on VDD (run 28).
+arrival at the slow corner, on purpose. Balance the chip's clock to the mean arrivals of the table in section
+*Timing at the ports*, which also gives the port skew. The static drop is 0.064% on VDD (run 28).
 
 A further change in the metal layers alone
 ------------------------------------------
@@ -725,14 +745,41 @@ release 1.6 was made (``eco/trial/``):
 
 A change that needs more flip-flops than the islands near its loads hold, or a new clock, needs a new base.
 
+Release 1.7
+-----------
+
+Release 1.7 lays out ``maitland_gpe`` and ``maitland_gpe64`` again with two repairs of their shared RTL. A lane
+that is enabled now clears its pending bank swap, and each reset reaches the other clock domain only through two
+flip-flops on that domain's clock (*Maitland-GPE specification*, sections *Bank swap* and *Resets*). Both parts are
+drop-in replacements for their release 1.6 and 1.5 layouts: the outlines, memory places, pins, register maps,
+latency, port budgets and clock rates are unchanged, and the views in ``views/`` and ``views/gpe64/`` are release
+1.7's.
+
+Two points of the reset contract are new, and the chip's reset controller must keep them:
+
+- While one reset is held alone, keep the other domain's clock running (``clk_core`` through a ring reset,
+  ``ring_clk`` through a core reset). A reset needs no edge of its own domain's clock.
+- A core reset asserted while a ring write is in its memory cycle can leave that one word undefined. Write the
+  memories again after a core reset that met ring traffic, or hold ring writes during a core reset.
+
+Balance the chip's clock to the mean arrivals of the table in section *Timing at the ports*, which are release
+1.7's. ``maitland_gpe`` draws 20.25 mW in the workload run, and its static drop is 0.059% on VDD (run 30). Its TCG
+memories are clocked -0.197, -0.351 and -0.378 ns from the mean register arrival at the slow corner, lane 0's
+later than the aim of -0.35 ns. The scan chains are unchanged in length: eight chains of 1,137 flip-flops in
+``maitland_gpe`` and of 1,167 in ``maitland_gpe64``.
+
+The band figures of section *A further change in the metal layers alone* were measured on release 1.6's layout
+(the trial ECO at commit ``0446f79``). Release 1.7's layout has not been through the trial, so measure a band's
+power on it before you plan an ECO on its spares.
+
 Maitland-GPE-64
 ---------------
 
 ``maitland_gpe64`` (release 1.5) is release 1.4's function with 64 focal laws per lane, built from the same
 sources with nine SRAMs. Its register map, its ``bf_law`` of 6 bits per lane and its pin order are given in
 *Maitland-GPE interface*, section *Maitland-GPE-64*, and its function in *Maitland-GPE specification*, section
-*Maitland-GPE-64*. This section gives what differs for the chip. Every figure comes from the clean-checkout
-sign-off of release 1.5 (run 26), which gave the same layout as run 25.
+*Maitland-GPE-64*. This section gives what differs for the chip. Its figures come from release 1.7's layout (run
+30), but for the spare cells' power, which was measured on release 1.5's layout (run 26).
 
 Placement. The block is a rectangle of 2,630.88 x 1,315.44 um (3,460,765 um2) with core offsets of 10.08 um on
 the west and east and 11.34 um on the south and north. Place it in R0. The edges hold the same interfaces on the
@@ -742,36 +789,60 @@ each lane), 204 compressor and record pins on the east edge, 22 ring, clock and 
 straps TopMetal1, and TopMetal2 is left to the chip.
 
 Latency and timing. The latency is 16 ``clk_core`` cycles in every lane, as in release 1.4, and the clocks,
-port budgets, drive and load are those of *Timing at the ports* at 130 MHz. The block's registers see the clock
-later than release 1.4's, so balance the chip's clock to these mean arrivals:
+port budgets, drive and load are those of *Timing at the ports* at 130 MHz. Balance the chip's clock to the mean
+arrivals below, which the clock report of the final layout prints (``make gpe64-check-clocks-final``), with the
+memories left out as for ``maitland_gpe``.
 
-.. list-table:: Clock arrival at the registers of maitland_gpe64, functional mode (run 26)
+.. list-table:: Clock arrival at the registers of maitland_gpe64 (final layout of run 30)
    :header-rows: 1
 
    * - Clock
+     - Mode
      - Mean arrival, slow
-     - Mean arrival, typical
      - Mean arrival, fast
+     - Port skew, slow
+     - Port skew, fast
+     - Port skew limit
    * - ``clk_core``
-     - 1.750 ns
-     - 1.118 ns
-     - 0.758 ns
+     - functional
+     - 2.110 ns
+     - 0.974 ns
+     - 0.277 ns
+     - 0.112 ns
+     - 0.5 ns
    * - ``ring_clk``
-     - 1.193 ns
-     - 0.755 ns
-     - 0.513 ns
+     - functional
+     - 1.279 ns
+     - 0.579 ns
+     - 0.109 ns
+     - 0.047 ns
+     - 1.2 ns
+   * - ``clk_core``
+     - shift
+     - 2.110 ns
+     - 0.974 ns
+     - 0.353 ns
+     - 0.174 ns
+     - 1.2 ns
+   * - ``ring_clk``
+     - shift
+     - 1.279 ns
+     - 0.579 ns
+     - 0.110 ns
+     - 0.052 ns
+     - 1.2 ns
 
-The largest port skew is 0.272 ns and the latest register clock arrival on the final layout is 2.137 ns at the
-slow corner. Each memory's clock pin is set early on purpose, by about 0.35 ns for the breakpoint memories and
-0.30 ns for the gate memory (*Maitland-GPE specification*, section *Maitland-GPE-64*), inside the block; this does
-not change the port timing.
+Each memory's clock pin is set early on purpose, by about 0.35 ns for the breakpoint memories and 0.30 ns for the
+gate memory (*Maitland-GPE specification*, section *Maitland-GPE-64*). On the final layout memory A is at -0.332,
+-0.424 and -0.405 ns, memory B at -0.417, -0.254 and -0.345 ns and the gate memory at -0.324, -0.188 and -0.367 ns
+in lanes 0 to 2. The Liberty models include these clocks in their arcs.
 
 Power. The TopMetal1 straps are 6.0 um wide at a pitch of 37.8 um, 69 VSS straps with centres from 19.53 to
 2,589.93 um and 69 VDD straps from 38.43 to 2,608.83 um, x from the block's west edge, running from 10.71 um to
 1,304.73 um in y (VDD from 11.12 to 1,304.32 um). Land your TopMetal2 grid on them as for ``maitland_gpe``, under
-the same TM2.bR spacing. The workload draws 21.14 mW at the typical corner (clock tree 5.70, registers 10.71,
-logic 3.62, memories 1.12 mW, leakage 0.020 mW) against the budget of 21.8 mW, and the static drop is 0.127% on VDD
-(1.53 mV) and 0.136% on VSS (1.63 mV) with ideal supplies at the straps.
+the same TM2.bR spacing. The workload draws 21.17 mW at the typical corner (clock tree 5.93, registers 10.66,
+logic 3.47, memories 1.12 mW) against the budget of 21.8 mW, and the static drop is 0.155% on VDD (1.86 mV) and
+0.193% on VSS (2.32 mV) with ideal supplies at the straps.
 
 Test. The block has eight chains of 1,167 flip-flops each (9,336, spare flip-flops included), stitched as in
 ``maitland_gpe``, with chain 7 starting on the 547 ``ring_clk`` flip-flops and the lockup latch, so a full load

@@ -181,7 +181,7 @@ Compressor port
 
 ``cmp_valid``, ``cmp_sos``, ``cmp_env``, ``cmp_rf`` and ``cmp_gate`` change after every rising edge of
 ``clk_core`` and carry no handshake. The sample accepted at edge ``t`` appears after edge ``t + 16``. In a cycle
-with ``cmp_valid`` low, ``cmp_env``, ``cmp_rf`` and ``cmp_gate`` are 0.
+with ``cmp_valid`` low, ``cmp_sos``, ``cmp_env``, ``cmp_rf`` and ``cmp_gate`` are 0.
 
 The record stream is a valid/ready link. A record is transferred at a rising edge where ``cmp_rec_valid`` and
 ``cmp_rec_ready`` are both high. While ``cmp_rec_valid`` is high and ``cmp_rec_ready`` is low, ``cmp_rec_data``
@@ -219,7 +219,7 @@ holds its value.
      - the sweep was shorter than 48 samples
    * - 46
      - ``CROSSING``
-     - the gate reported its first crossing (0 for a peak)
+     - 1 for gate 0 and for gates in crossing mode, whether or not a crossing was found, and 0 for a peak
    * - 45:22
      - amplitude
      - envelope at the crossing or peak
@@ -271,14 +271,16 @@ header.
    * - fetch
      - 3
      - 9
-     - the station replaces the nine data bytes with a status byte and eight bytes of read data
+     - the station replaces the nine data bytes with a status byte and eight bytes of read data, whatever the
+       address
 
 Every frame leaves on ``ring_out`` two ``ring_clk`` cycles after it enters, byte for byte, whatever its station
-address. Only the data bytes of a fetch frame addressed to this block are replaced. A frame addressed to this
-block is checked at its end. It is dropped, and reported in the next fetch (bit 6), if its operation is unknown,
-if its length is not ``4 + N``, if ``N`` does not match the operation or the address, or if the address is not
-mapped. A fetch frame takes its answer at byte 4, so a fetch frame that ends early loses that answer and is
-reported as malformed.
+address, so a byte sampled at ``ring_clk`` edge ``k`` leaves on ``ring_out`` after edge ``k + 1``. Only the data
+bytes of a fetch frame addressed to this block are replaced. A frame addressed to this block is checked at its
+end. It is dropped, and reported in the next fetch (bit 6), if its operation is unknown, if its length is not
+``4 + N``, if ``N`` does not match the operation or the address, or if it is a write or read frame whose address
+is not mapped. A fetch frame takes its answer at byte 4, so a fetch frame that ends early loses that answer and
+is reported as malformed. A frame with operation 3 and ``N`` other than 9 takes no answer and leaves unchanged.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -323,8 +325,8 @@ Each read that the station accepts gives exactly one fetch answer, either its da
 of the reads. A read frame that is dropped because the request FIFO is full gives no answer and sets bit 3. A
 read that arrives while the core is in reset answers ``ABORTED``, and a write that arrives then is dropped, which
 bits 4 and 5 report. A fetch answers code 0 while an accepted read is still on its way, so you fetch again. The
-sticky bits 3, 4 and 6 are cleared when a fetch frame reports them. Bit 4 is set once the core reset has been
-seen for two ``ring_clk`` cycles.
+sticky bits 3, 4 and 6 are cleared when a fetch frame reports them. Bit 4 is set in every ``ring_clk`` cycle in
+which the core reset has been seen for two cycles, so each fetch while it is held reports it.
 
 Registers
 ---------
@@ -346,7 +348,8 @@ Registers
      - ``LANE_ENABLE``
      - read, write
      - 0
-     - bit ``i`` enables lane ``i``; lanes enabled by one write start on the same cycle, with sweep count 0
+     - bit ``i`` enables lane ``i``. Lanes enabled by one write start on the same cycle, with sweep count 0. A
+       write that leaves a lane's bit at 1 leaves that lane and its count unchanged.
    * - ``0x02``
      - ``BANK_SWAP``
      - read, write
@@ -394,7 +397,9 @@ Where requests meet
    * - Case
      - Outcome
    * - ring access to a memory in a cycle with a breakpoint or gate staging read
-     - the datapath read is made, and the ring access waits for the next free cycle (at most 4 cycles)
+     - the datapath read is made, and the ring access waits for the next free cycle, at most 4 cycles with
+       ``S`` >= 4 and sweeps of at least 5 samples. Back-to-back sweeps of 4 samples hold a gate memory access,
+       and the requests behind it, until they stop.
    * - ring write to the word that a datapath read takes in the same cycle
      - the read returns the old word, and the write is made in a later cycle
    * - ring write to the active gate bank during a sweep
@@ -417,6 +422,10 @@ Where requests meet
      - executed in the order of their frames
    * - ``LANE_ENABLE`` written during a sweep that disables its lane
      - the sweep ends at once, and its records are sent
+   * - ``core_rst_n`` asserted while a ring write is in its memory cycle
+     - the word that it was writing can be undefined, and no other word changes
+   * - ``ring_rst_n`` asserted while the core executes a ring request
+     - the request is made whole or dropped, and no register, lane, record or memory word is disturbed
 
 Maitland-GPE-64
 ---------------

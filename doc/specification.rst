@@ -413,8 +413,32 @@ A lane holds the records of one sweep. When a sweep ends while its lane still ho
 sweep, the four records of the ending sweep are dropped. This sets the lane's ``LOST`` status bit and adds 4 to
 ``LOST_COUNT``. A record that waits on ``cmp_rec_ready`` stays unchanged.
 
-With every sweep at least ``M`` long, no record is lost while ``cmp_rec_ready`` is low for at most ``M`` cycles
-at a time and high for at least 4 x ``NUM_LANES`` cycles between two such stalls.
+With every sweep at least ``M`` long, no record is lost while ``cmp_rec_ready`` is low for at most 21 cycles at a
+time and high for at least ``M`` cycles between two such stalls. A lane frees its slots when its fourth record
+enters the packer's FIFO, and it must do so within ``M`` cycles of its sweep's end. The table gives the longest
+time that this takes with a stall of ``L`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - gate 0's record and three records with a division (2 + 3 x 9)
+     - 29
+   * - records of other lanes taken first, 4 x (``NUM_LANES`` - 1)
+     - 8
+   * - FIFO full, once 4 x ``NUM_LANES`` - 1 records have entered in the stall, up to the first cycle after it
+     - ``L`` - 10
+   * - total, at most ``M``
+     - 27 + ``L``
+
+The FIFO holds at most one record when a stall begins. While ``cmp_rec_ready`` is high the stream takes a record
+in every cycle in which the FIFO holds one, up to 48 in ``M`` cycles. That is more than the FIFO, the slots and
+the sweeps that end in those cycles hold together (3 x 4 x ``NUM_LANES`` = 36), so the FIFO runs empty and then
+holds at most one record until the next stall. Stalls at least ``M`` cycles apart leave at most one stall in the
+``M`` cycles after a sweep's end, so ``L`` may be up to ``M`` - 27 = 21. A longer stall can lose a sweep. Where a
+lane's sweep with three divisions ends just before a stall of 48 cycles and the other lanes fill the FIFO first,
+its fourth record waits for the end of the stall, and the lane drops its next sweep.
 
 Bank swap
 ---------
@@ -505,12 +529,13 @@ Requests cross to ``clk_core`` through a request FIFO of four entries, and read 
 FIFO of four entries. Both have Gray-coded pointers with three-stage synchronizers. A write takes one request
 entry. A read takes one request entry and, later, one response entry, which a fetch frame returns.
 
-The request FIFO depth follows from the round trip of an entry. A request is written at the frame's end,
-reaches the core after at most 4 ``clk_core`` cycles, waits at most 4 cycles for a free memory cycle, and frees
-its entry in the ring domain 4 ``ring_clk`` cycles after that. This is at most 7 ``ring_clk`` cycles. The
-shortest frame (a read, four bytes) with its idle byte takes 5 ``ring_clk`` cycles, so at most two frames are in
-flight, and four entries leave room for a response FIFO that is full. A frame that finds the request FIFO full is dropped and
-reported in the next fetch.
+The request FIFO depth follows from the round trip of an entry. A request is written on the ``ring_clk`` edge
+after the one that samples the frame's first idle cycle, reaches the core after at most 4 ``clk_core`` cycles,
+waits at most 4 cycles for a free memory cycle (section *Memory access*), and frees its entry in the ring domain
+4 ``ring_clk`` cycles after that. This is at most 7 ``ring_clk`` cycles from the write. Every request is written
+at the same point of its frame, and the shortest frame (a read, four bytes) with its idle byte takes 5
+``ring_clk`` cycles, so at most two frames are in flight, and four entries leave room for a response FIFO that is
+full. A frame that finds the request FIFO full is dropped and reported in the next fetch.
 
 Clocks
 ------
@@ -531,10 +556,11 @@ Clocks
 Every data and configuration register group sits behind a clock-gate wrapper around ``sg13g2_slgcp_1``, whose
 test enable is ``scan_en``. The lane pipeline runs while its lane is enabled or holds a sample in flight. The
 valid, tag and start-of-sweep bits of the Hilbert delay line are clocked only in the cycles in which they change.
-Configuration, gate state and record slots are gated by their load enables. Every gate is also open while its group is in reset, so
-that each register sees clock edges during reset even where the reset was already low at power-up. Every path between the clocks goes through a request
-or response FIFO or a two-flop synchronizer, and is bounded to one ``clk_core`` period (7.692 ns in release 1.3,
-8.333 ns in release 1.2).
+Configuration, gate state and record slots are gated by their load enables. The gate of every group with a reset
+is also open while the group is in reset, so that each register sees clock edges during reset even where the
+reset was already low at power-up. The words of the crossing FIFOs have no reset, and their gates stay shut in
+reset (section *Resets*). Every path between the clocks goes through a request or response FIFO or a two-flop
+synchronizer, and is bounded to one ``clk_core`` period (7.692 ns in release 1.3, 8.333 ns in release 1.2).
 
 Release 1.2 has 9,006 flip-flops. Against release 1.1 it drops 531: the in-phase, RF, envelope and valid stages
 that the Hilbert delay line and the gate unit's previous envelope make redundant, and the constant and sign-copy
@@ -593,11 +619,15 @@ register or memory clock pin above 145 ps a buffer of its own beside it.
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously and released through a
-two-flop synchronizer on its own clock. Each is also asserted asynchronously in the other domain's crossing
-logic and released there through a synchronizer on that domain's clock. A reset of either side therefore empties
-both crossing FIFOs on both sides at the same instant, so that a pointer cleared by the reset can never be seen
-as new data.
+``core_rst_n`` and ``ring_rst_n`` are active low. Each clears the logic of its own domain at once, its crossing
+logic included, and is released there through a two-flop synchronizer on its own clock. It reaches the crossing
+logic of the other domain through two flip-flops on that domain's clock, which assert and release it there, so no
+register or memory strobe of that domain changes between its clock edges. Either reset empties both crossing
+FIFOs by clearing their pointers. A pointer that one side clears passes a synchronizer of three stages before the
+other side sees it, and that side's crossing logic is in reset by then, so a cleared pointer is never seen as new
+data. The FIFOs' words keep their values, because the read side can go on reading for up to two of its edges
+after a reset of the write side. The request that the core executes keeps its address, data, lane and direction
+through both resets, and only the flag that marks it as executing is cleared, so a read never becomes a write.
 
 .. list-table::
    :header-rows: 1
@@ -605,22 +635,32 @@ as new data.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Lanes, packer, registers and core-side crossing logic return to their reset state. Lanes are disabled,
-       ``bf_ready``, ``cmp_valid`` and ``cmp_rec_valid`` are low. Both FIFOs are emptied, and a request that the
-       core has taken but not yet executed is dropped. A read that was pending returns ``ABORTED``. The ring
-       station keeps forwarding bytes, and fetch frames report the core reset.
+     - Lanes, packer, registers and core-side crossing logic return to their reset state at once, and the
+       ring-side crossing logic two ``ring_clk`` edges later. Lanes are disabled, ``bf_ready``, ``cmp_valid``
+       and ``cmp_rec_valid`` are low. Both FIFOs are emptied, and a request that the core has taken but not yet
+       executed is dropped. Because the reset is asserted asynchronously in the core's own logic, a ring write
+       that is in its memory cycle can leave the one word that it was writing undefined, and no other word is
+       touched. A read that was pending returns ``ABORTED``. The ring station keeps forwarding bytes, and fetch
+       frames report the core reset.
    * - ``ring_rst_n``
-     - The ring station and the ring-side crossing logic return to their reset state, and ``ring_out_valid``
-       is low. Both FIFOs are emptied, and a request that the core has taken but not yet executed is dropped.
-       Lanes, registers and records are not disturbed.
+     - The ring station and the ring-side crossing logic return to their reset state at once, and the core-side
+       crossing logic two ``clk_core`` edges later. ``ring_out_valid`` is low. Both FIFOs are emptied, and a
+       request that the core has taken but not yet executed is dropped. No register, lane, record or memory word
+       is disturbed.
    * - both
      - Both effects.
 
-No request is executed twice, or with values that the ring did not send. Memory contents survive both resets.
-Each reset must be held low for at least 120 ns (three ``ring_clk`` periods). ``bf_ready`` rises on the third
-``clk_core`` edge after ``core_rst_n`` is released. The ring station takes a frame whose first byte arrives on the
-third ``ring_clk`` edge after ``ring_rst_n`` rises, or later, and the reset counts as the idle cycle ahead of it. In ``test_mode`` the reset synchronizers are bypassed, so that
-the tester controls every reset directly.
+No request is executed twice, or with values that the ring did not send. Memory contents survive both resets,
+but for the word of a ring write that a core reset cuts. A reset needs no edge of its own domain's clock, but
+while one reset is held alone the other domain's clock must run (``clk_core`` while ``ring_rst_n`` alone is held,
+``ring_clk`` while ``core_rst_n`` alone is held), because that domain's crossing logic is cleared only on its own
+edges. Each reset must be held low for at least 120 ns (three ``ring_clk`` periods). In that time ``ring_clk`` has
+three edges, of which the last two take a core reset through the two flip-flops even where the first falls too
+close to the assertion to take it, so the crossing logic of each domain is in reset before the other side is
+released. ``bf_ready`` rises on the third ``clk_core`` edge after ``core_rst_n`` is released. The ring station
+takes a frame whose first byte arrives on the third ``ring_clk`` edge after ``ring_rst_n`` rises, or later, and
+the reset counts as the idle cycle ahead of it. In ``test_mode`` the reset synchronizers are bypassed, so that
+each reset pin clears its own domain, crossing logic included, and the tester controls every reset directly.
 
 Test
 ----
@@ -958,8 +998,10 @@ moves each lane's detector to the core bridge where the flip-flops sit, and abou
 path. The rest comes from small changes in the mapping of the bridge and the lanes. The high-effort build drew
 0.34 mW less than the medium one after layout, on the same flow (own trial layouts, sign-off power check), so
 release 1.6 synthesizes ``maitland_gpe`` with the high-effort build alone. The TCG memory read that the estimate
-flags gains its time from the memory's early clock (section *TCG memory clocks*). ``maitland_gpe64`` keeps the
-choice between both builds, so its netlist is unchanged.
+flags gains its time from the memory's early clock (section *TCG memory clocks*). ``maitland_gpe64`` is synthesized
+with the high-effort build alone as well. On a first layout of the repaired RTL its medium build won the estimate
+and held 39,304 cells, which put the start utilization at 54.07%, over the derivative's window of 53.5% to 54.0%.
+The high-effort build holds 38,382 cells, and the start utilization is 53.82% (run 30).
 
 Start utilization
 ~~~~~~~~~~~~~~~~~

@@ -1,34 +1,34 @@
 name,figure,value
 maitland_gpe,bench_latency_cycles,16
 maitland_gpe,bench_throughput_msps,390.02
-maitland_gpe,cell_area_um2,993798
+maitland_gpe,cell_area_um2,1.00042e+06
 maitland_gpe,core_area_um2,2.56612e+06
 maitland_gpe,die_area_um2,2.64095e+06
-maitland_gpe,excepted_endpoints,318
+maitland_gpe,excepted_endpoints,320
 maitland_gpe,exceptions,8
-maitland_gpe,hold_slack_ns,0.100383
+maitland_gpe,hold_slack_ns,0.103352
 maitland_gpe,max_delays_ns,7.692
 maitland_gpe,period_ns,7.692
-maitland_gpe,power_mw,20.0405
-maitland_gpe,setup_slack_ns,0.428465
-maitland_gpe,synth_cells,37755
-maitland_gpe,timed_endpoints,55305
-maitland_gpe,wire_length_um,3.99974e+06
+maitland_gpe,power_mw,20.2519
+maitland_gpe,setup_slack_ns,0.429634
+maitland_gpe,synth_cells,37649
+maitland_gpe,timed_endpoints,54001
+maitland_gpe,wire_length_um,4.02812e+06
 maitland_gpe64,bench_latency_cycles,16
 maitland_gpe64,bench_throughput_msps,390.02
-maitland_gpe64,cell_area_um2,1.05212e+06
+maitland_gpe64,cell_area_um2,1.03739e+06
 maitland_gpe64,core_area_um2,3.37503e+06
 maitland_gpe64,die_area_um2,3.46076e+06
-maitland_gpe64,excepted_endpoints,320
+maitland_gpe64,excepted_endpoints,322
 maitland_gpe64,exceptions,8
-maitland_gpe64,hold_slack_ns,0.100386
+maitland_gpe64,hold_slack_ns,0.100123
 maitland_gpe64,max_delays_ns,7.692
 maitland_gpe64,period_ns,7.692
-maitland_gpe64,power_mw,21.1421
-maitland_gpe64,setup_slack_ns,0.403742
-maitland_gpe64,synth_cells,38328
-maitland_gpe64,timed_endpoints,56828
-maitland_gpe64,wire_length_um,5.3845e+06
+maitland_gpe64,power_mw,21.1679
+maitland_gpe64,setup_slack_ns,0.32622
+maitland_gpe64,synth_cells,38382
+maitland_gpe64,timed_endpoints,55514
+maitland_gpe64,wire_length_um,5.09638e+06
 maitland_gpe_clip,bench_latency_cycles,16
 maitland_gpe_clip,bench_throughput_msps,390.02
 maitland_gpe_clip,cell_area_um2,997878
