@@ -13,15 +13,17 @@ from the same sources. Release 1.7 lays both out again with two repairs of their
 
 ## Releases
 
-**Release 1.7 is this commit: both products laid out again with two RTL repairs, both signed off in the working
-checkout (run 30).** Enabling a lane now clears its pending bank swap, and each reset reaches the other clock
+**Release 1.7 is commit `a83472f` (run 31): both products laid out again with two RTL repairs, both signed off
+from this commit.** Enabling a lane now clears its pending bank swap, and each reset reaches the other clock
 domain's crossing logic only through two flip-flops on that domain's clock (specification, sections *Bank swap*
-and *Resets*). Run 31, `make signoff` from a clean checkout of the release commit, is recorded after it. The
-figures below come from run 30 in the working checkout at commit `f452675` unless a row names another run.
+and *Resets*). A clean checkout of it ended `make signoff` in SIGNOFF PASS for `maitland_gpe` and
+`maitland_gpe64` with every own check passing, and both final DEFs equal to run 30's in the working checkout
+(run 31, 119 min 4 s). The figures below come from run 30 at commit `f452675`, which run 31 repeated, unless a row names
+another run. The README and run 31's record landed after the release commit.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.7 | this commit | both products laid out again with the bank swap and reset crossing repairs; `maitland_gpe` 20.25 mW, `maitland_gpe64` 21.17 mW | SIGNOFF PASS for `maitland_gpe` and `maitland_gpe64` in the working checkout (run 30) |
+| 1.7 | `a83472f` | both products laid out again with the bank swap and reset crossing repairs; `maitland_gpe` 20.25 mW, `maitland_gpe64` 21.17 mW | SIGNOFF PASS for `maitland_gpe` and `maitland_gpe64` from a clean checkout (run 31) |
 | 1.6 | `9f8ea0c` | `maitland_gpe` laid out anew with `CLIP` in its gates and its spare clocks stopped, 20.04 mW; `maitland_gpe64` unchanged | SIGNOFF PASS for `maitland_gpe` and `maitland_gpe64`, release runs passed (run 29) |
 | 1.5 | `a150b14` | release 1.4's `maitland_gpe` unchanged, and `maitland_gpe64` with 64 laws per lane, nine SRAMs, 50 spare-cell islands, 130 MHz | SIGNOFF PASS for the base, the ECO and `maitland_gpe64`, release runs passed (run 26) |
 | 1.4 | `29d5c77` | release 1.3 with `CLIP` bits in `STATUS`, as a metal-only ECO on a base with 42 spare-cell islands | SIGNOFF PASS for the base and the ECO, release runs passed (run 23) |
@@ -90,7 +92,7 @@ of its cases on release 1.6's layout at both corners and passes on release 1.7's
 
 Timing figures are from the sign-off command on the extracted layout, with 5% OCV and the specification's
 uncertainty; power and drop are at its typical corner. The figures are run 30's, in the working checkout at commit
-`f452675`.
+`f452675`, which run 31 repeated from a clean checkout of the release commit `a83472f`.
 
 | Target | Specification | `maitland_gpe`, release 1.7 (run 30) | Status |
 |---|---|---|---|
@@ -148,7 +150,7 @@ mutant, reset timing and utilization figures.
 
 ## Status
 
-Closed for release 1.7 (run 30 in the working checkout):
+Closed for release 1.7 (run 30 in the working checkout, repeated by run 31 from a clean checkout of `a83472f`):
 
 - Enabling a lane clears its pending bank swap, in both parts. The testbench's `bank_swap` run holds both cases
   of the fault report (every lane enabled after `BANK_SWAP` = 0x7, and lane 0 turned off and on while lanes 0 and
@@ -171,6 +173,8 @@ Closed for release 1.7 (run 30 in the working checkout):
   (design review rows Z1 to Z6).
 - Both layouts from synthesis with every own check and the sign-off passing, and the views in `views/` and
   `views/gpe64/`.
+- `make signoff` from a clean checkout of `a83472f`: SIGNOFF PASS for both products with every own check passing,
+  both final DEFs equal to run 30's (run 31, 119 min 4 s). The release runs (`signoff run --release`) were not run.
 
 Open for release 1.7:
 
