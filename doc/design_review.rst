@@ -689,6 +689,6 @@ and the documents state the design as it is now.
      - Each reset clears its own domain at once and the other domain's crossing logic through two flip-flops on
        that domain's clock, and the request fields and the FIFOs' words have no reset. The other domain's clock
        must run while one reset is held alone, and a core reset can leave undefined the one word that a ring
-       write was writing (specification, section *Resets*). This replaces the fix of row R6.
+       write was writing (specification, section *Resets*). This replaces the fixes of rows R6 and S1.
      - ``test=resets`` and ``test=held_clock_resets``, and ``make check-reset-timing-final``, which fails all four of
        its cases on release 1.6's layout at both corners and passes on release 1.7's (run 30)

@@ -760,7 +760,8 @@ Two points of the reset contract are new, and the chip's reset controller must k
 - While one reset is held alone, keep the other domain's clock running (``clk_core`` through a ring reset,
   ``ring_clk`` through a core reset). A reset needs no edge of its own domain's clock.
 - A core reset asserted while a ring write is in its memory cycle can leave that one word undefined. Write the
-  memories again after a core reset that met ring traffic, or hold ring writes during a core reset.
+  memories again after a core reset that met ring traffic, or assert a core reset only when every ring write
+  that you sent has been made (a read's answer shows that the requests before it are made).
 
 Balance the chip's clock to the mean arrivals of the table in section *Timing at the ports*, which are release
 1.7's. ``maitland_gpe`` draws 20.25 mW in the workload run, and its static drop is 0.059% on VDD (run 30). Its TCG

@@ -626,8 +626,8 @@ register or memory strobe of that domain changes between its clock edges. Either
 FIFOs by clearing their pointers. A pointer that one side clears passes a synchronizer of three stages before the
 other side sees it, and that side's crossing logic is in reset by then, so a cleared pointer is never seen as new
 data. The FIFOs' words keep their values, because the read side can go on reading for up to two of its edges
-after a reset of the write side. The request that the core executes keeps its address, data, lane and direction
-through both resets, and only the flag that marks it as executing is cleared, so a read never becomes a write.
+after a reset of the write side. The request fields have no reset and change only on ``clk_core`` edges, and only the
+flag that marks a request as executing is cleared, so a read never becomes a write.
 
 .. list-table::
    :header-rows: 1

@@ -81,10 +81,10 @@ module gpe_core_bridge #(
     .gated_clk (exec_clk)
   );
 
-  // The request fields keep their values through both resets, and only the
-  // valid bit below is cleared. An access that a reset cuts short therefore
-  // keeps its address, data, lane and direction, and a read never turns into
-  // a write.
+  // The request fields have no reset and change only on clk edges, and only
+  // the valid bit below is cleared by a reset, so a read never turns into a
+  // write. While the core reset is held, the gate is open and the fields load
+  // the head word of the request FIFO on every clk edge.
   always_ff @(posedge exec_clk) begin
     exec_read <= request_data[WORD_BITS+68];
     exec_target <= request_data[WORD_BITS+67:WORD_BITS+66];
