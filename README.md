@@ -19,7 +19,9 @@ domain's crossing logic only through two flip-flops on that domain's clock (spec
 and *Resets*). A clean checkout of it ended `make signoff` in SIGNOFF PASS for `maitland_gpe` and
 `maitland_gpe64` with every own check passing, and both final DEFs equal to run 30's in the working checkout
 (run 31, 119 min 4 s). The figures below come from run 30 at commit `f452675`, which run 31 repeated, unless a row names
-another run. The README and run 31's record landed after the release commit.
+another run. The README and run 31's record landed after the release commit, and commit `dc03e77` corrected
+four statements of the documents and one comment of the RTL; synthesis at `dc03e77` gives both parts' netlists
+byte-equal to the release commit's, so no layout was run for it.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
@@ -157,8 +159,9 @@ Closed for release 1.7 (run 30 in the working checkout, repeated by run 31 from 
   1 wait for count 7); it fails on release 1.6's RTL with 1,931 errors and passes now, also in the 64-law
   configuration. The planted fault `swap_kept_on_enable` takes the repair out and is caught.
 - Each reset clears its own domain at once and reaches the other domain's crossing logic through the two
-  flip-flops of that domain's reset synchronizer, in both parts. The request fields and the FIFO words keep their
-  values through resets, and the FIFO words' clock gates stay shut in reset. The timed simulation of the routed
+  flip-flops of that domain's reset synchronizer, in both parts. The FIFO words have no reset and their clock gates
+  stay shut in reset, so they keep their values; the request fields have no reset and change only on `clk_core`
+  edges. The timed simulation of the routed
   netlist (`make check-reset-timing-final`, `tests/reset_timing/`) runs the three cases of the fault report (a
   `LANE_ENABLE` write, a ring write to a TCG and to a gate memory word, and a fetch with a read answer waiting)
   with the reset swept across the window: it fails all four of its cases on release 1.6's layout at both corners
